@@ -1,0 +1,68 @@
+kind = "block"
+kit = "asap7"
+cells = 20000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "key_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 0.415]
+load_ff = 10.0
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[goal]]
+figure = "bench_cycles_per_lookup"
+max = 2.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 18
+
+[[goal]]
+figure = "bench_max_latency_spread_cycles"
+max = 0
