@@ -1,0 +1,215 @@
+=========================
+Irwell-CLS design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding comes with
+a case that fails, and the plan was fixed before design work went on.
+Testbench runs are named as ``test=NAME``. None
+of the runs named here has been made yet.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Keys two cycles apart shared one running best. The older lookup's
+       spill compare and the newer lookup's first slot compare merged in the
+       same cycle, so the older lookup lost a spilled match or the newer one
+       reported the older one's rule. Only spacings of four or more worked.
+     - serious
+     - Slot results merge in s7 and s8 and spill results in s9 and s10, into
+       separate registers. Each MK and compare result carries its lookup, and
+       both keys reach the MK multiplexers.
+     - ``test=spacing``, keys at spacings 2 and 3 where the older lookup
+       spills and both lookups match
+   * - 2
+     - A refused frame was executed by the next node. A write to slice 1
+       while it waited for an acknowledge was marked refused but not done,
+       and slice 2 then saw hop zero with done clear and wrote its own
+       register.
+     - serious
+     - A node executes only with hop zero and both status bits clear, and a
+       refusal sets done as well. A busy node refuses every access, decided
+       from the header alone.
+     - ``test=ring_access``, an access to each busy node followed by reads
+       of all nodes' registers
+   * - 3
+     - A reset of one domain cleared data that the other domain still read.
+       A ring reset during a pending Bloom write zeroed the held row and data
+       while the core's synchronized request was high, so the core could
+       write zeros to row 0. A core reset tore the counter snapshot, and a
+       toggle handshake lost requests after a reset of one side.
+     - serious
+     - Four-phase handshake. A reset clears only request, acknowledge and
+       pending flags, never held data, and the core drops a write whose
+       request fell before it ran. A write pending at a ring reset may or may
+       not complete, but whole.
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``, each
+       reset in each cycle of a pending write and of a snapshot, at the
+       minimum length
+   * - 4
+     - A frame cut by the ring reset was parsed from its second word. With no
+       start marker, the address word became a header and every later frame
+       stayed one word out of step. A reset in mid-frame also sent a short
+       frame to the next classifier.
+     - serious
+     - A header is the first valid word after an idle word, frames are
+       separated by an idle word, runs that are not three words long are not
+       executed, and a node parses nothing after its release until it has
+       seen an idle word. The first ring cycle at which a frame is taken is
+       specified.
+     - ``test=reset_frame``, the ring reset asserted and released in each
+       word of a frame, then normal accesses
+   * - 5
+     - Spill reads could lock rule writes out of a bank. With a key every two
+       cycles and the lookup before each free slot spilling twice into
+       bank 1, bank 1 was read in every cycle, the posted rule write never
+       ran, and the node refused every later access.
+     - serious
+     - A pending rule write takes a bank cycle ahead of spill reads, and a
+       displaced spill entry sets overflow. Posted writes complete within
+       256 cycles at full load.
+     - ``test=table_write_load``, that traffic at full load with the write
+       completion time measured
+   * - 6
+     - A register of one-hot bit selects (1,536 flops per slice) did not fit
+       in the 14 um Bloom channel (92% local density) and gained no time,
+       since the bit numbers were already registered in H.
+     - serious
+     - The 6-bit numbers are carried and decoded in the read cycle, beside
+       the SRAM read.
+     - placed slice at SS, Bloom test paths in its run record
+   * - 7
+     - The bank and row fields of H and the S0 key were overwritten by the
+       next lookup before their last use in s4 and s8.
+     - minor
+     - Carry registers for both, counted in the slice estimate.
+     - ``test=spacing``
+   * - 8
+     - The spill queue took entries that could never be read (more than two
+       for one bank), so a later lookup found it full and overflowed without
+       need.
+     - minor
+     - At most two spill entries per bank per lookup. The rest overflow in
+       s4.
+     - ``test=spill``, five and six candidates in one bank followed by a
+       lookup that spills in another bank
+   * - 9
+     - Masks have no reset, and the SRAM model makes the whole SRAM unknown
+       on an unknown address. A tuple loaded and enabled beside an unwritten
+       one made the shared SRAM unknown in a four-state run.
+     - minor
+     - Enables are sampled in s0 and travel with the lookup. A disabled tuple
+       reads no Bloom word and makes no candidate, and a miss reads no
+       action.
+     - ``test=four_state`` and the four-state simulation after reset, with
+       some tuples unwritten
+   * - 10
+     - The cell area was underestimated at 0.12 um2 a cell, and 25,000 x 0.12
+       is 3,000 um2, not 3,450. Kit areas give about 0.16 um2, so a
+       205 x 110 um slice would be 55.6% utilized.
+     - minor
+     - 0.16 um2 a cell plus 10 to 15% growth. Slice about 215 x 110 um, die
+       about 508 x 245 um, the outline set from the first trial placement.
+     - first trial placement, utilization in its run record
+   * - 11
+     - The timing budget assumed 45 ps of clock to output. An LVT scan flop
+       at SS gives 70 to 90 ps, so about 660 ps remain for logic, not 700.
+       SLVT flops would take 15 to 20% of the cells against the 28% limit.
+     - minor
+     - 660 ps stated, flops and clock buffers LVT.
+     - placed timing at SS and the Vt count in the run record
+   * - 12
+     - Routing from east to west in the slice was tight. The macros block M1
+       to M4 and M5 is vertical, and forming the masked keys in the west sent
+       about 640 nets across the band (79% of its tracks).
+     - minor
+     - A second copy of the masks beside the rule banks, so only the key
+       crosses. Rule write staging in the rule channels.
+     - global route of the slice, congestion map in the run record
+
+The reviewers also worked through, and found sound, the 17-cycle latency and
+its equality for west and east slices, Bloom addressing at spacings 2, 3 and 4,
+the bit counts of every word, the tie rules, the tag delay, the reset release
+spread against the key guard, the hop count range, the scan chains split by
+clock, the outline, the pin counts of both levels and the pin order under MX,
+the SRAM read paths at SS with OCV, hold at FF, the clock plan across levels,
+the IR split, and the macro counts for 6 to 10 tuples.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Rule collisions. The fixed hash gives each masked key exactly one bank
+       and row, so with many rules in a slice two rules can need the same
+       word, and software cannot store both. A packet that matches the rule
+       left out is misclassified with overflow = 0.
+     - serious
+     - open
+     - No fix. This is a capacity limit of the plan, which keeps one location
+       per rule. Software detects a collision when it builds the tables and
+       places the rule in another tuple with the same mask, which hashes with
+       its own H3 matrix, or leaves it to the slow path (Irwell-CLS
+       specification, section Rule collisions). A change of the architecture
+       would need a review of its own.
+     - not covered while open
+   * - 2
+     - Clock insertion and the result output budget. The results have
+       833 - 415 - 25 = 393 ps from the edge at the ``core_clk`` port to the
+       pins. A core tree that starts at the middle of the spine and is
+       balanced to the slice insertion delay reaches the result register in
+       the east column too late for that.
+     - serious
+     - held, fix planned
+     - ``core_clk`` enters at the south edge below the east column, and the
+       result register is driven from an early branch of the tree.
+     - placed and routed timing of the top at SS, not yet run
+   * - 3
+     - Asynchronously asserted reset into synchronous logic. The reset
+       synchronizer asserted its output asynchronously into flops that use it
+       as a synchronous reset, so the assertion was untimed and flops could
+       take it at different edges.
+     - serious
+     - fixed
+     - ``cls_reset_sync`` adds two flops without asynchronous clear after the
+       two with it, so both edges are synchronous and timed.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``, and
+       the timing of the reset nets
+   * - 4
+     - Frame right after a ring reset executed by the wrong node. A node that
+       had left reset but not yet seen an idle word passed words on without
+       parsing them, so a frame sent to it right after the reset reached the
+       next node with hop zero and was executed there.
+     - serious
+     - fixed
+     - A node sends idle words until it has seen an idle word.
+     - ``test=reset_frame``
+   * - 5
+     - Pending enable write after a core reset. An ENABLE request that was
+       still high when the core left reset was seen as a new request, so the
+       write executed and tuples came out of the reset enabled.
+     - serious
+     - fixed
+     - The core's copy of the previous request level resets to 1, so a
+       request that is already high at the release is acknowledged without
+       executing.
+     - ``test=reset_core``

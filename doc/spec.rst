@@ -1,0 +1,741 @@
+========================
+Irwell-CLS specification
+========================
+
+Irwell-CLS is the packet classifier of a router line card. It takes one
+128-bit key every two cycles of a 1.2 GHz core clock and returns, 17 cycles
+later, the action of the highest-priority rule that the key matches. The line
+card ASIC carries eight classifiers, one for each 400GbE port. A rate of 600 M
+lookups/s covers the 595.2 Mpps of minimum-size frames and leaves one slot in
+128 for table writes.
+
+The rules are grouped into 32 tuples (mask sets), eight in each of four
+identical slices. For each tuple a slice masks the key, hashes it with a fixed
+H3 matrix, and tests three bits of a one-bit blocked Bloom filter. The tuples
+whose filter hits become candidates. The verify scheduler sends the candidates
+to four rule banks, where the stored masked key is compared, and the slice
+keeps its highest-priority match. The top resolves the four slice results by
+priority, reads the action of the winning rule from a 4,096-entry action
+table, and drives a 69-bit result out of the east edge. A lookup whose
+candidates could not all be read is marked with the overflow bit, and the
+packet then goes to the slow path.
+
+Masks, Bloom bits, rules and actions are loaded through a 16-bit register ring
+on its own 200 MHz clock, which passes through the top and then through each
+slice. Software keeps the counting Bloom filters and writes only their bits.
+The ring also reads two 48-bit counters of hits and overflows.
+
+The design is built in ASAP7 with the kit's fakeram macros, as two levels.
+``cls_slice`` is a hardened partition that is placed four times, with about
+25,000 cells and 8 SRAMs. ``cls_top`` holds the spine, the action table and
+the four slice instances, with about 10,000 cells and 2 SRAMs of its own. As
+placed, the design has about 110,000 cells and 34 macros.
+
+The ports, the register map, the ring protocol, the resets and the rules that
+software or a testbench can observe are given in Irwell-CLS interface. No
+synthesis, layout or simulation has been run yet, so the cell counts, areas,
+delays and power figures in this document are estimates of the plan.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels (modules and sign-off configurations)
+     - ``cls_top``, ``cls_slice``
+   * - Slice instances
+     - ``u_slice_nw`` and ``u_slice_ne`` in the north row (R0),
+       ``u_slice_sw`` and ``u_slice_se`` in the south row (MX)
+   * - Slice numbers (rule index and ring order)
+     - 0 = NW, 1 = NE, 2 = SW, 3 = SE
+   * - Clocks (port and SDC names)
+     - ``core_clk`` (0.833 ns), ``ring_clk`` (5.0 ns)
+   * - Modes
+     - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+   * - Resets
+     - ``core_rst_n``, ``ring_rst_n``, active low, asserted asynchronously
+   * - Sizing parameter
+     - ``TUPLES`` in ``cls_pkg``, tuples per slice, 8 planned, 6 to 10 allowed
+
+Lookup pipeline
+===============
+
+Cycle 0 is the cycle in which ``key_valid`` is high at the west port. A
+register named in cycle n captures at the end of cycle n. Inside a slice, s0
+is the cycle after the slice input register S0 has captured the key, so s0 is
+cycle 2 in the west slices and cycle 3 in the east slices.
+
+.. list-table:: Top pipeline
+   :header-rows: 1
+   :widths: 8 28 28 36
+
+   * - Cycle
+     - West slices (NW, SW)
+     - East slices (NE, SE)
+     - Top
+   * - 0
+     -
+     -
+     - K0 intake register captures the key
+   * - 1
+     - S0 captures from K0
+     -
+     - K1 station at the middle of the spine captures from K0
+   * - 2
+     - s0, hash
+     - S0 captures from K1
+     -
+   * - 3
+     - s1
+     - s0, hash
+     -
+   * - 4 to 11
+     - s2 to s9
+     - s1 to s8
+     -
+   * - 12
+     - s10, output register captures
+     - s9
+     -
+   * - 13
+     - s11, result at the slice port
+     - s10, output register captures
+     - R1 station captures the west results
+   * - 14
+     -
+     - s11, result at the slice port
+     - RS captures the four slice results
+   * - 15
+     -
+     -
+     - resolve, action SRAM address and enable, resolved fields and tag
+       registered
+   * - 16
+     -
+     -
+     - action read data, result register captures
+   * - 17
+     -
+     -
+     - ``result_valid`` high at the east port
+
+The latency is 17 cycles for every lookup, one below the limit of 18. The west
+slices see the key one cycle earlier and their results pass one more station,
+so the two halves reach RS together. The spare cycle is kept as margin for a
+spine station that layout may prove necessary.
+
+.. list-table:: Slice pipeline
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Slice cycle
+     - Work
+     - Register at its end
+   * - s0
+     - mask and H3 hash of each tuple, tuple enables sampled
+     - H per tuple: Bloom row (7 bits), three 6-bit bit numbers, bank (2),
+       bank row (8), enable
+   * - s1
+     - Bloom SRAM k is given the address of tuple 2k
+     - SRAM captures, bit numbers carried
+   * - s2
+     - even tuples tested (bit numbers decoded beside the read, data ANDed
+       with the selects and OR-reduced), SRAM k is given the address of
+       tuple 2k + 1
+     - hits of even tuples
+   * - s3
+     - odd tuples tested
+     - hits of odd tuples
+   * - s4
+     - verify scheduler assigns candidates to bank slots and spill entries
+     - slot commands, spill queue, overflow
+   * - s5
+     - slot 0 address to each bank, masked key of that slot formed
+     - MK of slot 0
+   * - s6
+     - slot 0 compare, slot 1 address, masked key of slot 1 formed
+     - slot 0 result, MK of slot 1
+   * - s7
+     - slot 1 compare, slot 0 result merged, first spill window cycle
+     - slot 1 result, running best
+   * - s8
+     - slot results merged, compare of the s7 spill read, second spill
+       window cycle
+     - best of the slot reads
+   * - s9
+     - compare of the s8 spill read, spill results merged
+     - spill best
+   * - s10
+     - spill best merged into the best of the slot reads
+     - output register
+   * - s11
+     - result at the slice port
+     -
+
+Each stage runs once for each lookup. Keys arrive at any spacing of two cycles
+or more, so each Bloom SRAM reads its two tuples in two consecutive cycles and
+no stage needs a fixed phase. At a spacing of two, cycles s7 and s8 of one
+lookup are cycles s5 and s6 of the next. In one cycle a bank can then serve the
+older lookup's spill read while another bank serves a slot read of the newer
+lookup. Each MK and each compare result therefore carries the lookup it
+belongs to, both keys reach the MK multiplexers, and the merges of slot and
+spill results use separate registers. The key is carried to s8 and the bank
+and row fields of H to s4, since S0 and H are overwritten by the next lookup
+before then. The RTL may move work between slice cycles as long as the slice
+latency from S0 to the output register stays at 11 cycles and the scheduler
+rules of Irwell-CLS interface, section Verify scheduler, hold.
+
+Slice units
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Unit
+     - Cells and macros
+     - Content
+   * - Hash
+     - about 15,000 XOR2 (estimate)
+     - masked key and H3 hash of each tuple, 35 output bits each
+   * - Bloom test
+     - 4 ``cls_sram_256x64``
+     - one 64-bit word per tuple and lookup, three bits tested
+   * - Verify scheduler
+     - logic only
+     - candidates onto bank slots, four-entry spill queue, overflow
+   * - Rule banks
+     - 4 ``cls_sram_256x128``
+     - 256 rule words per bank, 1,024 per slice
+   * - Compare and pick
+     - 112-bit compares
+     - masked key match, highest-priority pick of slot and spill reads
+   * - Ring node
+     - ``cls_slice_ctrl``
+     - ring node, registers, mask copies, staging words, write handshake
+   * - Resets
+     - ``cls_reset_sync`` (3)
+     - core reset on core_clk, ring reset on ring_clk, core reset on ring_clk
+
+Hash
+----
+
+Each tuple ANDs the 112-bit key with its mask and forms 35 parity bits, each
+over the masked key ANDed with one row of an H3 matrix. The rows are derived
+at elaboration from a fixed seed by the function ``h3_row`` in ``cls_pkg``,
+which the reference model imports, so the RTL and the model use the same bits.
+The matrix depends on the tuple number within the slice. The outputs give the
+Bloom row (7 bits), three bit numbers (6 bits each), the rule bank (2 bits)
+and the bank row (8 bits). The exact definition is in Irwell-CLS interface,
+section Hash.
+
+A row selects about half of the 112 key bits, so the hash is about 8 x 35 x 55
+two-input XORs, roughly 60% of the slice. The cell count therefore scales
+almost linearly with ``TUPLES``. Every key bit reaches about 140 XOR inputs
+through the eight mask ANDs, which takes a buffer tree from S0.
+
+Bloom test
+----------
+
+Tuple t uses Bloom SRAM t/2 at address {t mod 2, Bloom row}. Even tuples read
+in s1 and odd tuples in s2. The bit numbers come from H, so a 3:8 predecode
+and an AND2 produce the three one-hot selects while the SRAM is still reading.
+The read data then passes only an AND and a 64-input OR, and the hit needs all
+three bits. The one-hot selects are not registered, because 1,536 select flops
+would not fit in the Bloom channel and would save no time. A disabled tuple
+does not read its SRAM and its hit is forced low, so an unwritten SRAM word
+never reaches the scheduler. With ``TUPLES`` above 8 a fifth Bloom SRAM is
+added (``BLOOM_SRAMS`` = (``TUPLES`` + 1) / 2).
+
+Verify scheduler
+----------------
+
+The scheduler takes the candidates of a lookup in s4 and gives each its bank
+and row from H. The first two candidates of a bank, in tuple order, take the
+bank's slot 0 and slot 1 reads in s5 and s6. The third and fourth enter a
+four-entry spill queue and are read in s7 or s8, in a bank cycle that no slot
+read and no pending rule write claims. Any further candidate, an entry that
+finds the queue full, and an entry still unread at the end of s8 set the
+lookup's overflow bit. At most two spill entries per bank are admitted,
+because a third could never be read within its window. The exact rules are in
+Irwell-CLS interface, section Verify scheduler.
+
+Rule banks, compare and pick
+----------------------------
+
+A rule word holds the masked key (bits 111:0), a valid bit (112), the tuple
+number (116:113) and the priority (127:117). A candidate matches when the word
+is valid, the tuple number is the candidate's and the masked key is equal. The
+masked key of each slot is formed from the carried key and a second copy of
+the masks that sits beside the rule banks, and it is registered ahead of the
+compare. Slot results merge in s7 and s8, spill results in s9 and s10, into
+separate registers. The pick keeps the highest priority, then the lowest
+rule index {bank, row}.
+
+Ring node
+---------
+
+``cls_slice_ctrl`` holds the ring node (``cls_ring_node``), the two mask
+copies, the eight 16-bit staging words, the ring copy of the tuple enables and
+the handshake that posts enable, Bloom and rule writes to the core domain. The
+masks are ring-domain registers without reset. They are quasi-static into the
+core, which is allowed because software changes a mask only while its tuple is
+disabled and drained. The rule write staging sits in the rule channels, next
+to the banks it writes.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Place
+     - Content
+   * - K0 intake
+     - west end of the spine
+     - key register, key guard after the core reset
+   * - K1 and R1 stations
+     - middle of the spine, where the four slice corners meet
+     - key to the east slices, west slice results to RS
+   * - RS and resolve
+     - east column
+     - four slice results, highest priority with ties to the lower slice
+       number, OR of the overflow bits
+   * - Action table
+     - east column, 2 ``cls_sram_2048x39``
+     - 4,096 actions of 39 bits, rule index bit 11 selects the SRAM
+   * - Tag delay
+     - spine and east column
+     - 16 stages, the tag never enters a slice
+   * - Result register
+     - east column, beside the east edge
+     - 69-bit result and its valid
+   * - Counters
+     - east column
+     - 48-bit hit and overflow counters in the core domain
+   * - Top ring node
+     - south end of the east column
+     - ``cls_top_ctrl``, action staging, action write, counter snapshot,
+       status
+   * - Resets
+     - middle of the spine
+     - three ``cls_reset_sync``, as in the slice
+
+A lookup without a hit reads no action and returns an action of zero, so the
+action SRAM address is never unknown. The rule index of a hit is
+{slice[1:0], bank[1:0], row[7:0]}, so the north slices use the first action
+SRAM and the south slices the second.
+
+Floorplan
+=========
+
+The die is a rectangle of about 2:1 with its long axis west to east. The
+spine runs along it between the two slice rows. The north slices are placed at
+R0 and the south slices at MX, mirrored about the spine, so all slices have
+their pins on the spine-facing edge. Keys enter at the west edge and results
+leave at the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Size and place
+   * - Slice
+     - about 215 x 110 um, set from the first trial placement at 53%
+       utilization (cells, taps and macros over the core)
+   * - Die
+     - about 508 x 245 um (2.07:1), the slices in the four corners west of
+       the east column, flush with the die edges
+   * - Channel between west and east slices
+     - 12 um, ring_clk, resets and ring from the south edge, scan from the
+       north edge
+   * - Spine
+     - about 25 um tall, the full length between the rows
+   * - East column
+     - about 66 um wide, the two action SRAMs upright and centred on the
+       spine, their pins facing a shared logic channel
+   * - Layers
+     - slices M1 to M5, top signals M2 to M7 (over the slices on M6 and M7),
+       power mesh on M8 and M9
+
+Macro areas
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 15 15 15
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Per slice
+     - Per die
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 702
+     - 4
+     - 16
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 1,404
+     - 4
+     - 16
+   * - fakeram7_2048x39
+     - 20.33 x 166.6
+     - 3,387
+     -
+     - 2
+
+The slice macros take 4 x 702 + 4 x 1,404 = 8,427 um2.
+
+Slice outline
+-------------
+
+A scan flop (SDFHx1) takes 0.36 um2 and the smallest XOR 0.13 um2, so a cell
+of this design, mostly hash XORs, averages about 0.16 um2. The outline of
+215 x 110 um is 23,650 um2. At 53% it holds 12,535 um2 of cells, taps and
+macros. Without the macros (8,427 um2) and about 130 um2 of tap and end cap
+cells, 3,980 um2 remain, which is about 25,000 cells. The outline therefore
+holds the planned 25,000 placed cells. Scan, the clock tree and timing repair
+are expected to add 10 to 15% to the synthesized count, and that growth has to
+stay inside the same 25,000. The outline is set from the first trial placement
+and is frozen with the RTL.
+
+Inside a slice the macros form a wall along the outer edge. The Bloom SRAMs
+stand in pairs, one above the other (2 x 42 um = 84 um, the height of a rule
+bank), so the wall has six columns of equal height: two Bloom columns in the
+west and the four rule banks to the east. Neighbouring columns face each other
+(MY, then R0) across a 14 um channel that holds their bit test or compare
+logic, which gives one Bloom channel and two rule channels. The macros have a
+2 um halo. The wall is 6 x 16.72 + 3 x 14 + 2 x 4 (back-to-back halos) +
+2 x 2 (end halos), about 154 um wide, and stands at the east end of the slice.
+The height left along the spine edge is 110 - 84 - 2 x 2 = 22 um, which forms
+the logic band.
+
+The hash sits in the western logic area (about 61 x 110 um) beside the key
+pins, the scheduler in the middle of the band, and the pick logic at the east
+end of the band beside the result pins. Soft blockages keep plain logic out of
+the channel mouths until detailed placement. The macros block M1 to M4 and M5
+is vertical, so west to east nets cross the band. Forming the masked
+keys in the west would send about 640 nets across it. The masks are therefore
+kept a second time beside the rule banks, written by the same ring accesses,
+and only the key crosses.
+
+The 184 slice pins (key 113, result 24, ring 34, clocks and resets 4, scan 9)
+lie on the spine-facing edge, which is the south edge in the slice's own
+frame. MX keeps the order of pins along x, so one pin order serves both rows.
+The key pins take the western part of the edge and the result pins the
+eastern part, which follows the direction of flow in the spine for both the
+west and the east slices. The ring and scan pins sit between them.
+
+Die
+---
+
+The die is 2 x 110 + 25 = 245 um tall and 2 x 215 + 12 + 66 = 508 um wide.
+The channel between the west and east slices is the 12 um that the
+requirements allow. It carries about 40 nets from the south edge and 9 from
+the north edge, against more than 500 vertical tracks on M3, M5 and M7.
+
+The spine is 25 um tall, which gives about 390 tracks on M6 and 520 on M4.
+Its widest section, just east of the middle, carries the key to the east
+slices (113 nets), the tag (16) and the two west results from R1 to RS (48).
+The remaining room holds K0, K1, R1, the tag stages and the buffers of the key
+bus.
+
+The two action SRAMs stand side by side in the east column, the western one at
+MY and the eastern one at R0, so that their pins face a logic channel of about
+17 um between them (66 - 2 x 20.33 - 4 x 2 um of halo). Centred on the spine,
+each SRAM spans about 39 to 206 um of the die height, and about 37 um at the
+north and south ends of the column hold RS, the resolve, the counters and the
+top ring node. The result register sits beside the east edge at the spine,
+and the result nets reach the east edge pins over the eastern SRAM on M6.
+
+Timing budgets
+==============
+
+The slow corner is SS at 0.63 V and 100 C, where the cycle is 833 ps. Setup
+uncertainty is 25 ps and hold uncertainty 8 ps, and timing carries 5% OCV.
+
+.. list-table:: Flop to flop at SS (estimate)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Cycle
+     - 833
+   * - Setup uncertainty
+     - -25
+   * - OCV at 5% on clock and data
+     - about -40
+   * - Clock to output of an LVT scan flop (SDFHx1)
+     - -70 to -90
+   * - Setup of the capturing flop
+     - -25
+   * - Left for logic and wire
+     - about 660
+
+A fakeram read takes 218 ps in the kit's typical-only view. A 10% derate for
+the missing slow corner makes it 240 ps, so about 515 ps remain after an SRAM
+(833 - 25 - 240 - 25 - about 28 of OCV). That pays for the bit test after a
+Bloom read and the 112-bit compare after a rule read. The selects of the bit
+test are ready about 150 ps after the clock, before the read data, and the
+masked key is registered ahead of its compare for the same reason.
+
+The hash is the longest logic after a flop. A parity over about 55 bits is six
+levels of XOR2 after the mask AND, inside the 660 ps with the fan-out tree of
+the key.
+
+Flops and clock buffers are LVT, because SLVT flops alone would take 15 to 20%
+of the cells. SLVT goes to the hash trees and the paths after the SRAMs,
+within the limit of 28% of the cells.
+
+Spine hops
+----------
+
+K0 to K1 and R1 to RS each span about 220 um of buffered M6. With clock OCV
+each hop is estimated at about 325 ps, which leaves about 335 ps of the
+660 ps. The other top segments are short. K0 feeds the key pins of the west
+slices at the west end, K1 feeds those of the east slices just east of the
+middle, the west result pins end at R1, and the east result pins end beside
+the east column.
+
+Slice ports
+-----------
+
+Slice inputs go straight to a flop and slice outputs come from a flop. The
+slice budget gives the outside of the slice 60% of the period on each port (500
+ps of 833 ps on the core_clk ports, 3.0 ns of 5.0 ns on the ring_clk ports) and
+keeps 40% inside for the wire and buffers between the pin and the first or last
+flop. The 500 ps outside cover the clock to output of a top flop and its
+segment to the pin. The longest such segment is about 60 um (K1 to the key pins
+of the east slices), so the same budget holds in all four placed contexts
+(estimate). The budget assumes that the slice port flops and the top flops see
+the same clock (section Clocking) and is confirmed by flat timing of both
+levels.
+
+Top ports
+---------
+
+The key inputs have an input delay of 375 ps, because the parser is adjacent,
+so 833 - 375 - 25 = 433 ps remain to K0 less its setup, plus the insertion
+delay of K0. The results have an output delay of 415 ps into 10 fF, because
+the packet editor sits across a channel, so 833 - 415 - 25 = 393 ps remain
+from the edge at the ``core_clk`` port to the result pins. With about 80 ps of
+clock to output and about 60 ps for the output drive and OCV (estimates), the
+clock must reach the result register within about 250 ps. The ring ports have
+2.0 ns in and out against 5.0 ns.
+
+Clocking
+========
+
+``core_clk`` (0.833 ns) and ``ring_clk`` (5.0 ns) are asynchronous. In the
+``shift`` mode both run at 10 ns with ``scan_en`` high. The two clock ports are
+on the south edge. ``ring_clk`` enters at the channel between the south
+slices. ``core_clk`` enters below the east column, where an early branch
+drives the result register to meet the output budget above, and the main
+trunk runs west along the spine to the stations, K0 and the slice clock pins.
+The paths into the result register lose the difference between the early
+branch and the main tree. Only the action read data and the registered resolve
+fields feed that register, so the 515 ps after the SRAM leave room for it. The
+insertion delay at K0 adds to the key input budget and is paid for with hold
+buffers on the key inputs at FF, where the input delay is 0 ns.
+
+Each slice has its own tree. The top's tree gives the clock pins of a slice
+an early arrival equal to the slice's insertion delay, taken from the slice
+timing views, so that flops on either side of a slice port see the same clock.
+The same applies to ``ring_clk``. The SRAM clock pins are taken off the macro
+tree and hung on the register tree, so an SRAM read starts with the flops
+that launch its address.
+
+Registers with a common enable (masks, stations, key stages) are gated by
+``cls_clock_gate``, which wraps ``ICGx1_ASAP7_75t_L`` and takes ``scan_en`` as
+its test enable, so gated flops shift in the ``shift`` mode.
+
+Only synchronizers and the held data of the write handshakes cross between the
+clocks. The data is held stable in the sending domain for the whole handshake,
+and the constraints bound those paths in delay with their reason.
+
+Resets
+------
+
+Each level synchronizes both raw resets itself with ``cls_reset_sync``:
+``core_rst_n`` on ``core_clk``, ``ring_rst_n`` on ``ring_clk``, and
+``core_rst_n`` on ``ring_clk`` for the ring node's view of the core. The
+synchronizer has two flops with an asynchronous clear, followed by two flops
+without reset. Its output therefore asserts after two or three clock edges and
+releases after four, and both edges are synchronous and timed. All other flops
+take a synchronous reset from these outputs or have no reset, so all flops
+except the synchronizers can be a scan flop, and a reset does not disturb
+shifting. The top's synchronizers sit at the middle of the spine, 300 to 400 um
+of routing from their farthest loads, and the reset nets are timed as data
+paths in one cycle. What each reset does, its minimum length and the first
+accepted key and frame after it are given in Irwell-CLS interface, section
+Resets.
+
+Power
+=====
+
+The slices use M1 to M5, with M2 followpins and vertical M5 straps that also
+cross the M4 supply pins of the SRAMs. The M5 straps are the slice's supply
+pins. The top routes signals on M2 to M7 and carries its mesh on M8 and M9,
+joined by via stacks to the slice straps and to its own rails. The supply is
+fed at one point on each M9 strap under a bump, and the bumps of each rail are
+50 um apart, which gives about 10 x 5 bump sites per rail over the die.
+
+The static IR drop limit of 3% per rail is shared between the levels, since
+their drops add: 2.0% in the top, down to the slice pins, and 1.0% inside a
+slice. An estimate with one feed point per bump gives about 1.8% in the top.
+IR analysis uses 1.0 mW for each 256x64, 1.6 mW for each 256x128 and 2.2 mW
+for each 2048x39 macro, which is 10.4 mW of macros in each slice and 46 mW of
+macros in the die. The logic power comes from the activity of the testbench's
+sustained workload run.
+
+Scan
+====
+
+Scan chains are split by clock, so no chain crosses domains. A slice has three
+``core_clk`` chains (0 to 2) and one ``ring_clk`` chain (3). The top has four
+chains of the same split. Each top chain runs from ``scan_in[c]`` on the north
+edge through the four slices in the order NW, NE, SW, SE to ``scan_out[c]``,
+and the top flops of its clock are stitched into it by location. The scan
+outputs are gated by ``scan_en``, so they are constant in the ``func`` mode. In
+the RTL the slice drives its scan outputs low and the top only connects the
+slices in order. Flops are swapped to scan flops after the floorplan and the
+chains are stitched by location after global placement. Shift runs at 10 ns on
+both clocks, with 3.0 ns of input and output delay on the timed ports.
+
+Sizing
+======
+
+``TUPLES`` = 8 is the planned value. The architecture accepts 6 to 10 once
+synthesis gives the area, and the value is then set to the one whose slice
+comes nearest 25,000 cells. The measured counts are in the run records.
+Throughput stays at one lookup every two cycles and capacity scales as
+4 x ``TUPLES`` tuples. The macro count is 30 for 6 tuples, 34 for 7 or 8 and
+38 for 9 or 10.
+
+Rule collisions
+===============
+
+A rule of tuple t is stored at the bank and row that the hash of its masked key
+gives, in the slice that holds tuple t, and nowhere else. All tuples of a
+slice share its 1,024 rule words. Two rules collide when they need the same
+word. This happens for two masked keys of one tuple whose hashes agree in bank
+and row, and for rules of two tuples of one slice whose hashes land on the same
+word. Only one of them can be stored. A packet that matches the other rule is
+misclassified without notice. It comes out as a miss, or as a hit on a
+lower-priority rule, and with overflow = 0.
+
+This is an open capacity limit of the plan, and the design as planned keeps
+one location per rule. Software must detect a collision when it builds the
+tables. It may then place the colliding rule in another tuple with the same
+mask, in the same slice or another one, since each tuple number has its own
+H3 matrix and each slice its own banks. Otherwise the rule is left to the slow
+path, which then has to receive every packet that the rule can match, because
+the hardware does not send those packets there. Bloom bits of a rule that is
+not placed only add candidate reads.
+
+With uniform hashing, the share of rules that cannot take their single
+location grows quickly with the number of rules in a slice (estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rules in one slice
+     - Expected words used
+     - Rules not placed
+   * - 128
+     - 120
+     - 6%
+   * - 256
+     - 227
+     - 11%
+   * - 512
+     - 403
+     - 21%
+   * - 1,024
+     - 648
+     - 37%
+
+The 1,024 masked keys of a slice are therefore a bound that the plan does not
+reach. Any change of the architecture to relieve this goes through a design
+review first.
+
+Verification and sign-off
+=========================
+
+A SystemVerilog reference model (package ``cls_model_pkg``) and this
+specification come before the RTL. One self-checking top testbench (module
+``cls_tb``, design instance ``dut``) is written from the specification by an
+engineer other than the RTL's author. It drives keys and ring frames on both
+clocks at their periods, predicts each result from the model, and asserts the
+mask rule of Irwell-CLS interface. It prints ``FIGURE cycles_per_lookup``,
+``FIGURE latency_cycles`` (largest in the run) and
+``FIGURE latency_spread_cycles`` (largest minus smallest). The slice is tested
+where it stands, through the top testbench. The runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``workload``
+     - a key in each second cycle without gaps, over loaded tables,
+       throughput and latency figures, activity for power
+   * - ``spacing``
+     - keys at spacings 2, 3 and 4 where the older lookup spills and both
+       lookups match
+   * - ``priority``
+     - priority and index ties inside a slice and across slices
+   * - ``spill``
+     - three to six candidates in one bank, a full spill queue, overflow
+   * - ``table_write_load``
+     - posted writes at full load with spilling traffic, write completion
+       time against 256 cycles
+   * - ``ring_access``
+     - reads and writes of every node, accesses to a busy node, malformed
+       runs, hop counts beyond the classifier
+   * - ``mask_change``
+     - disable, drain, mask change and enable of tuples during traffic
+   * - ``reset_core``
+     - core reset alone in mid-traffic and in each cycle of a pending write
+       and a snapshot, first key after release
+   * - ``reset_ring``
+     - ring reset alone in mid-traffic and in each cycle of a pending write,
+       first frame after release
+   * - ``reset_both``
+     - both resets together from a random start state
+   * - ``reset_frame``
+     - ring reset asserted and released in each word of a frame, then normal
+       accesses
+   * - ``four_state``
+     - lookups after reset with tuples and tables partly unwritten
+
+Sign-off is the installed sign-off command, configured for ``cls_slice`` and
+for ``cls_top``. It checks the testbench on the RTL and the netlists, coverage
+and mutants, equivalence, clock-domain crossings, timing in both modes at both
+corners with extracted parasitics, port budgets, electrical rules, layout, the
+power grid, static IR drop, DRC and LVS. The project adds short scripts of its
+own for what the command does not measure:
+
+- a scan shift simulation through every chain of both levels,
+- a short four-state simulation in which no control output is unknown after
+  reset,
+- flat timing across both levels in both modes at SS and FF, with the slice
+  budgets as handed over,
+- the 18-cycle latency measured by the testbench on the gate-level netlist,
+- slice utilization, channel width, the SLVT share of at most 28%, and the
+  floorplan and scan targets (keep-outs, pin sides, macro orientation, chains,
+  routing layers).
+
+None of these runs has been made at the time of writing.
