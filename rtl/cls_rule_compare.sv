@@ -1,0 +1,71 @@
+module cls_rule_compare
+  import cls_pkg::*;
+(
+  input  logic clk,
+  input  logic scan_en,
+  input  logic read,
+  input  logic read_spill,
+  input  logic [$clog2(TUPLES)-1:0] read_tuple,
+  input  logic [7:0] read_row,
+  input  logic [KEY_BITS-1:0] key_own,
+  input  logic [KEY_BITS-1:0] key_spill,
+  input  logic [TUPLES-1:0][KEY_BITS-1:0] mask,
+  input  logic [127:0] word,
+  output logic match,
+  output logic match_spill,
+  output logic [PRIORITY_BITS-1:0] rule_priority,
+  output logic [7:0] row
+);
+
+  localparam int TUPLE_BITS = $clog2(TUPLES);
+  localparam int WORD_TUPLE_BITS = RULE_PRIORITY_LSB - RULE_TUPLE_LSB;
+
+  logic clk_read;
+  logic [KEY_BITS-1:0] mask_select;
+  logic [KEY_BITS-1:0] masked_key;
+  logic read_done;
+  logic tag_spill;
+  logic [TUPLE_BITS-1:0] tag_tuple;
+  logic [7:0] tag_row;
+  logic word_match;
+
+  // masked key of the read, taken with the address
+  always_comb begin
+    mask_select = '0;
+    for (int t = 0; t < TUPLES; t++) begin
+      mask_select = mask_select | (mask[t] & {KEY_BITS{read_tuple == TUPLE_BITS'(t)}});
+    end
+  end
+
+  cls_clock_gate u_gate (
+    .clk(clk),
+    .enable(read),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    masked_key <= (read_spill ? key_spill : key_own) & mask_select;
+    tag_spill <= read_spill;
+    tag_tuple <= read_tuple;
+    tag_row <= read_row;
+  end
+
+  always_ff @(posedge clk) begin
+    read_done <= read;
+  end
+
+  // compare against the word read
+  assign word_match = read_done
+                    && word[RULE_VALID_BIT]
+                    && word[RULE_PRIORITY_LSB-1:RULE_TUPLE_LSB] == WORD_TUPLE_BITS'(tag_tuple)
+                    && word[KEY_BITS-1:0] == masked_key;
+
+  always_ff @(posedge clk) begin
+    match <= word_match;
+    match_spill <= tag_spill;
+    rule_priority <= word[RULE_PRIORITY_LSB+:PRIORITY_BITS];
+    row <= tag_row;
+  end
+
+endmodule
