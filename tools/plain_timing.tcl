@@ -1,0 +1,1 @@
+set_signoff_aim -off
