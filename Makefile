@@ -1,0 +1,186 @@
+NUM_THREADS ?= 8
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := slice
+
+SHELL = /bin/bash
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# platform
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+LVT_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SLVT_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+SLICE_MACROS = fakeram_256x64 fakeram_256x128
+TOP_MACROS = fakeram7_2048x39
+
+export PLATFORM_DIR NUM_THREADS
+export FLOW_DIR = $(CURDIR)/flow
+export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# sources
+RTL_FILES = rtl/cls_pkg.sv $(filter-out rtl/cls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# content stamps
+# A stamp holds the hash of its inputs and settings, and is rewritten only when
+# that hash changes, so a stage reruns when the content of what it reads
+# changes, never for a newer date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+timed = start=$$(date +%s); $(1); echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(@D)/runtimes.txt
+
+# slice
+SLICE = $(BUILD)/cls_slice
+SLICE_ENV = DESIGN_NAME=cls_slice RESULTS_DIR=$(SLICE) REPORTS_DIR=$(SLICE)/reports \
+  SDC_FILE=constraints/cls_slice.func.sdc \
+  LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)" \
+  ADDITIONAL_LEFS="$(SLICE_MACROS:%=$(LEF_DIR)/%.lef)" \
+  SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5
+SLICE_SETTINGS = $(SLICE_ENV) $(PLATFORM_DIR)
+
+.PHONY: abstract-slice synth-slice floorplan-slice pdn-slice scan-swap-slice place-slice scan-stitch-slice detail-place-slice image-slice slice
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_1_floorplan.odb
+pdn-slice: $(SLICE)/2_2_pdn.odb
+scan-swap-slice: $(SLICE)/2_3_scan_swap.odb
+place-slice: $(SLICE)/3_1_place.odb
+scan-stitch-slice: $(SLICE)/3_2_scan_stitch.odb
+detail-place-slice: $(SLICE)/3_3_detail_place.odb
+image-slice: doc/images/cls_slice_placed.png
+abstract-slice: $(SLICE)/cls_slice.lef
+slice: detail-place-slice
+
+$(SLICE)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_slice.func.sdc FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/1_synth.v: $(SLICE)/synth.stamp
+	@mkdir -p $(SLICE)/reports $(SLICE)/logs
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" $(call synthesize,$(SLICE)/logs/1_synth.log))
+
+$(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v flow/slice/floorplan.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/floorplan.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/floorplan.tcl,$(SLICE)/logs/2_1_floorplan.log))
+
+$(SLICE)/pdn.stamp: $(SLICE)/2_1_floorplan.odb flow/slice/pdn.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/2_2_pdn.odb: $(SLICE)/pdn.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/pdn.tcl,$(SLICE)/logs/2_2_pdn.log))
+
+$(SLICE)/scan_swap.stamp: $(SLICE)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/2_3_scan_swap.odb: $(SLICE)/scan_swap.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/scan_swap.tcl,$(SLICE)/logs/2_3_scan_swap.log))
+
+$(SLICE)/place.stamp: $(SLICE)/2_3_scan_swap.odb flow/slice/place.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/3_1_place.odb: $(SLICE)/place.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/place.tcl,$(SLICE)/logs/3_1_place.log))
+
+$(SLICE)/scan_stitch.stamp: $(SLICE)/3_1_place.odb flow/slice/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/3_2_scan_stitch.odb: $(SLICE)/scan_stitch.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/scan_stitch.tcl,$(SLICE)/logs/3_2_scan_stitch.log))
+
+$(SLICE)/detail_place.stamp: $(SLICE)/3_2_scan_stitch.odb flow/slice/detail_place.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/3_3_detail_place.odb: $(SLICE)/detail_place.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/detail_place.tcl,$(SLICE)/logs/3_3_detail_place.log))
+
+# Abstract and slow-corner timing model of the placed slice, which the top's
+# floorplan and placement use until the routed views exist.
+$(SLICE)/abstract.stamp: $(SLICE)/3_3_detail_place.odb flow/slice/abstract.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE)/cls_slice.lef: $(SLICE)/abstract.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) ABSTRACT_SOURCE=3_3_detail_place $(call layout,flow/slice/abstract.tcl,$(SLICE)/logs/abstract.log))
+$(SLICE)/cls_slice_ss.lib: $(SLICE)/cls_slice.lef
+
+# picture of the placed slice, drawn by OpenROAD from the DEF
+$(SLICE)/image.stamp: $(SLICE)/3_3_detail_place.odb flow/image.tcl FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+doc/images/cls_slice_placed.png: $(SLICE)/image.stamp
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SLICE_MACROS:%=$(LEF_DIR)/%.lef)" \
+	  DEF_FILE=$(SLICE)/3_3_detail_place.def IMAGE_FILE=$@ \
+	  openroad -no_splash -exit flow/image.tcl > $(SLICE)/logs/image.log 2>&1
+
+# top
+# Synthesis keeps the slice a black box. Layout reads the slice's abstract
+# and timing model.
+TOP = $(BUILD)/cls_top
+TOP_DIRS = DESIGN_NAME=cls_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
+  SDC_FILE=constraints/cls_top.func.sdc
+TOP_ENV = $(TOP_DIRS) LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)"
+TOP_LAYOUT_ENV = $(TOP_DIRS) \
+  LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_ss.lib" \
+  ADDITIONAL_LEFS="$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef" \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
+TOP_SETTINGS = $(TOP_LAYOUT_ENV) $(PLATFORM_DIR)
+
+.PHONY: synth-top floorplan-top pdn-top scan-swap-top place-top scan-stitch-top detail-place-top image-top top
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_1_floorplan.odb
+pdn-top: $(TOP)/2_2_pdn.odb
+scan-swap-top: $(TOP)/2_3_scan_swap.odb
+place-top: $(TOP)/3_1_place.odb
+scan-stitch-top: $(TOP)/3_2_scan_stitch.odb
+detail-place-top: $(TOP)/3_3_detail_place.odb
+image-top: $(TOP)/cls_top_placed.png
+top: detail-place-top
+
+$(TOP)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_top.func.sdc FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/1_synth.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	@echo "$(notdir $@)"; $(call timed,$(TOP_ENV) SYNTH_BLACKBOXES=cls_slice RTL_FILES="$(RTL_FILES)" $(call synthesize,$(TOP)/logs/1_synth.log))
+
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_ss.lib flow/top/floorplan.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log))
+
+$(TOP)/pdn.stamp: $(TOP)/2_1_floorplan.odb flow/top/pdn.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/2_2_pdn.odb: $(TOP)/pdn.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_2_pdn.log))
+
+$(TOP)/scan_swap.stamp: $(TOP)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/2_3_scan_swap.odb: $(TOP)/scan_swap.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/scan_swap.tcl,$(TOP)/logs/2_3_scan_swap.log))
+
+$(TOP)/place.stamp: $(TOP)/2_3_scan_swap.odb flow/top/place.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/3_1_place.odb: $(TOP)/place.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/3_1_place.log))
+
+$(TOP)/scan_stitch.stamp: $(TOP)/3_1_place.odb flow/top/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/3_2_scan_stitch.odb: $(TOP)/scan_stitch.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/scan_stitch.tcl,$(TOP)/logs/3_2_scan_stitch.log))
+
+$(TOP)/detail_place.stamp: $(TOP)/3_2_scan_stitch.odb flow/slice/detail_place.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/3_3_detail_place.odb: $(TOP)/detail_place.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/detail_place.tcl,$(TOP)/logs/3_3_detail_place.log))
+
+$(TOP)/image.stamp: $(TOP)/3_3_detail_place.odb flow/image.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP)/cls_top_placed.png: $(TOP)/image.stamp
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef" \
+	  DEF_FILE=$(TOP)/3_3_detail_place.def IMAGE_FILE=$@ \
+	  openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image.log 2>&1
