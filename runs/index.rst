@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS
+(0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, hold at FF, in
+the functional mode. "Predicted" slack is the router's forecast of the
+sign-off timer, used from placement on; "estimate" is the plain placement
+estimate. Area is the standard-cell area without macros and taps.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_first_placement
