@@ -27,7 +27,7 @@ package cls_model_pkg;
   } candidate_t;
 
   typedef struct packed {
-    longint lookup;
+    longint start;
     int candidate;
   } spill_entry_t;
 
@@ -95,7 +95,7 @@ package cls_model_pkg;
     endfunction
   endclass
 
-  // Cycles here are top cycles, the count used by key_in. A lookup keyed in
+  // cycles here are top cycles, the count used by key_in. A lookup keyed in
   // cycle k is in slice stage sN in cycle k + offset + N, offset 2 in the
   // west slices (0, 2) and 3 in the east slices (1, 3).
   class slice_scheduler;
@@ -134,7 +134,7 @@ package cls_model_pkg;
       foreach (state.queue[i]) begin
         spill_entry_t entry;
         entry = state.queue[i];
-        if (lookups[entry.lookup].candidates[entry.candidate].bank == bank && (entry.lookup + 7 == cycle || entry.lookup + 8 == cycle))
+        if (lookups[entry.start].candidates[entry.candidate].bank == bank && (entry.start + 7 == cycle || entry.start + 8 == cycle))
           return 1;
       end
       return 0;
@@ -159,7 +159,7 @@ package cls_model_pkg;
       return best;
     endfunction
 
-    // One single write per branch. The write can only take a cycle in which
+    // one single write per branch. The write can only take a cycle in which
     // the bank has no own read, and it changes nothing unless it displaces a
     // spill read, so a branch starts only there.
     function void open_branches();
@@ -218,9 +218,9 @@ package cls_model_pkg;
         foreach (state.queue[q]) begin
           spill_entry_t entry;
           entry = state.queue[q];
-          if (lookups[entry.lookup].candidates[entry.candidate].bank == bank && (entry.lookup + 7 == cycle || entry.lookup + 8 == cycle)) begin
+          if (lookups[entry.start].candidates[entry.candidate].bank == bank && (entry.start + 7 == cycle || entry.start + 8 == cycle)) begin
             taken[q] = 1'b1;
-            state.read[entry.lookup][entry.candidate] = 1'b1;
+            state.read[entry.start][entry.candidate] = 1'b1;
             break;
           end
         end
@@ -230,8 +230,8 @@ package cls_model_pkg;
       foreach (state.queue[q]) begin
         if (taken[q])
           continue;
-        if (state.queue[q].lookup + 8 == cycle) begin
-          state.overflow[state.queue[q].lookup] = 1'b1;
+        if (state.queue[q].start + 8 == cycle) begin
+          state.overflow[state.queue[q].start] = 1'b1;
           continue;
         end
         kept.push_back(state.queue[q]);
@@ -252,7 +252,7 @@ package cls_model_pkg;
             state.overflow[lookup.start] = 1'b1;
             continue;
           end
-          entry.lookup = lookup.start;
+          entry.start = lookup.start;
           entry.candidate = i;
           state.queue.push_back(entry);
         end
@@ -410,14 +410,14 @@ package cls_model_pkg;
       return key & masks[slice][tuple];
     endfunction
 
-    // The lookup sees masks, enables, Bloom words and rules as they are at
+    // the lookup sees masks, enables, Bloom words and rules as they are at
     // this call. Actions are read when its result is popped.
     function void key_in(longint cycle, logic [127:0] key);
       lookup_record record;
       if (have_key && cycle < last_key_cycle + 2)
         $error("model: key in cycle %0d is less than two cycles after the key in cycle %0d", cycle, last_key_cycle);
       if (cycle <= horizon)
-        $error("model: key in cycle %0d given after the model was told that cycle %0d had passed", cycle, horizon + 1);
+        $error("model: key in cycle %0d given after the model was told that cycle %0d had passed", cycle, horizon);
       have_key = 1;
       last_key_cycle = cycle;
       if (cycle > horizon)
@@ -467,7 +467,7 @@ package cls_model_pkg;
         schedulers[s].advance(record.key_cycle + schedulers[s].offset + 8, horizon);
     endfunction
 
-    // Calling this says that every key before cycle now has been given.
+    // calling this says that every key before cycle now has been given.
     function bit result_available(longint now);
       if (now > now_seen)
         now_seen = now;
@@ -508,9 +508,13 @@ package cls_model_pkg;
       int count [SLICES];
 
       last_alternatives.delete();
-      if (pending.size() == 0 || pending[0].key_cycle + LATENCY > now_seen) begin
-        $error("model: pop_result with no result available");
-        key_cycle = -1;
+      key_cycle = -1;
+      if (pending.size() == 0) begin
+        $error("model: pop_result with no lookup in flight");
+        return 'x;
+      end
+      if (pending[0].key_cycle + LATENCY > now_seen) begin
+        $error("model: pop_result before cycle %0d, when the result of the key in cycle %0d is due", pending[0].key_cycle + LATENCY, pending[0].key_cycle);
         return 'x;
       end
       record = pending.pop_front();
@@ -558,7 +562,7 @@ package cls_model_pkg;
       return last_alternatives[index];
     endfunction
 
-    // An accepted alternative replaces the popped result in the counters.
+    // an accepted alternative replaces the popped result in the counters.
     function bit accept(logic [RESULT_BITS-1:0] observed);
       if (observed === last_result)
         return 1;
@@ -572,7 +576,7 @@ package cls_model_pkg;
       return 0;
     endfunction
 
-    // Cycles as in key_in. Each cycle of the window in which the bank has no
+    // cycles as in key_in. Each cycle of the window in which the bank has no
     // own read is taken as a possible write cycle, one at a time.
     function void declare_rule_write(int slice, int bank, longint first_cycle, longint last_cycle);
       write_window_t window;

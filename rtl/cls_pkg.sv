@@ -43,8 +43,8 @@ package cls_pkg;
   function automatic logic [KEY_BITS-1:0] h3_row(input int tuple, input int out_bit);
     logic [63:0] low;
     logic [63:0] high;
-    low = hash_mix(HASH_SEED + 64'(2 * (tuple * 64 + out_bit)));
-    high = hash_mix(HASH_SEED + 64'(2 * (tuple * 64 + out_bit) + 1));
+    low = hash_mix(HASH_SEED + 64'(tuple) * 64'd128 + 64'(out_bit) * 64'd2);
+    high = hash_mix(HASH_SEED + 64'(tuple) * 64'd128 + 64'(out_bit) * 64'd2 + 64'd1);
     return {high[47:0], low};
   endfunction
 
