@@ -1,0 +1,244 @@
+# counted checks
+# A check that never ran, because one that it needs failed, counts as failed.
+CHECKS_DIR = $(BUILD)/checks
+SIGNOFF_DIR = build/signoff
+run_check = scripts/run_check.sh $(CHECKS_DIR) $(1)
+missing = for input in $(1); do test -f $$input || { echo "missing input: $$input"; exit 1; }; done
+
+include tools/equivalence.mk
+include tools/simulation.mk
+
+# $(1) check, $(2) checks it needs, $(3) make goal and settings
+define counted_check
+.PHONY: check-$(1)
+check-$(1): $(2:%=check-%)
+	@$$(call run_check,$(1)) $$(MAKE) --no-print-directory $(3)
+endef
+
+# CI
+# CI builds in a folder of its own with four threads at most.
+CI_BUILD ?= $(BUILD)/ci
+CI_THREADS ?= 4
+# mutants join from the first landing whose top testbench passes
+CI_SIGNOFF_GROUPS ?= lock,design,bench
+CI_CHECKS = signoff-top signoff-slice flow-slice placed-slice-func placed-slice-shift \
+  equivalence-slice early-slice early-top floorplan-slice
+
+# commands that come with the machine image, for CI to look for
+.PHONY: image-commands
+image-commands:
+	@echo signoff $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE) openroad yosys verilator
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_BUILD)/checks
+	@$(MAKE) --no-print-directory -k BUILD=$(CI_BUILD) NUM_THREADS=$(CI_THREADS) $(CI_CHECKS:%=check-%) || true
+	@scripts/check_summary.sh $(CI_BUILD)/checks $(CI_CHECKS)
+
+$(eval $(call counted_check,signoff-top,,ci-signoff-top))
+$(eval $(call counted_check,signoff-slice,,ci-signoff-slice))
+$(eval $(call counted_check,flow-slice,,detail-place-slice))
+$(eval $(call counted_check,placed-slice-func,flow-slice,placed-slice-func))
+$(eval $(call counted_check,placed-slice-shift,flow-slice,placed-slice-shift))
+$(eval $(call counted_check,equivalence-slice,flow-slice,equivalence-slice))
+$(eval $(call counted_check,early-slice,flow-slice,early-slice))
+$(eval $(call counted_check,early-top,,early-top))
+$(eval $(call counted_check,floorplan-slice,flow-slice,floorplan-check-slice))
+
+# sign-off of the sources, one out folder for each run
+.PHONY: ci-signoff-top ci-signoff-slice early-slice early-top
+ci-signoff-top ci-signoff-slice: ci-signoff-%:
+	signoff run signoff/cls_$*.toml --only $(CI_SIGNOFF_GROUPS) --out $(SIGNOFF_DIR)/ci_$* -j $(NUM_THREADS)
+
+# constraints and taps of the placed slice and of the synthesized top
+early-slice:
+	$(call missing,$(SLICE)/3_3_detail_place.def)
+	signoff run signoff/cls_slice.toml --early $(SLICE)/3_3_detail_place.def --out $(SIGNOFF_DIR)/ci_slice_early -j $(NUM_THREADS)
+early-top: synth-top
+	signoff run signoff/cls_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_DIR)/ci_top_early -j $(NUM_THREADS)
+
+# placed slice: endpoints, constraints, macros and supplies in each mode
+.PHONY: placed-slice-func placed-slice-shift
+placed-slice-func placed-slice-shift: placed-slice-%:
+	$(call missing,$(SLICE)/3_3_detail_place.odb)
+	$(SLICE_ENV) PLACED_DB=$(SLICE)/3_3_detail_place.odb CHECK_SDC=constraints/cls_slice.$*.sdc \
+	  $(call layout,scripts/check_placed.tcl,$(SLICE)/logs/check_placed_$*.log)
+	tail -n 4 $(SLICE)/logs/check_placed_$*.log
+
+# floorplan and scan targets, on the placed layout unless FLOORPLAN_STAGE names another
+FLOORPLAN_STAGE ?= 3_3_detail_place
+.PHONY: floorplan-check-slice floorplan-check-top
+floorplan-check-slice:
+	$(call missing,$(SLICE)/$(FLOORPLAN_STAGE).def)
+	$(SLICE_ENV) LEVEL=slice CHECK_DEF=$(SLICE)/$(FLOORPLAN_STAGE).def \
+	  $(call layout,scripts/check_floorplan.tcl,$(SLICE)/logs/check_floorplan_$(FLOORPLAN_STAGE).log)
+	grep -v -E '^(read |\[INFO|generated-by)' $(SLICE)/logs/check_floorplan_$(FLOORPLAN_STAGE).log
+floorplan-check-top:
+	$(call missing,$(TOP)/$(FLOORPLAN_STAGE).def $(SLICE)/cls_slice.lef)
+	$(TOP_LAYOUT_ENV) LEVEL=top CHECK_DEF=$(TOP)/$(FLOORPLAN_STAGE).def \
+	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/check_floorplan_$(FLOORPLAN_STAGE).log)
+	grep -v -E '^(read |\[INFO|generated-by)' $(TOP)/logs/check_floorplan_$(FLOORPLAN_STAGE).log
+
+# equivalence of the placed slice with the RTL
+EQUIVALENCE_SLICE = $(SLICE)/equivalence
+SLICE_LIBS = $(LVT_LIBS) $(SLVT_LIBS) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)
+.PHONY: equivalence-slice
+equivalence-slice:
+	$(call missing,$(SLICE)/3_3_detail_place.odb $(SLICE)/1_synth.v)
+	rm -rf $(EQUIVALENCE_SLICE)
+	mkdir -p $(EQUIVALENCE_SLICE)/inputs $(EQUIVALENCE_SLICE)/synthesis
+	$(SLICE_ENV) NETLIST_DB=$(SLICE)/3_3_detail_place.odb NETLIST_FILE=$(EQUIVALENCE_SLICE)/netlist.v \
+	  $(call layout,scripts/write_netlist.tcl,$(EQUIVALENCE_SLICE)/netlist.log)
+	tclsh scripts/remove_port.tcl $(EQUIVALENCE_SLICE)/netlist.v scan_out $(EQUIVALENCE_SLICE)/inputs/net.v
+	$(SLICE_ENV) $(SLICE_SYNTH) SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" \
+	  $(call equivalence_stages,$(abspath $(EQUIVALENCE_SLICE))/inputs/stages,$(EQUIVALENCE_SLICE)/synthesis,$(EQUIVALENCE_SLICE)/synthesis.log)
+	cmp -s $(EQUIVALENCE_SLICE)/synthesis/1_synth.v $(SLICE)/1_synth.v || \
+	  { echo "the synthesis with stages wrote another netlist than the flow's"; exit 1; }
+	$(call equivalence_reference,cls_slice,$(SLICE_LIBS),$(EQUIVALENCE_SLICE)/inputs/ref.v) > $(EQUIVALENCE_SLICE)/reference.log 2>&1
+	$(call equivalence_job,$(EQUIVALENCE_SLICE),cls_slice,$(SLICE_LIBS),$(NUM_THREADS))
+	$(call equivalence_prove,$(EQUIVALENCE_SLICE))
+
+# checks outside CI
+# They read the final layouts, netlists and parasitics, which make signoff
+# builds first, and fail with "missing input" where one is not there.
+CHECKS = slvt-share channel-width utilization-slice floorplan-slice-final floorplan-top-final \
+  scan-shift-slice scan-shift-top four-state flat-timing-func flat-timing-shift
+
+.PHONY: checks
+checks:
+	@rm -f $(CHECKS:%=$(CHECKS_DIR)/%.pass) $(CHECKS:%=$(CHECKS_DIR)/%.fail)
+	@$(MAKE) --no-print-directory -k $(CHECKS:%=check-%) || true
+	@scripts/check_summary.sh $(CHECKS_DIR) $(CHECKS)
+
+$(eval $(call counted_check,slvt-share,,slvt-share))
+$(eval $(call counted_check,channel-width,,channel-width))
+$(eval $(call counted_check,utilization-slice,,floorplan-check-slice FLOORPLAN_STAGE=6_final FLOORPLAN_CHECKS=utilization))
+$(eval $(call counted_check,floorplan-slice-final,,floorplan-check-slice FLOORPLAN_STAGE=6_final))
+$(eval $(call counted_check,floorplan-top-final,,floorplan-check-top FLOORPLAN_STAGE=6_final))
+$(eval $(call counted_check,scan-shift-slice,,scan-shift-slice))
+$(eval $(call counted_check,scan-shift-top,,scan-shift-top))
+$(eval $(call counted_check,four-state,,four-state))
+$(eval $(call counted_check,flat-timing-func,,flat-timing-func))
+$(eval $(call counted_check,flat-timing-shift,,flat-timing-shift))
+
+.PHONY: slvt-share channel-width
+slvt-share:
+	tclsh scripts/check_slvt.tcl $(SLICE)/6_final.v $(TOP)/6_final.v
+channel-width:
+	tclsh scripts/check_channel.tcl $(TOP)/6_final.def $(SLICE)/cls_slice.lef
+
+# simulations
+# The netlists default to the final ones; SCAN_SLICE_NETLIST and
+# TOP_NETLISTS (top first) can name others, such as placed ones.
+SIMULATION = $(BUILD)/simulation
+SCAN_SLICE_NETLIST ?= $(SLICE)/6_final.v
+TOP_NETLISTS ?= $(TOP)/6_final.v $(SLICE)/6_final.v
+SIMULATION_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
+  tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv
+
+$(SIMULATION)/cells.v:
+	@mkdir -p $(@D)
+	$(call cell_models,$(LVT_LIBS) $(SLVT_LIBS),$@,$(SIMULATION)/cells.log)
+
+# Chain lengths come from the flow's chain reports. A top chain holds the
+# same chain of all four slices and the top's own flops.
+chain_lengths = awk -v slice=$(SLICE)/scan_chains.txt '/^chain/ { length_of[$$2] += (FILENAME == slice ? $(2) : 1) * $$4 } \
+  END { for (chain in length_of) printf "+length%d=%d ", chain, length_of[chain] }' $(1)
+
+.PHONY: scan-shift-slice scan-shift-top four-state
+scan-shift-slice: $(SIMULATION)/cells.v
+	$(call missing,$(SCAN_SLICE_NETLIST) $(SLICE)/scan_chains.txt)
+	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_slice.v $(SCAN_SLICE_NETLIST)
+	printf '%s\n' +define+DUT=cls_slice $< $(SIMULATION)/gates_slice.v $(SIMULATION_MODELS) $(SCAN_SLICE_NETLIST) \
+	  scripts/scan_shift_tb.sv > $(SIMULATION)/scan_slice.f
+	$(call simulate,$(SIMULATION)/scan_slice.f,scan_shift_tb,$(SIMULATION)/scan_slice.log,$$($(call chain_lengths,$(SLICE)/scan_chains.txt,1)))
+scan-shift-top: $(SIMULATION)/cells.v
+	$(call missing,$(TOP_NETLISTS) $(SLICE)/scan_chains.txt $(TOP)/scan_chains.txt)
+	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_top.v $(TOP_NETLISTS)
+	printf '%s\n' +define+DUT=cls_top $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) \
+	  scripts/scan_shift_tb.sv > $(SIMULATION)/scan_top.f
+	$(call simulate,$(SIMULATION)/scan_top.f,scan_shift_tb,$(SIMULATION)/scan_top.log,$$($(call chain_lengths,$(SLICE)/scan_chains.txt $(TOP)/scan_chains.txt,4)))
+four-state: $(SIMULATION)/cells.v
+	$(call missing,$(TOP_NETLISTS))
+	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_top.v $(TOP_NETLISTS)
+	printf '%s\n' $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) scripts/four_state_tb.sv > $(SIMULATION)/four_state.f
+	$(call simulate,$(SIMULATION)/four_state.f,four_state_tb,$(SIMULATION)/four_state.log)
+
+# flat timing of the routed top with the routed slices and their parasitics
+corner_files = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(SLICE_MACROS:%=$(LIB_DIR)/%.lib) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)
+FLAT_INPUTS = $(TOP)/6_final.v $(SLICE)/6_final.v $(TOP)/6_final.spef $(SLICE)/6_final.spef
+
+.PHONY: flat-timing-func flat-timing-shift
+flat-timing-func flat-timing-shift: flat-timing-%:
+	$(call missing,$(FLAT_INPUTS))
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	TIMING_MODE=$* SDC_FILE=constraints/cls_top.$*.sdc REPORTS_DIR=$(TOP)/reports \
+	  TOP_NETLIST=$(TOP)/6_final.v SLICE_NETLIST=$(SLICE)/6_final.v \
+	  TOP_SPEF=$(TOP)/6_final.spef SLICE_SPEF=$(SLICE)/6_final.spef \
+	  SLOW_LIB_FILES="$(call corner_files,SS)" FAST_LIB_FILES="$(call corner_files,FF)" \
+	  $(call layout,scripts/flat_timing.tcl,$(TOP)/logs/flat_timing_$*.log)
+	grep -E '^(flat|FAIL)' $(TOP)/logs/flat_timing_$*.log
+
+# bad inputs
+# Each check has to fail on its own bad inputs in tests/cases, which the
+# recipes below also derive from the placed slice and the constraints.
+expect_failure = if ( $(1) ) > /dev/null 2>&1; then echo "a check passed a bad input"; exit 1; fi
+
+.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case
+cases: placed-case floorplan-case equivalence-case slvt-case channel-case
+
+# a constraint on a port that does not exist, a mode without output delays,
+# and two SRAMs on one spot beside a cell that lost its supply
+PLACED_CASE = $(BUILD)/placed_case
+placed-case:
+	$(call missing,$(SLICE)/3_3_detail_place.odb)
+	mkdir -p $(PLACED_CASE)
+	{ cat constraints/cls_slice.func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(PLACED_CASE)/nothing.sdc
+	grep -v set_output_delay constraints/cls_slice.func.sdc > $(PLACED_CASE)/unconstrained.sdc
+	$(SLICE_ENV) PLACED_DB=$(SLICE)/3_3_detail_place.odb BROKEN_DB=$(PLACED_CASE)/broken.odb \
+	  $(call layout,tests/cases/placed/break_placed.tcl,$(PLACED_CASE)/break.log)
+	$(call expect_failure,$(SLICE_ENV) PLACED_DB=$(SLICE)/3_3_detail_place.odb CHECK_SDC=$(PLACED_CASE)/nothing.sdc \
+	  $(call layout,scripts/check_placed.tcl,$(PLACED_CASE)/nothing.log))
+	$(call expect_failure,$(SLICE_ENV) PLACED_DB=$(SLICE)/3_3_detail_place.odb CHECK_SDC=$(PLACED_CASE)/unconstrained.sdc \
+	  $(call layout,scripts/check_placed.tcl,$(PLACED_CASE)/unconstrained.log))
+	$(call expect_failure,$(SLICE_ENV) PLACED_DB=$(PLACED_CASE)/broken.odb CHECK_SDC=constraints/cls_slice.func.sdc \
+	  $(call layout,scripts/check_placed.tcl,$(PLACED_CASE)/broken.log))
+	grep -h '^FAIL' $(PLACED_CASE)/nothing.log $(PLACED_CASE)/unconstrained.log $(PLACED_CASE)/broken.log | cut -c1-120
+	grep -q 'FAIL.*no_such_port matches nothing' $(PLACED_CASE)/nothing.log
+	grep -q 'FAIL.*unconstrained endpoints' $(PLACED_CASE)/unconstrained.log
+	grep -q 'FAIL macros .* overlap' $(PLACED_CASE)/broken.log
+	grep -q 'FAIL supply pin .* has no net' $(PLACED_CASE)/broken.log
+
+# a turned SRAM, soft keep-outs, a cut scan link and a signal layer above M5
+FLOORPLAN_CASE = $(BUILD)/floorplan_case
+floorplan-case:
+	$(call missing,$(SLICE)/3_3_detail_place.def)
+	mkdir -p $(FLOORPLAN_CASE)
+	tclsh tests/cases/floorplan/make_bad_def.tcl $(SLICE)/3_3_detail_place.def $(FLOORPLAN_CASE)/bad.def
+	$(call expect_failure,$(SLICE_ENV) SIGNAL_LAYERS=M2-M6 LEVEL=slice CHECK_DEF=$(FLOORPLAN_CASE)/bad.def \
+	  $(call layout,scripts/check_floorplan.tcl,$(FLOORPLAN_CASE)/check.log))
+	grep '^FAIL' $(FLOORPLAN_CASE)/check.log | cut -c1-120
+	grep -q 'FAIL macro .* in column' $(FLOORPLAN_CASE)/check.log
+	grep -q 'FAIL macro .* has no hard keep-out' $(FLOORPLAN_CASE)/check.log
+	grep -q 'FAIL chain' $(FLOORPLAN_CASE)/check.log
+	grep -q 'FAIL SIGNAL_LAYERS' $(FLOORPLAN_CASE)/check.log
+
+# the job of the placed slice with its first AND gate turned into an OR gate
+EQUIVALENCE_CASE = $(SLICE)/equivalence_case
+equivalence-case: equivalence-slice
+	rm -rf $(EQUIVALENCE_CASE)
+	cp -r $(EQUIVALENCE_SLICE) $(EQUIVALENCE_CASE)
+	sed -i '0,/^ *AND2x2_ASAP7_75t_L /s//  OR2x2_ASAP7_75t_L /' $(EQUIVALENCE_CASE)/inputs/net.v
+	$(call expect_failure,$(call equivalence_prove,$(EQUIVALENCE_CASE)))
+	grep Verdict $(EQUIVALENCE_CASE)/run.log | cut -c1-120
+
+slvt-case:
+	@mkdir -p $(BUILD)/cases
+	$(call expect_failure,tclsh scripts/check_slvt.tcl tests/cases/slvt/cls_slice.v tests/cases/slvt/cls_top.v > $(BUILD)/cases/slvt.log)
+	cat $(BUILD)/cases/slvt.log
+channel-case:
+	@mkdir -p $(BUILD)/cases
+	$(call expect_failure,tclsh scripts/check_channel.tcl tests/cases/channel/cls_top.def tests/cases/channel/cls_slice.lef > $(BUILD)/cases/channel.log)
+	cat $(BUILD)/cases/channel.log
