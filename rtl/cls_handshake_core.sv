@@ -4,6 +4,7 @@ module cls_handshake_core (
   input  logic request,
   input  logic done,
   output logic active,
+  output logic requested,
   output logic acknowledge
 );
 
@@ -25,6 +26,11 @@ module cls_handshake_core (
   // The command data is held in the ring domain and is used only while
   // the synchronized request is high.
   assign active = pending & request_sync;
+
+  // Seen and not yet done, from the cycle of the edge on. A unit that
+  // registers its grant from this runs the command in the cycle in which
+  // active would first allow it.
+  assign requested = (pending | request_edge) & request_sync;
 
   // request_seen leaves reset at one, so a request that is already high
   // when the core leaves reset is acknowledged without being executed.

@@ -34,6 +34,7 @@ module cls_ring_node (
   logic data_word;
   logic status_clear;
   logic hop_zero;
+  logic refused;
   logic accept;
   logic [15:0] header_out;
   logic [15:0] word_out;
@@ -44,16 +45,17 @@ module cls_ring_node (
   assign address_word = take & (position == AFTER_HEADER);
   assign data_word = take & (position == AFTER_ADDRESS);
 
-  // header rules
+  // header rules, only writes are refused
   assign status_clear = ~in_data[DONE_BIT] & ~in_data[REFUSED_BIT];
   assign hop_zero = (in_data[7:0] == 8'd0);
-  assign accept = header & status_clear & hop_zero & ~refuse;
+  assign refused = refuse & in_data[WRITE_BIT];
+  assign accept = header & status_clear & hop_zero & ~refused;
 
   always_comb begin
     header_out = in_data;
     if (status_clear & hop_zero) begin
       header_out[DONE_BIT] = 1'b1;
-      header_out[REFUSED_BIT] = refuse;
+      header_out[REFUSED_BIT] = refused;
     end else if (status_clear) begin
       header_out[7:0] = in_data[7:0] - 8'd1;
     end

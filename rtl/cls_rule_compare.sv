@@ -2,15 +2,21 @@ module cls_rule_compare
   import cls_pkg::*;
 (
   input  logic clk,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic read,
   input  logic read_spill,
+  input  logic [TUPLES-1:0] read_select,
   input  logic [$clog2(TUPLES)-1:0] read_tuple,
   input  logic [7:0] read_row,
   input  logic [KEY_BITS-1:0] key_own,
   input  logic [KEY_BITS-1:0] key_spill,
   input  logic [TUPLES-1:0][KEY_BITS-1:0] mask,
   input  logic [127:0] word,
+  output logic word_match,
+  output logic word_spill,
+  output logic [PRIORITY_BITS-1:0] word_priority,
+  output logic [7:0] word_row,
   output logic match,
   output logic match_spill,
   output logic [PRIORITY_BITS-1:0] rule_priority,
@@ -24,16 +30,13 @@ module cls_rule_compare
   logic [KEY_BITS-1:0] mask_select;
   logic [KEY_BITS-1:0] masked_key;
   logic read_done;
-  logic tag_spill;
   logic [TUPLE_BITS-1:0] tag_tuple;
-  logic [7:0] tag_row;
-  logic word_match;
 
   // masked key of the read, taken with the address
   always_comb begin
     mask_select = '0;
     for (int t = 0; t < TUPLES; t++) begin
-      mask_select = mask_select | (mask[t] & {KEY_BITS{read_tuple == TUPLE_BITS'(t)}});
+      mask_select = mask_select | (mask[t] & {KEY_BITS{read_select[t]}});
     end
   end
 
@@ -46,13 +49,17 @@ module cls_rule_compare
 
   always_ff @(posedge clk_read) begin
     masked_key <= (read_spill ? key_spill : key_own) & mask_select;
-    tag_spill <= read_spill;
+    word_spill <= read_spill;
     tag_tuple <= read_tuple;
-    tag_row <= read_row;
+    word_row <= read_row;
   end
 
   always_ff @(posedge clk) begin
-    read_done <= read;
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read;
+    end
   end
 
   // compare against the word read
@@ -61,11 +68,20 @@ module cls_rule_compare
                     && word[RULE_PRIORITY_LSB-1:RULE_TUPLE_LSB] == WORD_TUPLE_BITS'(tag_tuple)
                     && word[KEY_BITS-1:0] == masked_key;
 
+  assign word_priority = word[RULE_PRIORITY_LSB+:PRIORITY_BITS];
+
   always_ff @(posedge clk) begin
-    match <= word_match;
-    match_spill <= tag_spill;
-    rule_priority <= word[RULE_PRIORITY_LSB+:PRIORITY_BITS];
-    row <= tag_row;
+    if (!rst_n) begin
+      match <= 1'b0;
+    end else begin
+      match <= word_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_spill <= word_spill;
+    rule_priority <= word_priority;
+    row <= word_row;
   end
 
 endmodule

@@ -2,101 +2,69 @@ module cls_rule_pick
   import cls_pkg::*;
 (
   input  logic clk,
-  input  logic valid_s7,
-  input  logic valid_s8,
-  input  logic valid_s9,
+  input  logic scan_en,
   input  logic valid_s10,
-  input  logic [BANKS-1:0] match,
-  input  logic [BANKS-1:0] match_spill,
-  input  logic [BANKS-1:0][PRIORITY_BITS-1:0] rule_priority,
-  input  logic [BANKS-1:0][7:0] row,
+  input  logic [BANKS-1:0] best_valid,
+  input  logic [BANKS-1:0][PRIORITY_BITS-1:0] best_priority,
+  input  logic [BANKS-1:0][7:0] best_row,
   input  logic overflow,
   output logic [SLICE_RESULT_BITS-1:0] result
 );
 
-  localparam int INDEX_BITS = 10;
+  logic [BANKS-1:0][BANKS-1:0] not_below;
+  logic [BANKS-1:0] wins;
+  logic hit;
+  logic [PRIORITY_BITS-1:0] priority_value;
+  logic [1:0] bank;
+  logic [7:0] row;
+  logic clk_result;
 
-  logic [BANKS-1:0][INDEX_BITS-1:0] bank_index;
-  logic own_hit_next;
-  logic [PRIORITY_BITS-1:0] own_priority_next;
-  logic [INDEX_BITS-1:0] own_index_next;
-  logic own_hit;
-  logic [PRIORITY_BITS-1:0] own_priority;
-  logic [INDEX_BITS-1:0] own_index;
-  logic best_hit;
-  logic [PRIORITY_BITS-1:0] best_priority;
-  logic [INDEX_BITS-1:0] best_index;
-  logic spill_hit_next;
-  logic [PRIORITY_BITS-1:0] spill_priority_next;
-  logic [INDEX_BITS-1:0] spill_index_next;
-  logic spill_hit;
-  logic [PRIORITY_BITS-1:0] spill_priority;
-  logic [INDEX_BITS-1:0] spill_index;
+  // One compare for each pair of banks: not_below[c][b] for c < b. The
+  // highest priority wins, ties go to the lower bank.
+  always_comb begin
+    not_below = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < b; c++) begin
+        not_below[c][b] = best_priority[c] >= best_priority[b];
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_index[b] = {2'(b), row[b]};
+      wins[b] = best_valid[b];
+      for (int c = 0; c < BANKS; c++) begin
+        if (c < b) begin
+          wins[b] = wins[b] & ~(best_valid[c] & not_below[c][b]);
+        end else if (c > b) begin
+          wins[b] = wins[b] & ~(best_valid[c] & ~not_below[b][c]);
+        end
+      end
     end
   end
 
-  // own slots, merged in s7 and s8
-  cls_rule_merge #(
-    .INPUTS(BANKS + 1),
-    .INDEX_BITS(INDEX_BITS)
-  ) u_own_merge (
-    .match({valid_s8 & own_hit, match & ~match_spill}),
-    .rule_priority({own_priority, rule_priority}),
-    .index({own_index, bank_index}),
-    .hit(own_hit_next),
-    .best_priority(own_priority_next),
-    .best_index(own_index_next)
-  );
-
-  always_ff @(posedge clk) begin
-    if (valid_s7 | valid_s8) begin
-      own_hit <= own_hit_next;
-      own_priority <= own_priority_next;
-      own_index <= own_index_next;
-    end
-  end
-
-  // spill reads, merged into the best of own slots in s9 and s10
+  // without a hit every field is zero
   always_comb begin
-    if (valid_s9) begin
-      best_hit = own_hit;
-      best_priority = own_priority;
-      best_index = own_index;
-    end else begin
-      best_hit = spill_hit;
-      best_priority = spill_priority;
-      best_index = spill_index;
+    hit = |best_valid;
+    priority_value = '0;
+    bank = '0;
+    row = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      priority_value = priority_value | (best_priority[b] & {PRIORITY_BITS{wins[b]}});
+      bank = bank | (2'(b) & {2{wins[b]}});
+      row = row | (best_row[b] & {8{wins[b]}});
     end
   end
 
-  cls_rule_merge #(
-    .INPUTS(BANKS + 1),
-    .INDEX_BITS(INDEX_BITS)
-  ) u_spill_merge (
-    .match({best_hit, match & match_spill}),
-    .rule_priority({best_priority, rule_priority}),
-    .index({best_index, bank_index}),
-    .hit(spill_hit_next),
-    .best_priority(spill_priority_next),
-    .best_index(spill_index_next)
+  cls_clock_gate u_gate (
+    .clk(clk),
+    .enable(valid_s10),
+    .test_enable(scan_en),
+    .gated_clk(clk_result)
   );
 
-  always_ff @(posedge clk) begin
-    if (valid_s9) begin
-      spill_hit <= spill_hit_next;
-      spill_priority <= spill_priority_next;
-      spill_index <= spill_index_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_s10) begin
-      result <= {spill_hit_next, overflow, spill_priority_next, spill_index_next};
-    end
+  always_ff @(posedge clk_result) begin
+    result <= {hit, overflow, priority_value, bank, row};
   end
 
 endmodule

@@ -53,9 +53,8 @@ module cls_slice
   logic [KEY_BITS-1:0] key_s7;
 
   logic [TUPLES-1:0][HASH_BITS-1:0] hash;
-  logic [TUPLES-1:0] active;
   logic [2*PAIRS-1:0][HASH_BITS-1:0] pair_hash;
-  logic [2*PAIRS-1:0] pair_active;
+  logic [2*PAIRS-1:0] pair_enable;
   // with an odd tuple count the second half of the last SRAM has no tuple
   // verilator lint_off UNUSEDSIGNAL
   logic [2*PAIRS-1:0] pair_hit;
@@ -73,12 +72,21 @@ module cls_slice
   logic [BANKS-1:0][7:0] bank_address;
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] bank_read_spill;
+  logic [BANKS-1:0][TUPLES-1:0] bank_read_select;
   logic [BANKS-1:0][TUPLE_BITS-1:0] bank_read_tuple;
+  logic [BANKS-1:0][7:0] bank_read_row;
   logic [BANKS-1:0][127:0] bank_word;
+  logic [BANKS-1:0] word_match;
+  logic [BANKS-1:0] word_spill;
+  logic [BANKS-1:0][PRIORITY_BITS-1:0] word_priority;
+  logic [BANKS-1:0][7:0] word_row;
   logic [BANKS-1:0] match;
   logic [BANKS-1:0] match_spill;
   logic [BANKS-1:0][PRIORITY_BITS-1:0] match_priority;
   logic [BANKS-1:0][7:0] match_row;
+  logic [BANKS-1:0] best_valid;
+  logic [BANKS-1:0][PRIORITY_BITS-1:0] best_priority;
+  logic [BANKS-1:0][7:0] best_row;
   logic overflow;
 
   // resets
@@ -107,6 +115,7 @@ module cls_slice
     .ring_rst_n(ring_reset_n),
     .core_rst_n(core_reset_n),
     .core_rst_ring_n(core_reset_ring_n),
+    .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -194,9 +203,7 @@ module cls_slice
       .clk(clk_s0),
       .key(key_s0),
       .mask(mask_hash[t]),
-      .enable(tuple_enable[t]),
-      .hash(hash[t]),
-      .active(active[t])
+      .hash(hash[t])
     );
 
     assign tuple_bank[t] = hash[t][BANK_LSB+:2];
@@ -207,22 +214,24 @@ module cls_slice
   for (genvar t = 0; t < 2 * PAIRS; t++) begin : g_pair_tuple
     if (t < TUPLES) begin : g_used
       assign pair_hash[t] = hash[t];
-      assign pair_active[t] = active[t];
+      assign pair_enable[t] = tuple_enable[t];
     end else begin : g_unused
       assign pair_hash[t] = '0;
-      assign pair_active[t] = 1'b0;
+      assign pair_enable[t] = 1'b0;
     end
   end
 
   for (genvar k = 0; k < PAIRS; k++) begin : g_bloom
     cls_bloom_pair u_pair (
       .clk(core_clk),
+      .rst_n(core_reset_n),
+      .valid_s0(stage_valid[0]),
       .valid_s1(stage_valid[1]),
       .valid_s2(stage_valid[2]),
-      .valid_s3(stage_valid[3]),
-      .active(pair_active[2*k+:2]),
+      .enable(pair_enable[2*k+:2]),
       .bloom_row({pair_hash[2*k+1][BLOOM_ROW_LSB+:7], pair_hash[2*k][BLOOM_ROW_LSB+:7]}),
-      .bit_number({pair_hash[2*k+1][BIT_A_LSB+:18], pair_hash[2*k][BIT_A_LSB+:18]}),
+      .bit_number({pair_hash[2*k+1][BIT_C_LSB+:6], pair_hash[2*k+1][BIT_B_LSB+:6], pair_hash[2*k+1][BIT_A_LSB+:6],
+                   pair_hash[2*k][BIT_C_LSB+:6], pair_hash[2*k][BIT_B_LSB+:6], pair_hash[2*k][BIT_A_LSB+:6]}),
       .write_request(bloom_write_valid && bloom_write_sram == $clog2(BLOOM_SRAMS)'(k)),
       .write_address(bloom_write_address),
       .write_grant(bloom_grant[k]),
@@ -267,7 +276,9 @@ module cls_slice
     .bank_address(bank_address),
     .bank_read(bank_read),
     .bank_read_spill(bank_read_spill),
+    .bank_read_select(bank_read_select),
     .bank_read_tuple(bank_read_tuple),
+    .bank_read_row(bank_read_row),
     .overflow(overflow)
   );
 
@@ -283,33 +294,55 @@ module cls_slice
 
     cls_rule_compare u_compare (
       .clk(core_clk),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .read(bank_read[b]),
       .read_spill(bank_read_spill[b]),
+      .read_select(bank_read_select[b]),
       .read_tuple(bank_read_tuple[b]),
-      .read_row(bank_address[b]),
+      .read_row(bank_read_row[b]),
       .key_own(key_s5),
       .key_spill(key_s7),
       .mask(mask_rule),
       .word(bank_word[b]),
+      .word_match(word_match[b]),
+      .word_spill(word_spill[b]),
+      .word_priority(word_priority[b]),
+      .word_row(word_row[b]),
       .match(match[b]),
       .match_spill(match_spill[b]),
       .rule_priority(match_priority[b]),
       .row(match_row[b])
     );
+
+    cls_rule_best u_best (
+      .clk(core_clk),
+      .rst_n(core_reset_n),
+      .scan_en(scan_en),
+      .valid_s6(stage_valid[6]),
+      .valid_s8(stage_valid[8]),
+      .word_match(word_match[b]),
+      .word_spill(word_spill[b]),
+      .word_priority(word_priority[b]),
+      .word_row(word_row[b]),
+      .match(match[b]),
+      .match_spill(match_spill[b]),
+      .rule_priority(match_priority[b]),
+      .row(match_row[b]),
+      .best_valid(best_valid[b]),
+      .best_priority(best_priority[b]),
+      .best_row(best_row[b])
+    );
   end
 
-  // pick and result register
+  // cross-bank pick and result register
   cls_rule_pick u_pick (
     .clk(core_clk),
-    .valid_s7(stage_valid[7]),
-    .valid_s8(stage_valid[8]),
-    .valid_s9(stage_valid[9]),
+    .scan_en(scan_en),
     .valid_s10(stage_valid[10]),
-    .match(match),
-    .match_spill(match_spill),
-    .rule_priority(match_priority),
-    .row(match_row),
+    .best_valid(best_valid),
+    .best_priority(best_priority),
+    .best_row(best_row),
     .overflow(overflow),
     .result(result_data)
   );

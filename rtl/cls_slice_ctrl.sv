@@ -6,6 +6,7 @@ module cls_slice_ctrl
   input  logic ring_rst_n,
   input  logic core_rst_n,
   input  logic core_rst_ring_n,
+  input  logic scan_en,
   input  logic ring_in_valid,
   input  logic [15:0] ring_in_data,
   output logic ring_out_valid,
@@ -58,6 +59,7 @@ module cls_slice_ctrl
   logic post;
 
   logic command_active;
+  logic command_requested;
   logic command_done;
   logic enable_execute;
   logic [SRAM_BITS:0] bloom_tuple;
@@ -113,18 +115,66 @@ module cls_slice_ctrl
     if (enable_post) begin
       enable_copy <= write_data[TUPLES-1:0];
     end
-    for (int word = 0; word < STAGE_WORDS; word++) begin
-      if (write_enable && address == STAGE_ADDRESS + 16'(word)) begin
-        stage[word] <= write_data;
-      end
+  end
+
+  // staging words, one clock gate each
+  for (genvar word = 0; word < STAGE_WORDS; word++) begin : g_stage
+    logic load;
+    logic clk_load;
+    logic [15:0] value;
+
+    assign load = write_enable && address == STAGE_ADDRESS + 16'(word);
+
+    cls_clock_gate u_gate (
+      .clk(ring_clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(clk_load)
+    );
+
+    always_ff @(posedge clk_load) begin
+      value <= write_data;
     end
-    for (int tuple = 0; tuple < TUPLES; tuple++) begin
-      for (int word = 0; word < MASK_WORDS; word++) begin
-        if (write_enable && address == MASK_ADDRESS + 16'(MASK_STRIDE * tuple + word)) begin
-          mask_hash[tuple][16 * word +: 16] <= write_data;
-          mask_rule[tuple][16 * word +: 16] <= write_data;
-        end
+
+    assign stage[word] = value;
+  end
+
+  // Masks, one clock gate per word and copy. The hash copy sits in the west
+  // and the rule copy beside the rule banks, so each copy has its own gate.
+  for (genvar tuple = 0; tuple < TUPLES; tuple++) begin : g_mask_tuple
+    for (genvar word = 0; word < MASK_WORDS; word++) begin : g_mask_word
+      logic load;
+      logic clk_hash;
+      logic clk_rule;
+      logic [15:0] word_hash;
+      logic [15:0] word_rule;
+
+      assign load = write_enable && address == MASK_ADDRESS + 16'(MASK_STRIDE * tuple + word);
+
+      cls_clock_gate u_gate_hash (
+        .clk(ring_clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(clk_hash)
+      );
+
+      cls_clock_gate u_gate_rule (
+        .clk(ring_clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(clk_rule)
+      );
+
+      always_ff @(posedge clk_hash) begin
+        word_hash <= write_data;
       end
+
+      always_ff @(posedge clk_rule) begin
+        word_rule <= write_data;
+      end
+
+      assign mask_hash[tuple][16 * word +: 16] = word_hash;
+      assign mask_rule[tuple][16 * word +: 16] = word_rule;
     end
   end
 
@@ -144,13 +194,17 @@ module cls_slice_ctrl
     .request(request),
     .done(command_done),
     .active(command_active),
+    .requested(command_requested),
     .acknowledge(acknowledge)
   );
 
   // core commands
+  // SRAM writes are offered from the request edge on. The datapath registers
+  // its grant from the offer, so a write still runs in the first free cycle
+  // in which active is high.
   assign enable_execute = command_active & command_enable;
-  assign bloom_write_valid = command_active & command_bloom;
-  assign rule_write_valid = command_active & command_rule;
+  assign bloom_write_valid = command_requested & command_bloom;
+  assign rule_write_valid = command_requested & command_rule;
   assign command_done = enable_execute | (bloom_write_valid & bloom_write_done) | (rule_write_valid & rule_write_done);
 
   always_ff @(posedge core_clk) begin
@@ -161,13 +215,14 @@ module cls_slice_ctrl
     end
   end
 
-  // Held ring words reach the datapath only while their write is valid.
+  // Held ring words go to the SRAM pins as they are. They are stable while
+  // a write is offered, and an SRAM takes them only in a granted cycle.
   assign bloom_tuple = command_data[COMMAND_BITS-1:8];
-  assign bloom_write_sram = bloom_write_valid ? bloom_tuple[SRAM_BITS:1] : '0;
-  assign bloom_write_address = bloom_write_valid ? {bloom_tuple[0], command_data[6:0]} : '0;
-  assign bloom_write_data = bloom_write_valid ? stage[3:0] : '0;
-  assign rule_write_bank = rule_write_valid ? command_data[9:8] : '0;
-  assign rule_write_row = rule_write_valid ? command_data[7:0] : '0;
-  assign rule_write_data = rule_write_valid ? stage : '0;
+  assign bloom_write_sram = bloom_tuple[SRAM_BITS:1];
+  assign bloom_write_address = {bloom_tuple[0], command_data[6:0]};
+  assign bloom_write_data = stage[3:0];
+  assign rule_write_bank = command_data[9:8];
+  assign rule_write_row = command_data[7:0];
+  assign rule_write_data = stage;
 
 endmodule

@@ -6,9 +6,7 @@ module cls_slice_hash
   input  logic clk,
   input  logic [KEY_BITS-1:0] key,
   input  logic [KEY_BITS-1:0] mask,
-  input  logic enable,
-  output logic [HASH_BITS-1:0] hash,
-  output logic active
+  output logic [HASH_BITS-1:0] hash
 );
 
   logic [KEY_BITS-1:0] masked_key;
@@ -23,7 +21,6 @@ module cls_slice_hash
 
   always_ff @(posedge clk) begin
     hash <= hash_next;
-    active <= enable;
   end
 
 endmodule

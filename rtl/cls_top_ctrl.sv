@@ -80,8 +80,9 @@ module cls_top_ctrl
     if (address == ACTION_STAGE_ADDRESS + 16'd2) begin
       read_data[STAGE_TOP_BITS-1:0] = action_stage[ACTION_BITS-1:32];
     end
-    // The snapshot is core data held since the last acknowledge. Its reads
-    // are qualified by busy, which follows from the synchronized acknowledge.
+    // The snapshot is core data held since the last acknowledge. A snapshot
+    // word read while busy returns zero, so the ring never samples it while
+    // the core may load it.
     for (int word = 0; word < COUNTER_WORDS; word++) begin
       read_data = read_data | ({16{~busy && address == HIT_SNAPSHOT_ADDRESS + 16'(word)}} & hit_snapshot[16 * word +: 16]);
       read_data = read_data | ({16{~busy && address == OVERFLOW_SNAPSHOT_ADDRESS + 16'(word)}} & overflow_snapshot[16 * word +: 16]);
@@ -121,14 +122,18 @@ module cls_top_ctrl
     .busy(busy)
   );
 
+  // the action table grants from active, so requested stays open here
+  // verilator lint_off PINCONNECTEMPTY
   cls_handshake_core u_core_handshake (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .request(request),
     .done(command_done),
     .active(command_active),
+    .requested(),
     .acknowledge(acknowledge)
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // core commands
   assign action_write_valid = command_active & command_action;

@@ -21,7 +21,9 @@ module cls_verify_scheduler
   output logic [BANKS-1:0][7:0] bank_address,
   output logic [BANKS-1:0] bank_read,
   output logic [BANKS-1:0] bank_read_spill,
+  output logic [BANKS-1:0][TUPLES-1:0] bank_read_select,
   output logic [BANKS-1:0][$clog2(TUPLES)-1:0] bank_read_tuple,
+  output logic [BANKS-1:0][7:0] bank_read_row,
   output logic overflow
 );
 
@@ -29,7 +31,8 @@ module cls_verify_scheduler
   localparam int QUEUE_DEPTH = 4;
   localparam int SLOT_BITS = $clog2(QUEUE_DEPTH + 1);
 
-  logic [TUPLES-1:0][1:0] bank_s3;
+  logic [TUPLES-1:0][BANKS-1:0] bank_s3;
+  logic [TUPLES-1:0][1:0] bank_number;
   logic [TUPLES-1:0][7:0] row_s3;
 
   logic [TUPLES-1:0] candidate;
@@ -37,10 +40,13 @@ module cls_verify_scheduler
   logic [TUPLES-1:0] spill;
   logic [TUPLES-1:0] excess;
   logic [TUPLES-1:0][TUPLE_BITS-1:0] spill_rank;
-  logic [1:0][BANKS-1:0][TUPLES-1:0] slot_pick;
-  logic [1:0][BANKS-1:0] slot_valid_next;
-  logic [1:0][BANKS-1:0][TUPLE_BITS-1:0] slot_tuple_next;
-  logic [1:0][BANKS-1:0][7:0] slot_row_next;
+  logic [BANKS-1:0][TUPLES-1:0] first_pick;
+  logic [BANKS-1:0][TUPLE_BITS-1:0] first_tuple;
+  logic [BANKS-1:0][7:0] first_row;
+  logic [BANKS-1:0][TUPLES-1:0] second_pick;
+  logic [BANKS-1:0] second_valid_next;
+  logic [BANKS-1:0][TUPLE_BITS-1:0] second_tuple_next;
+  logic [BANKS-1:0][7:0] second_row_next;
   logic [QUEUE_DEPTH-1:0][TUPLES-1:0] arrival_pick;
   logic [QUEUE_DEPTH-1:0] arrival_valid_next;
   logic [QUEUE_DEPTH-1:0][TUPLE_BITS-1:0] arrival_tuple_next;
@@ -48,8 +54,8 @@ module cls_verify_scheduler
   logic [QUEUE_DEPTH-1:0][7:0] arrival_row_next;
 
   logic [BANKS-1:0] second_valid;
-  logic [1:0][BANKS-1:0][TUPLE_BITS-1:0] slot_tuple;
-  logic [1:0][BANKS-1:0][7:0] slot_row;
+  logic [BANKS-1:0][TUPLE_BITS-1:0] second_tuple;
+  logic [BANKS-1:0][7:0] second_row;
   logic [QUEUE_DEPTH-1:0] arrival_valid;
   logic [QUEUE_DEPTH-1:0][TUPLE_BITS-1:0] arrival_tuple;
   logic [QUEUE_DEPTH-1:0][1:0] arrival_bank;
@@ -64,16 +70,28 @@ module cls_verify_scheduler
   logic [QUEUE_DEPTH-1:0][TUPLE_BITS-1:0] queue_tuple;
   logic [QUEUE_DEPTH-1:0][1:0] queue_bank;
   logic [QUEUE_DEPTH-1:0][7:0] queue_row;
-
-  logic [BANKS-1:0] own_first;
-  logic [BANKS-1:0] own_second;
-  logic [BANKS-1:0] own_read;
-  logic [BANKS-1:0] write_pending;
-  logic [BANKS-1:0] write_go;
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0] eligible;
-  logic [BANKS-1:0][QUEUE_DEPTH-1:0] spill_pick;
-  logic [BANKS-1:0] spill_go;
   logic [QUEUE_DEPTH-1:0] entry_read;
+  logic [BANKS-1:0] write_granted;
+
+  logic [BANKS-1:0] first_next;
+  logic [BANKS-1:0] second_next;
+  logic [BANKS-1:0] own_next;
+  logic [BANKS-1:0] write_pending_next;
+  logic [BANKS-1:0] write_next;
+  logic [QUEUE_DEPTH-1:0] window_next;
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0] eligible_next;
+  logic [BANKS-1:0][QUEUE_DEPTH-1:0] spill_pick_next;
+  logic [BANKS-1:0][TUPLE_BITS-1:0] spill_tuple_next;
+  logic [BANKS-1:0][7:0] spill_row_next;
+  logic [BANKS-1:0] spill_next;
+  logic [QUEUE_DEPTH-1:0] entry_read_next;
+  logic [BANKS-1:0][TUPLE_BITS-1:0] later_tuple;
+  logic [BANKS-1:0][7:0] later_row;
+  logic [BANKS-1:0][TUPLES-1:0] later_select;
+  logic [BANKS-1:0][TUPLES-1:0] select_next;
+  logic [BANKS-1:0][TUPLE_BITS-1:0] tuple_next;
+  logic [BANKS-1:0][7:0] row_next;
+
   logic [QUEUE_DEPTH-1:0] expiring;
   logic [QUEUE_DEPTH-1:0] staying;
   logic unread_expiry;
@@ -88,10 +106,20 @@ module cls_verify_scheduler
   logic [QUEUE_DEPTH-1:0][7:0] enter_row;
   logic refused;
 
-  // bank and row fields of H, kept for s4
+  // bank and row fields of H, kept for s4, the bank one-hot
   always_ff @(posedge clk_s2) begin
-    bank_s3 <= bank;
+    for (int t = 0; t < TUPLES; t++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_s3[t][b] <= bank[t] == 2'(b);
+      end
+    end
     row_s3 <= bank_row;
+  end
+
+  always_comb begin
+    for (int t = 0; t < TUPLES; t++) begin
+      bank_number[t] = {bank_s3[t][3] | bank_s3[t][2], bank_s3[t][3] | bank_s3[t][1]};
+    end
   end
 
   // s4: candidates in tuple order per bank
@@ -101,7 +129,7 @@ module cls_verify_scheduler
     for (int t = 0; t < TUPLES; t++) begin
       order[t] = '0;
       for (int u = 0; u < t; u++) begin
-        order[t] = order[t] + TUPLE_BITS'(candidate[u] && bank_s3[u] == bank_s3[t]);
+        order[t] = order[t] + TUPLE_BITS'(candidate[u] && (bank_s3[u] & bank_s3[t]) != '0);
       end
     end
   end
@@ -113,19 +141,34 @@ module cls_verify_scheduler
     end
   end
 
-  // own slot commands
+  // Slot 0 is the first candidate of its bank. It is read in s5, so its
+  // pick feeds the bank command directly and is kept shallow.
   always_comb begin
-    for (int n = 0; n < 2; n++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        slot_tuple_next[n][b] = '0;
-        slot_row_next[n][b] = '0;
-        for (int t = 0; t < TUPLES; t++) begin
-          slot_pick[n][b][t] = candidate[t] && bank_s3[t] == 2'(b) && order[t] == TUPLE_BITS'(n);
-          slot_tuple_next[n][b] = slot_tuple_next[n][b] | (TUPLE_BITS'(t) & {TUPLE_BITS{slot_pick[n][b][t]}});
-          slot_row_next[n][b] = slot_row_next[n][b] | (row_s3[t] & {8{slot_pick[n][b][t]}});
+    for (int b = 0; b < BANKS; b++) begin
+      first_tuple[b] = '0;
+      first_row[b] = '0;
+      for (int t = 0; t < TUPLES; t++) begin
+        first_pick[b][t] = candidate[t] & bank_s3[t][b];
+        for (int u = 0; u < t; u++) begin
+          first_pick[b][t] = first_pick[b][t] & ~(candidate[u] & bank_s3[u][b]);
         end
-        slot_valid_next[n][b] = |slot_pick[n][b];
+        first_tuple[b] = first_tuple[b] | (TUPLE_BITS'(t) & {TUPLE_BITS{first_pick[b][t]}});
+        first_row[b] = first_row[b] | (row_s3[t] & {8{first_pick[b][t]}});
       end
+    end
+  end
+
+  // slot 1, read in s6
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      second_tuple_next[b] = '0;
+      second_row_next[b] = '0;
+      for (int t = 0; t < TUPLES; t++) begin
+        second_pick[b][t] = candidate[t] && bank_s3[t][b] && order[t] == TUPLE_BITS'(1);
+        second_tuple_next[b] = second_tuple_next[b] | (TUPLE_BITS'(t) & {TUPLE_BITS{second_pick[b][t]}});
+        second_row_next[b] = second_row_next[b] | (row_s3[t] & {8{second_pick[b][t]}});
+      end
+      second_valid_next[b] = |second_pick[b];
     end
   end
 
@@ -147,7 +190,7 @@ module cls_verify_scheduler
       for (int t = 0; t < TUPLES; t++) begin
         arrival_pick[r][t] = spill[t] && spill_rank[t] == TUPLE_BITS'(r);
         arrival_tuple_next[r] = arrival_tuple_next[r] | (TUPLE_BITS'(t) & {TUPLE_BITS{arrival_pick[r][t]}});
-        arrival_bank_next[r] = arrival_bank_next[r] | (bank_s3[t] & {2{arrival_pick[r][t]}});
+        arrival_bank_next[r] = arrival_bank_next[r] | (bank_number[t] & {2{arrival_pick[r][t]}});
         arrival_row_next[r] = arrival_row_next[r] | (row_s3[t] & {8{arrival_pick[r][t]}});
       end
       arrival_valid_next[r] = |arrival_pick[r];
@@ -155,9 +198,9 @@ module cls_verify_scheduler
   end
 
   always_ff @(posedge clk_s4) begin
-    second_valid <= slot_valid_next[1];
-    slot_tuple <= slot_tuple_next;
-    slot_row <= slot_row_next;
+    second_valid <= second_valid_next;
+    second_tuple <= second_tuple_next;
+    second_row <= second_row_next;
     arrival_valid <= arrival_valid_next;
     arrival_tuple <= arrival_tuple_next;
     arrival_bank <= arrival_bank_next;
@@ -165,65 +208,111 @@ module cls_verify_scheduler
     overflow_s5 <= |excess;
   end
 
-  // own reads of the next cycle, decoded a cycle early
-  always_ff @(posedge clk) begin
-    own_first <= slot_valid_next[0];
-    own_second <= {BANKS{valid_s5}} & second_valid;
-  end
-
-  // bank arbitration: own read, then table write, then spill
+  // Bank commands for the next cycle. The own reads of the next cycle are
+  // slot 0 of the lookup in s4 and slot 1 of the lookup in s5. A write
+  // offered now is pending in the next cycle unless it is granted now.
+  // write_granted repeats bank_write here, so that the flops that drive the
+  // SRAM can sit beside it.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      own_read[b] = own_first[b] | own_second[b];
-      write_pending[b] = rule_write_valid && rule_write_bank == 2'(b);
-      write_go[b] = write_pending[b] & ~own_read[b];
-      for (int s = 0; s < QUEUE_DEPTH; s++) begin
-        eligible[b][s] = queue_valid[s] && queue_age[s][1] && queue_bank[s] == 2'(b);
-      end
-      spill_go[b] = ~own_read[b] & ~write_pending[b] & (|eligible[b]);
+      first_next[b] = |first_pick[b];
+      second_next[b] = valid_s5 & second_valid[b];
+      own_next[b] = first_next[b] | second_next[b];
+      write_pending_next[b] = rule_write_valid && rule_write_bank == 2'(b) && !write_granted[b];
+      write_next[b] = write_pending_next[b] & ~own_next[b];
     end
   end
 
-  // entries of one lookup sit in tuple order, so the lowest slot is the first
+  // spill window: an entry in the queue that stays and will be two or three
+  // cycles old
+  always_comb begin
+    for (int s = 0; s < QUEUE_DEPTH; s++) begin
+      window_next[s] = queue_valid[s] && !entry_read[s] && (queue_age[s] == 2'd1 || queue_age[s] == 2'd2);
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < QUEUE_DEPTH; s++) begin
-        spill_pick[b][s] = eligible[b][s] & spill_go[b];
+        eligible_next[b][s] = window_next[s] && queue_bank[s] == 2'(b);
+      end
+      spill_next[b] = ~own_next[b] & ~write_pending_next[b] & (|eligible_next[b]);
+    end
+  end
+
+  // Entries of one lookup sit in tuple order, so the lowest slot is the
+  // first. The entry, its tuple and row come from registers alone.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      spill_tuple_next[b] = '0;
+      spill_row_next[b] = '0;
+      for (int s = 0; s < QUEUE_DEPTH; s++) begin
+        spill_pick_next[b][s] = eligible_next[b][s];
         for (int r = 0; r < s; r++) begin
-          spill_pick[b][s] = spill_pick[b][s] & ~eligible[b][r];
+          spill_pick_next[b][s] = spill_pick_next[b][s] & ~eligible_next[b][r];
         end
+        spill_tuple_next[b] = spill_tuple_next[b] | (queue_tuple[s] & {TUPLE_BITS{spill_pick_next[b][s]}});
+        spill_row_next[b] = spill_row_next[b] | (queue_row[s] & {8{spill_pick_next[b][s]}});
       end
     end
   end
 
   always_comb begin
     for (int s = 0; s < QUEUE_DEPTH; s++) begin
-      entry_read[s] = 1'b0;
+      entry_read_next[s] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        entry_read[s] = entry_read[s] | spill_pick[b][s];
+        entry_read_next[s] = entry_read_next[s] | (spill_pick_next[b][s] & spill_next[b]);
       end
     end
   end
 
+  // Tuple and row of the next read. Slot 1 and the spill entry are known
+  // from registers, slot 0 overrides them late.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_read[b] = own_read[b] | spill_go[b];
-      bank_read_spill[b] = spill_go[b];
-      bank_write[b] = write_go[b];
-      bank_enable[b] = own_read[b] | spill_go[b] | write_go[b];
-      bank_read_tuple[b] = (slot_tuple[0][b] & {TUPLE_BITS{own_first[b]}})
-                         | (slot_tuple[1][b] & {TUPLE_BITS{own_second[b]}});
-      bank_address[b] = (slot_row[0][b] & {8{own_first[b]}})
-                      | (slot_row[1][b] & {8{own_second[b]}})
-                      | (rule_write_row & {8{write_go[b]}});
-      for (int s = 0; s < QUEUE_DEPTH; s++) begin
-        bank_read_tuple[b] = bank_read_tuple[b] | (queue_tuple[s] & {TUPLE_BITS{spill_pick[b][s]}});
-        bank_address[b] = bank_address[b] | (queue_row[s] & {8{spill_pick[b][s]}});
+      later_tuple[b] = second_next[b] ? second_tuple[b] : spill_tuple_next[b];
+      later_row[b] = second_next[b] ? second_row[b] : spill_row_next[b];
+      for (int t = 0; t < TUPLES; t++) begin
+        later_select[b][t] = later_tuple[b] == TUPLE_BITS'(t);
       end
+      tuple_next[b] = first_tuple[b] | (later_tuple[b] & {TUPLE_BITS{~first_next[b]}});
+      row_next[b] = first_row[b] | (later_row[b] & {8{~first_next[b]}});
+      select_next[b] = first_pick[b] | (later_select[b] & {TUPLES{~first_next[b]}});
     end
   end
 
-  assign rule_write_done = |write_go;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_enable <= '0;
+      bank_write <= '0;
+      write_granted <= '0;
+      bank_read <= '0;
+      bank_read_spill <= '0;
+      entry_read <= '0;
+    end else begin
+      bank_enable <= own_next | write_next | spill_next;
+      bank_write <= write_next;
+      write_granted <= write_next;
+      bank_read <= own_next | spill_next;
+      bank_read_spill <= spill_next;
+      entry_read <= entry_read_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_read_select <= select_next;
+    bank_read_tuple <= tuple_next;
+    bank_read_row <= row_next;
+  end
+
+  // the held write row goes to the address pins without a register
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_address[b] = bank_write[b] ? rule_write_row : bank_read_row[b];
+    end
+  end
+
+  assign rule_write_done = |write_granted;
 
   // read and expired entries leave
   always_comb begin
