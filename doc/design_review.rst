@@ -38,7 +38,7 @@ Review of the plan
        register.
      - serious
      - A node executes only with hop zero and both status bits clear, and a
-       refusal sets done as well. A busy node refuses every access, decided
+       refusal sets done as well. A busy node refuses every write, decided
        from the header alone.
      - ``test=ring_access``, an access to each busy node followed by reads
        of all nodes' registers
@@ -85,8 +85,9 @@ Review of the plan
        in the 14 um Bloom channel (92% local density) and gained no time,
        since the bit numbers were already registered in H.
      - serious
-     - The 6-bit numbers are carried and decoded in the read cycle, beside
-       the SRAM read.
+     - The 6-bit numbers are carried and predecoded 3:8 in the read cycle
+       into 48 flops per SRAM, so each select is an AND2 of flops beside the
+       SRAM read.
      - placed slice at SS, Bloom test paths in its run record
    * - 7
      - The bank and row fields of H and the S0 key were overwritten by the

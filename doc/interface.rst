@@ -449,9 +449,10 @@ Node rules
 A node handles each header as follows:
 
 - With done and refused clear and a hop count of zero, the frame is the
-  node's. When the node is busy or its core is in reset, it forwards the
-  header with done and refused set and executes nothing. Otherwise it forwards
-  the header with done set and refused clear, and executes the frame.
+  node's. When the frame is a write and the node is busy or its core is in
+  reset, the node forwards the header with done and refused set and executes
+  nothing. Otherwise it forwards the header with done set and refused clear,
+  and executes the frame, so every read is executed.
 - With done and refused clear and a hop count other than zero, it forwards the
   header with the hop count less one.
 - With done or refused set, it forwards the header unchanged.
@@ -464,7 +465,8 @@ is not three words long is forwarded but never executed. A read in a longer
 run still has its third word replaced. A write to an unknown address or to a
 read-only register is done, not refused, and changes nothing. A frame that
 leaves ``ring_out`` with done clear was addressed beyond this classifier.
-Software retries a refused access.
+Software retries a refused write, and can read STATUS to see why it was
+refused.
 
 Slice registers
 ---------------
@@ -485,7 +487,7 @@ Slice registers
      - ENABLE
      - RW
      - [TUPLES-1:0] tuple enables. A write posts them to the core. A read
-       returns the last value written, other bits 0.
+       returns the ring copy of the last value written, other bits 0.
    * - 0x0010 to 0x0017
      - STAGE0 to STAGE7
      - RW
@@ -539,20 +541,21 @@ Top registers
    * - 0x0040 to 0x0042
      - HIT_SNAP0 to 2
      - R
-     - hit counter snapshot, word 0 = bits 15:0
+     - hit counter snapshot, word 0 = bits 15:0, 0 while the node is busy
    * - 0x0044 to 0x0046
      - OVF_SNAP0 to 2
      - R
-     - overflow counter snapshot, word 0 = bits 15:0
+     - overflow counter snapshot, word 0 = bits 15:0, 0 while the node is
+       busy
 
 Write-only registers read as 0. Bits of BLOOM_WRITE and RULE_WRITE data that
 are not listed must be written as 0, and the tuple number must be below
 ``TUPLES``. Neither reset touches the staging words, the masks, the ENABLE
 read value or the snapshot registers, so they are unknown until first written.
 
-STATUS returns 0 whenever the node executes the read, because a node that is
-busy or whose core is in reset refuses every access, this read included.
-Software sees both states as the refused bit of its frame.
+A node executes every read, so STATUS shows bit 0 while a posted write keeps
+the node busy and bit 1 while its core is in reset. The snapshot words read 0
+during an ACTION_WRITE handshake as well as during a SNAPSHOT handshake.
 
 Write handshake
 ---------------
@@ -564,7 +567,7 @@ the handshake ends.
 
 #. The node raises its request when it executes a posted write. It is busy from
    the ring_clk edge at which it samples the idle word after the data word, so
-   a frame to the same node that follows after a single idle word is refused.
+   a write to the same node that follows after a single idle word is refused.
 #. The core synchronizes the request in two flops and detects its rising edge.
    The flop that holds the previous request level resets to 1, so a request
    that is already high when the core leaves reset is not seen as new.
@@ -572,15 +575,25 @@ the handshake ends.
    in the next core_clk cycle, and table writes at their free cycle (section
    Table writes).
 #. The core raises its acknowledge once the write has executed, or at once for
-   a request it did not see as new. A pending write whose request falls before
-   it ran is dropped.
+   a request it did not see as new. A pending write whose synchronized request
+   falls before it ran is dropped. A Bloom or rule write can still run in the
+   core_clk cycle in which the synchronized request falls, because its SRAM
+   command is registered a cycle ahead, and it then writes the held data
+   whole.
 #. The node sees the acknowledge through two flops and drops its request. The
    core then drops its acknowledge. The node is busy while its request or its
    synchronized acknowledge is high.
 
 Busy therefore ends after the write has executed, plus two round trips
 through the synchronizers. With the key gaps of section Lookups this is within
-256 core_clk cycles and 12 ring_clk cycles of the node raising its request.
+256 core_clk cycles and 12 ring_clk cycles of the node raising its request. In
+simulation, a posted ENABLE or SNAPSHOT kept the node busy for about 25 ns,
+from ring_clk edge E0 + 1 to edge E0 + 6, where E0 is the edge that sampled
+its data word.
+
+A posted write has ended once a later write to the same node is not refused,
+or a read of the node's STATUS returns bit 0 clear. It has then executed,
+unless a reset came between and dropped it (section Resets).
 
 Counters
 --------
@@ -606,10 +619,10 @@ Requests that meet
        after depends on the crossing and is not fixed at the ports. A key
        taken at or before the ring_clk edge at which the write frame's header
        is sampled at ``ring_in`` reads the old word. A key taken after a later
-       frame to the same node has left ``ring_out`` with done set and refused
-       clear reads the new word, when no core reset came between. Between the
-       two either word is read. One lookup can read the new word in one SRAM
-       and the old word in another.
+       frame that shows the write ended (section Write handshake) has left
+       ``ring_out`` reads the new word, when no reset came between. Between
+       the two either word is read. One lookup can read the new word in one
+       SRAM and the old word in another.
    * - A table write and a lookup's read on one SRAM in one cycle
      - The lookup wins and the write waits (section Table writes), except for
        spill reads.
@@ -617,17 +630,15 @@ Requests that meet
      - The write wins. The spill entry can still take the other cycle of its
        window, and it sets the lookup's overflow when it stays unread.
    * - Two ring accesses to one node
-     - Frames are handled in ring order. While the first access's handshake
-       keeps the node busy, the second is refused. Reads, and writes of STAGE,
+     - Frames are handled in ring order. While the handshake of a posted write
+       keeps the node busy, a later write to the node is refused and changes
+       nothing, and a later read is executed. Reads, and writes of STAGE,
        ACTION_STAGE and MASK, start no handshake, so they can follow each
        other one idle word apart.
-   * - An access to a node that waits for an acknowledge
-     - Refused, with done and refused set. No register, staging word or mask
-       changes, and a read leaves the third word as it came.
-   * - An access to a node whose core is in reset
-     - Refused in the same way. A posted write that the node took within
-       three ring_clk cycles before the ring saw the core reset can be
-       dropped by the core.
+   * - A ring access to a node whose core is in reset
+     - A write is refused in the same way, and a read is executed. A posted
+       write that the core has not executed when its reset takes effect is
+       dropped (section Resets).
    * - Posted writes to different nodes
      - Independent. Each node has its own handshake, and the order in which
        the writes execute in the core is free.
@@ -648,11 +659,14 @@ Requests that meet
        and OVF_SNAP therefore count the same first n results after the last
        core reset. Every result given before the ring_clk edge at which the
        SNAPSHOT header is sampled at ``ring_in`` is counted. No result given
-       after a later frame to the top node has left ``ring_out`` with done set
-       and refused clear is counted.
+       after a later frame that shows the SNAPSHOT ended (section Write
+       handshake) has left ``ring_out`` is counted.
    * - A snapshot read and a new snapshot
-     - The read is refused while the SNAPSHOT handshake is busy, so the six
-       snapshot words between two SNAPSHOT writes belong to one snapshot.
+     - The snapshot registers change only while a SNAPSHOT keeps the top node
+       busy, so words read while the node is not busy belong to the last
+       SNAPSHOT that executed. Software reads STATUS until bit 0 is clear and
+       sends no posted write to the top node until it has read all six
+       words.
    * - Spill entries of two lookups
      - The older lookup's entries leave before the newer one's enter at the
        end of its s4. Entries that find the queue full set the newer
@@ -662,9 +676,10 @@ Resets
 ======
 
 Each reset input is asserted asynchronously and released synchronously inside
-each level. The logic behind a reset is cleared at the third or fourth edge of
-its clock after the input falls, and it leaves reset four edges after the input
-rises.
+each level. The synchronizer output falls at the second edge of its clock
+after the input falls, or at the third when the fall comes too close before
+the first, and the logic behind it is cleared at the next edge. The output
+rises after the fourth edge after the input rises (section Release).
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -684,7 +699,8 @@ rises.
        registers, SRAM contents
    * - During the reset
      - keys are ignored and ``result_valid`` is low. Each node refuses every
-       frame while its ring view of the core reset is set.
+       write and executes every read while its ring view of the core reset
+       is set.
      - ring words are dropped and ``ring_out`` is idle. Lookups go on.
    * - A posted write not yet executed
      - dropped, acknowledged without executing
@@ -742,7 +758,7 @@ after the top's, which the counts below cover.
        edge 8 or earlier is ignored. Its result follows 17 cycles later.
    * - ``core_rst_n``
      - ring_clk
-     - The ring's view of the core reset clears after edge 4. A frame whose
+     - The ring's view of the core reset clears after edge 4. A write whose
        header is sampled at ``ring_in`` at edge 5 or later is not refused for
        the core reset.
    * - ``ring_rst_n``
@@ -754,5 +770,5 @@ after the top's, which the counts below cover.
 
 No port accepts a transfer while the logic behind it is in reset. Keys are
 ignored during the core reset and its guard. Ring words are dropped during the
-ring reset. A frame to a node whose core is in reset is refused, so it changes
-nothing in the core domain.
+ring reset. A write to a node whose core is in reset is refused, so it
+changes nothing in the core domain.

@@ -32,9 +32,9 @@ the four slice instances, with about 10,000 cells and 2 SRAMs of its own. As
 placed, the design has about 110,000 cells and 34 macros.
 
 The ports, the register map, the ring protocol, the resets and the rules that
-software or a testbench can observe are given in Irwell-CLS interface. No
-synthesis, layout or simulation has been run yet, so the cell counts, areas,
-delays and power figures in this document are estimates of the plan.
+software or a testbench can observe are given in Irwell-CLS interface. The
+cell counts, areas, delays and power figures in this document are estimates
+of the plan. Measured figures are kept in the run records.
 
 Names
 =====
@@ -130,47 +130,53 @@ spine station that layout may prove necessary.
 
 .. list-table:: Slice pipeline
    :header-rows: 1
-   :widths: 10 55 35
+   :widths: 10 50 40
 
    * - Slice cycle
      - Work
-     - Register at its end
+     - Registers at its end
    * - s0
      - mask and H3 hash of each tuple, tuple enables sampled
-     - H per tuple: Bloom row (7 bits), three 6-bit bit numbers, bank (2),
-       bank row (8), enable
+     - H per tuple (Bloom row of 7 bits, three 6-bit bit numbers, bank of 2,
+       bank row of 8), key copy, even read commands and Bloom write grants
+       for s1
    * - s1
-     - Bloom SRAM k is given the address of tuple 2k
-     - SRAM captures, bit numbers carried
+     - Bloom SRAM k reads tuple 2k, its bit numbers predecoded 3:8
+     - predecoded bit numbers (48 flops per SRAM), odd read commands
    * - s2
-     - even tuples tested (bit numbers decoded beside the read, data ANDed
-       with the selects and OR-reduced), SRAM k is given the address of
-       tuple 2k + 1
-     - hits of even tuples
+     - even tuples tested, SRAM k reads tuple 2k + 1, its bit numbers
+       predecoded
+     - hits of even tuples, odd predecode, bank (one-hot) and bank row of
+       each tuple for the scheduler, key copy
    * - s3
      - odd tuples tested
      - hits of odd tuples
    * - s4
-     - verify scheduler assigns candidates to bank slots and spill entries
-     - slot commands, spill queue, overflow
+     - verify scheduler orders the candidates of each bank
+     - bank commands for s5, slot 1 commands, spill arrivals, overflow of a
+       fifth candidate, key copy
    * - s5
-     - slot 0 address to each bank, masked key of that slot formed
-     - MK of slot 0
+     - slot 0 read in each bank, its masked key formed, spill arrivals placed
+       in the queue
+     - masked key (MK) and tags of each bank, bank commands for s6
    * - s6
-     - slot 0 compare, slot 1 address, masked key of slot 1 formed
-     - slot 0 result, MK of slot 1
+     - slot 0 compare, slot 1 read and its masked key
+     - match register of each bank holds slot 0, MK of slot 1, key copy
    * - s7
-     - slot 1 compare, slot 0 result merged, first spill window cycle
-     - slot 1 result, running best
+     - slot 1 compare, own accumulator takes slot 0, first spill window
+       cycle
+     - own best, match register holds slot 1
    * - s8
-     - slot results merged, compare of the s7 spill read, second spill
-       window cycle
-     - best of the slot reads
+     - compare of the s7 spill read, own accumulator takes the better of
+       itself and slot 1, second spill window cycle
+     - own best of the slot reads, match register holds the s7 spill read
    * - s9
-     - compare of the s8 spill read, spill results merged
-     - spill best
+     - compare of the s8 spill read, spill accumulator takes the better of
+       the own best and the s7 spill read
+     - spill best, match register holds the s8 spill read, flag set when
+       that read beats both
    * - s10
-     - spill best merged into the best of the slot reads
+     - best of each bank, pick across the four banks
      - output register
    * - s11
      - result at the slice port
@@ -181,13 +187,14 @@ or more, so each Bloom SRAM reads its two tuples in two consecutive cycles and
 no stage needs a fixed phase. At a spacing of two, cycles s7 and s8 of one
 lookup are cycles s5 and s6 of the next. In one cycle a bank can then serve the
 older lookup's spill read while another bank serves a slot read of the newer
-lookup. Each MK and each compare result therefore carries the lookup it
-belongs to, both keys reach the MK multiplexers, and the merges of slot and
-spill results use separate registers. The key is carried to s8 and the bank
-and row fields of H to s4, since S0 and H are overwritten by the next lookup
-before then. The RTL may move work between slice cycles as long as the slice
-latency from S0 to the output register stays at 11 cycles and the scheduler
-rules of Irwell-CLS interface, section Verify scheduler, hold.
+lookup. Each MK and each match register therefore carries a spill flag that
+tells the two lookups apart, the key copies of both lookups reach the MK
+multiplexers, and the slot and spill results accumulate in separate
+registers. The key is carried to s8 in copies loaded at the ends of s0, s2, s4
+and s6, each held for two cycles. The bank and row fields of H are registered
+at the end of s2 for the scheduler, since S0 and H are overwritten by the next
+lookup before s4. The slice latency from S0 to the output register is 11
+cycles.
 
 Slice units
 ===========
@@ -213,7 +220,8 @@ Slice units
      - 256 rule words per bank, 1,024 per slice
    * - Compare and pick
      - 112-bit compares
-     - masked key match, highest-priority pick of slot and spill reads
+     - masked key match and best match beside each bank, one pick across
+       the banks
    * - Ring node
      - ``cls_slice_ctrl``
      - ring node, registers, mask copies, staging words, write handshake
@@ -242,14 +250,17 @@ Bloom test
 ----------
 
 Tuple t uses Bloom SRAM t/2 at address {t mod 2, Bloom row}. Even tuples read
-in s1 and odd tuples in s2. The bit numbers come from H, so a 3:8 predecode
-and an AND2 produce the three one-hot selects while the SRAM is still reading.
-The read data then passes only an AND and a 64-input OR, and the hit needs all
-three bits. The one-hot selects are not registered, because 1,536 select flops
-would not fit in the Bloom channel and would save no time. A disabled tuple
-does not read its SRAM and its hit is forced low, so an unwritten SRAM word
-never reaches the scheduler. With ``TUPLES`` above 8 a fifth Bloom SRAM is
-added (``BLOOM_SRAMS`` = (``TUPLES`` + 1) / 2).
+in s1 and odd tuples in s2. The read and write commands of each SRAM are
+registered a cycle ahead, beside the SRAM. While the SRAM reads, the three
+bit numbers of the tuple are predecoded 3:8 from H into two one-hot halves
+each and registered beside the SRAM, 48 flops per SRAM. Each bit select is
+then an AND2 of two of these flops and settles before the word arrives. The
+read data passes only an AND, a 64-input OR and the AND3 of the three bits. A
+register of the full one-hot selects would take 1,536 flops, which do not fit
+in the Bloom channel. A disabled tuple does not read its SRAM and its hit is
+forced low, so an unwritten SRAM word never reaches the scheduler. With
+``TUPLES`` above 8 a fifth Bloom SRAM is added (``BLOOM_SRAMS`` =
+(``TUPLES`` + 1) / 2).
 
 Verify scheduler
 ----------------
@@ -264,17 +275,44 @@ lookup's overflow bit. At most two spill entries per bank are admitted,
 because a third could never be read within its window. The exact rules are in
 Irwell-CLS interface, section Verify scheduler.
 
+The bank fields of H are registered one-hot at the end of s2, so in s4 each
+candidate's place in its bank is a count of the earlier candidates in the
+same bank. The first candidate of each bank drives that bank's command
+register for s5 directly. Slot 1, the spill arrivals and the overflow of a
+fifth candidate are registered at the end of s4. The arrivals are placed in
+s5, in tuple order, into the queue entries that are free after the leaves at
+the end of s4, and an arrival that finds four entries present sets overflow
+and is never read. Keys are at least two cycles apart, so nothing else enters
+the queue in s5, and this is the same as entering at the end of s4.
+
+Every bank has a command register beside it, loaded in each cycle for the
+next: chip enable, write, read, spill flag, tuple select and row. The SRAM
+pins and the compare are driven from these flops, and the held write data
+goes to the SRAM pins ungated.
+
 Rule banks, compare and pick
 ----------------------------
 
 A rule word holds the masked key (bits 111:0), a valid bit (112), the tuple
 number (116:113) and the priority (127:117). A candidate matches when the word
 is valid, the tuple number is the candidate's and the masked key is equal. The
-masked key of each slot is formed from the carried key and a second copy of
-the masks that sits beside the rule banks, and it is registered ahead of the
-compare. Slot results merge in s7 and s8, spill results in s9 and s10, into
-separate registers. The pick keeps the highest priority, then the lowest
-rule index {bank, row}.
+masked key of each read is formed from the carried key and a second copy of
+the masks that sits beside the rule banks, and it is registered with the
+address, ahead of the compare. The compare result goes into the bank's match
+register (match, spill flag, priority and row).
+
+Each bank keeps its best match beside it in two accumulators. The own
+accumulator takes slot 0 at the end of s7 and the better of itself and slot 1
+at the end of s8. The spill accumulator takes the better of the own best and
+the s7 spill read at the end of s9, in the cycle in which, at a key spacing of
+two, the own accumulator starts on the next lookup. The s8 spill read is
+compared in s9 against both inputs of the spill accumulator, and a registered
+flag selects it in s10 when it beats both. In s10 the best of each bank goes
+to one pick across the four banks, which feeds the output register, so only
+the four bank results travel to the pick. Within a bank the higher priority
+wins, then the lower row, and across the banks the higher priority, then the
+lower bank. The slice result therefore has the highest priority and then the
+lowest rule index {bank, row}.
 
 Ring node
 ---------
@@ -286,6 +324,13 @@ masks are ring-domain registers without reset. They are quasi-static into the
 core, which is allowed because software changes a mask only while its tuple is
 disabled and drained. The rule write staging sits in the rule channels, next
 to the banks it writes.
+
+A Bloom or rule write is offered to the datapath from the core cycle in which
+the synchronized request edge is seen. Each Bloom SRAM and each bank registers
+its grant a cycle ahead, so the write runs in the first free cycle after that
+one (Irwell-CLS interface, section Table writes). A grant registered in the
+last cycle of a request still writes in the next cycle, with the held data,
+so a write cut by a ring reset is whole or absent.
 
 Top units
 =========
@@ -312,7 +357,7 @@ Top units
      - 4,096 actions of 39 bits, rule index bit 11 selects the SRAM
    * - Tag delay
      - spine and east column
-     - 16 stages, the tag never enters a slice
+     - 15 stages after K0 without reset, the tag never enters a slice
    * - Result register
      - east column, beside the east edge
      - 69-bit result and its valid
@@ -327,10 +372,18 @@ Top units
      - middle of the spine
      - three ``cls_reset_sync``, as in the slice
 
-A lookup without a hit reads no action and returns an action of zero, so the
-action SRAM address is never unknown. The rule index of a hit is
-{slice[1:0], bank[1:0], row[7:0]}, so the north slices use the first action
-SRAM and the south slices the second.
+A lookup without a hit reads no action. Its resolved index is zero, so the
+action SRAM address is never unknown, and the action is forced to zero from
+the registered hit. The rule index of a hit is {slice[1:0], bank[1:0],
+row[7:0]}, so the north slices use the first action SRAM and the south slices
+the second. The two SRAMs share their address and write data, so a lookup
+read of either one holds back an action write to both.
+
+The top node takes ``ring_in`` into its node register, and ``ring_out`` comes
+straight from the node register of slice 3 (SE) without a register in the
+top. The core loads the snapshot registers while the top node is busy, so the
+node masks snapshot reads with busy (Irwell-CLS interface, section Top
+registers) and the ring never samples them while they can change.
 
 Floorplan
 =========
@@ -462,6 +515,8 @@ Timing budgets
 
 The slow corner is SS at 0.63 V and 100 C, where the cycle is 833 ps. Setup
 uncertainty is 25 ps and hold uncertainty 8 ps, and timing carries 5% OCV.
+Sign-off times the extracted layout from the Liberty tables without
+crosstalk, and the flow times and repairs the design against that reading.
 
 .. list-table:: Flop to flop at SS (estimate)
    :header-rows: 1
@@ -486,8 +541,8 @@ A fakeram read takes 218 ps in the kit's typical-only view. A 10% derate for
 the missing slow corner makes it 240 ps, so about 515 ps remain after an SRAM
 (833 - 25 - 240 - 25 - about 28 of OCV). That pays for the bit test after a
 Bloom read and the 112-bit compare after a rule read. The selects of the bit
-test are ready about 150 ps after the clock, before the read data, and the
-masked key is registered ahead of its compare for the same reason.
+test are one AND2 after their flops, so they settle before the read data, and
+the masked key is registered ahead of its compare for the same reason.
 
 The hash is the longest logic after a flop. A parity over about 55 bits is six
 levels of XOR2 after the mask AND, inside the 660 ps with the fan-out tree of
@@ -555,9 +610,35 @@ The same applies to ``ring_clk``. The SRAM clock pins are taken off the macro
 tree and hung on the register tree, so an SRAM read starts with the flops
 that launch its address.
 
-Registers with a common enable (masks, stations, key stages) are gated by
-``cls_clock_gate``, which wraps ``ICGx1_ASAP7_75t_L`` and takes ``scan_en`` as
-its test enable, so gated flops shift in the ``shift`` mode.
+Registers with a common enable are gated by ``cls_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_L`` and takes ``scan_en`` as its test enable, so gated flops
+shift in the ``shift`` mode.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Level
+     - Registers
+     - Gates
+   * - ``cls_slice``
+     - stage groups loaded in s0, s2, s4 and s6 (key copies, H, scheduler)
+     - 4
+   * -
+     - MK register of each bank, spill accumulator of each bank
+     - 8
+   * -
+     - output register
+     - 1
+   * -
+     - mask words, one for each word of each copy (2 x 7 x ``TUPLES``)
+     - 112
+   * -
+     - staging words
+     - 8
+   * - ``cls_top``
+     - K0, K1, the two R1 stations, RS, result register
+     - 6
 
 Only synchronizers and the held data of the write handshakes cross between the
 clocks. The data is held stable in the sending domain for the whole handshake,
