@@ -12,6 +12,11 @@ foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
+# per level: the slice bars FAx1, which the hash trees otherwise take as XOR3
+# in chains of four, about 100 ps a stage at SS
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
 
 # sources
 set blackboxes {}

@@ -10,8 +10,12 @@ layout = $(ROUTER) -threads $(NUM_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || 
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
 
-# hooks that the layout stages source for the router's own timing settings
+# hooks that hold the router's own commands, which the layout stages source
 export TIMING_SETTINGS_TCL = $(CURDIR)/tools/timing_settings.tcl
-export PLAIN_TIMING_TCL = $(CURDIR)/tools/plain_timing.tcl
 export PATH_REPORT_TCL = $(CURDIR)/tools/path_report.tcl
-TOOL_HOOKS = tools/timing_settings.tcl tools/plain_timing.tcl tools/path_report.tcl
+export HOLD_REPAIR_TCL = $(CURDIR)/tools/hold_repair.tcl
+export ROUTABILITY_TCL = $(CURDIR)/tools/routability.tcl
+export ROUTED_REPAIR_TCL = $(CURDIR)/tools/routed_repair.tcl
+export EXTRACTION_TCL = $(CURDIR)/tools/extraction.tcl
+TOOL_HOOKS = tools/timing_settings.tcl tools/path_report.tcl tools/hold_repair.tcl tools/routability.tcl \
+  tools/routed_repair.tcl tools/extraction.tcl

@@ -1,1 +1,0 @@
-set_signoff_aim -off
