@@ -14,15 +14,11 @@ SHELL = /bin/bash
 # platform
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR = $(PLATFORM_DIR)/lef
-LVT_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-SLVT_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+cell_libs = $(foreach group,AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  OA_$(1)_$(2)_nldm_211120.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))
+corner_libs = $(call cell_libs,LVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib $(call cell_libs,SLVT,$(1))
+LVT_LIBS = $(call cell_libs,LVT,SS) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SLVT_LIBS = $(call cell_libs,SLVT,SS)
 SLICE_MACROS = fakeram_256x64 fakeram_256x128
 TOP_MACROS = fakeram7_2048x39
 
@@ -47,14 +43,19 @@ timed = start=$$(date +%s); $(1); echo "$(notdir $@) $$(( $$(date +%s) - start )
 
 # slice
 SLICE = $(BUILD)/cls_slice
+SLICE_VIEWS = $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib
 SLICE_ENV = DESIGN_NAME=cls_slice RESULTS_DIR=$(SLICE) REPORTS_DIR=$(SLICE)/reports \
   SDC_FILE=constraints/cls_slice.func.sdc \
   LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)" \
   ADDITIONAL_LEFS="$(SLICE_MACROS:%=$(LEF_DIR)/%.lef)" \
   SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5
-SLICE_SETTINGS = $(SLICE_ENV) $(PLATFORM_DIR)
+SLICE_DONT_USE ?= FAx1_ASAP7_75t_*
+SLICE_SYNTH = SYNTH_DONT_USE="$(SLICE_DONT_USE)"
+SLICE_CORNERS = FAST_LIB_FILES="$(call corner_libs,FF) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)"
+SLICE_SETTINGS = $(SLICE_ENV) $(SLICE_SYNTH) $(PLATFORM_DIR)
 
-.PHONY: abstract-slice synth-slice floorplan-slice pdn-slice scan-swap-slice place-slice scan-stitch-slice detail-place-slice image-slice slice
+.PHONY: abstract-slice synth-slice floorplan-slice pdn-slice scan-swap-slice place-slice scan-stitch-slice detail-place-slice \
+  cts-slice global-route-slice route-slice finish-slice image-slice slice
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_1_floorplan.odb
 pdn-slice: $(SLICE)/2_2_pdn.odb
@@ -62,15 +63,19 @@ scan-swap-slice: $(SLICE)/2_3_scan_swap.odb
 place-slice: $(SLICE)/3_1_place.odb
 scan-stitch-slice: $(SLICE)/3_2_scan_stitch.odb
 detail-place-slice: $(SLICE)/3_3_detail_place.odb
-image-slice: doc/images/cls_slice_placed.png
-abstract-slice: $(SLICE)/cls_slice.lef
-slice: detail-place-slice
+cts-slice: $(SLICE)/4_cts.odb
+global-route-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_2_route.odb
+finish-slice: $(SLICE)/6_final.gds
+image-slice: doc/images/cls_slice.png
+abstract-slice: $(SLICE_VIEWS)
+slice: finish-slice abstract-slice
 
 $(SLICE)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_slice.func.sdc FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/1_synth.v: $(SLICE)/synth.stamp
 	@mkdir -p $(SLICE)/reports $(SLICE)/logs
-	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" $(call synthesize,$(SLICE)/logs/1_synth.log))
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_SYNTH) SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" $(call synthesize,$(SLICE)/logs/1_synth.log))
 
 $(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v flow/slice/floorplan.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
@@ -102,21 +107,47 @@ $(SLICE)/detail_place.stamp: $(SLICE)/3_2_scan_stitch.odb flow/slice/detail_plac
 $(SLICE)/3_3_detail_place.odb: $(SLICE)/detail_place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/detail_place.tcl,$(SLICE)/logs/3_3_detail_place.log))
 
-# Abstract and slow-corner timing model of the placed slice, which the top's
-# floorplan and placement use until the routed views exist.
-$(SLICE)/abstract.stamp: $(SLICE)/3_3_detail_place.odb flow/slice/abstract.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
-	$(call stamp,$(SLICE_SETTINGS))
-$(SLICE)/cls_slice.lef: $(SLICE)/abstract.stamp
-	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) ABSTRACT_SOURCE=3_3_detail_place $(call layout,flow/slice/abstract.tcl,$(SLICE)/logs/abstract.log))
-$(SLICE)/cls_slice_ss.lib: $(SLICE)/cls_slice.lef
+$(SLICE)/cts.stamp: $(SLICE)/3_3_detail_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
+$(SLICE)/4_cts.odb: $(SLICE)/cts.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/cts.tcl,$(SLICE)/logs/4_cts.log))
 
-# picture of the placed slice, drawn by OpenROAD from the DEF
-$(SLICE)/image.stamp: $(SLICE)/3_3_detail_place.odb flow/image.tcl FORCE
+$(SLICE)/grt.stamp: $(SLICE)/4_cts.odb flow/slice/global_route.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
+$(SLICE)/5_1_grt.odb: $(SLICE)/grt.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/global_route.tcl,$(SLICE)/logs/5_1_grt.log))
+
+$(SLICE)/route.stamp: $(SLICE)/5_1_grt.odb flow/slice/route.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
+$(SLICE)/5_2_route.odb: $(SLICE)/route.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/route.tcl,$(SLICE)/logs/5_2_route.log))
+
+$(SLICE)/finish.stamp: $(SLICE)/5_2_route.odb flow/slice/finish.tcl flow/stream.py flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
+$(SLICE)/6_final.odb: $(SLICE)/finish.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/finish.tcl,$(SLICE)/logs/6_final.log))
+$(SLICE)/6_final.def $(SLICE)/6_final.v: $(SLICE)/6_final.odb
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	@echo "$(notdir $@)"; $(call timed,$(call stream,$(SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(SLICE)/logs/6_final_gds.log))
+
+# Slice abstract and timing views. Each corner is written in a session of its
+# own, since with several corners loaded every view took the slow clock to
+# output. The views come from the routed slice unless ABSTRACT_SOURCE names an
+# earlier stage, so that the top can start from the placed one.
+ABSTRACT_SOURCE ?= 6_final
+$(SLICE)/abstract.stamp: $(SLICE)/$(ABSTRACT_SOURCE).odb flow/slice/abstract.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(ABSTRACT_SOURCE))
+$(SLICE)/cls_slice_%.lib: $(SLICE)/abstract.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)" \
+	  $(call layout,flow/slice/abstract.tcl,$(SLICE)/logs/abstract_$*.log))
+$(SLICE)/cls_slice.lef: $(SLICE)/cls_slice_SS.lib
+
+# picture of the routed slice
+$(SLICE)/image.stamp: $(SLICE)/6_final.odb flow/image.py FORCE
 	$(call stamp,$(SLICE_SETTINGS))
-doc/images/cls_slice_placed.png: $(SLICE)/image.stamp
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SLICE_MACROS:%=$(LEF_DIR)/%.lef)" \
-	  DEF_FILE=$(SLICE)/3_3_detail_place.def IMAGE_FILE=$@ \
-	  openroad -no_splash -exit flow/image.tcl > $(SLICE)/logs/image.log 2>&1
+doc/images/cls_slice.png: $(SLICE)/image.stamp
+	$(call picture,$(SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(SLICE)/logs/image.log)
 
 # top
 # Synthesis keeps the slice a black box. Layout reads the slice's abstract
@@ -126,7 +157,7 @@ TOP_DIRS = DESIGN_NAME=cls_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
   SDC_FILE=constraints/cls_top.func.sdc
 TOP_ENV = $(TOP_DIRS) LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)"
 TOP_LAYOUT_ENV = $(TOP_DIRS) \
-  LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_ss.lib" \
+  LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_SS.lib" \
   ADDITIONAL_LEFS="$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef" \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 TOP_SETTINGS = $(TOP_LAYOUT_ENV) $(PLATFORM_DIR)
@@ -139,7 +170,7 @@ scan-swap-top: $(TOP)/2_3_scan_swap.odb
 place-top: $(TOP)/3_1_place.odb
 scan-stitch-top: $(TOP)/3_2_scan_stitch.odb
 detail-place-top: $(TOP)/3_3_detail_place.odb
-image-top: $(TOP)/cls_top_placed.png
+image-top: doc/images/cls_top.png
 top: detail-place-top
 
 $(TOP)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_top.func.sdc FORCE
@@ -148,7 +179,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	@echo "$(notdir $@)"; $(call timed,$(TOP_ENV) SYNTH_BLACKBOXES=cls_slice RTL_FILES="$(RTL_FILES)" $(call synthesize,$(TOP)/logs/1_synth.log))
 
-$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_ss.lib flow/top/floorplan.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib flow/top/floorplan.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log))
@@ -178,9 +209,19 @@ $(TOP)/detail_place.stamp: $(TOP)/3_2_scan_stitch.odb flow/slice/detail_place.tc
 $(TOP)/3_3_detail_place.odb: $(TOP)/detail_place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/detail_place.tcl,$(TOP)/logs/3_3_detail_place.log))
 
-$(TOP)/image.stamp: $(TOP)/3_3_detail_place.odb flow/image.tcl FORCE
+# picture of the placed top
+$(TOP)/image.stamp: $(TOP)/3_3_detail_place.odb flow/image.py FORCE
 	$(call stamp,$(TOP_SETTINGS))
-$(TOP)/cls_top_placed.png: $(TOP)/image.stamp
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef" \
-	  DEF_FILE=$(TOP)/3_3_detail_place.def IMAGE_FILE=$@ \
-	  openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image.log 2>&1
+doc/images/cls_top.png: $(TOP)/image.stamp
+	$(call picture,$(TOP)/3_3_detail_place.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef,$@,$(TOP)/logs/image.log)
+
+# KLayout streams a DEF to GDS and merges the cells' layouts, and draws the
+# pictures of the layouts
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+stream = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd gds="$(CELL_GDS) $(5)" -rd empty="fakeram*" \
+  -rd source=$(1) -rd out=$(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+picture = klayout -zz -r flow/image.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+  -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd source=$(1) -rd out=$(3) -rd width=600 > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+include mk/checks.mk

@@ -19,23 +19,39 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The slice's timing views are written with ::slice_views set, so that no arc
+# counts the driver that the top already times.
+if {![info exists ::slice_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Every slice port is registered inside the slice. The outside takes 60% of the
-# period (500 ps of 833, 3000 of 5000) and the slice keeps 40% for the wire and
-# buffers between its pin and its first or last flop.
+# port budgets
+# Every slice port is registered inside the slice, so each budget splits one
+# period between a top register and a slice register. Of the 808 ps left after
+# uncertainty, the slice needs about 180 ps from a key pin to S0 (pin buffer,
+# wire, setup and 30 ps of skew) and 270 ps from its output register to a
+# result pin, as placed. The farthest key pin lies about 110 um of wire from
+# its spine station (K0 at the west end for the west slices, K1 at the spine
+# middle for the east ones), and the farthest result pin about 70 um from R1
+# or RS in the east column. At about 1 ps/um of buffered wire, 80 ps clock to
+# output and 30 ps of skew and OCV, the top needs 220 ps before a key pin and
+# 130 ps after a result pin, setup included. Both directions leave about
+# 400 ps, which is split evenly: 420 ps outside on inputs, 330 ps on outputs.
+# The ring hops run from slice to slice through the top without a register,
+# so a ring budget pair must cover the longest hop (ne to sw, about 300 um)
+# besides both slices: 3000 ps each way leaves 1000 ps for that wire.
 set core_inputs [get_ports {key_valid key_data[*] scan_in[0] scan_in[1] scan_in[2]}]
 set core_outputs [get_ports {result_valid result_data[*]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[3]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
 # core_clk interface
-set_input_delay {*}[at_mean_arrival core_clk] -max 500 $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max 420 $core_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 500 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 330 $core_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
 
 # ring_clk interface

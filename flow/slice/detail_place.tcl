@@ -35,16 +35,10 @@ write_def $results/3_3_detail_place.def
 estimate_parasitics -placement
 report_design_area
 report_cell_usage > $reports/3_3_cells.txt
-report_wns
+report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/3_3_paths.txt
 set path_report $reports/3_3_failing.txt
 source $::env(PATH_REPORT_TCL)
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_3_electrical.txt
 
-# the same by the plain estimate, for comparison
-source $::env(PLAIN_TIMING_TCL)
-estimate_parasitics -placement
-report_wns
-report_tns
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/3_3_paths_plain.txt

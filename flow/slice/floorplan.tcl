@@ -25,8 +25,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # Six columns of 84 um along the north edge, flush with the north and east
 # edges: two Bloom columns of two stacked 256x64 SRAMs, then four 256x128 rule
 # banks. The pins of a fakeram are all on its west edge, so each pair of
-# columns faces across a 14 um channel (west column MY, east column R0) and
-# the backs of neighbouring pairs abut.
+# columns faces across a channel (west column MY, east column R0) and the
+# backs of neighbouring pairs abut.
 set block [ord::get_db_block]
 proc macros_of {block master pattern} {
   set found {}
@@ -45,18 +45,29 @@ if {[llength $bloom] != 4 || [llength $banks] != 4} {
 
 set site 0.054
 set column_width 16.72
-set channel 14.0
+# Every net of a channel leaves it through its mouth at the south end, since
+# the macros block M1 to M4 and M5 runs north to south. At 14 um about 700
+# nets had to pass the mouth of the first rule channel, where global routing
+# counted 662 tracks, and it overflowed. The Bloom channel serves four SRAMs
+# and about 870 nets. Each um of channel gives about 48 tracks on M3 and M5.
+set channels {22.0 18.0 18.0}
 set wall_height 84.0
 set wall_y [expr {$die_height - $wall_height}]
+# Macros that abut leave slivers of the site grid between their M4 shapes,
+# which the router marks as spacing faults, so backs and stacked Bloom SRAMs
+# keep a small gap.
+set back_gap 0.432
+set stack_gap 0.54
 
-# column x positions on the site grid, every channel at least 14 um, the
+# column x positions on the site grid, every channel at least that wide, the
 # last column flush with the east edge
 set columns {}
 set x 0.0
 for {set column 0} {$column < 6} {incr column} {
   set x [expr {ceil($x / $site - 1e-6) * $site}]
   lappend columns $x
-  set x [expr {$x + $column_width + ($column % 2 == 0 ? $channel : 0)}]
+  set gap [expr {$column % 2 == 0 ? [lindex $channels [expr {$column / 2}]] : $back_gap}]
+  set x [expr {$x + $column_width + $gap}]
 }
 set shift [expr {floor(($die_width - $x) / $site + 1e-6) * $site}]
 set columns [lmap x $columns {expr {$x + $shift}}]
@@ -65,7 +76,7 @@ set columns [lmap x $columns {expr {$x + $shift}}]
 foreach {index inst} [list 0 [lindex $bloom 0] 1 [lindex $bloom 1] 2 [lindex $bloom 2] 3 [lindex $bloom 3]] {
   set column [expr {$index / 2}]
   set orient [expr {$column == 0 ? "MY" : "R0"}]
-  set y [expr {$index % 2 == 0 ? $wall_y + 42.0 : $wall_y}]
+  set y [expr {$index % 2 == 0 ? $wall_y + 42.0 : $wall_y - $stack_gap}]
   place_macro -macro_name [$inst getName] -location [list [lindex $columns $column] $y] -orientation $orient
 }
 foreach bank {0 1 2 3} {
@@ -81,9 +92,14 @@ foreach inst [concat $bloom $banks] {
 # halos and channel mouths
 # A 2 um hard blockage rings every macro. The lowest 8 um of each channel is
 # a soft blockage: global placement leaves the mouth to the nets that leave
-# the channel, and repair and detailed placement may still use it.
+# the channel, and repair and detailed placement may still use it. Below the
+# wall, where those nets fan out, cells are held to 40% over 8 um and 6 um to
+# either side; without that the corners of the mouths asked for a third more
+# tracks than detailed routing fills.
 set halo 2.0
 set mouth 8.0
+set fan_out 8.0
+set fan_out_side 6.0
 foreach inst [concat $bloom $banks] {
   set box [$inst getBBox]
   set x0 [expr {max(0, [ord::dbu_to_microns [$box xMin]] - $halo)}]
@@ -96,6 +112,8 @@ foreach pair {0 2 4} {
   set x0 [expr {[lindex $columns $pair] + $column_width + $halo}]
   set x1 [expr {[lindex $columns [expr {$pair + 1}]] - $halo}]
   create_blockage -region [list $x0 [expr {$wall_y - $halo}] $x1 [expr {$wall_y + $mouth}]] -soft
+  create_blockage -region [list [expr {$x0 - $halo - $fan_out_side}] [expr {$wall_y - $halo - $fan_out}] \
+    [expr {$x1 + $halo + $fan_out_side}] [expr {$wall_y - $halo}]] -max_density 40
 }
 
 # taps
