@@ -18,3 +18,4 @@ Records
    :maxdepth: 1
 
    r01_first_placement
+   r02_routed_slice
