@@ -161,8 +161,11 @@ TOP_LAYOUT_ENV = $(TOP_DIRS) \
   ADDITIONAL_LEFS="$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef" \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 TOP_SETTINGS = $(TOP_LAYOUT_ENV) $(PLATFORM_DIR)
+TOP_CORNERS = FAST_LIB_FILES="$(call corner_libs,FF) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_FF.lib"
+TOP_VIEWS = $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_FF.lib
 
-.PHONY: synth-top floorplan-top pdn-top scan-swap-top place-top scan-stitch-top detail-place-top image-top top
+.PHONY: synth-top floorplan-top pdn-top scan-swap-top place-top scan-stitch-top detail-place-top \
+  cts-top global-route-top route-top finish-top image-top top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_1_floorplan.odb
 pdn-top: $(TOP)/2_2_pdn.odb
@@ -170,8 +173,12 @@ scan-swap-top: $(TOP)/2_3_scan_swap.odb
 place-top: $(TOP)/3_1_place.odb
 scan-stitch-top: $(TOP)/3_2_scan_stitch.odb
 detail-place-top: $(TOP)/3_3_detail_place.odb
+cts-top: $(TOP)/4_cts.odb
+global-route-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+finish-top: $(TOP)/6_final.gds
 image-top: doc/images/cls_top.png
-top: detail-place-top
+top: finish-top
 
 $(TOP)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_top.func.sdc FORCE
 	$(call stamp,$(TOP_SETTINGS))
@@ -209,11 +216,68 @@ $(TOP)/detail_place.stamp: $(TOP)/3_2_scan_stitch.odb flow/slice/detail_place.tc
 $(TOP)/3_3_detail_place.odb: $(TOP)/detail_place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/detail_place.tcl,$(TOP)/logs/3_3_detail_place.log))
 
-# picture of the placed top
-$(TOP)/image.stamp: $(TOP)/3_3_detail_place.odb flow/image.py FORCE
+# latency of the slice's own tree to its port registers, from the database
+# that its views were written from
+$(TOP)/slice_latency.stamp: $(SLICE)/$(ABSTRACT_SOURCE).odb flow/top/slice_latency.tcl flow/top/arrival.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS) $(ABSTRACT_SOURCE))
+$(TOP)/slice_latency.txt: $(TOP)/slice_latency.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) SLICE_SOURCE=$(ABSTRACT_SOURCE) LATENCY_TABLE=$@ \
+	  $(call layout,flow/top/slice_latency.tcl,$(TOP)/logs/slice_latency.log))
+
+# The tree and every stage after it read the slice's fast view too. The tree
+# clocks each slice pin early by the slice's own latency.
+$(TOP)/cts.stamp: $(TOP)/3_3_detail_place.odb $(TOP_VIEWS) $(TOP)/slice_latency.txt flow/top/cts.tcl flow/top/arrival.tcl \
+  flow/clock_pins.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk tools/clock_tree.tcl $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS) $(TOP_CORNERS))
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(TOP_CORNERS) LATENCY_TABLE=$(TOP)/slice_latency.txt \
+	  CLOCK_TREE_TCL=$(CURDIR)/tools/clock_tree.tcl $(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log))
+
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(TOP_VIEWS) flow/top/global_route.tcl flow/top/arrival.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS) $(TOP_CORNERS))
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(TOP_CORNERS) $(call layout,flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log))
+
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_VIEWS) flow/top/route.tcl flow/top/arrival.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS) $(TOP_CORNERS))
+$(TOP)/5_2_route.odb: $(TOP)/route.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(TOP_CORNERS) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_2_route.log))
+
+# The four slices are filled in from the slice's own GDS.
+$(TOP)/finish.stamp: $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/top/finish.tcl flow/stream.py flow/top/arrival.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+	$(call stamp,$(TOP_SETTINGS) $(TOP_CORNERS))
+$(TOP)/6_final.odb: $(TOP)/finish.stamp
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(TOP_CORNERS) $(call layout,flow/top/finish.tcl,$(TOP)/logs/6_final.log))
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
+	@echo "$(notdir $@)"; $(call timed,$(call stream,$(TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef,$@,$(TOP)/logs/6_final_gds.log,$(SLICE)/6_final.gds))
+
+# supply feed points under the bumps, from the routed top's M9 straps
+.PHONY: power-sources-top
+power-sources-top:
+	$(call missing,$(TOP)/6_final.odb)
+	SOURCES_DB=$(TOP)/6_final.odb SIGNOFF_TOML=signoff/cls_top.toml \
+	  $(call layout,scripts/power_sources.tcl,$(TOP)/logs/power_sources.log)
+	grep -E '^(VDD|VSS):' $(TOP)/logs/power_sources.log
+
+# clock arrival on both sides of the slice ports, at a stage of the top
+ARRIVAL_STAGE ?= 6_final
+arrival_parasitics = $(if $(filter 5_2_route 6_final,$(1)),extracted,placement)
+.PHONY: clock-arrival-top
+clock-arrival-top: $(TOP)/slice_latency.txt
+	$(call missing,$(TOP)/$(ARRIVAL_STAGE).odb)
+	$(TOP_LAYOUT_ENV) $(TOP_CORNERS) ARRIVAL_DB=$(TOP)/$(ARRIVAL_STAGE).odb LATENCY_TABLE=$< \
+	  ARRIVAL_PARASITICS=$(call arrival_parasitics,$(ARRIVAL_STAGE)) \
+	  $(call layout,scripts/clock_arrival.tcl,$(TOP)/logs/clock_arrival_$(ARRIVAL_STAGE).log)
+	grep -E '^(top|u_slice_[a-z]+|clock|skew|registers) ' $(TOP)/logs/clock_arrival_$(ARRIVAL_STAGE).log \
+	  > $(TOP)/reports/clock_arrival_$(ARRIVAL_STAGE).txt
+	cat $(TOP)/reports/clock_arrival_$(ARRIVAL_STAGE).txt
+
+# picture of the routed top
+$(TOP)/image.stamp: $(TOP)/6_final.odb flow/image.py FORCE
 	$(call stamp,$(TOP_SETTINGS))
 doc/images/cls_top.png: $(TOP)/image.stamp
-	$(call picture,$(TOP)/3_3_detail_place.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef,$@,$(TOP)/logs/image.log)
+	$(call picture,$(TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef,$@,$(TOP)/logs/image.log)
 
 # KLayout streams a DEF to GDS and merges the cells' layouts, and draws the
 # pictures of the layouts

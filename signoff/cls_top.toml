@@ -40,4 +40,28 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
+sources.VDD = [
+  ["M9", 35.000, 122.580],
+  ["M9", 85.000, 122.580],
+  ["M9", 135.000, 122.580],
+  ["M9", 185.000, 122.580],
+  ["M9", 235.000, 122.580],
+  ["M9", 285.000, 122.580],
+  ["M9", 335.000, 122.580],
+  ["M9", 385.000, 122.580],
+  ["M9", 435.000, 122.580],
+  ["M9", 485.000, 122.580],
+]
+sources.VSS = [
+  ["M9", 10.000, 122.580],
+  ["M9", 60.000, 122.580],
+  ["M9", 110.000, 122.580],
+  ["M9", 160.000, 122.580],
+  ["M9", 210.000, 122.580],
+  ["M9", 260.000, 122.580],
+  ["M9", 310.000, 122.580],
+  ["M9", 360.000, 122.580],
+  ["M9", 410.000, 122.580],
+  ["M9", 460.000, 122.580],
+]
 macro_mw.fakeram7_2048x39 = 2.2

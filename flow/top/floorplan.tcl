@@ -24,6 +24,12 @@ set die_height [expr {2 * $slice_height + $spine}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+# The slice pins are M5 stubs 0.084 um long at the slice edge, reached by a
+# via from M6. With the platform's M6 tracks (0.016 + 0.064 n) no via fits
+# inside the pins of the mirrored south slices, and the router finds no
+# access to them. From 0.052 a track falls inside the pins of both rows.
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.052 -y_pitch 0.064
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # slices

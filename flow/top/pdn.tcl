@@ -23,15 +23,17 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
-# the default via array between M8 and M9 breaks the cut spacing of the kit
+# The default via arrays break the kit's cut spacing: V6 cuts in the stacks
+# from M5 stand 34 nm apart where 45 are asked, and V8 cuts need a pitch of
+# 0.114 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices
 # Each slice's supply pins are its M5 straps, which the mesh reaches by stacks
 # from M8.
 define_pdn_grid -name slices -macro -cells cls_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # action SRAMs
 define_pdn_grid -name action -macro -cells fakeram7_2048x39 -halo 2.0 -voltage_domains CORE

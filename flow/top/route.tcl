@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/top/arrival.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+read_db $results/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TIMING_SETTINGS_TCL)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# detailed route
+detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+
+# repair on extracted wires
+set hold_margin 4
+source $::env(ROUTED_REPAIR_TCL)
+check_antennas -report_file $reports/5_2_antenna.rpt
+
+write_db $results/5_2_route.odb
+write_def $results/5_2_route.def
+
+# timing on extracted wires, slow and fast corner
+source $::env(EXTRACTION_TCL)
+report_corner_slacks
+report_clock_skew > $reports/5_2_skew.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/5_2_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/5_2_hold.txt
