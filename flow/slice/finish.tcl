@@ -14,13 +14,14 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
 
-# final timing, slow and fast corner
+# final timing, slow and fast corner, and parasitics for flat timing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TIMING_SETTINGS_TCL)
 source $::env(EXTRACTION_TCL)
+write_spef $results/6_final.spef
 report_design_area
 report_cell_usage > $reports/6_cells.txt
 report_worst_slack -max
