@@ -7,7 +7,11 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan_en is low in functional mode, so the scan muxes and clock gate test enables are out of every path
-set_case_analysis 0 [get_ports scan_en]
+# The timing views leave it free, so that the top can time the scan links
+# between slices; the top holds scan_en itself.
+if {![info exists ::slice_views]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -65,3 +65,47 @@ sources.VSS = [
   ["M9", 460.000, 122.580],
 ]
 macro_mw.fakeram7_2048x39 = 2.2
+
+[[timing.port]]
+name = "scan_in[3]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ctrl.u_core_handshake.acknowledge", "u_top_ctrl.u_ring_handshake.request"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.clear_stage"]
+reason = "raw ring reset into its synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.clear_stage", "u_core_reset_ring.clear_stage"]
+reason = "raw core reset into its synchronizers on core_clk and on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice_nw.core_rst_n", "u_slice_ne.core_rst_n", "u_slice_sw.core_rst_n", "u_slice_se.core_rst_n", "u_slice_nw.ring_rst_n", "u_slice_ne.ring_rst_n", "u_slice_sw.ring_rst_n", "u_slice_se.ring_rst_n"]
+reason = "each slice synchronizes both raw resets itself, and its own sign-off checks those synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ctrl.command_snapshot", "u_top_ctrl.command_action", "u_top_ctrl.command_index", "u_top_ctrl.action_stage", "u_top_ctrl.hit_snapshot", "u_top_ctrl.overflow_snapshot"]
+reason = "command and staging words are held in the ring domain while the request is high and read by the core only while the synchronized request is high; the snapshot is held in the core domain and read by the ring only while the synchronized acknowledge shows the node idle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice_nw.scan_out", "u_slice_ne.scan_out", "u_slice_sw.scan_out"]
+to = ["u_slice_ne.scan_in", "u_slice_sw.scan_in", "u_slice_se.scan_in"]
+reason = "scan links between slices, each chain on one clock; scan_out is held low by scan_en in this mode"
