@@ -2,32 +2,32 @@
   "top": "cls_top",
   "files": [
     "rtl/cls_pkg.sv",
-    "rtl/cls_action_table.sv",
-    "rtl/cls_bloom_pair.sv",
-    "rtl/cls_bloom_test.sv",
-    "rtl/cls_clock_gate.sv",
-    "rtl/cls_event_counters.sv",
-    "rtl/cls_handshake_core.sv",
-    "rtl/cls_handshake_ring.sv",
-    "rtl/cls_key_intake.sv",
+    "rtl/cls_sync.sv",
     "rtl/cls_reset_sync.sv",
-    "rtl/cls_result_resolve.sv",
+    "rtl/cls_clock_gate.sv",
+    "rtl/cls_sram_256x64.sv",
+    "rtl/cls_sram_256x128.sv",
+    "rtl/cls_sram_2048x39.sv",
+    "rtl/cls_handshake_ring.sv",
+    "rtl/cls_handshake_core.sv",
     "rtl/cls_ring_node.sv",
-    "rtl/cls_rule_best.sv",
+    "rtl/cls_slice_ctrl.sv",
+    "rtl/cls_top_ctrl.sv",
+    "rtl/cls_slice_hash.sv",
+    "rtl/cls_bloom_test.sv",
+    "rtl/cls_bloom_pair.sv",
+    "rtl/cls_verify_scheduler.sv",
     "rtl/cls_rule_compare.sv",
+    "rtl/cls_rule_best.sv",
     "rtl/cls_rule_pick.sv",
     "rtl/cls_slice.sv",
-    "rtl/cls_slice_ctrl.sv",
-    "rtl/cls_slice_hash.sv",
-    "rtl/cls_sram_2048x39.sv",
-    "rtl/cls_sram_256x128.sv",
-    "rtl/cls_sram_256x64.sv",
     "rtl/cls_station.sv",
-    "rtl/cls_sync.sv",
+    "rtl/cls_key_intake.sv",
     "rtl/cls_tag_delay.sv",
-    "rtl/cls_top.sv",
-    "rtl/cls_top_ctrl.sv",
-    "rtl/cls_verify_scheduler.sv"
+    "rtl/cls_result_resolve.sv",
+    "rtl/cls_action_table.sv",
+    "rtl/cls_event_counters.sv",
+    "rtl/cls_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -78,7 +78,7 @@
       "+test=reset_write +seed=8",
       "+test=reset_snapshot +seed=9",
       "+test=reset_frame +seed=10",
-      "+test=four_state +seed=11"
+      "+test=four_state +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },
