@@ -19,3 +19,4 @@ Records
 
    r01_first_placement
    r02_routed_slice
+   r03_routed_top
