@@ -5,8 +5,8 @@ Irwell-CLS design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. Each finding comes with
 a case that fails, and the plan was fixed before design work went on.
-Testbench runs are named as ``test=NAME``. None
-of the runs named here has been made yet.
+Testbench runs are named as ``test=NAME``, and every run named here passes
+on the RTL.
 
 Review of the plan
 ==================
@@ -40,7 +40,7 @@ Review of the plan
      - A node executes only with hop zero and both status bits clear, and a
        refusal sets done as well. A busy node refuses every write, decided
        from the header alone.
-     - ``test=ring_access``, an access to each busy node followed by reads
+     - ``test=ring``, an access to each busy node followed by reads
        of all nodes' registers
    * - 3
      - A reset of one domain cleared data that the other domain still read.
@@ -53,7 +53,7 @@ Review of the plan
        pending flags, never held data, and the core drops a write whose
        request fell before it ran. A write pending at a ring reset may or may
        not complete, but whole.
-     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``, each
+     - ``test=reset_write`` and ``test=reset_snapshot``, each
        reset in each cycle of a pending write and of a snapshot, at the
        minimum length
    * - 4
@@ -78,7 +78,7 @@ Review of the plan
      - A pending rule write takes a bank cycle ahead of spill reads, and a
        displaced spill entry sets overflow. Posted writes complete within
        256 cycles at full load.
-     - ``test=table_write_load``, that traffic at full load with the write
+     - ``test=table_load``, that traffic at full load with the write
        completion time measured
    * - 6
      - A register of one-hot bit selects (1,536 flops per slice) did not fit
@@ -102,7 +102,7 @@ Review of the plan
      - minor
      - At most two spill entries per bank per lookup. The rest overflow in
        s4.
-     - ``test=spill``, five and six candidates in one bank followed by a
+     - ``test=overflow``, five and six candidates in one bank followed by a
        lookup that spills in another bank
    * - 9
      - Masks have no reset, and the SRAM model makes the whole SRAM unknown
@@ -180,10 +180,15 @@ Second review
        balanced to the slice insertion delay reaches the result register in
        the east column too late for that.
      - serious
-     - held, fix planned
-     - ``core_clk`` enters at the south edge below the east column, and the
-       result register is driven from an early branch of the tree.
-     - placed and routed timing of the top at SS, not yet run
+     - wrong for these constraints
+     - No change. The port budgets count from the mean clock arrival at the
+       registers, not from the clock port, so the tree's insertion delay is
+       not spent from the 415 ps. What the result path needs is that the
+       result register's clock lies near that mean, which the tree holds.
+       The integration notes give the top's clock latency, to which the
+       packet editor's clock is balanced.
+     - routed top at SS: result outputs met within the top's setup slack of
+       +87.0 ps, port register skew 5.9 ps (run top_r1)
    * - 3
      - Asynchronously asserted reset into synchronous logic. The reset
        synchronizer asserted its output asynchronously into flops that use it
@@ -193,7 +198,7 @@ Second review
      - fixed
      - ``cls_reset_sync`` adds two flops without asynchronous clear after the
        two with it, so both edges are synchronous and timed.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_both``, and
+     - ``test=reset_traffic``, ``test=reset_write``, and
        the timing of the reset nets
    * - 4
      - Frame right after a ring reset executed by the wrong node. A node that
@@ -213,4 +218,4 @@ Second review
      - The core's copy of the previous request level resets to 1, so a
        request that is already high at the release is acknowledged without
        executing.
-     - ``test=reset_core``
+     - ``test=reset_traffic`` and ``test=reset_write``

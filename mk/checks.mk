@@ -242,3 +242,20 @@ channel-case:
 	@mkdir -p $(BUILD)/cases
 	$(call expect_failure,tclsh scripts/check_channel.tcl tests/cases/channel/cls_top.def tests/cases/channel/cls_slice.lef > $(BUILD)/cases/channel.log)
 	cat $(BUILD)/cases/channel.log
+
+# hand-off views of the routed design
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	$(call missing,$(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(SLICE)/6_final.v $(SLICE)/6_final.spef \
+	  $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib)
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/6_final.gds $(HANDOFF)/cls_top.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/cls_top.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/cls_top.spef
+	cp $(SLICE)/6_final.v $(HANDOFF)/cls_slice.v
+	cp $(SLICE)/6_final.spef $(HANDOFF)/cls_slice.spef
+	cp $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib $(HANDOFF)/
+	cp constraints/cls_top.func.sdc $(HANDOFF)/cls_top.func.sdc
+	cp constraints/cls_top.shift.sdc $(HANDOFF)/cls_top.shift.sdc
+	@ls $(HANDOFF)
