@@ -219,3 +219,22 @@ Second review
        request that is already high at the release is acknowledged without
        executing.
      - ``test=reset_traffic`` and ``test=reset_write``
+   * - 6
+     - Posted write taken as a core reset asserts, found by the testbench.
+       With a core reset of 20 ns falling early in a ring_clk cycle, slice 1's
+       node took an ENABLE header at the second ring_clk edge after the fall,
+       the last edge before its ring view of the reset asserted. It raised
+       its request three ring_clk cycles later, after the core had left
+       reset, so the core saw a new request and loaded the enables after the
+       reset. Bloom and action writes taken at that edge were executed in
+       the same way.
+     - serious
+     - fixed
+     - Minimum core reset length raised from 20 ns to 30 ns, so the request
+       of every write taken before the ring view asserts is high before the
+       core's release starts (Irwell-CLS interface, section Minimum length).
+       The ring reset keeps its 20 ns.
+     - ``test=reset_write``, a core reset of the minimum length with the
+       header of an ENABLE, Bloom or action write at each ring_clk edge from
+       the one before the fall to the first that refuses, at four phases of
+       the fall

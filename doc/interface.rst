@@ -638,7 +638,9 @@ Requests that meet
    * - A ring access to a node whose core is in reset
      - A write is refused in the same way, and a read is executed. A posted
        write that the core has not executed when its reset takes effect is
-       dropped (section Resets).
+       dropped (section Resets). This includes a write that the node took
+       just before its ring view of the reset asserted, as long as the reset
+       meets its minimum length.
    * - Posted writes to different nodes
      - Independent. Each node has its own handshake, and the order in which
        the writes execute in the core is free.
@@ -716,11 +718,46 @@ ENABLE after one.
 Minimum length
 --------------
 
-Each reset must stay low for at least 20 ns, which is four ring_clk cycles and
-24 core_clk cycles, with both clocks running. The ring side needs up to three
-ring_clk edges to see an assertion, and after a ring reset the core must see
-the request fall and drop its acknowledge before the node leaves reset. Four
-ring_clk cycles cover both. The core side is cleared by one synchronized edge.
+Both clocks must run while a reset is asserted. ``core_rst_n`` must stay low
+for at least 30 ns, which is six ring_clk cycles and 36 core_clk cycles.
+``ring_rst_n`` must stay low for at least 20 ns, which is four ring_clk cycles
+and 24 core_clk cycles. Inside the core domain a reset acts at one
+synchronized core_clk edge, so neither length is set by the core logic.
+
+The core reset must outlast every posted write that a node takes just before
+its ring view of the reset asserts. The request of such a write must already
+be high when the core leaves reset, so that it is acknowledged without being
+executed. Ring_clk edges below are counted from the fall of ``core_rst_n``,
+edge 1 being the first edge after it.
+
+.. list-table:: A write taken as the core reset asserts
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Ring_clk edge
+     - Event
+   * - 2, or 3 when the fall comes too close before edge 1
+     - The ring view of the core reset asserts. A header sampled at this
+       edge is still taken, and a write header sampled later is refused.
+   * - 5, or 6
+     - The write taken at edge 2 or 3 samples its idle word and raises its
+       request.
+
+Edge 6 comes at most 30 ns after the fall. The core leaves reset after the
+fourth core_clk edge of the release (section Release), and the request must
+have passed the core's two synchronizer flops by then. After a 30 ns reset the
+request is high before the first core_clk edge of the release, two edges
+earlier than the synchronizer needs it, which leaves time for a first sample
+to resolve. After a shorter reset such a write can raise its request after the
+core has left reset, where it is seen as new and executed.
+
+A ring reset clears the node's parse state and request itself, so it needs no
+such allowance. After a ring reset the core must see the request fall and drop
+its acknowledge before the node leaves reset. The request falls at ring_clk
+edge 3 or 4 after the fall of ``ring_rst_n``, the core drops its acknowledge
+within four core_clk cycles, and the node's synchronized acknowledge is low by
+edge 7. After a 20 ns ring reset the node leaves reset after edge 8 at the
+earliest.
 
 Assertion
 ---------

@@ -45,7 +45,8 @@ package cls_bench_pkg;
 
   localparam int NODES = 5;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
-  localparam longint MIN_RESET_PS = 20000;
+  localparam longint MIN_CORE_RESET_PS = 30000;
+  localparam longint MIN_RING_RESET_PS = 20000;
   localparam int WRITE_LIMIT = 256;
   localparam int REFUSAL_LIMIT = 120;
 
@@ -1452,10 +1453,13 @@ package cls_bench_pkg;
       ring_quiet_until = r + 11;
     endfunction
 
-    // asserts the chosen resets now and releases them after length_ps (moved off clock edges)
-    task reset_pulse(input bit core, input bit ring, input longint length_ps = MIN_RESET_PS);
+    // asserts the chosen resets now and releases them after length_ps (moved off clock edges),
+    // by default the minimum length of the resets chosen
+    task reset_pulse(input bit core, input bit ring, input longint length_ps = 0);
       longint start;
       longint stop;
+      if (length_ps == 0)
+        length_ps = core ? MIN_CORE_RESET_PS : MIN_RING_RESET_PS;
       start = now_ps();
       if (near_edge(start))
         fail("bench: reset asserted at a clock edge");
@@ -2893,6 +2897,48 @@ package cls_bench_pkg;
       ring_runs.delete();
     endtask
 
+    // The core reset falls phase_ps after ring edge R0 and the node samples the header at
+    // R0 + offset. Its ring view asserts after R0 + 2, so later headers are refused, and a
+    // write taken before raises its request after the reset has acted and must be dropped.
+    task reset_at_header(input int node, input logic [15:0] address, input logic [15:0] data,
+                         input int offset, input longint phase_ps, output bit refused);
+      longint at;
+      longint fall;
+      ring_run_t run;
+      bit got;
+      ring_request_t request;
+      at = vif.rcyc + 6;
+      if (at < tx_tail)
+        at = tx_tail;
+      fall = ring_edge_ps(at + node - offset) + phase_ps;
+      while (near_edge(fall))
+        fall += 5;
+      void'(send_frame(header_of(1'b1, node), address, data, at));
+      note($sformatf("core reset %0d ps after ring edge %0d, header of node %0d at edge %0d",
+                     fall - ring_edge_ps(at + node - offset), at + node - offset, node, at + node));
+      #((fall - now_ps()) / 1000.0);
+      reset_pulse(1'b1, 1'b0);
+      after_reset();
+      take_run(20, run, got);
+      refused = 1'b1;
+      if (!got) begin
+        fail($sformatf("no reply to a write to node %0d around a core reset", node));
+        return;
+      end
+      request.write = 1'b1;
+      request.node = node;
+      request.address = address;
+      request.data = data;
+      check_reply(request, run, refused);
+      if (refused != (offset > 2))
+        fail($sformatf("a write to node %0d with its header %0d ring edges after the last edge before the core reset was %s",
+                       node, offset, refused ? "refused" : "taken"));
+      if (ring_runs.size() > 0) begin
+        fail($sformatf("%0d extra ring replies around a core reset", ring_runs.size()));
+        ring_runs.delete();
+      end
+    endtask
+
     task test_reset_write();
       logic [127:0] first;
       logic [127:0] second;
@@ -2905,6 +2951,8 @@ package cls_bench_pkg;
       bit refused;
       bit replied;
       longint done;
+      logic [127:0] race_keys [SLICES];
+      int race_index [SLICES];
 
       // slice 3 (last node): a rule row that toggles between two keys, and sentinel rows
       plan_tuple(3, 0, mask_pattern(0));
@@ -2985,6 +3033,81 @@ package cls_bench_pkg;
         send_key(with_tag(enable_key), 4);
         drain();
       end
+      check_registers();
+      check_counters();
+
+      // minimum core reset around the header of a posted write
+      core_cycles(20);
+      for (int s = 0; s < SLICES; s++)
+        plan_tuple(s, 2, mask_pattern(0));
+      ring_flush();
+      pool.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        void'(find_key(s, 2, -1, 0, 0, race_keys[s]));
+        race_index[s] = add_rule(s, 2, race_keys[s], 1000 + s);
+        pool.push_back(race_keys[s]);
+      end
+      prepare_keys(pool);
+      sync_tables();
+      enable_planned();
+
+      // ENABLE, Bloom and action writes, headers from the edge before the fall to the
+      // first refused one, at four phases of the fall
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset < 4; offset++)
+          for (int step = 0; step < 4; step++) begin
+            int s;
+            int node;
+            logic [15:0] address;
+            logic [15:0] data;
+            longint phase;
+            s = (step + offset + kind) % SLICES;
+            phase = 250 + 1200 * step + longint'($urandom % 900);
+            case (kind)
+              0: begin
+                node = s + 1;
+                address = ENABLE;
+                data = {8'b0, planned[s]};
+              end
+              1: begin
+                place_t p;
+                logic [63:0] word;
+                p = place(s, 2, race_keys[s]);
+                word = bloom_table[s][2][p.bloom_row];
+                word[p.bit_a] = 1'b0;
+                word[p.bit_b] = 1'b0;
+                word[p.bit_c] = 1'b0;
+                node = s + 1;
+                address = BLOOM_WRITE;
+                data = {4'b0, 4'd2, 1'b0, 7'(p.bloom_row)};
+                for (int i = 0; i < 4; i++)
+                  stage_word(node, i, word[16*i +: 16]);
+              end
+              default: begin
+                logic [ACTION_BITS-1:0] action;
+                action = ~action_table[race_index[s]];
+                node = 0;
+                address = ACTION_WRITE;
+                data = 16'(race_index[s]);
+                stage_word(0, 0, action[15:0]);
+                stage_word(0, 1, action[31:16]);
+                stage_word(0, 2, {9'b0, action[38:32]});
+              end
+            endcase
+            ring_flush();
+            reset_at_header(node, address, data, offset, phase, refused);
+            if (kind == 0 && !refused)
+              enable_value[node] = data;
+            wait_idle(node, done);
+
+            // enables are clear after the reset, and the tables keep their old contents
+            send_key(with_tag(race_keys[s]), 4);
+            drain();
+            enable_planned();
+            send_key(with_tag(race_keys[s]), 4);
+            expect_flag[last_key_edge] = 1;
+            drain();
+          end
       check_registers();
       check_counters();
     endtask
@@ -3205,7 +3328,7 @@ package cls_bench_pkg;
           assert_at = now_ps() + 2 * ring_ps + longint'($urandom % 5000);
           while (near_edge(assert_at))
             assert_at += 5;
-          stop = assert_at + MIN_RESET_PS;
+          stop = assert_at + MIN_RING_RESET_PS;
           while (near_edge(stop))
             stop += 5;
           release_edge = ring_edge_before(stop);
