@@ -465,14 +465,17 @@ Inside a slice the macros form a wall along the outer edge. The Bloom SRAMs
 stand in pairs, one above the other (2 x 42 um = 84 um, the height of a rule
 bank), so the wall has six columns of equal height: two Bloom columns in the
 west and the four rule banks to the east. Neighbouring columns face each other
-(MY, then R0) across a 14 um channel that holds their bit test or compare
-logic, which gives one Bloom channel and two rule channels. The macros have a
-2 um halo. The wall is 6 x 16.72 + 3 x 14 + 2 x 4 (back-to-back halos) +
-2 x 2 (end halos), about 154 um wide, and stands at the east end of the slice.
-The height left along the spine edge is 110 - 84 - 2 x 2 = 22 um, which forms
-the logic band.
+(MY, then R0) across a channel that holds their bit test or compare logic:
+22 um for the Bloom channel and 18 um for each of the two rule channels. The
+plan had 14 um, which the first global route showed to be too narrow at the
+channel mouths, where about 700 nets (rule) and 870 nets (Bloom) leave a
+channel. Columns that stand back to back keep a gap of 0.45 um, so that no
+sliver of M4 is left between their pins. The wall runs from x = 55.4 um to
+the east edge, 159.3 um wide, and the rule banks stand flush with the north
+edge. The height left along the spine edge is about 26 um, which forms the
+logic band.
 
-The hash sits in the western logic area (about 61 x 110 um) beside the key
+The hash sits in the western logic area (about 55 x 110 um) beside the key
 pins, the scheduler in the middle of the band, and the pick logic at the east
 end of the band beside the result pins. Soft blockages keep plain logic out of
 the channel mouths until detailed placement. The macros block M1 to M4 and M5
@@ -693,12 +696,36 @@ slices in order. Flops are swapped to scan flops after the floorplan and the
 chains are stitched by location after global placement. Shift runs at 10 ns on
 both clocks, with 3.0 ns of input and output delay on the timed ports.
 
+Frozen outlines
+===============
+
+The RTL is frozen at commit fdecccb, and with it the outlines below. A later
+change to the RTL needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Outline (um)
+     - Derivation
+   * - ``cls_slice``
+     - 215.136 x 110.160, core equal to die
+     - 8,427 um2 of SRAMs, 4,126 um2 of cells and 100 um2 of taps over
+       23,699 um2 give 53.4% utilization, against the 53% target
+   * - ``cls_top``
+     - 508.302 x 245.160
+     - 2 x 215.136 of slices, an 11.988 um channel and a 66.042 um east
+       column across; 2 x 110.160 of slices and a 24.840 um spine up
+
 Sizing
 ======
 
-``TUPLES`` = 8 is the planned value. The architecture accepts 6 to 10 once
-synthesis gives the area, and the value is then set to the one whose slice
-comes nearest 25,000 cells. The measured counts are in the run records.
+``TUPLES`` is 8. The first synthesis gave 21,503 slice cells and the first
+placement 25,792 without taps. After the timing rework the slice synthesizes
+to 20,930 cells and places to 24,244 without taps and fill, which is the
+count nearest 25,000 within 6 to 10 tuples: a ninth tuple adds about 1,500
+cells and a fifth Bloom SRAM. The counts are in the run records.
 Throughput stays at one lookup every two cycles and capacity scales as
 4 x ``TUPLES`` tuples. The macro count is 30 for 6 tuples, 34 for 7 or 8 and
 38 for 9 or 10.
