@@ -16,11 +16,13 @@ check-$(1): $(2:%=check-%)
 endef
 
 # CI
-# CI builds in a folder of its own with four threads at most.
+# CI builds in a folder of its own with eight threads at most.
 CI_BUILD ?= $(BUILD)/ci
-CI_THREADS ?= 4
-# mutants join from the first landing whose top testbench passes
-CI_SIGNOFF_GROUPS ?= lock,design,bench
+CI_THREADS ?= 8
+# The top's bench draws mutants over every module, the slices' included, and
+# coverage counts from the RTL freeze on; the slice is tested where it stands.
+CI_SIGNOFF_GROUPS_top ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_GROUPS_slice ?= lock,design,bench
 CI_CHECKS = signoff-top signoff-slice flow-slice placed-slice-func placed-slice-shift \
   equivalence-slice early-slice early-top floorplan-slice
 
@@ -48,7 +50,7 @@ $(eval $(call counted_check,floorplan-slice,flow-slice,floorplan-check-slice))
 # sign-off of the sources, one out folder for each run
 .PHONY: ci-signoff-top ci-signoff-slice early-slice early-top
 ci-signoff-top ci-signoff-slice: ci-signoff-%:
-	signoff run signoff/cls_$*.toml --only $(CI_SIGNOFF_GROUPS) --out $(SIGNOFF_DIR)/ci_$* -j $(NUM_THREADS)
+	signoff run signoff/cls_$*.toml --only $(CI_SIGNOFF_GROUPS_$*) --out $(SIGNOFF_DIR)/ci_$* -j $(NUM_THREADS)
 
 # constraints and taps of the placed slice and of the synthesized top
 early-slice:

@@ -103,9 +103,3 @@ reason = "each slice synchronizes both raw resets itself, and its own sign-off c
 scheme = "qualified"
 from = ["u_top_ctrl.command_snapshot", "u_top_ctrl.command_action", "u_top_ctrl.command_index", "u_top_ctrl.action_stage", "u_top_ctrl.hit_snapshot", "u_top_ctrl.overflow_snapshot"]
 reason = "command and staging words are held in the ring domain while the request is high and read by the core only while the synchronized request is high; the snapshot is held in the core domain and read by the ring only while the synchronized acknowledge shows the node idle"
-
-[[crossing]]
-scheme = "other"
-from = ["u_slice_nw.scan_out", "u_slice_ne.scan_out", "u_slice_sw.scan_out"]
-to = ["u_slice_ne.scan_in", "u_slice_sw.scan_in", "u_slice_se.scan_in"]
-reason = "scan links between slices, each chain on one clock; scan_out is held low by scan_en in this mode"
