@@ -104,7 +104,7 @@ equivalence-slice:
 # They read the final layouts, netlists and parasitics, which make signoff
 # builds first, and fail with "missing input" where one is not there.
 CHECKS = slvt-share channel-width utilization-slice floorplan-slice-final floorplan-top-final \
-  scan-shift-slice scan-shift-top four-state flat-timing-func flat-timing-shift
+  scan-shift-slice scan-shift-top four-state latency-gate flat-timing-func flat-timing-shift
 
 .PHONY: checks
 checks:
@@ -120,6 +120,7 @@ $(eval $(call counted_check,floorplan-top-final,,floorplan-check-top FLOORPLAN_S
 $(eval $(call counted_check,scan-shift-slice,,scan-shift-slice))
 $(eval $(call counted_check,scan-shift-top,,scan-shift-top))
 $(eval $(call counted_check,four-state,,four-state))
+$(eval $(call counted_check,latency-gate,,latency-gate))
 $(eval $(call counted_check,flat-timing-func,,flat-timing-func))
 $(eval $(call counted_check,flat-timing-shift,,flat-timing-shift))
 
@@ -147,7 +148,15 @@ $(SIMULATION)/cells.v:
 chain_lengths = awk -v slice=$(SLICE)/scan_chains.txt '/^chain/ { length_of[$$2] += (FILENAME == slice ? $(2) : 1) * $$4 } \
   END { for (chain in length_of) printf "+length%d=%d ", chain, length_of[chain] }' $(1)
 
-.PHONY: scan-shift-slice scan-shift-top four-state
+.PHONY: scan-shift-slice scan-shift-top four-state latency-gate
+# the testbench's workload on the routed top with its four routed slices
+latency-gate: $(SIMULATION)/cells.v
+	$(call missing,$(TOP_NETLISTS))
+	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_top.v $(TOP_NETLISTS)
+	printf '%s\n' rtl/cls_pkg.sv $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) \
+	  model/cls_model_pkg.sv tb/cls_tb.sv > $(SIMULATION)/latency.f
+	$(call simulate,$(SIMULATION)/latency.f,cls_tb,$(SIMULATION)/latency.log,+test=workload +seed=1 +period_ns=0.833)
+	scripts/check_latency.sh $(SIMULATION)/latency.log 17
 scan-shift-slice: $(SIMULATION)/cells.v
 	$(call missing,$(SCAN_SLICE_NETLIST) $(SLICE)/scan_chains.txt)
 	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_slice.v $(SCAN_SLICE_NETLIST)
@@ -188,8 +197,8 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 # recipes below also derive from the placed slice and the constraints.
 expect_failure = if ( $(1) ) > /dev/null 2>&1; then echo "a check passed a bad input"; exit 1; fi
 
-.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case
-cases: placed-case floorplan-case equivalence-case slvt-case channel-case
+.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case
+cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case
 
 # a constraint on a port that does not exist, a mode without output delays,
 # and two SRAMs on one spot beside a cell that lost its supply
@@ -261,3 +270,17 @@ handoff:
 	cp constraints/cls_top.func.sdc $(HANDOFF)/cls_top.func.sdc
 	cp constraints/cls_top.shift.sdc $(HANDOFF)/cls_top.shift.sdc
 	@ls $(HANDOFF)
+
+latency-case:
+	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/spread.log 17)
+	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/failed.log 17)
+
+# sign-off of every level from the sources: the slice to GDS and views, the
+# top on them, one whole sign-off run at a time, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory top
+	signoff run signoff/cls_slice.toml --out $(SIGNOFF_DIR)/cls_slice -j $(NUM_THREADS)
+	signoff run signoff/cls_top.toml --out $(SIGNOFF_DIR)/cls_top -j $(NUM_THREADS)
+	$(MAKE) --no-print-directory checks
