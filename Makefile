@@ -143,6 +143,16 @@ $(SLICE)/cls_slice_%.lib: $(SLICE)/abstract.stamp
 	  $(call layout,flow/slice/abstract.tcl,$(SLICE)/logs/abstract_$*.log))
 $(SLICE)/cls_slice.lef: $(SLICE)/cls_slice_SS.lib
 
+# clock slew at every pin of the routed slice's clock trees, at TT
+SLEW_LIMIT ?= 60
+.PHONY: clock-slew-slice
+clock-slew-slice:
+	$(call missing,$(SLICE)/6_final.odb)
+	$(SLICE_ENV) LIB_FILES="$(call corner_libs,TT) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)" \
+	  SLEW_DB=$(SLICE)/6_final.odb SLEW_LIMIT=$(SLEW_LIMIT) \
+	  $(call layout,flow/clock_slew.tcl,$(SLICE)/logs/clock_slew.log)
+	grep -E '^(over|clock slew)' $(SLICE)/logs/clock_slew.log
+
 # picture of the routed slice
 $(SLICE)/image.stamp: $(SLICE)/6_final.odb flow/image.py FORCE
 	$(call stamp,$(SLICE_SETTINGS))
@@ -272,6 +282,15 @@ clock-arrival-top: $(TOP)/slice_latency.txt
 	grep -E '^(top|u_slice_[a-z]+|clock|skew|registers) ' $(TOP)/logs/clock_arrival_$(ARRIVAL_STAGE).log \
 	  > $(TOP)/reports/clock_arrival_$(ARRIVAL_STAGE).txt
 	cat $(TOP)/reports/clock_arrival_$(ARRIVAL_STAGE).txt
+
+# clock slew at every pin of the routed top's clock trees, at TT
+.PHONY: clock-slew-top
+clock-slew-top:
+	$(call missing,$(TOP)/6_final.odb $(SLICE)/cls_slice_TT.lib)
+	$(TOP_LAYOUT_ENV) LIB_FILES="$(call corner_libs,TT) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_TT.lib" \
+	  SLEW_DB=$(TOP)/6_final.odb SLEW_LIMIT=$(SLEW_LIMIT) \
+	  $(call layout,flow/clock_slew.tcl,$(TOP)/logs/clock_slew.log)
+	grep -E '^(over|clock slew)' $(TOP)/logs/clock_slew.log
 
 # picture of the routed top
 $(TOP)/image.stamp: $(TOP)/6_final.odb flow/image.py FORCE

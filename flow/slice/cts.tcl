@@ -14,15 +14,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 unset_case_analysis [get_ports scan_en]
 
 # SRAM clock pins
-# The tree builder puts macros on a tree of their own, which clocked SRAMs
-# well before the registers around them. Their clock pins leave the net here
-# and join the nearest leaf of the register tree once it is built.
-set srams [detach_macro_clock_pins]
+buffer_macro_clock_pins fakeram_* BUFx4_ASAP7_75t_L
 
 # tree
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L
-attach_macro_clock_pins $srams
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -12,19 +12,11 @@ set_wire_rc -clock -layer M6
 source $::env(TIMING_SETTINGS_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 unset_case_analysis [get_ports scan_en]
-set block [ord::get_db_block]
 
 # action SRAM clock pins
-# Only the SRAMs leave the net. The slices stay on it as sinks, and the tree
-# builder clocks each slice pin early by the insertion delay that the slice's
-# Liberty view gives.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
-  set iterm [$inst findITerm clk]
-  lappend srams [list $inst clk [[$iterm getNet] getName]]
-  $iterm disconnect
-}
+# The slices stay on the net as sinks, and the tree builder clocks each slice
+# pin early by the insertion delay that the slice's Liberty view gives.
+buffer_macro_clock_pins fakeram7_2048x39 BUFx4_ASAP7_75t_L
 
 # tree
 # Skew is held to 30 ps, since the top's port registers must lie within
@@ -32,8 +24,11 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set max_skew 30
+# No wire of the tree runs longer than 80 um between its cells. A 290 um
+# branch along the spine left 63 ps at the next buffer at TT, where the limit
+# is 60.
+set buffer_distance 80
 source $::env(CLOCK_TREE_TCL)
-attach_macro_clock_pins $srams
 
 # slice clock pins
 # The Liberty view's clock tree arcs span every slice register, SRAMs and

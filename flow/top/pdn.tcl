@@ -26,14 +26,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 # The default via arrays break the kit's cut spacing: V6 cuts in the stacks
 # from M5 stand 34 nm apart where 45 are asked, and V8 cuts need a pitch of
 # 0.114 um.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stacks from M5 keep to eight rows of cuts. Filling the 1.6 um M8 strap
+# gave M6 pads 1.54 um high, where M6 may be at most 0.64 um across
+# (M6.W.2), and one more row of V7 than of V6, so that M7 did not enclose
+# the end cuts of V7 (V7.M7.EN.1). Eight rows leave pads 0.6 um high and put
+# every V7 cut over a V6 cut.
+set stack_rows 8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices
 # Each slice's supply pins are its M5 straps, which the mesh reaches by stacks
 # from M8.
 define_pdn_grid -name slices -macro -cells cls_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 # action SRAMs
 define_pdn_grid -name action -macro -cells fakeram7_2048x39 -halo 2.0 -voltage_domains CORE

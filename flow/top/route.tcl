@@ -12,8 +12,12 @@ source $::env(TIMING_SETTINGS_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # detailed route
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+# M1 is left to the cells. A wire that the router drew on M1 across an output
+# pin covered the pin's V0, which must stay exactly as wide as the M1 over it
+# (V0.M1.AUX.3).
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer
 
 # repair on extracted wires
 set hold_margin 4
