@@ -415,7 +415,8 @@ leave at the east edge.
      - about 66 um wide, the two action SRAMs upright and centred on the
        spine, their pins facing a shared logic channel
    * - Layers
-     - slices M1 to M5, top signals M2 to M7 (over the slices on M6 and M7),
+     - slices M1 to M5 (signals on M2 to M5, M1 left to the cells), top
+       signals M2 to M7 (over the slices on M6 and M7),
        power mesh on M8 and M9
 
 Macro areas
@@ -609,9 +610,10 @@ buffers on the key inputs at FF, where the input delay is 0 ns.
 Each slice has its own tree. The top's tree gives the clock pins of a slice
 an early arrival equal to the slice's insertion delay, taken from the slice
 timing views, so that flops on either side of a slice port see the same clock.
-The same applies to ``ring_clk``. The SRAM clock pins are taken off the macro
-tree and hung on the register tree, so an SRAM read starts with the flops
-that launch its address.
+The same applies to ``ring_clk``. Each SRAM clock pin (about 25 fF) gets a pair
+of buffers of its own beside the pin, which the tree builder balances with the
+register leaves, so an SRAM read starts with the flops that launch its address
+without loading a register leaf.
 
 Registers with a common enable are gated by ``cls_clock_gate``, which wraps
 ``ICGx1_ASAP7_75t_L`` and takes ``scan_en`` as its test enable, so gated flops
