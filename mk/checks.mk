@@ -104,7 +104,7 @@ equivalence-slice:
 # They read the final layouts, netlists and parasitics, which make signoff
 # builds first, and fail with "missing input" where one is not there.
 CHECKS = slvt-share channel-width utilization-slice floorplan-slice-final floorplan-top-final \
-  scan-shift-slice scan-shift-top four-state latency-gate flat-timing-func flat-timing-shift
+  scan-shift-slice scan-shift-top four-state latency-gate flat-timing-func flat-timing-shift ir-total
 
 .PHONY: checks
 checks:
@@ -121,10 +121,15 @@ $(eval $(call counted_check,scan-shift-slice,,scan-shift-slice))
 $(eval $(call counted_check,scan-shift-top,,scan-shift-top))
 $(eval $(call counted_check,four-state,,four-state))
 $(eval $(call counted_check,latency-gate,,latency-gate))
+$(eval $(call counted_check,ir-total,,ir-total))
 $(eval $(call counted_check,flat-timing-func,,flat-timing-func))
 $(eval $(call counted_check,flat-timing-shift,,flat-timing-shift))
 
-.PHONY: slvt-share channel-width
+.PHONY: slvt-share channel-width ir-total
+# static drop of the top and of a slice together, from the whole sign-off runs
+IR_REPORTS ?= $(SIGNOFF_DIR)/cls_slice/report.json $(SIGNOFF_DIR)/cls_top/report.json
+ir-total:
+	python3 scripts/check_ir_total.py 3.0 $(IR_REPORTS)
 slvt-share:
 	tclsh scripts/check_slvt.tcl $(SLICE)/6_final.v $(TOP)/6_final.v
 channel-width:
@@ -197,8 +202,8 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 # recipes below also derive from the placed slice and the constraints.
 expect_failure = if ( $(1) ) > /dev/null 2>&1; then echo "a check passed a bad input"; exit 1; fi
 
-.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case
-cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case
+.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case
+cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case
 
 # a constraint on a port that does not exist, a mode without output delays,
 # and two SRAMs on one spot beside a cell that lost its supply
@@ -284,3 +289,7 @@ signoff:
 	signoff run signoff/cls_slice.toml --out $(SIGNOFF_DIR)/cls_slice -j $(NUM_THREADS)
 	signoff run signoff/cls_top.toml --out $(SIGNOFF_DIR)/cls_top -j $(NUM_THREADS)
 	$(MAKE) --no-print-directory checks
+
+ir-case:
+	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)
+	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/no_figure.json tests/cases/ir/top_high.json)
