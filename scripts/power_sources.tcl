@@ -3,9 +3,17 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# The bumps stand in one row across the middle of the die, one over each M9
-# strap, so each strap is fed at its crossing with that row.
-set row [expr {([$die yMin] + [$die yMax]) / 2}]
+# The bumps of each rail stand on a 50 um grid over the whole die, centred on
+# the spine, one over each M9 strap of their rail in every row, so each strap
+# is fed where a row of bumps crosses it.
+set pitch [expr {50 * $dbu}]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set rows {}
+for {set y [expr {$middle - 2 * $pitch}]} {$y <= [$die yMax]} {incr y $pitch} {
+  if {$y >= [$die yMin]} {
+    lappend rows $y
+  }
+}
 
 proc strap_centres {block net_name row} {
   set net [$block findNet $net_name]
@@ -26,16 +34,20 @@ proc strap_centres {block net_name row} {
 
 set lines {}
 foreach net {VDD VSS} {
-  set centres [strap_centres $block $net $row]
-  if {![llength $centres]} {
-    error "no M9 strap of $net crosses y = [expr {double($row) / $dbu}] um"
-  }
   lappend lines "sources.$net = \["
-  foreach x $centres {
-    lappend lines [format "  \[\"M9\", %.3f, %.3f\]," [expr {double($x) / $dbu}] [expr {double($row) / $dbu}]]
+  set count 0
+  foreach row $rows {
+    set centres [strap_centres $block $net $row]
+    if {![llength $centres]} {
+      error "no M9 strap of $net crosses y = [expr {double($row) / $dbu}] um"
+    }
+    foreach x $centres {
+      lappend lines [format "  \[\"M9\", %.3f, %.3f\]," [expr {double($x) / $dbu}] [expr {double($row) / $dbu}]]
+      incr count
+    }
   }
   lappend lines "\]"
-  puts "$net: [llength $centres] feed points"
+  puts "$net: $count feed points in [llength $rows] rows"
 }
 
 # the source lists replace those under [power] in the sign-off configuration

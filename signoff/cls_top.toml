@@ -41,6 +41,26 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 sources.VDD = [
+  ["M9", 35.000, 22.580],
+  ["M9", 85.000, 22.580],
+  ["M9", 135.000, 22.580],
+  ["M9", 185.000, 22.580],
+  ["M9", 235.000, 22.580],
+  ["M9", 285.000, 22.580],
+  ["M9", 335.000, 22.580],
+  ["M9", 385.000, 22.580],
+  ["M9", 435.000, 22.580],
+  ["M9", 485.000, 22.580],
+  ["M9", 35.000, 72.580],
+  ["M9", 85.000, 72.580],
+  ["M9", 135.000, 72.580],
+  ["M9", 185.000, 72.580],
+  ["M9", 235.000, 72.580],
+  ["M9", 285.000, 72.580],
+  ["M9", 335.000, 72.580],
+  ["M9", 385.000, 72.580],
+  ["M9", 435.000, 72.580],
+  ["M9", 485.000, 72.580],
   ["M9", 35.000, 122.580],
   ["M9", 85.000, 122.580],
   ["M9", 135.000, 122.580],
@@ -51,8 +71,48 @@ sources.VDD = [
   ["M9", 385.000, 122.580],
   ["M9", 435.000, 122.580],
   ["M9", 485.000, 122.580],
+  ["M9", 35.000, 172.580],
+  ["M9", 85.000, 172.580],
+  ["M9", 135.000, 172.580],
+  ["M9", 185.000, 172.580],
+  ["M9", 235.000, 172.580],
+  ["M9", 285.000, 172.580],
+  ["M9", 335.000, 172.580],
+  ["M9", 385.000, 172.580],
+  ["M9", 435.000, 172.580],
+  ["M9", 485.000, 172.580],
+  ["M9", 35.000, 222.580],
+  ["M9", 85.000, 222.580],
+  ["M9", 135.000, 222.580],
+  ["M9", 185.000, 222.580],
+  ["M9", 235.000, 222.580],
+  ["M9", 285.000, 222.580],
+  ["M9", 335.000, 222.580],
+  ["M9", 385.000, 222.580],
+  ["M9", 435.000, 222.580],
+  ["M9", 485.000, 222.580],
 ]
 sources.VSS = [
+  ["M9", 10.000, 22.580],
+  ["M9", 60.000, 22.580],
+  ["M9", 110.000, 22.580],
+  ["M9", 160.000, 22.580],
+  ["M9", 210.000, 22.580],
+  ["M9", 260.000, 22.580],
+  ["M9", 310.000, 22.580],
+  ["M9", 360.000, 22.580],
+  ["M9", 410.000, 22.580],
+  ["M9", 460.000, 22.580],
+  ["M9", 10.000, 72.580],
+  ["M9", 60.000, 72.580],
+  ["M9", 110.000, 72.580],
+  ["M9", 160.000, 72.580],
+  ["M9", 210.000, 72.580],
+  ["M9", 260.000, 72.580],
+  ["M9", 310.000, 72.580],
+  ["M9", 360.000, 72.580],
+  ["M9", 410.000, 72.580],
+  ["M9", 460.000, 72.580],
   ["M9", 10.000, 122.580],
   ["M9", 60.000, 122.580],
   ["M9", 110.000, 122.580],
@@ -63,6 +123,26 @@ sources.VSS = [
   ["M9", 360.000, 122.580],
   ["M9", 410.000, 122.580],
   ["M9", 460.000, 122.580],
+  ["M9", 10.000, 172.580],
+  ["M9", 60.000, 172.580],
+  ["M9", 110.000, 172.580],
+  ["M9", 160.000, 172.580],
+  ["M9", 210.000, 172.580],
+  ["M9", 260.000, 172.580],
+  ["M9", 310.000, 172.580],
+  ["M9", 360.000, 172.580],
+  ["M9", 410.000, 172.580],
+  ["M9", 460.000, 172.580],
+  ["M9", 10.000, 222.580],
+  ["M9", 60.000, 222.580],
+  ["M9", 110.000, 222.580],
+  ["M9", 160.000, 222.580],
+  ["M9", 210.000, 222.580],
+  ["M9", 260.000, 222.580],
+  ["M9", 310.000, 222.580],
+  ["M9", 360.000, 222.580],
+  ["M9", 410.000, 222.580],
+  ["M9", 460.000, 222.580],
 ]
 macro_mw.fakeram7_2048x39 = 2.2
 
