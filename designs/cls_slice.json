@@ -78,7 +78,8 @@
       "+test=reset_write +seed=8",
       "+test=reset_snapshot +seed=9",
       "+test=reset_frame +seed=10",
-      "+test=four_state +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=four_state +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=full_table +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_nw"

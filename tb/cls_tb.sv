@@ -662,7 +662,9 @@ package cls_bench_pkg;
       request.write = 1'b0;
       request.node = node;
       request.address = address;
-      request.data = 16'($urandom);
+      do
+        request.data = 16'($urandom);
+      while (request.data == 16'h0);
       request.id = ++request_id;
       request.at = 0;
       requests.push_back(request);
@@ -3413,6 +3415,773 @@ package cls_bench_pkg;
       check_registers();
     endtask
 
+    // every slice, tuple and bank filled
+
+    typedef int list_t [$];
+
+    // pairs of Bloom rows that the keys read
+    localparam int COLD = 0;
+    localparam int HOT = 1;
+    localparam int SPARSE = 2;
+
+    typedef struct {
+      int bank [TUPLES];
+      int row [TUPLES];
+      int row_top [TUPLES];
+      int kind [TUPLES];
+      int test [TUPLES];
+    } plan_t;
+
+    int special_rows [SLICES][TUPLES][3];
+    int overflow_tops [SLICES];
+    int flags_wanted = 0;
+    int star_row = 0;
+    logic [KEY_BITS-1:0] condition_rows [$];
+    bit condition_values [$];
+    logic [127:0] group_keys [$];
+    int group_slices [$];
+    int group_tuples [$];
+    int group_banks [$];
+    logic [127:0] overflow_keys [$];
+    int overflow_slices [$];
+    logic [127:0] write_keys [SLICES][5];
+    logic [127:0] write_spillers [SLICES];
+    int write_banks [SLICES];
+    int overflow_banks [SLICES];
+    logic [ACTION_BITS-1:16] action_upper;
+
+    function list_t shuffled(int count);
+      list_t list;
+      for (int i = 0; i < count; i++)
+        list.push_back(i);
+      for (int i = count - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = int'($urandom % (i + 1));
+        swap = list[i];
+        list[i] = list[j];
+        list[j] = swap;
+      end
+      return list;
+    endfunction
+
+    function bit near_star(int row);
+      return $countones(8'(row) ^ 8'(star_row)) <= 1;
+    endfunction
+
+    // one hash field of one tuple must take a value
+    function void want_field(int slice, int tuple, int lsb, int width, int value);
+      for (int j = 0; j < width; j++) begin
+        condition_rows.push_back(mask_table[slice][tuple] & m.hash_rows[tuple][lsb + j]);
+        condition_values.push_back(value[j]);
+      end
+    endfunction
+
+    function void want_bloom_row(int slice, int tuple, int kind);
+      want_field(slice, tuple, BLOOM_ROW_LSB + 1, 6, special_rows[slice][tuple][kind] / 2);
+    endfunction
+
+    // The hash is linear over GF(2), so the wanted fields are met by elimination. The
+    // pivot bits of the key are set last and are taken outside the kept bits where a
+    // condition allows.
+    function bit solve_key(output logic [127:0] key, input logic [127:0] start, input logic [KEY_BITS-1:0] kept = '0);
+      logic [KEY_BITS-1:0] rows [$];
+      bit values [$];
+      int pivots [$];
+      bit solved;
+      key = start;
+      solved = 1'b1;
+      foreach (condition_rows[i]) begin
+        logic [KEY_BITS-1:0] row;
+        bit value;
+        int pivot;
+        row = condition_rows[i];
+        value = condition_values[i];
+        foreach (rows[j])
+          if (row[pivots[j]]) begin
+            row ^= rows[j];
+            value ^= values[j];
+          end
+        if (row == '0) begin
+          if (value)
+            solved = 1'b0;
+        end else begin
+          logic [KEY_BITS-1:0] choice;
+          choice = (row & ~kept) != '0 ? row & ~kept : row;
+          pivot = int'($urandom % KEY_BITS);
+          while (!choice[pivot])
+            pivot = (pivot + 1) % KEY_BITS;
+          foreach (rows[j])
+            if (rows[j][pivot]) begin
+              rows[j] ^= row;
+              values[j] ^= value;
+            end
+          rows.push_back(row);
+          values.push_back(value);
+          pivots.push_back(pivot);
+        end
+      end
+      condition_rows.delete();
+      condition_values.delete();
+      foreach (rows[j]) begin
+        key[pivots[j]] = 1'b0;
+        key[pivots[j]] = values[j] ^ (^(rows[j] & key[KEY_BITS-1:0]));
+      end
+      return solved;
+    endfunction
+
+    // A key that meets the plan in one slice. The key of a rule starts from all ones and
+    // keeps them where its tuple masks in, so that the compare sees a one in nearly every
+    // bit of the mask.
+    function bit plan_key(int slice, plan_t plan, output logic [127:0] key, input int rule_tuple = -1);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        for (int t = 0; t < TUPLES; t++) begin
+          if (plan.bank[t] >= 0)
+            want_field(slice, t, BANK_LSB, 2, plan.bank[t]);
+          if (plan.row[t] >= 0)
+            want_field(slice, t, BANK_ROW_LSB, 8, plan.row[t]);
+          if (plan.row_top[t] >= 0)
+            want_field(slice, t, BANK_ROW_LSB + 6, 2, plan.row_top[t]);
+          want_bloom_row(slice, t, plan.kind[t]);
+          if (plan.test[t] >= 0) begin
+            want_field(slice, t, BIT_A_LSB, 6, plan.test[t]);
+            want_field(slice, t, BIT_B_LSB, 6, (plan.test[t] + 21) % 64);
+            want_field(slice, t, BIT_C_LSB, 6, (plan.test[t] + 42) % 64);
+          end
+        end
+        if (rule_tuple < 0 && solve_key(key, random_key()))
+          return 1'b1;
+        if (rule_tuple >= 0 && solve_key(key, {16'($urandom), {KEY_BITS{1'b1}}}, mask_table[slice][rule_tuple]))
+          return 1'b1;
+      end
+      key = '0;
+      return 1'b0;
+    endfunction
+
+    function plan_t empty_plan();
+      plan_t plan;
+      for (int t = 0; t < TUPLES; t++) begin
+        plan.bank[t] = -1;
+        plan.row[t] = -1;
+        plan.row_top[t] = -1;
+        plan.kind[t] = COLD;
+        plan.test[t] = -1;
+      end
+      return plan;
+    endfunction
+
+    function void bank_counts(int slice, logic [127:0] key, output int counts [BANKS]);
+      foreach (counts[b])
+        counts[b] = 0;
+      for (int t = 0; t < TUPLES; t++)
+        if (planned[slice][t] && bloom_hit(slice, t, key)) begin
+          place_t where;
+          where = place(slice, t, key);
+          counts[where.bank]++;
+        end
+    endfunction
+
+    // a lookup of this key alone reads every candidate of the slice
+    function bit reads_all(int slice, logic [127:0] key);
+      int counts [BANKS];
+      int spills;
+      bank_counts(slice, key, counts);
+      spills = 0;
+      foreach (counts[b]) begin
+        if (counts[b] > 4)
+          return 1'b0;
+        if (counts[b] > 2)
+          spills += counts[b] - 2;
+      end
+      return spills <= 4;
+    endfunction
+
+    // A lookup built around one rule on a given row. Earlier tuples in its bank put it in
+    // slot 1 or the spill queue, and some of them get rules. A spill of order 2 is the
+    // first spill of the lookup or comes behind spills of another bank, and the next
+    // tuple spills behind it. Another bank, a different one for each third of the rows,
+    // takes up to four candidates. On six of the nine rows one of them gets a rule whose
+    // priority differs from the first in one of the upper bits, so that the higher bank wins.
+    function void build_group(int slice, int bank, int tuple, int row, int number);
+      plan_t plan;
+      list_t order;
+      list_t later;
+      int role;
+      int earlier;
+      int second_bank;
+      int second_count;
+      int main_priority;
+      int upper_bit;
+      bit second_rule;
+      logic [127:0] key;
+      plan = empty_plan();
+      plan.bank[tuple] = bank;
+      plan.row[tuple] = row;
+      plan.kind[tuple] = SPARSE;
+      role = (tuple + bank + slice) % 4;
+      earlier = role == 0 ? 1 : (role == 3 ? 3 : 2);
+      if (earlier > tuple)
+        earlier = tuple;
+      order = shuffled(tuple);
+      for (int i = 0; i < earlier; i++) begin
+        plan.bank[order[i]] = bank;
+        plan.kind[order[i]] = HOT;
+      end
+
+      // with two before it, the next tuple spills behind it
+      if (earlier == 2 && tuple < TUPLES - 1) begin
+        plan.bank[tuple + 1] = bank;
+        plan.kind[tuple + 1] = HOT;
+      end
+      second_bank = (bank + 1 + number % 3) % BANKS;
+      second_count = 1 + int'($urandom % (role == 1 && earlier == 2 ? 2 : 4));
+
+      // lower tuples first where spills of the other bank go ahead
+      order = shuffled(tuple);
+      later = shuffled(TUPLES - tuple);
+      foreach (later[i])
+        if (role == 2)
+          order.push_back(tuple + later[i]);
+        else
+          order.push_front(tuple + later[i]);
+      foreach (order[i])
+        if (second_count > 0 && plan.bank[order[i]] < 0) begin
+          plan.bank[order[i]] = second_bank;
+          plan.kind[order[i]] = HOT;
+          second_count--;
+        end
+
+      if (!plan_key(slice, plan, key, tuple)) begin
+        fail($sformatf("bench: no key for the rule of slice %0d bank %0d row %0d", slice, bank, row));
+        return;
+      end
+      upper_bit = PRIORITY_BITS - 1 - number / 3 - (bank < second_bank ? 0 : 3);
+      main_priority = int'($urandom % 2048);
+      main_priority[upper_bit] = bank > second_bank;
+      if (add_rule(slice, tuple, key, main_priority) < 0) begin
+        fail($sformatf("bench: rule row %0d of slice %0d bank %0d is taken", row, slice, bank));
+        return;
+      end
+      second_rule = 1'b0;
+      order = shuffled(TUPLES);
+      foreach (order[i]) begin
+        int t;
+        int side;
+        place_t where;
+        t = order[i];
+        if (t == tuple || plan.bank[t] < 0)
+          continue;
+        if (plan.bank[t] == bank ? $urandom % 8 != 0 : second_rule || number >= 6)
+          continue;
+        where = place(slice, t, key);
+        if (near_star(where.row))
+          continue;
+        case (plan.bank[t] == bank ? $urandom % 3 : 3)
+          0: side = main_priority;
+          1: side = main_priority ^ (1 << ($urandom % PRIORITY_BITS));
+          2: side = int'($urandom % 2048);
+          default: side = main_priority ^ (1 << upper_bit);
+        endcase
+        if (add_rule(slice, t, key, side) >= 0 && plan.bank[t] != bank)
+          second_rule = 1'b1;
+      end
+      group_keys.push_back(key);
+      group_slices.push_back(slice);
+      group_tuples.push_back(tuple);
+      group_banks.push_back(bank);
+    endfunction
+
+    // Exactly five candidates in one bank overflow, and a lookup that misses any one of
+    // them does not. Up to two of the five take chosen Bloom bit numbers, so that each
+    // bit number of each Bloom test of every tuple pair is read once.
+    function void build_overflow_keys(int slice);
+      list_t tests;
+      tests = shuffled(4 * 64);
+      while (tests.size() > 0) begin
+        bit done;
+        done = 1'b0;
+        for (int attempt = 0; attempt < 12 && !done; attempt++) begin
+          plan_t plan;
+          int taken [$];
+          int wanted;
+          int bank;
+          int count;
+          int counts [BANKS];
+          list_t order;
+          logic [127:0] key;
+          wanted = attempt < 8 ? 2 : 1;
+          plan = empty_plan();
+          bank = overflow_banks[slice];
+          count = 0;
+          for (int i = 0; i < tests.size() && taken.size() < wanted; i++) begin
+            int tuple;
+            tuple = 2 * (tests[i] / 64) + int'($urandom % 2);
+            if (plan.kind[tuple] == HOT)
+              tuple ^= 1;
+            if (plan.kind[tuple] == HOT)
+              continue;
+            plan.kind[tuple] = HOT;
+            plan.bank[tuple] = bank;
+            plan.row_top[tuple] = overflow_tops[slice];
+            plan.test[tuple] = tests[i] % 64;
+            taken.push_back(i);
+            count++;
+          end
+          order = shuffled(TUPLES);
+          foreach (order[k])
+            if (count < 5 && plan.kind[order[k]] != HOT) begin
+              plan.kind[order[k]] = HOT;
+              plan.bank[order[k]] = bank;
+              plan.row_top[order[k]] = overflow_tops[slice];
+              count++;
+            end
+          if (!plan_key(slice, plan, key))
+            continue;
+          bank_counts(slice, key, counts);
+          if (counts[bank] != 5)
+            continue;
+          overflow_keys.push_back(key);
+          overflow_slices.push_back(slice);
+          for (int i = taken.size() - 1; i >= 0; i--)
+            tests.delete(taken[i]);
+          done = 1'b1;
+        end
+        if (!done) begin
+          fail($sformatf("bench: no overflow key for Bloom bit %0d of pair %0d in slice %0d", tests[0] % 64, tests[0] / 64, slice));
+          tests.delete(0);
+        end
+      end
+    endfunction
+
+    // keys that read one bank of a slice in both own slots, and one that spills twice there
+    function void build_write_case(int slice);
+      plan_t plan;
+      int bank;
+      bank = int'($urandom % BANKS);
+      write_banks[slice] = bank;
+      for (int i = 4; i >= 0; i--) begin
+        bit found;
+        found = 1'b0;
+        for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+          logic [127:0] key;
+          int counts [BANKS];
+          place_t target;
+          plan = empty_plan();
+          plan.bank[0] = bank;
+          plan.bank[1] = bank;
+          plan.kind[0] = HOT;
+          plan.kind[1] = HOT;
+          if (!plan_key(slice, plan, key))
+            continue;
+          bank_counts(slice, key, counts);
+          if (counts[bank] != 2)
+            continue;
+          // the rule written later goes to the tuple 1 row of the first key
+          target = place(slice, 1, key);
+          if (i == 0 && (!row_free(slice, bank, target.row) || near_star(target.row)))
+            continue;
+          if (add_rule(slice, 0, key, 100 + i) < 0)
+            continue;
+          write_keys[slice][i] = key;
+          found = 1'b1;
+        end
+        if (!found)
+          fail($sformatf("bench: no key for a loaded write in slice %0d", slice));
+      end
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        int counts [BANKS];
+        plan = empty_plan();
+        for (int t = 0; t < 4; t++) begin
+          plan.bank[t] = bank;
+          plan.kind[t] = HOT;
+        end
+        if (!plan_key(slice, plan, write_spillers[slice]))
+          continue;
+        bank_counts(slice, write_spillers[slice], counts);
+        if (counts[bank] == 4)
+          return;
+      end
+      fail($sformatf("bench: no spilling key for a loaded write in slice %0d", slice));
+    endfunction
+
+    // masked-out bits changed, other tuples on their cold rows
+    function bit masked_out_variant(int slice, int tuple, logic [127:0] key, output logic [127:0] variant);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        for (int j = 0; j < KEY_BITS; j++)
+          if (mask_table[slice][tuple][j]) begin
+            condition_rows.push_back(KEY_BITS'(1) << j);
+            condition_values.push_back(key[j]);
+          end
+        for (int t = 0; t < TUPLES; t++)
+          if (t != tuple)
+            want_bloom_row(slice, t, COLD);
+        if (solve_key(variant, random_key()) && variant[KEY_BITS-1:0] != key[KEY_BITS-1:0])
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function logic [127:0] masked_in_variant(int slice, int tuple, logic [127:0] key);
+      int position;
+      do
+        position = int'($urandom % KEY_BITS);
+      while (!mask_table[slice][tuple][position]);
+      key[position] = ~key[position];
+      return key;
+    endfunction
+
+    // the Bloom rows a key reads in one slice, then the rule rows of its candidates
+    function void mark_bloom_rows(int slice, logic [127:0] key);
+      for (int t = 0; t < TUPLES; t++) begin
+        place_t where;
+        where = place(slice, t, key);
+        if (!bloom_known[slice][t][where.bloom_row]) begin
+          bloom_table[slice][t][where.bloom_row] = 64'b0;
+          bloom_known[slice][t][where.bloom_row] = 1'b1;
+          bloom_dirty[slice][t][where.bloom_row] = 1'b1;
+        end
+      end
+    endfunction
+
+    function void mark_rule_rows(int slice, logic [127:0] key);
+      for (int t = 0; t < TUPLES; t++)
+        if (bloom_hit(slice, t, key)) begin
+          place_t where;
+          where = place(slice, t, key);
+          if (!rule_known[slice][where.bank][where.row]) begin
+            rule_table[slice][where.bank][where.row] = 128'b0;
+            rule_known[slice][where.bank][where.row] = 1'b1;
+            rule_dirty[slice][where.bank][where.row] = 1'b1;
+          end
+        end
+    endfunction
+
+    // upper action words kept staged
+    function void short_actions();
+      for (int i = 0; i < ACTION_ENTRIES; i++)
+        if (action_dirty[i])
+          action_table[i][ACTION_BITS-1:16] = action_upper;
+    endfunction
+
+    // Zero words go first and words of all ones next, so that the staging words seldom
+    // change. The nodes take turns in batches, to keep the ring full and the request
+    // queue short.
+    task load_tables();
+      table_op_t ops [$];
+      int first [SLICES + 1];
+      int last [SLICES + 1];
+      bit left;
+      for (int s = 0; s < SLICES; s++) begin
+        first[s] = ops.size();
+        for (int pass = 0; pass < 3; pass++)
+          for (int t = 0; t < TUPLES; t++)
+            for (int r = 0; r < BLOOM_ROWS; r++)
+              if (bloom_dirty[s][t][r]) begin
+                int kind;
+                kind = bloom_table[s][t][r] == 64'b0 ? 0 : (bloom_table[s][t][r] == '1 ? 1 : 2);
+                if (kind == pass) begin
+                  ops.push_back(bloom_op(s, t, r, bloom_table[s][t][r]));
+                  bloom_dirty[s][t][r] = 1'b0;
+                end
+              end
+        for (int pass = 0; pass < 2; pass++)
+          for (int b = 0; b < BANKS; b++)
+            for (int r = 0; r < BANK_ROWS; r++)
+              if (rule_dirty[s][b][r] && ((rule_table[s][b][r] == 128'b0) == (pass == 0))) begin
+                ops.push_back(rule_op(s, b, r, rule_table[s][b][r]));
+                rule_dirty[s][b][r] = 1'b0;
+              end
+        last[s] = ops.size();
+      end
+      first[SLICES] = ops.size();
+      for (int i = 0; i < ACTION_ENTRIES; i++)
+        if (action_dirty[i]) begin
+          ops.push_back(action_op(i, action_table[i]));
+          action_dirty[i] = 1'b0;
+        end
+      last[SLICES] = ops.size();
+
+      do begin
+        left = 1'b0;
+        for (int n = 0; n <= SLICES; n++)
+          if (first[n] < last[n]) begin
+            queue_table_write(ops[first[n]]);
+            model_op(m, ops[first[n]], 1'b1);
+            model_op(alt, ops[first[n]], 1'b1);
+            first[n]++;
+            left = 1'b1;
+          end
+        if (requests_left() >= 160)
+          ring_flush();
+      end while (left);
+      ring_flush();
+      wait_all_idle();
+    endtask
+
+    task send_alone(input logic [127:0] key, input int flag);
+      send_key(with_tag(key), 8);
+      if (flag > 0)
+        expect_flag[last_key_edge] = flag;
+    endtask
+
+    // one slice enabled at a time: its keys alone, then at spacings 2 and 3
+    task run_slice_keys(input int slice, input logic [127:0] keys [$], input int flags [$], input int count);
+      int sent;
+      for (int s = 0; s < SLICES; s++)
+        planned[s] = s == slice ? '1 : '0;
+      enable_planned();
+      foreach (keys[k])
+        send_alone(keys[k], flags[k]);
+      drain();
+      traffic_keys = keys;
+      traffic_min_gap = 2;
+      traffic_max_gap = 3;
+      sent = traffic_sent;
+      start_traffic();
+      while (traffic_sent < sent + count)
+        @(posedge vif.core_clk);
+      stop_traffic();
+      drain();
+    endtask
+
+    // a rule write in the bank that own reads fill, while spills wait for the free slots
+    task spill_write(input int slice);
+      logic [127:0] keys [5];
+      place_t target;
+      table_op_t op;
+      int bank;
+      int index;
+      int completion;
+      bank = write_banks[slice];
+      keys = write_keys[slice];
+      traffic_keys.delete();
+      foreach (keys[i])
+        traffic_keys.push_back(keys[i]);
+      traffic_free_slots = 1'b1;
+      traffic_before_free = write_spillers[slice];
+      traffic_use_before_free = 1'b1;
+      start_traffic();
+      core_cycles(300);
+      target = place(slice, 1, keys[0]);
+      index = int'(index_of(slice, bank, target.row));
+
+      // the action of the new rule first, with no lookup able to read it yet
+      if (!action_known[index]) begin
+        table_op_t action_first;
+        action_table[index] = random_action();
+        action_known[index] = 1'b1;
+        action_first = action_op(index, action_table[index]);
+        queue_table_write(action_first);
+        ring_flush();
+        wait_all_idle();
+        model_op(m, action_first, 1'b1);
+        model_op(alt, action_first, 1'b1);
+      end
+      op = rule_op(slice, bank, target.row, rule_word(1, 1500, target.masked));
+      for (int round = 0; round < 2; round++) begin
+        loaded_write(op, slice + 1, slice % 2 == 0 ? 8 : 9, completion);
+        if (window_displaced != 1)
+          fail($sformatf("a rule write in slice %0d displaced %0d spill reads, one expected", slice, window_displaced));
+        core_cycles(200 + int'($urandom % 128));
+        op = rule_op(slice, bank, target.row, 128'b0);
+      end
+      stop_traffic();
+      drain();
+      traffic_free_slots = 1'b0;
+      traffic_use_before_free = 1'b0;
+    endtask
+
+    // reads of posted-write registers start no handshake, so a write right behind each is taken
+    task check_quiet_reads();
+      for (int n = 0; n < NODES; n++) begin
+        logic [15:0] list [$];
+        if (n == 0) begin
+          list.push_back(ACTION_WRITE);
+          list.push_back(SNAPSHOT);
+        end else begin
+          list.push_back(ENABLE);
+          list.push_back(BLOOM_WRITE);
+          list.push_back(RULE_WRITE);
+        end
+        foreach (list[i]) begin
+          int id;
+          logic [15:0] data;
+          logic [15:0] expected;
+          id = queue_read(n, list[i]);
+          data = stage_data(n, i);
+          void'(queue_write(n, stage_address(n, i), data));
+          ring_flush();
+          expected = list[i] == ENABLE ? enable_value[n] : 16'h0;
+          if (read_results[id] !== expected)
+            fail($sformatf("node %0d register %h reads %h, expected %h", n, list[i], read_results[id], expected));
+          read_results.delete(id);
+          stage_value[n][i] = data;
+          stage_known[n][i] = 1'b1;
+        end
+      end
+      check_registers();
+    endtask
+
+    // keys of each slice
+    task run_slices(input logic [127:0] keys [$], input int flags [$], input int slices [$], input int count,
+                    input bit with_writes);
+      flags_wanted = flags_checked;
+      foreach (flags[k])
+        flags_wanted += flags[k] > 0;
+      for (int s = 0; s < SLICES; s++) begin
+        logic [127:0] slice_keys [$];
+        int slice_flags [$];
+        foreach (keys[k])
+          if (slices[k] == s) begin
+            slice_keys.push_back(keys[k]);
+            slice_flags.push_back(flags[k]);
+          end
+        run_slice_keys(s, slice_keys, slice_flags, count);
+        if (with_writes)
+          spill_write(s);
+      end
+      if (flags_checked != flags_wanted)
+        fail($sformatf("%0d lookups checked against the cases built, %0d expected", flags_checked, flags_wanted));
+    endtask
+
+    function void add_key(ref logic [127:0] keys [$], ref int flags [$], ref int slices [$],
+                          input logic [127:0] key, input int flag, input int slice);
+      keys.push_back(key);
+      flags.push_back(flag);
+      slices.push_back(slice);
+    endfunction
+
+    task test_full_table();
+      logic [127:0] keys [$];
+      int flags [$];
+      int slices [$];
+      int mains_flagged;
+
+      // masks with set and clear bits in every word
+      star_row = int'($urandom % BANK_ROWS);
+      action_upper = {7'($urandom), 16'($urandom)};
+      for (int s = 0; s < SLICES; s++) begin
+        overflow_banks[s] = int'($urandom % BANKS);
+        overflow_tops[s] = int'($urandom % 4);
+        for (int t = 0; t < TUPLES; t++) begin
+          logic [KEY_BITS-1:0] mask;
+          list_t rows;
+          for (int w = 0; w < 7; w++) begin
+            logic [15:0] word;
+            do
+              word = 16'($urandom);
+            while (word == 16'h0 || word == 16'hFFFF);
+            mask[16*w +: 16] = word;
+          end
+          plan_tuple(s, t, mask);
+          rows = shuffled(BLOOM_ROWS / 2);
+          for (int k = 0; k < 3; k++) begin
+            special_rows[s][t][k] = 2 * rows[k];
+            for (int r = 2 * rows[k]; r <= 2 * rows[k] + 1; r++) begin
+              bloom_table[s][t][r] = k == HOT ? '1 : '0;
+              bloom_known[s][t][r] = 1'b1;
+              bloom_dirty[s][t][r] = 1'b1;
+            end
+          end
+        end
+      end
+      ring_flush();
+
+      // in every bank a row and the eight rows one bit away, one tuple for each bit
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BANKS; b++)
+          for (int j = 0; j <= 8; j++)
+            build_group(s, b, j < 8 ? j : int'($urandom % TUPLES), j < 8 ? star_row ^ (1 << j) : star_row, j);
+      for (int s = 0; s < SLICES; s++)
+        build_write_case(s);
+      for (int s = 0; s < SLICES; s++)
+        build_overflow_keys(s);
+
+      // rule keys and their variants
+      mains_flagged = 0;
+      foreach (group_keys[g]) begin
+        logic [127:0] variant;
+        bit clean;
+        clean = reads_all(group_slices[g], group_keys[g]);
+        mains_flagged += clean;
+        add_key(keys, flags, slices, group_keys[g], clean ? 1 : 0, group_slices[g]);
+        if (masked_out_variant(group_slices[g], group_tuples[g], group_keys[g], variant))
+          add_key(keys, flags, slices, variant, reads_all(group_slices[g], variant) ? 1 : 0, group_slices[g]);
+        if (group_banks[g] == 0)
+          add_key(keys, flags, slices, masked_in_variant(group_slices[g], group_tuples[g], group_keys[g]), 0, group_slices[g]);
+      end
+      if (mains_flagged < group_keys.size() * 9 / 10)
+        fail($sformatf("only %0d of %0d rule keys read every candidate", mains_flagged, group_keys.size()));
+      for (int s = 0; s < SLICES; s++) begin
+        add_key(keys, flags, slices, write_spillers[s], 0, s);
+        foreach (write_keys[s][i])
+          add_key(keys, flags, slices, write_keys[s][i], 0, s);
+      end
+      foreach (overflow_keys[i])
+        add_key(keys, flags, slices, overflow_keys[i], 2, overflow_slices[i]);
+
+      // rows the keys read
+      foreach (keys[k])
+        mark_bloom_rows(slices[k], keys[k]);
+      foreach (keys[k])
+        mark_rule_rows(slices[k], keys[k]);
+      for (int s = 0; s < SLICES; s++)
+        for (int r = 64 * overflow_tops[s]; r < 64 * overflow_tops[s] + 64; r++)
+          if (!rule_known[s][overflow_banks[s]][r]) begin
+            rule_table[s][overflow_banks[s]][r] = 128'b0;
+            rule_known[s][overflow_banks[s]][r] = 1'b1;
+            rule_dirty[s][overflow_banks[s]][r] = 1'b1;
+          end
+      short_actions();
+      load_tables();
+      $display("%0d rule keys, %0d overflow keys, %0d keys", group_keys.size(), overflow_keys.size(), keys.size());
+      run_slices(keys, flags, slices, 400, 1'b1);
+      check_counters();
+
+      // the masks inverted, a new rule for each tuple in each bank
+      for (int s = 0; s < SLICES; s++)
+        planned[s] = '0;
+      enable_planned();
+      core_cycles(25);
+      for (int s = 0; s < SLICES; s++)
+        for (int t = 0; t < TUPLES; t++)
+          queue_mask(s, t, ~mask_table[s][t]);
+      ring_flush();
+      keys.delete();
+      flags.delete();
+      slices.delete();
+      for (int s = 0; s < SLICES; s++)
+        for (int t = 0; t < TUPLES; t++)
+          for (int b = 0; b < BANKS; b++)
+            for (int attempt = 0; attempt < 100; attempt++) begin
+              plan_t plan;
+              logic [127:0] key;
+              logic [127:0] variant;
+              plan = empty_plan();
+              plan.bank[t] = b;
+              plan.kind[t] = HOT;
+              if (!plan_key(s, plan, key, t) || add_rule(s, t, key, int'($urandom % 2048)) < 0)
+                continue;
+              add_key(keys, flags, slices, key, 1, s);
+              if (masked_out_variant(s, t, key, variant))
+                add_key(keys, flags, slices, variant, 1, s);
+              break;
+            end
+      foreach (keys[k])
+        mark_bloom_rows(slices[k], keys[k]);
+      foreach (keys[k]) begin
+        mark_rule_rows(slices[k], keys[k]);
+        if (flags[k] > 0 && !reads_all(slices[k], keys[k]))
+          flags[k] = 0;
+      end
+      short_actions();
+      load_tables();
+      run_slices(keys, flags, slices, 150, 1'b0);
+
+      check_quiet_reads();
+      check_counters();
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -3426,6 +4195,7 @@ package cls_bench_pkg;
         "reset_snapshot": test_reset_snapshot();
         "reset_frame": test_reset_frame();
         "four_state": test_four_state();
+        "full_table": test_full_table();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
