@@ -20,3 +20,4 @@ Records
    r01_first_placement
    r02_routed_slice
    r03_routed_top
+   r04_whole_signoff

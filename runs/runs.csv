@@ -2,3 +2,5 @@ run,level,commit,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell
 r01,cls_slice,a875e34,detailed placement,-492.4 predicted / -66.2 estimate,-166.0 / -1.35,+3.6 at SS (FF not run),not routed,not routed,29206 (3414 taps),4053,53.3
 r02,cls_slice,252c9b8,GDS and sign-off (all groups but function),+84.6 sign-off (+69.8 flow),0,+4.8 sign-off (+5.4 flow),0 after repair,0 router; DRC deck clean in 53 of 264 windows,24252 placed (3422 taps and fill apart),4126,53
 r03,cls_top,b480e4a,GDS and sign-off (all groups but function),+87.0 sign-off (+83.1 flow),0,+9.5 sign-off (+9.6 flow),0,0 router; 258 DRC markers in 255 of 1275 windows,5139 placed top cells (5839 taps and fill apart),707,82.2 with the slices
+r04,cls_slice,8f01508,whole sign-off (slice_whole),+88.1 sign-off,0,+1.0 sign-off,0,0 router; 0 DRC in 53 of 264 windows,23883 placed,4105,53.3
+r04,cls_top,8f01508,whole sign-off (top_whole),+81.1 sign-off,0,+9.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5072 placed top cells,,82.2 with the slices
