@@ -77,3 +77,13 @@ Hold in the slice
 The slice's hold slack at FF is 1.0 ps (g_tuple[5].u_hash.hash[4] to
 hash[20]). It passes, but flat timing of a block inside its top has read 4
 to 6 ps worse than the block alone, so this path is the first to watch.
+
+Clock slew inside the slice
+---------------------------
+
+make clock-slew-slice, which reads the slew at every pin of the clock tree
+at TT, fails on one buffer input (clkbuf_leaf_0__05092_/A, 103 ps against
+60 ps): the branch behind a clock gate has to go round an SRAM column,
+which blocks M1 to M4, and detours about 170 um on M4 and M5. Register and
+clock gate pins stay at or under 48.5 ps, which is what sign-off's clocks
+check counts, and that check passes. No fix has been found yet.
