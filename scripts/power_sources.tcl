@@ -3,19 +3,27 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# The bumps of each rail stand on a 50 um grid over the whole die, centred on
-# the spine, one over each M9 strap of their rail in every row, so each strap
-# is fed where a row of bumps crosses it.
+# The bumps of each rail stand on a 50 um grid. The rows run along M8 straps
+# of their own rail, one of them next to the middle of the south slices, and
+# the columns of VSS start at the strap nearest x = 10 um and those of VDD
+# half a pitch east. Each bump lands on a crossing of an M8 and an M9 strap
+# of its rail, over the via array between them.
 set pitch [expr {50 * $dbu}]
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set rows {}
-for {set y [expr {$middle - 2 * $pitch}]} {$y <= [$die yMax]} {incr y $pitch} {
-  if {$y >= [$die yMin]} {
-    lappend rows $y
+set anchor_x [dict create VSS [expr {10 * $dbu}] VDD [expr {35 * $dbu}]]
+set slice_middle {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cls_slice"} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$slice_middle eq "" || $middle < $slice_middle} {
+    set slice_middle $middle
   }
 }
+if {$slice_middle eq ""} {
+  error "no cls_slice in the layout"
+}
 
-proc strap_centres {block net_name row} {
+proc strap_centres {block net_name layer vertical} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "no net $net_name in the layout"
@@ -23,31 +31,60 @@ proc strap_centres {block net_name row} {
   set centres {}
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      if {[$box getDY] <= [$box getDX]} continue
-      if {$row < [$box yMin] || $row > [$box yMax]} continue
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      if {$vertical} {
+        if {[$box getDY] <= [$box getDX]} continue
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        if {[$box getDX] <= [$box getDY]} continue
+        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
     }
   }
   lsort -integer -unique $centres
 }
 
+proc nearest {centres target} {
+  set best ""
+  foreach centre $centres {
+    if {$best eq "" || abs($centre - $target) < abs($best - $target)} {
+      set best $centre
+    }
+  }
+  return $best
+}
+
+# targets one pitch apart from the anchor, kept inside the die
+proc grid_targets {anchor low high pitch} {
+  while {$anchor - $pitch >= $low} {
+    set anchor [expr {$anchor - $pitch}]
+  }
+  set targets {}
+  for {set value $anchor} {$value <= $high} {incr value $pitch} {
+    lappend targets $value
+  }
+  return $targets
+}
+
 set lines {}
 foreach net {VDD VSS} {
+  set rows [lmap target [grid_targets $slice_middle [$die yMin] [$die yMax] $pitch] {
+    nearest [strap_centres $block $net M8 0] $target
+  }]
+  set columns [lmap target [grid_targets [dict get $anchor_x $net] [$die xMin] [$die xMax] $pitch] {
+    nearest [strap_centres $block $net M9 1] $target
+  }]
+  if {![llength $rows] || ![llength $columns]} {
+    error "no M8 or M9 straps of $net"
+  }
   lappend lines "sources.$net = \["
-  set count 0
   foreach row $rows {
-    set centres [strap_centres $block $net $row]
-    if {![llength $centres]} {
-      error "no M9 strap of $net crosses y = [expr {double($row) / $dbu}] um"
-    }
-    foreach x $centres {
+    foreach x $columns {
       lappend lines [format "  \[\"M9\", %.3f, %.3f\]," [expr {double($x) / $dbu}] [expr {double($row) / $dbu}]]
-      incr count
     }
   }
   lappend lines "\]"
-  puts "$net: $count feed points in [llength $rows] rows"
+  puts "$net: [expr {[llength $rows] * [llength $columns]}] feed points in [llength $rows] rows"
 }
 
 # the source lists replace those under [power] in the sign-off configuration

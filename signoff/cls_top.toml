@@ -41,108 +41,108 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 sources.VDD = [
-  ["M9", 35.000, 22.580],
-  ["M9", 85.000, 22.580],
-  ["M9", 135.000, 22.580],
-  ["M9", 185.000, 22.580],
-  ["M9", 235.000, 22.580],
-  ["M9", 285.000, 22.580],
-  ["M9", 335.000, 22.580],
-  ["M9", 385.000, 22.580],
-  ["M9", 435.000, 22.580],
-  ["M9", 485.000, 22.580],
-  ["M9", 35.000, 72.580],
-  ["M9", 85.000, 72.580],
-  ["M9", 135.000, 72.580],
-  ["M9", 185.000, 72.580],
-  ["M9", 235.000, 72.580],
-  ["M9", 285.000, 72.580],
-  ["M9", 335.000, 72.580],
-  ["M9", 385.000, 72.580],
-  ["M9", 435.000, 72.580],
-  ["M9", 485.000, 72.580],
-  ["M9", 35.000, 122.580],
-  ["M9", 85.000, 122.580],
-  ["M9", 135.000, 122.580],
-  ["M9", 185.000, 122.580],
-  ["M9", 235.000, 122.580],
-  ["M9", 285.000, 122.580],
-  ["M9", 335.000, 122.580],
-  ["M9", 385.000, 122.580],
-  ["M9", 435.000, 122.580],
-  ["M9", 485.000, 122.580],
-  ["M9", 35.000, 172.580],
-  ["M9", 85.000, 172.580],
-  ["M9", 135.000, 172.580],
-  ["M9", 185.000, 172.580],
-  ["M9", 235.000, 172.580],
-  ["M9", 285.000, 172.580],
-  ["M9", 335.000, 172.580],
-  ["M9", 385.000, 172.580],
-  ["M9", 435.000, 172.580],
-  ["M9", 485.000, 172.580],
-  ["M9", 35.000, 222.580],
-  ["M9", 85.000, 222.580],
-  ["M9", 135.000, 222.580],
-  ["M9", 185.000, 222.580],
-  ["M9", 235.000, 222.580],
-  ["M9", 285.000, 222.580],
-  ["M9", 335.000, 222.580],
-  ["M9", 385.000, 222.580],
-  ["M9", 435.000, 222.580],
-  ["M9", 485.000, 222.580],
+  ["M9", 33.750, 6.230],
+  ["M9", 83.750, 6.230],
+  ["M9", 133.750, 6.230],
+  ["M9", 183.750, 6.230],
+  ["M9", 233.750, 6.230],
+  ["M9", 283.750, 6.230],
+  ["M9", 333.750, 6.230],
+  ["M9", 383.750, 6.230],
+  ["M9", 433.750, 6.230],
+  ["M9", 483.750, 6.230],
+  ["M9", 33.750, 56.230],
+  ["M9", 83.750, 56.230],
+  ["M9", 133.750, 56.230],
+  ["M9", 183.750, 56.230],
+  ["M9", 233.750, 56.230],
+  ["M9", 283.750, 56.230],
+  ["M9", 333.750, 56.230],
+  ["M9", 383.750, 56.230],
+  ["M9", 433.750, 56.230],
+  ["M9", 483.750, 56.230],
+  ["M9", 33.750, 106.230],
+  ["M9", 83.750, 106.230],
+  ["M9", 133.750, 106.230],
+  ["M9", 183.750, 106.230],
+  ["M9", 233.750, 106.230],
+  ["M9", 283.750, 106.230],
+  ["M9", 333.750, 106.230],
+  ["M9", 383.750, 106.230],
+  ["M9", 433.750, 106.230],
+  ["M9", 483.750, 106.230],
+  ["M9", 33.750, 156.230],
+  ["M9", 83.750, 156.230],
+  ["M9", 133.750, 156.230],
+  ["M9", 183.750, 156.230],
+  ["M9", 233.750, 156.230],
+  ["M9", 283.750, 156.230],
+  ["M9", 333.750, 156.230],
+  ["M9", 383.750, 156.230],
+  ["M9", 433.750, 156.230],
+  ["M9", 483.750, 156.230],
+  ["M9", 33.750, 206.230],
+  ["M9", 83.750, 206.230],
+  ["M9", 133.750, 206.230],
+  ["M9", 183.750, 206.230],
+  ["M9", 233.750, 206.230],
+  ["M9", 283.750, 206.230],
+  ["M9", 333.750, 206.230],
+  ["M9", 383.750, 206.230],
+  ["M9", 433.750, 206.230],
+  ["M9", 483.750, 206.230],
 ]
 sources.VSS = [
-  ["M9", 10.000, 22.580],
-  ["M9", 60.000, 22.580],
-  ["M9", 110.000, 22.580],
-  ["M9", 160.000, 22.580],
-  ["M9", 210.000, 22.580],
-  ["M9", 260.000, 22.580],
-  ["M9", 310.000, 22.580],
-  ["M9", 360.000, 22.580],
-  ["M9", 410.000, 22.580],
-  ["M9", 460.000, 22.580],
-  ["M9", 10.000, 72.580],
-  ["M9", 60.000, 72.580],
-  ["M9", 110.000, 72.580],
-  ["M9", 160.000, 72.580],
-  ["M9", 210.000, 72.580],
-  ["M9", 260.000, 72.580],
-  ["M9", 310.000, 72.580],
-  ["M9", 360.000, 72.580],
-  ["M9", 410.000, 72.580],
-  ["M9", 460.000, 72.580],
-  ["M9", 10.000, 122.580],
-  ["M9", 60.000, 122.580],
-  ["M9", 110.000, 122.580],
-  ["M9", 160.000, 122.580],
-  ["M9", 210.000, 122.580],
-  ["M9", 260.000, 122.580],
-  ["M9", 310.000, 122.580],
-  ["M9", 360.000, 122.580],
-  ["M9", 410.000, 122.580],
-  ["M9", 460.000, 122.580],
-  ["M9", 10.000, 172.580],
-  ["M9", 60.000, 172.580],
-  ["M9", 110.000, 172.580],
-  ["M9", 160.000, 172.580],
-  ["M9", 210.000, 172.580],
-  ["M9", 260.000, 172.580],
-  ["M9", 310.000, 172.580],
-  ["M9", 360.000, 172.580],
-  ["M9", 410.000, 172.580],
-  ["M9", 460.000, 172.580],
-  ["M9", 10.000, 222.580],
-  ["M9", 60.000, 222.580],
-  ["M9", 110.000, 222.580],
-  ["M9", 160.000, 222.580],
-  ["M9", 210.000, 222.580],
-  ["M9", 260.000, 222.580],
-  ["M9", 310.000, 222.580],
-  ["M9", 360.000, 222.580],
-  ["M9", 410.000, 222.580],
-  ["M9", 460.000, 222.580],
+  ["M9", 11.250, 3.930],
+  ["M9", 61.250, 3.930],
+  ["M9", 111.250, 3.930],
+  ["M9", 161.250, 3.930],
+  ["M9", 211.250, 3.930],
+  ["M9", 261.250, 3.930],
+  ["M9", 311.250, 3.930],
+  ["M9", 361.250, 3.930],
+  ["M9", 411.250, 3.930],
+  ["M9", 461.250, 3.930],
+  ["M9", 11.250, 53.930],
+  ["M9", 61.250, 53.930],
+  ["M9", 111.250, 53.930],
+  ["M9", 161.250, 53.930],
+  ["M9", 211.250, 53.930],
+  ["M9", 261.250, 53.930],
+  ["M9", 311.250, 53.930],
+  ["M9", 361.250, 53.930],
+  ["M9", 411.250, 53.930],
+  ["M9", 461.250, 53.930],
+  ["M9", 11.250, 103.930],
+  ["M9", 61.250, 103.930],
+  ["M9", 111.250, 103.930],
+  ["M9", 161.250, 103.930],
+  ["M9", 211.250, 103.930],
+  ["M9", 261.250, 103.930],
+  ["M9", 311.250, 103.930],
+  ["M9", 361.250, 103.930],
+  ["M9", 411.250, 103.930],
+  ["M9", 461.250, 103.930],
+  ["M9", 11.250, 153.930],
+  ["M9", 61.250, 153.930],
+  ["M9", 111.250, 153.930],
+  ["M9", 161.250, 153.930],
+  ["M9", 211.250, 153.930],
+  ["M9", 261.250, 153.930],
+  ["M9", 311.250, 153.930],
+  ["M9", 361.250, 153.930],
+  ["M9", 411.250, 153.930],
+  ["M9", 461.250, 153.930],
+  ["M9", 11.250, 203.930],
+  ["M9", 61.250, 203.930],
+  ["M9", 111.250, 203.930],
+  ["M9", 161.250, 203.930],
+  ["M9", 211.250, 203.930],
+  ["M9", 261.250, 203.930],
+  ["M9", 311.250, 203.930],
+  ["M9", 361.250, 203.930],
+  ["M9", 411.250, 203.930],
+  ["M9", 461.250, 203.930],
 ]
 macro_mw.fakeram7_2048x39 = 2.2
 
