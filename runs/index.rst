@@ -21,3 +21,4 @@ Records
    r02_routed_slice
    r03_routed_top
    r04_whole_signoff
+   r05_signoff_pass

@@ -4,3 +4,5 @@ r02,cls_slice,252c9b8,GDS and sign-off (all groups but function),+84.6 sign-off 
 r03,cls_top,b480e4a,GDS and sign-off (all groups but function),+87.0 sign-off (+83.1 flow),0,+9.5 sign-off (+9.6 flow),0,0 router; 258 DRC markers in 255 of 1275 windows,5139 placed top cells (5839 taps and fill apart),707,82.2 with the slices
 r04,cls_slice,8f01508,whole sign-off (slice_whole),+88.1 sign-off,0,+1.0 sign-off,0,0 router; 0 DRC in 53 of 264 windows,23883 placed,4105,53.3
 r04,cls_top,8f01508,whole sign-off (top_whole),+81.1 sign-off,0,+9.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5072 placed top cells,,82.2 with the slices
+r05,cls_slice,a382a11,whole sign-off PASS (cls_slice),+88.1 sign-off,0,+1.0 sign-off,0,0 router; 0 DRC in 53 of 264 windows,23883 placed,4105,53.3
+r05,cls_top,a382a11,whole sign-off PASS (cls_top),+65.8 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5128 placed top cells,705,82.2 with the slices

@@ -20,16 +20,16 @@ cls_top,bench_cycles_per_lookup,2
 cls_top,bench_latency_cycles,17
 cls_top,bench_latency_spread_cycles,0
 cls_top,bench_write_completion_cycles,106
-cls_top,cell_area_um2,700.846
+cls_top,cell_area_um2,704.666
 cls_top,core_area_um2,124615
 cls_top,die_area_um2,124615
 cls_top,excepted_endpoints,936
 cls_top,exceptions,14
-cls_top,hold_slack_ns,0.009064
+cls_top,hold_slack_ns,0.010147
 cls_top,max_delays_ns,0.833
 cls_top,period_ns,0.833
-cls_top,power_mw,176.314
-cls_top,setup_slack_ns,0.081142
+cls_top,power_mw,176.412
+cls_top,setup_slack_ns,0.065781
 cls_top,synth_cells,2816
 cls_top,timed_endpoints,5556
-cls_top,wire_length_um,122701
+cls_top,wire_length_um,123007
