@@ -20,60 +20,53 @@ spine-facing (south) edge.
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/ holds their
-records, and runs/signoff.csv the sign-off figures. Slack is the sign-off
-command's own, on the extracted layout, at SS (0.63 V, 100 C) with 5% OCV
-for setup and at FF for hold, in both modes. SRAM paths use the kit's
-typical-only macro views with a 10% derate, and SRAM power is the
-requirement's per-macro figure, so those figures are estimates.
+records and runs/signoff.csv the sign-off figures. The layouts are those of
+commit a382a11. Slack is the sign-off command's own, on the extracted
+layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for hold, in
+both modes. SRAM paths use the kit's typical-only macro views with a 10%
+derate, and SRAM power is the requirement's per-macro figure, so those
+figures are estimates.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS with OCV, slice | setup +88.1 ps | slice_whole |
-| core clock 1.2 GHz at SS with OCV, top | setup +81.1 ps | top_whole |
-| hold at FF | slice +1.0 ps, top +9.1 ps | slice_whole, top_whole |
-| flat timing across both levels, func and shift, SS and FF | setup +69.8 ps, hold +5.4 ps | checks_r1 (layouts of b480e4a) |
+| sign-off of every level | SIGNOFF PASS on cls_slice (27 checks) and cls_top (29 checks) | cls_slice, cls_top |
+| core clock 1.2 GHz at SS with OCV | setup +88.1 ps (slice), +65.8 ps (top) | cls_slice, cls_top |
+| hold at FF | +1.0 ps (slice), +10.1 ps (top) | cls_slice, cls_top |
+| flat timing across both levels, func and shift, SS and FF | setup +55.7 ps, hold +4.7 ps | make checks (r05) |
 | one lookup every two cycles | 2.000 cycles per lookup | bench, test=workload |
 | latency at most 18 cycles, the same for every lookup | 17 cycles, spread 0, on RTL and on the routed netlists | bench; make latency-gate |
-| key input delay 375 ps, result output delay 415 ps | met within the top's slack | top_whole |
-| outline about 2:1 | die 508.3 x 245.2 um (2.07:1) | top_whole |
-| utilization 53% in the slices | 53.3% | slice_whole |
-| channels between slices at most 12 um | 11.988 um | checks_r1 |
-| slices M1 to M5, top up to M7, power M8 and M9 | held by the routing and floorplan checks | slice_whole, top_whole |
-| SLVT at most 28% of cells | 1.8% of the die's cells | checks_r1 |
-| static IR drop 3% per rail (2.0% top, 1.0% slice) | slice 0.41%; top 13.9% (VDD) and 21.6% (VSS), **not met** | slice_whole, top_ir2 |
-| about 110,000 placed cells and 34 SRAMs | 100,604 cells (4 x 23,883 + 5,072) and 34 SRAMs | slice_whole, top_whole |
-| scan shift through every chain | four chains at each level, 256 bits each | checks_r1 |
-| no unknown control output after reset (four-state) | 0 on the routed netlists | checks_r1 |
-| mutants, 85% of 30 and 70% of 20 | top 29 of 30 and 20 of 20 | mutants2 |
-| coverage, 90% of lines and branches | pass on both levels | slice_whole, top_whole |
+| key input delay 375 ps, result output delay 415 ps | met within the top's slack | cls_top |
+| outline about 2:1 | die 508.3 x 245.2 um (2.07:1) | cls_top |
+| utilization 53% in the slices | 53.3% | cls_slice |
+| channels between slices at most 12 um | 11.988 um | make checks (r05) |
+| slices M1 to M5, top up to M7, power M8 and M9 | held by the routing and floorplan checks | cls_slice, cls_top |
+| SLVT at most 28% of cells | 1.7% of the die's cells | make checks (r05) |
+| static IR drop 3% per rail (2.0% top, 1.0% slice) | 0.41% slice, 1.95% top, 2.35% together | cls_slice, cls_top, make checks |
+| about 110,000 placed cells and 34 SRAMs | 100,660 cells (4 x 23,883 + 5,128) and 34 SRAMs | make checks (r05) |
+| scan shift through every chain | four chains at each level, 256 bits each | make checks (r05) |
+| no unknown control output after reset (four-state) | 0 on the routed netlists | make checks (r05) |
+| mutants, 85% of 30 and 70% of 20 | slice 27 of 30, top 30 of 30 | cls_slice, mutants2 |
+| coverage, 90% of lines and branches | met on both levels | cls_slice, cls_top |
 
 ## Status
 
-The design is **not signed off**. The layout figures come from commit
-8f01508; the testbench was widened after those whole runs, in 90f0061.
+Both levels give SIGNOFF PASS and every project check passes, on layouts
+built from the committed flow at a382a11 (runs r05). The levels were run one
+after the other; a single `make signoff` from a clean checkout has not been
+run end to end. The RTL is frozen at fdecccb.
 
-Closed: the specification, the interface, the review table and the
-integration notes (doc/); the reference model, the full-size RTL
-(TUPLES = 8, frozen at fdecccb) and the testbench, whose twelve runs pass
-in Verilator and in the simulator; both levels routed and streamed to GDS on
-the designed floorplan, with the slice's abstract and per-corner views; on
-the slice every sign-off check but mutants passes; on the top every check
-but the static drop passes, with mutants and levels open; the project's own
-checks (flat timing, gate-level latency, scan shift, four-state run, SLVT
-share, channel width, utilization, floorplan and scan targets, IR of both
-levels together).
+Open, in signoff/pending as the project's own rows:
 
-Open, each in signoff/pending with its figure:
-
-- the top's static drop, lost between the top's M8 mesh and the slices' M5
-  straps (13.9% and 21.6% against 2.0%), so the drop of both levels together
-  is not met either;
-- the slice's mutants with the widened testbench, and then the levels check,
-  which needs a whole slice run that says PASS;
-- rule collisions from the second review of the plan, a capacity limit of
-  the architecture that software works around;
+- rule collisions (second review of the plan): each masked key has one bank
+  and row, so two colliding rules cannot both be stored; software places one
+  in another tuple with the same mask or leaves it to the slow path;
 - the locked limits plan 50,000 and 20,000 cells for slice and top, where the
   requirements give about 25,000 and 10,000.
+
+Thin or unchecked, from the run records: the slice's hold at FF is 1.0 ps
+and flat hold 4.7 ps; the top's VSS drop leaves 0.4 mV; the DRC deck samples
+a fifth of each die's windows; three mutants survive in the slice's draw;
+one slice clock buffer input has 103 ps of slew.
 
 ## Using the repository
 
