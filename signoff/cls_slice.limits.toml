@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 50000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M5"
@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline frozen with the RTL: 215.136 x 110.160 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23690
+max = 23710

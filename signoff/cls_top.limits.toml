@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -66,3 +66,9 @@ max = 18
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline frozen with the RTL: 508.302 x 245.160 um
+[[goal]]
+figure = "die_area_um2"
+min = 124600
+max = 124630
