@@ -261,8 +261,10 @@ enable was set when the lookup sampled it:
    {t mod 2, h[6:0]}. The tuple is a candidate when W[h[12:7]],
    W[h[18:13]] and W[h[24:19]] are all set.
 #. The candidate's rule word R is at bank h[26:25], row h[34:27]. It matches
-   when R[112] (valid) is set, R[116:113] equals t, and R[111:0] equals MK.
+   when R[112] (valid) is set, R[115:113] equals t, and R[111:0] equals MK.
    Only candidates that the verify scheduler reads can match.
+#. A candidate that is read and does not match sets the slice's overflow when
+   R[116] (contested) is set.
 #. The slice's best match has the highest priority R[127:117] (larger wins),
    then the lowest index {bank, row}.
 
@@ -273,6 +275,10 @@ overflow set when any slice has overflow. With a hit the action is entry
 {slice, bank, row} of the action table. Overflow does not suppress a hit. The
 result is then the best match among the candidates that were read. A disabled
 tuple reads no Bloom word and makes no candidate.
+
+Software sets the contested flag and the Bloom bits by the placement rule of
+the Irwell-CLS specification, section Rule collisions, so that a packet
+matching a rule that could not be stored has overflow set.
 
 Hash
 ----

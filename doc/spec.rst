@@ -59,7 +59,7 @@ Names
    * - Resets
      - ``core_rst_n``, ``ring_rst_n``, active low, asserted asynchronously
    * - Sizing parameter
-     - ``TUPLES`` in ``cls_pkg``, tuples per slice, 8 planned, 6 to 10 allowed
+     - ``TUPLES`` in ``cls_pkg``, tuples per slice, 8 planned, 6 to 8 allowed
 
 Lookup pipeline
 ===============
@@ -294,12 +294,14 @@ Rule banks, compare and pick
 ----------------------------
 
 A rule word holds the masked key (bits 111:0), a valid bit (112), the tuple
-number (116:113) and the priority (127:117). A candidate matches when the word
-is valid, the tuple number is the candidate's and the masked key is equal. The
+number (115:113), the contested flag (116) and the priority (127:117). A
+candidate matches when the word is valid, the tuple number is the candidate's
+and the masked key is equal. A read that does not match at a word with the
+contested flag set is a contested miss (section Rule collisions). The
 masked key of each read is formed from the carried key and a second copy of
 the masks that sits beside the rule banks, and it is registered with the
 address, ahead of the compare. The compare result goes into the bank's match
-register (match, spill flag, priority and row).
+register (match, contested miss, spill flag, priority and row).
 
 Each bank keeps its best match beside it in two accumulators. The own
 accumulator takes slot 0 at the end of s7 and the better of itself and slot 1
@@ -313,6 +315,12 @@ the four bank results travel to the pick. Within a bank the higher priority
 wins, then the lower row, and across the banks the higher priority, then the
 lower bank. The slice result therefore has the highest priority and then the
 lowest rule index {bank, row}.
+
+Contested misses are gathered beside the matches. A flag of the own slots
+collects the misses of s7 and s8, the spill accumulator's flag takes it with
+the s7 spill read's miss at the end of s9, and the s8 spill read's miss joins
+in s10. The four bank flags are ORed with the scheduler's overflow into the
+overflow bit of the output register.
 
 Ring node
 ---------
@@ -677,8 +685,10 @@ fed at one point on each M9 strap under a bump, and the bumps of each rail are
 50 um apart, which gives about 10 x 5 bump sites per rail over the die.
 
 The static IR drop limit of 3% per rail is shared between the levels, since
-their drops add: 2.0% in the top, down to the slice pins, and 1.0% inside a
-slice. An estimate with one feed point per bump gives about 1.8% in the top.
+their drops add: 2.2% in the top, down to the slice pins, and 0.8% inside a
+slice. The split follows the measured drops of the first signed-off layouts
+(1.95% in the top and 0.41% in a slice), which leaves each level some margin.
+An estimate with one feed point per bump gives about 1.8% in the top.
 IR analysis uses 1.0 mW for each 256x64, 1.6 mW for each 256x128 and 2.2 mW
 for each 2048x39 macro, which is 10.4 mW of macros in each slice and 46 mW of
 macros in the die. The logic power comes from the activity of the testbench's
@@ -703,6 +713,10 @@ Frozen outlines
 
 The RTL is frozen at commit fdecccb, and with it the outlines below. A later
 change to the RTL needs a reason from a report, a review or a failing test.
+The contested flag (section Rule collisions) is such a change, made for case 1
+of the second review, and it kept the outlines. The sign-off configurations
+hold each outline as a goal on the die area (23,690 to 23,710 um2 for the
+slice, 124,600 to 124,630 um2 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -725,12 +739,43 @@ Sizing
 
 ``TUPLES`` is 8. The first synthesis gave 21,503 slice cells and the first
 placement 25,792 without taps. After the timing rework the slice synthesizes
-to 20,930 cells and places to 24,244 without taps and fill, which is the
-count nearest 25,000 within 6 to 10 tuples: a ninth tuple adds about 1,500
-cells and a fifth Bloom SRAM. The counts are in the run records.
+to 20,930 cells and places to about 24,000 without taps and fill. A ninth
+tuple would add about 1,500 cells and a fifth Bloom SRAM, and it would also
+need a fourth tuple bit in the rule word, which the contested flag now takes
+(section Rule collisions). ``TUPLES`` may therefore range from 6 to 8, and
+``cls_slice`` stops elaboration with an error above 8. With four Bloom SRAMs
+of two tuples each, 8 is also the most that the planned macros hold.
 Throughput stays at one lookup every two cycles and capacity scales as
-4 x ``TUPLES`` tuples. The macro count is 30 for 6 tuples, 34 for 7 or 8 and
-38 for 9 or 10.
+4 x ``TUPLES`` tuples. The macro count is 30 for 6 tuples and 34 for 7 or 8.
+
+.. list-table:: Cell counts against the estimates
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Requirements' estimate
+     - Synthesized
+     - Placed (taps and fill apart)
+   * - ``cls_slice``
+     - about 25,000
+     - 20,930
+     - 23,883
+   * - ``cls_top`` (own cells)
+     - about 10,000
+     - 2,816
+     - 5,128
+
+The counts are those of the signed-off layouts recorded in the run records.
+The top places about 5,100 cells where about 10,000 were estimated, because
+its function needs no more. It holds the key intake, a key station and two
+result stations on the spine, the four-way resolve, the action table's two
+SRAMs with their ports, the 15-stage tag delay, the result register, two
+48-bit counters and a ring node (section Top units). Repeaters along the
+spine, hold buffers and the clock tree make up most of the difference between
+the synthesized and the placed count. No logic is added to reach a size. The
+size check of the sign-off command compares the synthesized count with a
+reference set at twice each level's estimate, and passes at up to 1.5 times
+that reference.
 
 Rule collisions
 ===============
@@ -738,47 +783,144 @@ Rule collisions
 A rule of tuple t is stored at the bank and row that the hash of its masked key
 gives, in the slice that holds tuple t, and nowhere else. All tuples of a
 slice share its 1,024 rule words. Two rules collide when they need the same
-word. This happens for two masked keys of one tuple whose hashes agree in bank
-and row, and for rules of two tuples of one slice whose hashes land on the same
-word. Only one of them can be stored. A packet that matches the other rule is
-misclassified without notice. It comes out as a miss, or as a hit on a
-lower-priority rule, and with overflow = 0.
+word, either two masked keys of one tuple whose hashes agree in bank and row,
+or rules of two tuples of one slice whose hashes land on the same word. Only
+one of them can be stored. The scheduler reads one location for each filter
+hit, so a second location per rule is not added.
 
-This is an open capacity limit of the plan, and the design as planned keeps
-one location per rule. Software must detect a collision when it builds the
-tables. It may then place the colliding rule in another tuple with the same
-mask, in the same slice or another one, since each tuple number has its own
-H3 matrix and each slice its own banks. Otherwise the rule is left to the slow
-path, which then has to receive every packet that the rule can match, because
-the hardware does not send those packets there. Bloom bits of a rule that is
-not placed only add candidate reads.
+Contested flag
+--------------
 
-With uniform hashing, the share of rules that cannot take their single
-location grows quickly with the number of rules in a slice (estimate):
+Bit 116 of a rule word is the contested flag. Software sets it on every word
+that some rule hashes to but that holds another rule, or no rule. A read that
+finds no match at such a word is a contested miss, and it sets the overflow
+bit of the lookup, as an unread candidate does. A hit found in another word
+is still reported, with overflow set. A packet that matches a rule which could
+not be stored therefore always reaches the slow path, because software sets
+the Bloom bits of every rule, stored or not, and the packet's read of the
+contested word finds the stored rule's key or tuple instead.
 
-.. list-table::
+The flag takes the fourth bit of the former tuple field, which is free while
+``TUPLES`` is at most 8, and the priority keeps its 11 bits.
+
+.. list-table:: Rule word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 127:117
+     - priority, larger wins
+   * - 116
+     - contested
+   * - 115:113
+     - tuple number within the slice
+   * - 112
+     - valid
+   * - 111:0
+     - masked key
+
+Placement rule
+--------------
+
+Software builds the rule words of a slice from all rules of its tuples. For
+each word, the rules whose hash gives that word are its claimants. With one
+claimant the rule is stored and the flag is clear. With several, the claimant
+with the widest mask (fewest mask bits set) is stored, because it can match
+the most traffic, and the flag is set. Ties go to the higher priority, then
+to the lower tuple number, then to the lower masked key. The claimants left
+out are sent to the slow path, which must hold them, and their packets
+overflow in hardware.
+
+The rule matters for a catch-all rule (all mask bits clear) at the lowest
+priority. In a full slice it shares its word with some other rule with a
+probability of 1 - (1 - 1/1024)^1023 = 63%. If it were the one left out,
+every packet that matched nothing else would overflow. The placement rule
+keeps it stored, so only packets of the other rule overflow.
+
+Table updates
+-------------
+
+Each step below starts only after the previous write has landed. A posted
+write has landed when a read of its node's STATUS returns bit 0 clear after
+the frame came back done and not refused (Irwell-CLS interface, section Write
+handshake). A refused write is sent again. Rule words go to the slice's node
+and actions to the top's node, so the two kinds land separately, and a
+lookup can read a rule word of one step and an action of another.
+
+To insert a rule N:
+
+#. If N becomes the stored claimant of an occupied word, replace the rule
+   there as below. Otherwise write the action of N's word when N will be
+   stored there.
+#. Write N's rule word, or, where N is left out, set the flag of the word
+   that holds the stored claimant.
+#. Set N's Bloom bits. N takes effect when this write lands.
+
+To replace the rule at a word by another (a new rule, or a claimant that now
+wins):
+
+#. Write the word invalid with the flag set. Packets of either rule now
+   overflow.
+#. Write the new rule's action at the word's index.
+#. Write the new rule word, with the flag set when claimants are left out.
+
+To delete a rule D:
+
+#. Clear D's Bloom bits where no other rule of the tuple needs them (software
+   keeps counting filters).
+#. If D was stored, write its word invalid with the flag set while other
+   claimants remain, then store the next claimant by the placement rule as in
+   a replacement. If D was left out, or was the last claimant, rewrite the
+   stored word with the flag clear once a single claimant is left, or
+   invalid with the flag clear once none is left.
+
+To move a rule to another tuple (with the same mask, in this or another
+slice), insert it in the new tuple first, including its action and Bloom
+bits. Then delete it from the first tuple as above, which clears its Bloom
+bits there and the flag of its old word where no other claimant is left out.
+Until the delete lands, its packets still overflow at the old word.
+
+Capacity
+--------
+
+With uniform hashing, n rules in one slice leave 1024 x (1 - 1/1024)^n words
+empty. A full table of 1,024 random keys in one slice therefore fills about
+647 words, leaves about 377 keys (36.8%) to the slow path and sets the flag
+on about 271 words. The same 1,024 keys spread over four slices, 256 in
+each, leave 11.5% out.
+
+.. list-table:: Rules left out in one slice (uniform hashing, estimate)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Rules in one slice
      - Expected words used
-     - Rules not placed
+     - Rules left out
    * - 128
      - 120
      - 6%
    * - 256
      - 227
-     - 11%
+     - 11.5%
    * - 512
      - 403
      - 21%
    * - 1,024
-     - 648
-     - 37%
+     - 647
+     - 36.8%
 
-The 1,024 masked keys of a slice are therefore a bound that the plan does not
-reach. Any change of the architecture to relieve this goes through a design
-review first.
+A share of keys does not bound the share of packets, which depends on the
+traffic each rule draws. Besides the packets of rules left out, a packet
+overflows when a false Bloom hit reads a contested word.
+
+H3 is linear, so rules that differ only in a few key bits hash to an affine
+set of words. Structured tables, such as the hosts of
+one destination prefix with all other fields equal, can fill far fewer words
+than random ones. The remedy is to spread such a set over two or more
+tuples with the same mask, or over slices, since each tuple number has its own
+matrix, and to place the rules of the set that collide in the tuple where
+they do not.
 
 Verification and sign-off
 =========================

@@ -27,6 +27,8 @@ package cls_pkg;
   // rule word fields
   parameter int RULE_VALID_BIT = 112;
   parameter int RULE_TUPLE_LSB = 113;
+  parameter int RULE_TUPLE_BITS = 3;
+  parameter int RULE_CONTESTED_BIT = 116;
   parameter int RULE_PRIORITY_LSB = 117;
 
   // H3 matrix, fixed at elaboration

@@ -11,12 +11,14 @@ module cls_rule_best
   input  logic [PRIORITY_BITS-1:0] word_priority,
   input  logic [7:0] word_row,
   input  logic match,
+  input  logic miss,
   input  logic match_spill,
   input  logic [PRIORITY_BITS-1:0] rule_priority,
   input  logic [7:0] row,
   output logic best_valid,
   output logic [PRIORITY_BITS-1:0] best_priority,
-  output logic [7:0] best_row
+  output logic [7:0] best_row,
+  output logic best_miss
 );
 
   localparam int LOW_BITS = PRIORITY_BITS / 2;
@@ -38,6 +40,9 @@ module cls_rule_best
   logic spill_valid;
   logic [PRIORITY_BITS-1:0] spill_priority;
   logic [7:0] spill_row;
+
+  logic own_miss;
+  logic spill_miss;
 
   logic word_beats_own;
   logic word_beats_match;
@@ -96,6 +101,23 @@ module cls_rule_best
     end
   end
 
+  // contested misses, gathered like the matches
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_miss <= 1'b0;
+    end else begin
+      own_miss <= (miss & ~match_spill) | (own_miss & ~own_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_miss <= 1'b0;
+    end else if (spill_start) begin
+      spill_miss <= own_miss | (miss & match_spill);
+    end
+  end
+
   cls_clock_gate u_gate (
     .clk(clk),
     .enable(spill_start),
@@ -132,5 +154,6 @@ module cls_rule_best
   assign best_priority[PRIORITY_BITS-1:LOW_BITS] = last_take[0] ? rule_priority[PRIORITY_BITS-1:LOW_BITS] : spill_priority[PRIORITY_BITS-1:LOW_BITS];
   assign best_priority[LOW_BITS-1:0] = last_take[1] ? rule_priority[LOW_BITS-1:0] : spill_priority[LOW_BITS-1:0];
   assign best_row = last_take[2] ? row : spill_row;
+  assign best_miss = spill_miss | (miss & match_spill);
 
 endmodule

@@ -18,19 +18,21 @@ module cls_rule_compare
   output logic [PRIORITY_BITS-1:0] word_priority,
   output logic [7:0] word_row,
   output logic match,
+  output logic miss,
   output logic match_spill,
   output logic [PRIORITY_BITS-1:0] rule_priority,
   output logic [7:0] row
 );
 
   localparam int TUPLE_BITS = $clog2(TUPLES);
-  localparam int WORD_TUPLE_BITS = RULE_PRIORITY_LSB - RULE_TUPLE_LSB;
 
   logic clk_read;
   logic [KEY_BITS-1:0] mask_select;
   logic [KEY_BITS-1:0] masked_key;
   logic read_done;
   logic [TUPLE_BITS-1:0] tag_tuple;
+  logic word_hit;
+  logic word_miss;
 
   // masked key of the read, taken with the address
   always_comb begin
@@ -63,18 +65,25 @@ module cls_rule_compare
   end
 
   // compare against the word read
-  assign word_match = read_done
-                    && word[RULE_VALID_BIT]
-                    && word[RULE_PRIORITY_LSB-1:RULE_TUPLE_LSB] == WORD_TUPLE_BITS'(tag_tuple)
-                    && word[KEY_BITS-1:0] == masked_key;
+  assign word_hit = word[RULE_VALID_BIT]
+                  && word[RULE_TUPLE_LSB+:RULE_TUPLE_BITS] == RULE_TUPLE_BITS'(tag_tuple)
+                  && word[KEY_BITS-1:0] == masked_key;
+
+  assign word_match = read_done && word_hit;
+
+  // A read that finds another rule at a contested word may be looking for a
+  // rule that software could not store, so the lookup must overflow.
+  assign word_miss = read_done && word[RULE_CONTESTED_BIT] && !word_hit;
 
   assign word_priority = word[RULE_PRIORITY_LSB+:PRIORITY_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match <= 1'b0;
+      miss <= 1'b0;
     end else begin
       match <= word_match;
+      miss <= word_miss;
     end
   end
 

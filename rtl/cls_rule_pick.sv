@@ -7,6 +7,7 @@ module cls_rule_pick
   input  logic [BANKS-1:0] best_valid,
   input  logic [BANKS-1:0][PRIORITY_BITS-1:0] best_priority,
   input  logic [BANKS-1:0][7:0] best_row,
+  input  logic [BANKS-1:0] best_miss,
   input  logic overflow,
   output logic [SLICE_RESULT_BITS-1:0] result
 );
@@ -64,7 +65,7 @@ module cls_rule_pick
   );
 
   always_ff @(posedge clk_result) begin
-    result <= {hit, overflow, priority_value, bank, row};
+    result <= {hit, overflow | (|best_miss), priority_value, bank, row};
   end
 
 endmodule

@@ -23,6 +23,11 @@ module cls_slice
   localparam int TUPLE_BITS = $clog2(TUPLES);
   localparam int PAIRS = BLOOM_SRAMS;
 
+  // The rule word holds three tuple bits beside the contested flag.
+  if (TUPLES > 2 ** RULE_TUPLE_BITS) begin : g_tuples_over
+    $error("cls_slice: TUPLES must be at most %0d", 2 ** RULE_TUPLE_BITS);
+  end
+
   logic core_reset_n;
   logic ring_reset_n;
   logic core_reset_ring_n;
@@ -81,12 +86,14 @@ module cls_slice
   logic [BANKS-1:0][PRIORITY_BITS-1:0] word_priority;
   logic [BANKS-1:0][7:0] word_row;
   logic [BANKS-1:0] match;
+  logic [BANKS-1:0] miss;
   logic [BANKS-1:0] match_spill;
   logic [BANKS-1:0][PRIORITY_BITS-1:0] match_priority;
   logic [BANKS-1:0][7:0] match_row;
   logic [BANKS-1:0] best_valid;
   logic [BANKS-1:0][PRIORITY_BITS-1:0] best_priority;
   logic [BANKS-1:0][7:0] best_row;
+  logic [BANKS-1:0] best_miss;
   logic overflow;
 
   // resets
@@ -310,6 +317,7 @@ module cls_slice
       .word_priority(word_priority[b]),
       .word_row(word_row[b]),
       .match(match[b]),
+      .miss(miss[b]),
       .match_spill(match_spill[b]),
       .rule_priority(match_priority[b]),
       .row(match_row[b])
@@ -326,12 +334,14 @@ module cls_slice
       .word_priority(word_priority[b]),
       .word_row(word_row[b]),
       .match(match[b]),
+      .miss(miss[b]),
       .match_spill(match_spill[b]),
       .rule_priority(match_priority[b]),
       .row(match_row[b]),
       .best_valid(best_valid[b]),
       .best_priority(best_priority[b]),
-      .best_row(best_row[b])
+      .best_row(best_row[b]),
+      .best_miss(best_miss[b])
     );
   end
 
@@ -343,6 +353,7 @@ module cls_slice
     .best_valid(best_valid),
     .best_priority(best_priority),
     .best_row(best_row),
+    .best_miss(best_miss),
     .overflow(overflow),
     .result(result_data)
   );
