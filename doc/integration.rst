@@ -89,4 +89,5 @@ Power
 The top's mesh is on M8 and M9. Each rail is fed at one point on every M9
 strap under a bump, with the bumps of each rail 50 um apart along the
 spine; the points are listed in the sign-off configuration of the top. The
-static drop budget is 2.0% of the supply in the top and 1.0% in a slice.
+static drop budget is 2.2% of the supply in the top and 0.8% in a slice, 3%
+in all.

@@ -15,7 +15,8 @@ for path in sys.argv[2:]:
     print(f"{path}: {drop:.3f}% of the supply")
     total += drop
 
-# the slice's drop adds to the top's at every slice supply pin
+# The slice's drop (0.8% budget) adds to the top's (2.2%) at every slice
+# supply pin, so only the sum is held to the 3% of the requirements.
 print(f"top and slice together: {total:.3f}%, limit {limit}%")
 if total > limit:
     sys.exit("ir total: over the limit")
