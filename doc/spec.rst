@@ -233,10 +233,15 @@ Hash
 ----
 
 Each tuple ANDs the 112-bit key with its mask and forms 35 parity bits, each
-over the masked key ANDed with one row of an H3 matrix. The rows are derived
-at elaboration from a fixed seed by the function ``h3_row`` in ``cls_pkg``,
-which the reference model imports, so the RTL and the model use the same bits.
-The matrix depends on the tuple number within the slice. The outputs give the
+over the masked key ANDed with one row of an H3 matrix, and inverts some of
+them by a constant offset. The rows and the offset are derived at elaboration
+from a fixed seed by the functions ``h3_row`` and ``h3_offset`` in
+``cls_pkg``, which the reference model imports, so the RTL and the model use
+the same bits. Both depend on the tuple number within the slice. Without the
+offset a zero masked key would give a zero hash in every tuple, so that the
+zero keys of all tuples of a slice (a catch-all rule and, for example, a
+VRF-only rule for VRF 0) would need the same rule word and the same Bloom
+bits. The outputs give the
 Bloom row (7 bits), three bit numbers (6 bits each), the rule bank (2 bits)
 and the bank row (8 bits). The exact definition is in Irwell-CLS interface,
 section Hash.
@@ -258,9 +263,8 @@ then an AND2 of two of these flops and settles before the word arrives. The
 read data passes only an AND, a 64-input OR and the AND3 of the three bits. A
 register of the full one-hot selects would take 1,536 flops, which do not fit
 in the Bloom channel. A disabled tuple does not read its SRAM and its hit is
-forced low, so an unwritten SRAM word never reaches the scheduler. With
-``TUPLES`` above 8 a fifth Bloom SRAM is added (``BLOOM_SRAMS`` =
-(``TUPLES`` + 1) / 2).
+forced low, so an unwritten SRAM word never reaches the scheduler. The
+number of Bloom SRAMs is (``TUPLES`` + 1) / 2, which is 4 for 7 or 8 tuples.
 
 Verify scheduler
 ----------------
@@ -848,6 +852,15 @@ handshake). A refused write is sent again. Rule words go to the slice's node
 and actions to the top's node, so the two kinds land separately, and a
 lookup can read a rule word of one step and an action of another.
 
+At power-up the SRAM contents are unknown, and an unwritten rule word can
+hold a contested flag. Before software enables any tuple it writes all 1,024
+rule words of each slice invalid with the flag clear and every Bloom word
+zero. A table update during which either reset was asserted is repeated from
+its first write, because the interface lets a reset drop a posted write that
+has already come back done (Irwell-CLS interface, section Resets). Every write
+is of a whole word, so a repeated write is harmless. After a core reset,
+ENABLE is written only once the interrupted update has been repeated.
+
 To insert a rule N:
 
 #. If N becomes the stored claimant of an occupied word, replace the rule
@@ -855,7 +868,8 @@ To insert a rule N:
    stored there.
 #. Write N's rule word, or, where N is left out, set the flag of the word
    that holds the stored claimant.
-#. Set N's Bloom bits. N takes effect when this write lands.
+#. Set N's Bloom bits. N takes effect at the latest when this write lands,
+   and earlier where other rules had already set the same three bits.
 
 To replace the rule at a word by another (a new rule, or a claimant that now
 wins):
@@ -879,7 +893,9 @@ To move a rule to another tuple (with the same mask, in this or another
 slice), insert it in the new tuple first, including its action and Bloom
 bits. Then delete it from the first tuple as above, which clears its Bloom
 bits there and the flag of its old word where no other claimant is left out.
-Until the delete lands, its packets still overflow at the old word.
+Until the delete lands, a rule that was left out at its old word still makes
+its packets overflow there, and a rule that was stored there matches in both
+tuples, with the same action.
 
 Capacity
 --------
@@ -889,6 +905,14 @@ empty. A full table of 1,024 random keys in one slice therefore fills about
 647 words, leaves about 377 keys (36.8%) to the slow path and sets the flag
 on about 271 words. The same 1,024 keys spread over four slices, 256 in
 each, leave 11.5% out.
+
+The requirements give each slice four rule banks of 1,024 masked keys. With
+one hashed location for each rule and one read for each filter hit, which the
+requirements fix, a slice does not store 1,024 arbitrary rules. The rules
+that it cannot store reach the slow path through the overflow bit, and the
+table above gives the expected share. This is a limit of the architecture
+that the customer has to accept, and the integration notes state it for
+software.
 
 .. list-table:: Rules left out in one slice (uniform hashing, estimate)
    :header-rows: 1
