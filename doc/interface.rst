@@ -285,9 +285,8 @@ Hash
 
 The H3 rows come from a fixed seed and depend only on the tuple number within
 the slice, so tuple t hashes alike in every slice. Output bit j of tuple t is
-the parity of MK & ``h3_row(t, j)``, inverted where bit j of ``h3_offset(t)``
-is set, for j = 0 to 34. The offset keeps the zero masked keys of different
-tuples apart.
+the parity of MK & ``h3_row(t, j)``, for j = 0 to 34. A zero masked key
+therefore hashes to zero in every tuple.
 
 .. code-block:: systemverilog
 
@@ -307,12 +306,6 @@ tuples apart.
      low = hash_mix(HASH_SEED + 64'(2 * (tuple * 64 + out_bit)));
      high = hash_mix(HASH_SEED + 64'(2 * (tuple * 64 + out_bit) + 1));
      return {high[47:0], low};
-   endfunction
-
-   function automatic logic [34:0] h3_offset(input int tuple);
-     logic [63:0] value;
-     value = hash_mix(HASH_SEED + 64'(2 * (tuple * 64 + 63)));
-     return value[34:0];
    endfunction
 
 .. list-table:: Hash fields

@@ -233,15 +233,10 @@ Hash
 ----
 
 Each tuple ANDs the 112-bit key with its mask and forms 35 parity bits, each
-over the masked key ANDed with one row of an H3 matrix, and inverts some of
-them by a constant offset. The rows and the offset are derived at elaboration
-from a fixed seed by the functions ``h3_row`` and ``h3_offset`` in
-``cls_pkg``, which the reference model imports, so the RTL and the model use
-the same bits. Both depend on the tuple number within the slice. Without the
-offset a zero masked key would give a zero hash in every tuple, so that the
-zero keys of all tuples of a slice (a catch-all rule and, for example, a
-VRF-only rule for VRF 0) would need the same rule word and the same Bloom
-bits. The outputs give the
+over the masked key ANDed with one row of an H3 matrix. The rows are derived
+at elaboration from a fixed seed by the function ``h3_row`` in ``cls_pkg``,
+which the reference model imports, so the RTL and the model use the same bits.
+The matrix depends on the tuple number within the slice. The outputs give the
 Bloom row (7 bits), three bit numbers (6 bits each), the rule bank (2 bits)
 and the bank row (8 bits). The exact definition is in Irwell-CLS interface,
 section Hash.
@@ -938,8 +933,14 @@ A share of keys does not bound the share of packets, which depends on the
 traffic each rule draws. Besides the packets of rules left out, a packet
 overflows when a false Bloom hit reads a contested word.
 
-H3 is linear, so rules that differ only in a few key bits hash to an affine
-set of words. Structured tables, such as the hosts of
+H3 is linear and has no constant term, so a zero masked key hashes to word
+{0, 0} and Bloom row 0 in every tuple. The zero keys of a slice's tuples (a
+catch-all rule, or a VRF-only rule for VRF 0) therefore always collide.
+Software places tuples that hold such a rule in different slices, which keeps
+up to four of them stored. Beyond four, the flag sends the packets of the
+rules left out to the slow path.
+
+Rules that differ only in a few key bits hash to an affine set of words. Structured tables, such as the hosts of
 one destination prefix with all other fields equal, can fill far fewer words
 than random ones. The remedy is to spread such a set over two or more
 tuples with the same mask, or over slices, since each tuple number has its own

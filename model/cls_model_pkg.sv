@@ -334,7 +334,6 @@ package cls_model_pkg;
 
   class cls_model;
     logic [KEY_BITS-1:0] hash_rows [TUPLES][HASH_BITS];
-    logic [HASH_BITS-1:0] hash_offsets [TUPLES];
     logic [KEY_BITS-1:0] masks [SLICES][TUPLES];
     logic [TUPLES-1:0] enables [SLICES];
     logic [63:0] bloom_words [SLICES][TUPLES][BLOOM_ROWS];
@@ -352,11 +351,9 @@ package cls_model_pkg;
     logic [RESULT_BITS-1:0] last_alternatives [$];
 
     function new();
-      for (int t = 0; t < TUPLES; t++) begin
-        hash_offsets[t] = h3_offset(t);
+      for (int t = 0; t < TUPLES; t++)
         for (int j = 0; j < HASH_BITS; j++)
           hash_rows[t][j] = h3_row(t, j);
-      end
       for (int s = 0; s < SLICES; s++) begin
         enables[s] = '0;
         for (int t = 0; t < TUPLES; t++) begin
@@ -406,7 +403,7 @@ package cls_model_pkg;
       logic [HASH_BITS-1:0] value;
       for (int j = 0; j < HASH_BITS; j++)
         value[j] = ^(masked_key & hash_rows[tuple][j]);
-      return value ^ hash_offsets[tuple];
+      return value;
     endfunction
 
     function logic [KEY_BITS-1:0] masked_key(int slice, int tuple, logic [KEY_BITS-1:0] key);

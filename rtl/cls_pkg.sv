@@ -50,12 +50,4 @@ package cls_pkg;
     return {high[47:0], low};
   endfunction
 
-  // Without an offset every tuple would hash a zero masked key to row 0 and
-  // word 0, so the zero keys of all tuples of a slice would collide.
-  function automatic logic [HASH_BITS-1:0] h3_offset(input int tuple);
-    logic [63:0] value;
-    value = hash_mix(HASH_SEED + 64'(tuple) * 64'd128 + 64'd126);
-    return value[HASH_BITS-1:0];
-  endfunction
-
 endpackage

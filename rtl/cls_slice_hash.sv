@@ -14,11 +14,9 @@ module cls_slice_hash
 
   assign masked_key = key & mask;
 
-  localparam logic [HASH_BITS-1:0] OFFSET = h3_offset(TUPLE);
-
   for (genvar j = 0; j < HASH_BITS; j++) begin : g_bit
     localparam logic [KEY_BITS-1:0] ROW = h3_row(TUPLE, j);
-    assign hash_next[j] = ^(masked_key & ROW) ^ OFFSET[j];
+    assign hash_next[j] = ^(masked_key & ROW);
   end
 
   always_ff @(posedge clk) begin

@@ -3473,7 +3473,7 @@ package cls_bench_pkg;
     function void want_field(int slice, int tuple, int lsb, int width, int value);
       for (int j = 0; j < width; j++) begin
         condition_rows.push_back(mask_table[slice][tuple] & m.hash_rows[tuple][lsb + j]);
-        condition_values.push_back(value[j] ^ m.hash_offsets[tuple][lsb + j]);
+        condition_values.push_back(value[j]);
       end
     endfunction
 
@@ -3481,7 +3481,7 @@ package cls_bench_pkg;
       want_field(slice, tuple, BLOOM_ROW_LSB + 1, 6, special_rows[slice][tuple][kind] / 2);
     endfunction
 
-    // The hash is affine over GF(2), so the wanted fields are met by elimination. The
+    // The hash is linear over GF(2), so the wanted fields are met by elimination. The
     // pivot bits of the key are set last and are taken outside the kept bits where a
     // condition allows.
     function bit solve_key(output logic [127:0] key, input logic [127:0] start, input logic [KEY_BITS-1:0] kept = '0);

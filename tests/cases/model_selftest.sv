@@ -21,7 +21,7 @@ module model_selftest;
     logic [HASH_BITS-1:0] value;
     for (int j = 0; j < HASH_BITS; j++)
       value[j] = ^(masked & rows[tuple][j]);
-    return value ^ h3_offset(tuple);
+    return value;
   endfunction
 
   function automatic logic [KEY_BITS-1:0] port_key(int port);
