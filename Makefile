@@ -262,6 +262,21 @@ $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	@echo "$(notdir $@)"; $(call timed,$(call stream,$(TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SLICE)/cls_slice.lef,$@,$(TOP)/logs/6_final_gds.log,$(SLICE)/6_final.gds))
 
+# Top abstract and timing views, for the line card that places the top as a
+# hard macro. As for the slice, each corner is written in a session of its
+# own. They are read from the final layout alone and never start the flow.
+TOP_ABSTRACT = $(TOP)/cls_top.lef $(TOP)/cls_top_SS.lib $(TOP)/cls_top_TT.lib $(TOP)/cls_top_FF.lib
+.PHONY: abstract-top abstract-top-SS abstract-top-TT abstract-top-FF
+abstract-top: abstract-top-SS abstract-top-TT abstract-top-FF
+abstract-top-SS abstract-top-TT abstract-top-FF: abstract-top-%:
+	$(call missing,$(TOP)/6_final.odb $(SLICE)/cls_slice_$*.lib)
+	@mkdir -p $(TOP)/logs
+	@rm -f $(TOP)/cls_top_$*.lib $(if $(filter SS,$*),$(TOP)/cls_top.lef)
+	@echo "cls_top_$*.lib"; $(TOP_DIRS) CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_$*.lib" \
+	  $(call layout,flow/top/abstract.tcl,$(TOP)/logs/abstract_$*.log)
+	test -s $(TOP)/cls_top_$*.lib $(if $(filter SS,$*),&& test -s $(TOP)/cls_top.lef)
+
 # supply feed points under the bumps, from the routed top's M9 straps
 .PHONY: power-sources-top
 power-sources-top:
@@ -307,4 +322,5 @@ stream = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.ly
 picture = klayout -zz -r flow/image.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
   -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd source=$(1) -rd out=$(3) -rd width=600 > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
+include mk/handoff.mk
 include mk/checks.mk

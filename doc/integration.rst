@@ -10,27 +10,61 @@ port, with their control rings chained.
 Views
 =====
 
-``make handoff`` collects the views of the routed design in
-``build/handoff``.
+``make handoff`` writes the views of both levels from the final layouts into
+``build/handoff`` and checks each of them. The top is a hard macro of the
+line card in the same way as the slice is one of the top, so both levels
+come with the same set of views.
 
 .. list-table::
    :header-rows: 1
+   :widths: 35 65
 
    * - view
      - content
-   * - ``cls_top.gds``
-     - the top's layout with the four slices merged in; the SRAMs are the
-       kit's abstract cells
-   * - ``cls_top.v``
-     - the top's netlist, with ``cls_slice`` as a module of its own
-       (``cls_slice.v``)
+   * - ``cls_top.gds``, ``cls_slice.gds``
+     - layouts; the top's has the four slices merged in, and the SRAMs are
+       the kit's abstract cells
+   * - ``cls_top.lef``, ``cls_slice.lef``
+     - abstracts with every occupied layer obstructed; the top's supply
+       pins are its M9 straps
+   * - ``cls_top_{SS,TT,FF}.lib``, ``cls_slice_{SS,TT,FF}.lib``
+     - timing models, one corner a file
+   * - ``cls_top.v``, ``cls_slice.v``
+     - netlists; the top's places ``cls_slice`` as a module of its own
    * - ``cls_top.spef``, ``cls_slice.spef``
      - extracted parasitics of each level; the slice's file is read once for
        each instance (``read_spef -path u_slice_nw`` and so on)
-   * - ``cls_slice.lef``, ``cls_slice_{SS,TT,FF}.lib``
-     - the slice's abstract and timing views, one corner a file
-   * - ``cls_top.func.sdc``, ``cls_top.shift.sdc``
-     - the constraints of both modes
+   * - ``cls_{top,slice}.{func,shift}.sdc``
+     - stand-alone constraints of both levels and modes
+   * - ``pin_plan.rst``
+     - the Irwell-CLS pin plan, checked against the abstracts
+   * - ``flat_boundaries_{func,shift}.txt``
+     - worst flat path through every slice boundary and top port
+
+Each timing model is written in a session with only its own corner loaded,
+since with several corners loaded the fast model took the slow clock to
+output. The models are written from the level's constraints without
+``set_driving_cell``, whose delay would otherwise enter every arc and be
+counted again by the parent, and with ``scan_en`` free, so that the parent
+can time the scan links. The parent holds ``scan_en`` itself. A view is
+accepted when its clock to output, its hold and its setup plus hold fall
+from SS to TT to FF at every pin (setup alone changes sign from pin to pin,
+because it is the data delay less the clock insertion).
+
+The constraints of the sources take the mean clock arrival of the layout
+from procedures that the sign-off tool provides. The stand-alone files are
+written from a timing session of the routed layout with its parasitics at
+SS, TT and FF, so every port budget names its reference register pin and
+every number is resolved. Read alone in a fresh session, each file gives
+the same worst setup and hold slack as its source at every corner, to
+within 0.05 ps. OpenSTA reads it without those procedures as well. Its slack
+is up to 12 ps above the flow's timer in ``func``, and up to 90 ps above it
+in the slice's ``shift`` mode, where OpenSTA does not time the enables of
+clock gates whose test enable is held at 1. Sign-off times them.
+
+The abstract is accepted when it reads back with the layout's outline and
+pin count. Besides the M9 straps, the supply pins have short shapes on M8,
+M2 and M1 where the straps and rails meet the outline.
 
 Ports and pins
 ==============
@@ -40,7 +74,9 @@ interface, section Ports. The key pins lie on the west edge at the spine,
 the result pins on the east edge, ring, clock and reset pins on the south
 edge in the channel between the south slices, and the scan pins on the north
 edge in the channel between the north slices. Signal pins are on M4 to
-M6. The supply nets are VDD and VSS.
+M6. The supply nets are VDD and VSS. The positions of all pins of both
+levels, and the way one slice pin order serves all four placed slices, are
+given in the Irwell-CLS pin plan.
 
 Timing
 ======
@@ -70,9 +106,103 @@ balanced to that arrival.
 These figures come from the sign-off run of the routed top (run top_r1). The
 registers on both sides of every slice port see the same clock to within
 12 ps at SS, so timing across the levels is flat timing of ordinary
-register paths. The slice's own port budgets keep 420 ps (key inputs) and
-330 ps (result outputs) of each cycle outside the slice, and 3.0 ns of each
-ring cycle, in all four placed contexts.
+register paths.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle left outside the level, counted from
+the mean clock arrival at the level's own registers. The slice has one set
+of budgets for all four placed contexts. Every slice port is registered
+inside the slice, so a slice budget splits one cycle between a top register
+and a slice register, and the ring budgets split a cycle between two slices
+and the top's wire between them, since the ring hops have no register in
+the top. The minimum delay is 0 on every port.
+
+The slack is that of the worst flat path through the ports of the group,
+from flat timing of the routed top with the four routed slices and their
+parasitics (setup at SS, hold at FF, over the four placed slices for a slice
+group, with the worst of them in parentheses). The figures are from the
+layouts built at commit 7dbea3e and are refreshed from the flat boundary
+excerpts in the run records (``make flat-excerpts FLAT_EXCERPTS=runs``)
+after each final run.
+
+.. list-table:: Port budgets and flat slack, ``func`` unless noted
+   :header-rows: 1
+   :widths: 20 10 40 15 15
+
+   * - Ports
+     - Budget (ps)
+     - Derivation
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - slice ``key_valid``, ``key_data``
+     - 420 in
+     - Of the 808 ps left after uncertainty the slice needs about 180 ps
+       from a key pin to S0 and the top about 220 ps before the pin (110 um
+       of buffered wire from K0 or K1, clock to output, skew and OCV). The
+       remaining 400 ps are split evenly.
+     - 284.9 (NE)
+     - 52.4 (SW)
+   * - slice ``result_valid``, ``result_data``
+     - 330 out
+     - The slice needs about 270 ps from its output register to a result
+       pin and the top about 130 ps after the pin (70 um of wire to R1 or
+       RS, setup included). The remaining 400 ps are split evenly.
+     - 390.2 (NW)
+     - 45.7 (NE)
+   * - slice ``ring_in_valid``, ``ring_in_data``
+     - 3000 in
+     - Two slices keep 2000 ps each of the 5000 ps ring cycle, which leaves
+       1000 ps for the longest hop through the top (NE to SW, about 300 um).
+     - 3722.7 (SW)
+     - 157.5 (SE)
+   * - slice ``ring_out_valid``, ``ring_out_data``
+     - 3000 out
+     - As for the ring inputs. The path from SE ends at the top's
+       ``ring_out`` port, under the top's budget.
+     - 2235.2 (SE)
+     - 145.8 (SE)
+   * - slice scan ports, ``shift``
+     - 3000 in and out
+     - 3000 ps of the 10 ns shift cycle on each side.
+     - 6633.0 (NW)
+     - 55.1 (SE)
+   * - top ``key_valid``, ``key_data``
+     - 375 in
+     - The parser is adjacent. 833 - 375 - 25 = 433 ps remain to K0 less its
+       setup, plus the insertion delay of K0.
+     - 86.8
+     - 29.6
+   * - top ``result_valid``, ``result_data``
+     - 415 out, 10 fF
+     - The packet editor sits across a channel. 833 - 415 - 25 = 393 ps
+       remain from the clock edge to the pins, so the clock must reach the
+       result register within about 250 ps.
+     - 82.2
+     - 29.3
+   * - top ``ring_in_valid``, ``ring_in_data``
+     - 2000 in
+     - 2.0 ns of the 5.0 ns ring cycle outside, as the requirements give.
+     - 2182.3
+     - 72.6
+   * - top ``ring_out_valid``, ``ring_out_data``
+     - 2000 out
+     - As for the ring inputs. The ports are driven from the node register
+       of SE without a register in the top.
+     - 2235.2
+     - 145.8
+   * - top timed ports, ``shift``
+     - 3000 in and out
+     - 3000 ps of the 10 ns shift cycle on each side.
+     - 6182.3
+     - 29.3
+
+The scan inputs of chains 0 to 2 carry the key inputs' budgets, and those
+of chain 3 the ring inputs'. In ``func``, ``scan_en`` holds the scan paths
+off except those from the top's ``scan_in`` ports into NW, whose worst slack is 91.0 ps at SS and
+69.2 ps at FF. The hold slack in ``shift`` equals that of ``func`` on
+every functional port, since the minimum delays are the same.
 
 Resets and the ring
 ===================

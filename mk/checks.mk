@@ -260,21 +260,12 @@ channel-case:
 	cat $(BUILD)/cases/channel.log
 
 # hand-off views of the routed design
-HANDOFF = $(BUILD)/handoff
+# Views, stand-alone constraints, the pin plan check and the flat excerpts,
+# all in build/handoff (mk/handoff.mk). Any view that cannot be written or
+# fails its check stops the target.
 .PHONY: handoff
-handoff:
-	$(call missing,$(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(SLICE)/6_final.v $(SLICE)/6_final.spef \
-	  $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib)
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/6_final.gds $(HANDOFF)/cls_top.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/cls_top.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/cls_top.spef
-	cp $(SLICE)/6_final.v $(HANDOFF)/cls_slice.v
-	cp $(SLICE)/6_final.spef $(HANDOFF)/cls_slice.spef
-	cp $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib $(HANDOFF)/
-	cp constraints/cls_top.func.sdc $(HANDOFF)/cls_top.func.sdc
-	cp constraints/cls_top.shift.sdc $(HANDOFF)/cls_top.shift.sdc
-	@ls $(HANDOFF)
+handoff: handoff-views handoff-sdc pin-plan-check flat-excerpts
+	@ls -l $(HANDOFF)
 
 latency-case:
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/spread.log 17)

@@ -81,11 +81,14 @@ to a larger disk.
 | `make slice`, `make finish-top` | the slice to GDS and views, the top to GDS |
 | `make checks` | the project's own checks on the final layouts and sign-off reports |
 | `make signoff` | both levels from the sources, the sign-off command on each in turn, then `make checks` |
-| `make handoff` | GDS, netlists, SPEF, the slice's LEF and Liberty views and the constraints, in build/handoff |
+| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints, the pin plan check and the flat boundary excerpts, each view checked, in build/handoff |
+| `make pin-plan` | doc/pin_plan.rst rewritten from the abstracts |
+| `make handoff-cases` | each hand-off check failing on its bad inputs in tests/cases |
 | `make cases` | each own check failing on its bad inputs in tests/cases |
 
 The test command is `make ci`; `.ci/run` calls it on a clean checkout.
 
 Documents: doc/spec.rst (the specification), doc/interface.rst (ports,
 registers and the outcome where requests meet), doc/design_review.rst,
-doc/integration.rst, and runs/ for the run records.
+doc/integration.rst, doc/pin_plan.rst (generated from the abstracts), and runs/
+for the run records.
