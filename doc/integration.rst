@@ -25,8 +25,8 @@ come with the same set of views.
      - layouts; the top's has the four slices merged in, and the SRAMs are
        the kit's abstract cells
    * - ``cls_top.lef``, ``cls_slice.lef``
-     - abstracts with every occupied layer obstructed; the top's supply
-       pins are its M9 straps
+     - abstracts with every occupied layer obstructed, except the top's
+       M8 and M9 straps, which are its supply pins
    * - ``cls_top_{SS,TT,FF}.lib``, ``cls_slice_{SS,TT,FF}.lib``
      - timing models, one corner a file
    * - ``cls_top.v``, ``cls_slice.v``
@@ -63,8 +63,13 @@ in the slice's ``shift`` mode, where OpenSTA does not time the enables of
 clock gates whose test enable is held at 1. Sign-off times them.
 
 The abstract is accepted when it reads back with the layout's outline and
-pin count. Besides the M9 straps, the supply pins have short shapes on M8,
-M2 and M1 where the straps and rails meet the outline.
+pin count, every M8 and M9 strap of the routed layout lies under a pin shape
+of its net, and no obstruction overlaps those shapes. The top's supply pins
+are its M8 and M9 straps, with short shapes on M2 and M1 where the rails meet
+the outline. On M8 and M9 the obstruction is cut back from each strap by the
+spacing the layer's rule asks of a strap of that width and length (1.0 um).
+The gaps between straps are narrower than twice that spacing, so only a band
+along the south edge on M8 and one along the east edge on M9 stay obstructed.
 
 Ports and pins
 ==============

@@ -20,7 +20,7 @@ handoff-views: abstract-top
 	cp $(SLICE)/6_final.spef $(HANDOFF)/cls_slice.spef
 	cp $(SLICE_VIEWS) $(HANDOFF)/
 	DESIGN_NAME=cls_top ABSTRACT_LEF=$(HANDOFF)/cls_top.lef ROUTED_DEF=$(TOP)/6_final.def \
-	  SUPPLY_LAYERS="M8 M9" SIGNAL_PIN_LAYERS="M4 M5 M6" \
+	  SUPPLY_LAYERS="M8 M9" STRAP_LAYERS="M8 M9" SIGNAL_PIN_LAYERS="M4 M5 M6" \
 	  $(call layout,scripts/check_abstract.tcl,$(HANDOFF_CHECKS)/abstract_top.log)
 	DESIGN_NAME=cls_slice ABSTRACT_LEF=$(HANDOFF)/cls_slice.lef ROUTED_DEF=$(SLICE)/6_final.def \
 	  SUPPLY_LAYERS="M5" SIGNAL_PIN_LAYERS="M4 M5" \
@@ -104,12 +104,13 @@ FLAT_SDC_shift ?= constraints/cls_top.shift.sdc
 
 # bad inputs of the hand-off checks
 # a pin moved off its bus pitch, a fast view with the slow corner's arcs, an
-# abstract of the wrong size, a constraint file that still calls the arrival
-# procs and one that lost its reference pins, and a flat run without the
-# top's input delays
+# abstract of the wrong size, a top abstract with a supply strap left out and
+# its M9 straps under an obstruction, a constraint file that still calls the
+# arrival procs and one that lost its reference pins, and a flat run without
+# the top's input delays
 HANDOFF_CASE = $(BUILD)/handoff_case
-.PHONY: handoff-cases pin-plan-case views-case abstract-case sdc-case boundaries-case
-handoff-cases: pin-plan-case views-case abstract-case sdc-case boundaries-case
+.PHONY: handoff-cases pin-plan-case views-case abstract-case supply-pin-case sdc-case boundaries-case
+handoff-cases: pin-plan-case views-case abstract-case supply-pin-case sdc-case boundaries-case
 
 pin-plan-case: abstract-top
 	$(call missing,$(PIN_PLAN_LEFS))
@@ -133,6 +134,17 @@ abstract-case:
 	grep '^FAIL' $(HANDOFF_CASE)/abstract.log
 	grep -q 'FAIL .*size' $(HANDOFF_CASE)/abstract.log
 	grep -q 'FAIL .*pins, the layout has' $(HANDOFF_CASE)/abstract.log
+
+supply-pin-case: abstract-top
+	$(call missing,$(TOP)/6_final.def $(TOP)/cls_top.lef)
+	@mkdir -p $(HANDOFF_CASE)
+	tclsh tests/cases/abstract/break_supply.tcl $(TOP)/cls_top.lef $(HANDOFF_CASE)/cls_top.lef
+	$(call expect_failure,DESIGN_NAME=cls_top ABSTRACT_LEF=$(HANDOFF_CASE)/cls_top.lef ROUTED_DEF=$(TOP)/6_final.def \
+	  SUPPLY_LAYERS="M8 M9" STRAP_LAYERS="M8 M9" SIGNAL_PIN_LAYERS="M4 M5 M6" \
+	  $(call layout,scripts/check_abstract.tcl,$(HANDOFF_CASE)/supply_pins.log))
+	grep '^FAIL' $(HANDOFF_CASE)/supply_pins.log
+	grep -q 'FAIL .*supply pin VSS covers 48 of 49 straps on M8' $(HANDOFF_CASE)/supply_pins.log
+	grep -q 'FAIL .*obstruction overlaps with supply pin VDD on M9' $(HANDOFF_CASE)/supply_pins.log
 
 sdc-case: sdc-cls_slice.func
 	@mkdir -p $(HANDOFF_CASE)

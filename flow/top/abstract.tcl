@@ -35,5 +35,7 @@ source $::env(EXTRACTION_TCL)
 
 write_timing_model -library_name cls_top_$corner $results/cls_top_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/cls_top.lef
+  set abstract_lef $results/cls_top.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_lef
+  source $::env(FLOW_DIR)/top/supply_pins.tcl
 }
