@@ -24,7 +24,7 @@ CI_THREADS ?= 8
 CI_SIGNOFF_GROUPS_top ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_GROUPS_slice ?= lock,design,bench
 CI_CHECKS = signoff-top signoff-slice flow-slice placed-slice-func placed-slice-shift \
-  equivalence-slice early-slice early-top floorplan-slice
+  equivalence-slice early-slice early-top floorplan-slice model-selftest bench-collision
 
 # commands that come with the machine image, for CI to look for
 .PHONY: image-commands
@@ -46,6 +46,8 @@ $(eval $(call counted_check,equivalence-slice,flow-slice,equivalence-slice))
 $(eval $(call counted_check,early-slice,flow-slice,early-slice))
 $(eval $(call counted_check,early-top,,early-top))
 $(eval $(call counted_check,floorplan-slice,flow-slice,floorplan-check-slice))
+$(eval $(call counted_check,model-selftest,,model-selftest))
+$(eval $(call counted_check,bench-collision,,bench-collision))
 
 # sign-off of the sources, one out folder for each run
 .PHONY: ci-signoff-top ci-signoff-slice early-slice early-top
@@ -202,8 +204,8 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 # recipes below also derive from the placed slice and the constraints.
 expect_failure = if ( $(1) ) > /dev/null 2>&1; then echo "a check passed a bad input"; exit 1; fi
 
-.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case
-cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case
+.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case
+cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case
 
 # a constraint on a port that does not exist, a mode without output delays,
 # and two SRAMs on one spot beside a cell that lost its supply
@@ -284,3 +286,50 @@ signoff:
 ir-case:
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/no_figure.json tests/cases/ir/top_high.json)
+
+# testbench runs beyond sign-off's twelve, and the model's self-test
+# Verilator builds here with warnings allowed, as sign-off's bench check does.
+BENCH_DIR = $(BUILD)/bench
+BENCH_FILES = $(RTL_FILES) model/cls_model_pkg.sv $(SIMULATION_MODELS) tb/cls_tb.sv
+verilate = mkdir -p $(2) && verilator --binary --timing -j $(NUM_THREADS) --top-module $(1) -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps -Mdir $(2) $(3) -o $(1) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+COLLISION_RUNS = collision_directed collision_full collision_structured collision_replace collision_move
+collision_directed_ARGS = +test=collision_directed +seed=13
+collision_full_ARGS = +test=collision_full +seed=14
+collision_structured_ARGS = +test=collision_full +table=structured +seed=17
+collision_replace_ARGS = +test=collision_replace +seed=15
+collision_move_ARGS = +test=collision_move +seed=16
+
+.PHONY: bench-collision sim-collision model-selftest
+bench-collision: $(COLLISION_RUNS:%=bench-run-%)
+sim-collision: $(COLLISION_RUNS:%=sim-run-%)
+
+$(BENCH_DIR)/obj/cls_tb: $(BENCH_FILES)
+	$(call verilate,cls_tb,$(BENCH_DIR)/obj,$^)
+
+bench-run-%: $(BENCH_DIR)/obj/cls_tb
+	$< $($*_ARGS) +period_ns=0.833 > $(BENCH_DIR)/$*.log 2>&1; status=$$?; grep -E '^(FIGURE|BENCH)' $(BENCH_DIR)/$*.log; exit $$status
+	grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log
+
+sim-run-%:
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/bench.f
+	$(call simulate_bench,$(BENCH_DIR)/bench.f,$(BENCH_DIR)/sim_$*.log,$($*_ARGS) +period_ns=0.833,$(NUM_THREADS))
+	grep -q '^BENCH PASS' $(BENCH_DIR)/sim_$*.log
+
+SELFTEST = $(BUILD)/selftest
+SELFTEST_FILES = rtl/cls_pkg.sv model/cls_model_pkg.sv tests/cases/model_selftest.sv
+model-selftest:
+	$(call verilate,model_selftest,$(SELFTEST)/model,$(SELFTEST_FILES))
+	$(SELFTEST)/model/model_selftest > $(SELFTEST)/model_run.log 2>&1; status=$$?; grep -E '^(FAIL|model selftest)' $(SELFTEST)/model_run.log; exit $$status
+
+# the model with contested misses left out of the overflow bit
+model-case:
+	mkdir -p $(SELFTEST)
+	sed "s/best.overflow = 1'b1;/best.overflow = best.overflow;/" model/cls_model_pkg.sv > $(SELFTEST)/no_contested.sv
+	if cmp -s model/cls_model_pkg.sv $(SELFTEST)/no_contested.sv; then echo "the case left the model unchanged"; exit 1; fi
+	$(call verilate,model_selftest,$(SELFTEST)/no_contested,rtl/cls_pkg.sv $(SELFTEST)/no_contested.sv tests/cases/model_selftest.sv)
+	$(call expect_failure,$(SELFTEST)/no_contested/model_selftest > $(SELFTEST)/no_contested_run.log 2>&1)
+	grep -E '^FAIL' $(SELFTEST)/no_contested_run.log | cut -c1-120
+	grep -q 'FAIL left-out rule, lower-priority hit' $(SELFTEST)/no_contested_run.log

@@ -23,8 +23,27 @@ package cls_model_pkg;
     int row;
     int order;
     logic match;
+    logic contested;
     logic [PRIORITY_BITS-1:0] rule_priority;
   } candidate_t;
+
+  // a rule as software holds it, before placement
+  typedef struct packed {
+    int tuple;
+    int rule_priority;
+    logic [KEY_BITS-1:0] masked;
+  } rule_t;
+
+  function automatic logic [127:0] make_rule_word(int tuple, int rule_priority, logic [KEY_BITS-1:0] masked, bit contested);
+    logic [127:0] word;
+    word = '0;
+    word[KEY_BITS-1:0] = masked;
+    word[RULE_VALID_BIT] = 1'b1;
+    word[RULE_TUPLE_LSB +: RULE_TUPLE_BITS] = RULE_TUPLE_BITS'(tuple);
+    word[RULE_CONTESTED_BIT] = contested;
+    word[RULE_PRIORITY_LSB +: PRIORITY_BITS] = PRIORITY_BITS'(rule_priority);
+    return word;
+  endfunction
 
   typedef struct packed {
     longint start;
@@ -149,6 +168,9 @@ package cls_model_pkg;
         logic [9:0] location;
         candidate = lookup.candidates[i];
         location = 10'(candidate.bank * BANK_ROWS + candidate.row);
+        // a read that misses a contested word may have passed over an unstored rule
+        if (read[i] && !candidate.match && candidate.contested)
+          best.overflow = 1'b1;
         if (read[i] && candidate.match)
           if (!best.hit || candidate.rule_priority > best.rule_priority || (candidate.rule_priority == best.rule_priority && location < best.location)) begin
             best.hit = 1'b1;
@@ -410,6 +432,62 @@ package cls_model_pkg;
       return key & masks[slice][tuple];
     endfunction
 
+    // bank * 256 + row of a masked key
+    function int location(int tuple, logic [KEY_BITS-1:0] masked);
+      logic [HASH_BITS-1:0] value;
+      value = hash(tuple, masked);
+      return int'(value[BANK_LSB +: 2]) * BANK_ROWS + int'(value[BANK_ROW_LSB +: 8]);
+    endfunction
+
+    // placement order among rules that need one word: the widest mask, then
+    // the higher priority, the lower tuple and the lower masked key
+    function bit placed_before(int slice, rule_t first, rule_t second);
+      int first_bits;
+      int second_bits;
+      first_bits = $countones(masks[slice][first.tuple]);
+      second_bits = $countones(masks[slice][second.tuple]);
+      if (first_bits != second_bits)
+        return first_bits < second_bits;
+      if (first.rule_priority != second.rule_priority)
+        return first.rule_priority > second.rule_priority;
+      if (first.tuple != second.tuple)
+        return first.tuple < second.tuple;
+      return first.masked < second.masked;
+    endfunction
+
+    // Places the rules of one slice with the slice's masks as they are now.
+    // Each location gets the index of its stored rule in winner and a count of
+    // the rules that need it; stored is set for the rules that get a word.
+    function void place_rules(int slice, rule_t rules [$], output bit stored [$], output int winner [int], output int demand [int]);
+      stored.delete();
+      winner.delete();
+      demand.delete();
+      foreach (rules[i]) begin
+        int where;
+        stored.push_back(1'b0);
+        where = location(rules[i].tuple, rules[i].masked);
+        if (!demand.exists(where)) begin
+          demand[where] = 0;
+          winner[where] = i;
+        end else if (placed_before(slice, rules[i], rules[winner[where]])) begin
+          winner[where] = i;
+        end
+        demand[where]++;
+      end
+      foreach (winner[where])
+        stored[winner[where]] = 1'b1;
+    endfunction
+
+    // the words of a placement, contested where more than one rule needs them
+    function void load_placement(int slice, rule_t rules [$], output bit stored [$]);
+      int winner [int];
+      int demand [int];
+      place_rules(slice, rules, stored, winner, demand);
+      foreach (winner[where])
+        set_rule(slice, where / BANK_ROWS, where % BANK_ROWS,
+                 make_rule_word(rules[winner[where]].tuple, rules[winner[where]].rule_priority, rules[winner[where]].masked, demand[where] > 1));
+    endfunction
+
     // the lookup sees masks, enables, Bloom words and rules as they are at
     // this call. Actions are read when its result is popped.
     function void key_in(longint cycle, logic [127:0] key);
@@ -453,7 +531,9 @@ package cls_model_pkg;
           candidate.order = count[candidate.bank];
           count[candidate.bank]++;
           rule = rule_words[s][candidate.bank][candidate.row];
-          candidate.match = rule[RULE_VALID_BIT] === 1'b1 && rule[RULE_TUPLE_LSB +: 4] === 4'(t) && rule[KEY_BITS-1:0] === masked;
+          candidate.match = rule[RULE_VALID_BIT] === 1'b1 && rule[RULE_TUPLE_LSB +: RULE_TUPLE_BITS] === RULE_TUPLE_BITS'(t)
+                            && rule[KEY_BITS-1:0] === masked;
+          candidate.contested = rule[RULE_CONTESTED_BIT] === 1'b1;
           candidate.rule_priority = rule[RULE_PRIORITY_LSB +: PRIORITY_BITS];
           lookup.candidates.push_back(candidate);
         end

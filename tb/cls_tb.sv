@@ -4182,6 +4182,750 @@ package cls_bench_pkg;
       check_counters();
     endtask
 
+    // rule collisions
+
+    typedef struct {
+      int slice;
+      rule_t rule;
+      logic [127:0] key;
+      bit live;
+      bit stored;
+    } soft_rule_t;
+
+    soft_rule_t soft_rules [$];
+    int soft_lookup [logic [KEY_BITS+4:0]];
+    int placed_filled [SLICES];
+    int placed_contested [SLICES];
+    int placed_unstored [SLICES];
+
+    function logic [KEY_BITS+4:0] soft_name(int slice, int tuple, logic [KEY_BITS-1:0] masked);
+      return {2'(slice), 3'(tuple), masked};
+    endfunction
+
+    // a rule of software's list, with its Bloom bits whether it is stored or not
+    function int soft_add(int slice, int tuple, logic [127:0] key, int rule_priority, bit live = 1'b1);
+      soft_rule_t entry;
+      entry.slice = slice;
+      entry.rule.tuple = tuple;
+      entry.rule.rule_priority = rule_priority;
+      entry.rule.masked = key[KEY_BITS-1:0] & mask_table[slice][tuple];
+      entry.key = key;
+      entry.live = live;
+      entry.stored = 1'b0;
+      if (soft_lookup.exists(soft_name(slice, tuple, entry.rule.masked)))
+        return -1;
+      soft_rules.push_back(entry);
+      soft_lookup[soft_name(slice, tuple, entry.rule.masked)] = soft_rules.size() - 1;
+      if (live)
+        add_bloom_bits(slice, tuple, key);
+      return soft_rules.size() - 1;
+    endfunction
+
+    function int soft_location(int number);
+      return m.location(soft_rules[number].rule.tuple, soft_rules[number].rule.masked);
+    endfunction
+
+    function logic [11:0] soft_index(int number);
+      int where;
+      where = soft_location(number);
+      return index_of(soft_rules[number].slice, where / BANK_ROWS, where % BANK_ROWS);
+    endfunction
+
+    // the Bloom row as a counting filter leaves it, from the live rules of the tuple
+    function logic [63:0] soft_bloom_row(int slice, int tuple, int row);
+      logic [63:0] word;
+      word = '0;
+      foreach (soft_rules[i])
+        if (soft_rules[i].live && soft_rules[i].slice == slice && soft_rules[i].rule.tuple == tuple) begin
+          place_t where;
+          where = place(slice, tuple, soft_rules[i].key);
+          if (where.bloom_row == row) begin
+            word[where.bit_a] = 1'b1;
+            word[where.bit_b] = 1'b1;
+            word[where.bit_c] = 1'b1;
+          end
+        end
+      return word;
+    endfunction
+
+    // The words and actions of a slice by the placement rule. Words that no
+    // live rule needs any more are written invalid.
+    function void soft_place(int slice);
+      rule_t rules [$];
+      int numbers [$];
+      bit stored [$];
+      int winner [int];
+      int demand [int];
+      foreach (soft_rules[i])
+        if (soft_rules[i].live && soft_rules[i].slice == slice) begin
+          rules.push_back(soft_rules[i].rule);
+          numbers.push_back(i);
+        end
+      m.place_rules(slice, rules, stored, winner, demand);
+      foreach (numbers[j])
+        soft_rules[numbers[j]].stored = stored[j];
+      placed_filled[slice] = winner.num();
+      placed_contested[slice] = 0;
+      placed_unstored[slice] = rules.size() - winner.num();
+      for (int where = 0; where < BANKS * BANK_ROWS; where++) begin
+        int bank;
+        int row;
+        logic [127:0] word;
+        bank = where / BANK_ROWS;
+        row = where % BANK_ROWS;
+        word = 128'b0;
+        if (winner.exists(where)) begin
+          rule_t rule;
+          logic [11:0] index;
+          rule = rules[winner[where]];
+          word = make_rule_word(rule.tuple, rule.rule_priority, rule.masked, demand[where] > 1);
+          placed_contested[slice] += demand[where] > 1;
+          index = index_of(slice, bank, row);
+          if (!action_known[index]) begin
+            action_table[index] = random_action();
+            action_known[index] = 1'b1;
+            action_dirty[index] = 1'b1;
+          end
+        end else if (!rule_known[slice][bank][row] || rule_table[slice][bank][row][RULE_VALID_BIT] !== 1'b1) begin
+          continue;
+        end
+        if (!rule_known[slice][bank][row] || rule_table[slice][bank][row] !== word) begin
+          rule_table[slice][bank][row] = word;
+          rule_known[slice][bank][row] = 1'b1;
+          rule_dirty[slice][bank][row] = 1'b1;
+        end
+      end
+    endfunction
+
+    // The best rule of all live ones, stored or not: the highest priority, then
+    // the lower slice, then the lower location. Returns {hit, index}.
+    function logic [12:0] ideal_result(logic [127:0] key);
+      int best;
+      best = -1;
+      for (int s = 0; s < SLICES; s++)
+        for (int t = 0; t < TUPLES; t++) begin
+          logic [KEY_BITS+4:0] name;
+          int number;
+          if (enable_now[s][t] !== 1'b1)
+            continue;
+          name = soft_name(s, t, key[KEY_BITS-1:0] & mask_table[s][t]);
+          if (!soft_lookup.exists(name))
+            continue;
+          number = soft_lookup[name];
+          if (!soft_rules[number].live)
+            continue;
+          if (best < 0 || soft_rules[number].rule.rule_priority > soft_rules[best].rule.rule_priority
+              || (soft_rules[number].rule.rule_priority == soft_rules[best].rule.rule_priority
+                  && soft_index(number) < soft_index(best)))
+            best = number;
+        end
+      if (best < 0)
+        return 13'b0;
+      return {1'b1, soft_index(best)};
+    endfunction
+
+    // Every result is the ideal one or has overflow set. Results are taken on
+    // the falling edge, where the key port still holds the key sampled last.
+    bit ideal_on = 1'b0;
+    bit ideal_running = 1'b0;
+    int ideal_results = 0;
+    int ideal_overflows = 0;
+    int ideal_matched = 0;
+
+    task ideal_monitor();
+      logic [127:0] keys [$];
+      while (ideal_on || keys.size() > 0) begin
+        @(negedge vif.core_clk);
+        if (vif.key_valid === 1'b1)
+          keys.push_back(vif.key_data);
+        if (vif.result_valid === 1'b1) begin
+          logic [127:0] key;
+          logic [12:0] ideal;
+          logic [RESULT_BITS-1:0] seen;
+          seen = vif.result_data;
+          if (keys.size() == 0) begin
+            fail("ideal check: a result without a key");
+            continue;
+          end
+          key = keys.pop_front();
+          if (seen[68:53] !== key[127:112])
+            fail($sformatf("ideal check: result tag %h for the key with tag %h", seen[68:53], key[127:112]));
+          ideal = ideal_result(key);
+          ideal_results++;
+          if (seen[0] === 1'b1) begin
+            ideal_overflows++;
+          end else if (seen[1] !== ideal[12] || (ideal[12] && seen[13:2] !== ideal[11:0])) begin
+            fail($sformatf("ideal check: key %h gives %s without overflow, the ideal classifier hit %b index %h",
+                           key, describe(seen), ideal[12], ideal[11:0]));
+          end else begin
+            ideal_matched++;
+          end
+        end
+      end
+      ideal_running = 1'b0;
+    endtask
+
+    task start_ideal();
+      ideal_on = 1'b1;
+      ideal_running = 1'b1;
+      fork
+        ideal_monitor();
+      join_none
+      #0;
+    endtask
+
+    task stop_ideal();
+      ideal_on = 1'b0;
+      while (ideal_running)
+        @(posedge vif.core_clk);
+    endtask
+
+    // a key whose masked key in the tuple lands on the given location
+    function bit key_at(int slice, int tuple, int where, output logic [127:0] key);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        want_field(slice, tuple, BANK_LSB, 2, where / BANK_ROWS);
+        want_field(slice, tuple, BANK_ROW_LSB, 8, where % BANK_ROWS);
+        if (solve_key(key, random_key()) && m.location(tuple, key[KEY_BITS-1:0] & mask_table[slice][tuple]) == where)
+          return 1'b1;
+      end
+      fail($sformatf("bench: no key of slice %0d tuple %0d lands on location %0d", slice, tuple, where));
+      return 1'b0;
+    endfunction
+
+    function void expect_stored(int number, bit stored, string what);
+      if (soft_rules[number].stored !== stored)
+        fail($sformatf("bench: placement left the %s %s", what, stored ? "out" : "stored"));
+    endfunction
+
+    task probe(input logic [127:0] key, input int flag, input int index = -1);
+      if (index >= 0)
+        intended[key[KEY_BITS-1:0]] = 12'(index);
+      else if (intended.exists(key[KEY_BITS-1:0]))
+        intended.delete(key[KEY_BITS-1:0]);
+      send_alone(key, flag);
+    endtask
+
+    // A posted table write under traffic. The write lands when the node's
+    // STATUS reads idle, and results may switch once from the old contents to
+    // the new ones before that.
+    task landed_write(input table_op_t op);
+      longint done;
+      int node;
+      node = op.kind == 2 ? 0 : op.slice + 1;
+      window_open(WINDOW_SWITCH);
+      window_write(op);
+      if (op.kind == 0) begin
+        m.declare_rule_write(op.slice, op.first, vif.cyc, vif.cyc + 100000);
+        alt.declare_rule_write(op.slice, op.first, vif.cyc, vif.cyc + 100000);
+      end
+      queue_table_write(op);
+      ring_flush();
+      wait_idle(node, done);
+      if (op.kind == 0) begin
+        m.close_rule_write(op.slice, op.first, done);
+        alt.close_rule_write(op.slice, op.first, done);
+      end
+      window_end = done;
+      window_close();
+    endtask
+
+    task landed_rule(input int slice, input int where, input logic [127:0] word);
+      landed_write(rule_op(slice, where / BANK_ROWS, where % BANK_ROWS, word));
+    endtask
+
+    task landed_action(input int slice, input int where);
+      logic [11:0] index;
+      index = index_of(slice, where / BANK_ROWS, where % BANK_ROWS);
+      landed_write(action_op(index, random_action()));
+    endtask
+
+    // the Bloom rows of a rule rebuilt from the live rules of its tuple
+    task landed_bloom(input int number);
+      place_t where;
+      logic [63:0] word;
+      where = place(soft_rules[number].slice, soft_rules[number].rule.tuple, soft_rules[number].key);
+      word = soft_bloom_row(soft_rules[number].slice, soft_rules[number].rule.tuple, where.bloom_row);
+      landed_write(bloom_op(soft_rules[number].slice, soft_rules[number].rule.tuple, where.bloom_row, word));
+    endtask
+
+    // probes alone between the steps of an update, then traffic again
+    task probe_round(input logic [127:0] keys [$], input int flags [$], input int indexes [$]);
+      int wanted;
+      stop_traffic();
+      drain();
+      wanted = flags_checked;
+      foreach (keys[k]) begin
+        probe(keys[k], flags[k], indexes[k]);
+        wanted += flags[k] > 0;
+      end
+      drain();
+      if (flags_checked != wanted)
+        fail($sformatf("%0d probes checked against their flags, %0d expected", flags_checked, wanted));
+
+      // the next write changes what the traffic's copies of the probes may give
+      foreach (keys[k])
+        if (intended.exists(keys[k][KEY_BITS-1:0]))
+          intended.delete(keys[k][KEY_BITS-1:0]);
+      start_traffic();
+      core_cycles(120);
+    endtask
+
+    // Per slice, rule X of tuple 1 keeps its word against rule Y of tuple 2,
+    // whose packets also match the lower-priority rule L of tuple 4. In slice
+    // 3 a catch-all of tuple 0 keeps bank 0 row 0 against rule P of tuple 5.
+    task test_collision_directed();
+      int x [SLICES];
+      int y [SLICES];
+      int l [SLICES];
+      int catch_all;
+      int p;
+      logic [127:0] keys [$];
+      int flags [$];
+      int indexes [$];
+      logic [127:0] key;
+      logic [127:0] spills [$];
+      int flip;
+      int sent;
+
+      for (int s = 0; s < SLICES; s++) begin
+        plan_tuple(s, 1, mask_pattern(5));
+        plan_tuple(s, 2, mask_pattern(6));
+        plan_tuple(s, 4, mask_pattern(4));
+      end
+      plan_tuple(3, 0, '0);
+      plan_tuple(3, 5, mask_pattern(1));
+      ring_flush();
+
+      for (int s = 0; s < SLICES; s++) begin
+        logic [127:0] other;
+        x[s] = soft_add(s, 1, random_key(), 300 + s);
+        do
+          void'(key_at(s, 2, soft_location(x[s]), other));
+        while (m.location(4, other[KEY_BITS-1:0] & mask_table[s][4]) == soft_location(x[s]));
+        y[s] = soft_add(s, 2, other, 1800 + s);
+        l[s] = soft_add(s, 4, other, 10 + s);
+      end
+      catch_all = soft_add(3, 0, random_key(), 0);
+      void'(key_at(3, 5, 0, key));
+      p = soft_add(3, 5, key, 1000);
+      for (int s = 0; s < SLICES; s++)
+        soft_place(s);
+      for (int s = 0; s < SLICES; s++) begin
+        expect_stored(x[s], 1'b1, "wider rule");
+        expect_stored(y[s], 1'b0, "narrower rule");
+        expect_stored(l[s], 1'b1, "lower-priority rule");
+        if (placed_contested[s] != 1 + (s == 3))
+          fail($sformatf("bench: slice %0d has %0d contested words", s, placed_contested[s]));
+      end
+      expect_stored(catch_all, 1'b1, "catch-all");
+      expect_stored(p, 1'b0, "rule behind the catch-all");
+
+      // False Bloom hits in tuples 1, 2 and 4 put three candidates in the bank
+      // of X's word, and the third, a spill read, misses there.
+      for (int s = 0; s < 2; s++) begin
+        int bank;
+        bank = soft_location(x[s]) / BANK_ROWS;
+        want_field(s, 1, BANK_LSB, 2, bank);
+        want_field(s, 2, BANK_LSB, 2, bank);
+        want_field(s, 4, BANK_LSB, 2, bank);
+        want_field(s, 4, BANK_ROW_LSB, 8, soft_location(x[s]) % BANK_ROWS);
+        if (!solve_key(key, random_key()))
+          fail("bench: no key for a spill read of a contested word");
+        for (int t = 1; t <= 4; t++)
+          if (t != 3)
+            add_candidate(s, t, key);
+        spills.push_back(key);
+      end
+
+      // X alone, Y with L, L alone, the catch-all alone and P
+      for (int s = 0; s < SLICES; s++) begin
+        keys.push_back(soft_rules[x[s]].key);
+        flags.push_back(1);
+        indexes.push_back(int'(soft_index(x[s])));
+        keys.push_back(soft_rules[y[s]].key);
+        flags.push_back(2);
+        indexes.push_back(-1);
+        key = soft_rules[y[s]].key;
+        flip = 48 + int'($urandom % 24);
+        key[flip] = ~key[flip];
+        keys.push_back(key);
+        flags.push_back(1);
+        indexes.push_back(int'(soft_index(l[s])));
+      end
+      for (int i = 0; i < 6; i++) begin
+        keys.push_back(random_key());
+        flags.push_back(1);
+        indexes.push_back(int'(soft_index(catch_all)));
+      end
+      keys.push_back(soft_rules[p].key);
+      flags.push_back(2);
+      indexes.push_back(-1);
+      foreach (spills[i]) begin
+        keys.push_back(spills[i]);
+        flags.push_back(2);
+        indexes.push_back(-1);
+      end
+
+      foreach (keys[k])
+        for (int s = 0; s < SLICES; s++) begin
+          mark_bloom_rows(s, keys[k]);
+          mark_rule_rows(s, keys[k]);
+        end
+      load_tables();
+      enable_planned();
+      foreach (keys[k])
+        probe(keys[k], flags[k], indexes[k]);
+      drain();
+      if (flags_checked != keys.size())
+        fail($sformatf("%0d of %0d probes checked against their flags", flags_checked, keys.size()));
+
+      traffic_keys = keys;
+      traffic_min_gap = 2;
+      traffic_max_gap = 3;
+      sent = traffic_sent;
+      start_traffic();
+      while (traffic_sent < sent + 1500)
+        @(posedge vif.core_clk);
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    // the hosts of a /24 and four destination ports, other fields equal
+    function logic [127:0] structured_key(int slice, int host, int port);
+      logic [127:0] key;
+      key = {16'($urandom), field_vrf[0], field_source[0], field_destination[slice], field_source_port[0],
+             field_destination_port[0], field_protocol[0]};
+      key[32 +: 8] = 8'(host);
+      key[8 +: 2] = 2'(port);
+      return key;
+    endfunction
+
+    // 1,024 keys in each slice placed without regard to collisions: random keys
+    // spread over the tuples, or with +table=structured, a /24 with four ports
+    // in one tuple
+    task test_collision_full();
+      logic [127:0] keys [$];
+      string table_kind;
+      string prefix;
+      int filled;
+      int contested;
+      int unstored;
+      int sent;
+      int count;
+
+      count = 6000;
+      if ($value$plusargs("keys=%d", count))
+        ;
+      table_kind = "random";
+      if ($value$plusargs("table=%s", table_kind))
+        ;
+      if (table_kind != "random" && table_kind != "structured")
+        fail($sformatf("bench: unknown table %s", table_kind));
+      prefix = table_kind == "random" ? "collision" : "structured";
+      action_upper = {7'($urandom), 16'($urandom)};
+      new_fields();
+      for (int s = 0; s < SLICES; s++)
+        if (table_kind == "random")
+          for (int t = 0; t < TUPLES; t++)
+            plan_tuple(s, t, mask_pattern(t));
+        else
+          plan_tuple(s, 2 * s + 1, mask_pattern(0));
+      ring_flush();
+
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 1024; i++)
+          if (table_kind == "random") begin
+            while (soft_add(s, i % TUPLES, random_key(), int'($urandom % 2048)) < 0)
+              ;
+          end else if (soft_add(s, 2 * s + 1, structured_key(s, i / 4, i % 4), int'($urandom % 2048)) < 0) begin
+            fail("bench: a structured key twice");
+          end
+      filled = 0;
+      contested = 0;
+      unstored = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        soft_place(s);
+        $display("slice %0d: %0d words filled, %0d contested, %0d of 1024 keys left out",
+                 s, placed_filled[s], placed_contested[s], placed_unstored[s]);
+        filled += placed_filled[s];
+        contested += placed_contested[s];
+        unstored += placed_unstored[s];
+      end
+      $display("FIGURE %s_unstored_keys_pct %0.2f", prefix, 100.0 * unstored / soft_rules.size());
+      $display("FIGURE %s_words_filled_per_slice %0.1f", prefix, real'(filled) / SLICES);
+      $display("FIGURE %s_contested_words_per_slice %0.1f", prefix, real'(contested) / SLICES);
+      if (unstored == 0 || contested == 0)
+        fail("bench: a full table without collisions");
+
+      foreach (soft_rules[i])
+        keys.push_back(soft_rules[i].key);
+      for (int i = 0; i < 256; i++)
+        keys.push_back(random_key());
+      foreach (keys[k])
+        for (int s = 0; s < SLICES; s++) begin
+          mark_bloom_rows(s, keys[k]);
+          mark_rule_rows(s, keys[k]);
+        end
+      short_actions();
+      load_tables();
+      enable_planned();
+
+      start_ideal();
+      traffic_keys = keys;
+      traffic_min_gap = 2;
+      traffic_max_gap = 2;
+      sent = traffic_sent;
+      start_traffic();
+      while (traffic_sent < sent + count)
+        @(posedge vif.core_clk);
+      stop_traffic();
+      drain();
+      stop_ideal();
+      if (ideal_results != traffic_sent - sent)
+        fail($sformatf("ideal check: %0d results for %0d keys", ideal_results, traffic_sent - sent));
+      if (ideal_overflows == 0 || ideal_matched == 0)
+        fail($sformatf("ideal check: %0d overflows and %0d ideal results, both kinds expected", ideal_overflows, ideal_matched));
+      $display("ideal check: %0d results, %0d equal to the ideal classifier's, %0d with overflow", ideal_results, ideal_matched, ideal_overflows);
+      $display("FIGURE %s_overflow_packets_pct %0.2f", prefix, 100.0 * ideal_overflows / ideal_results);
+      check_counters();
+    endtask
+
+    // the words written so far must be those of the placement
+    function void check_placement(int slice);
+      soft_place(slice);
+      for (int b = 0; b < BANKS; b++)
+        for (int r = 0; r < BANK_ROWS; r++)
+          if (rule_dirty[slice][b][r]) begin
+            fail($sformatf("bench: slice %0d bank %0d row %0d differs from the placement after the update", slice, b, r));
+            rule_dirty[slice][b][r] = 1'b0;
+          end
+    endfunction
+
+    function logic [127:0] blocked_word();
+      logic [127:0] word;
+      word = 128'b0;
+      word[RULE_CONTESTED_BIT] = 1'b1;
+      return word;
+    endfunction
+
+    // a random key with the bits of the mask taken from another key
+    function logic [127:0] sharing(logic [127:0] key, logic [KEY_BITS-1:0] mask);
+      logic [127:0] other;
+      other = random_key();
+      other[KEY_BITS-1:0] = (other[KEY_BITS-1:0] & ~mask) | (key[KEY_BITS-1:0] & mask);
+      return other;
+    endfunction
+
+    // a key that shares the bits of one mask and lands on a location in a tuple
+    function bit sharing_key_at(int slice, int tuple, int where, logic [127:0] key, logic [KEY_BITS-1:0] mask,
+                                output logic [127:0] found);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        want_field(slice, tuple, BANK_LSB, 2, where / BANK_ROWS);
+        want_field(slice, tuple, BANK_ROW_LSB, 8, where % BANK_ROWS);
+        if (solve_key(found, sharing(key, mask), mask) && (found[KEY_BITS-1:0] & mask) == (key[KEY_BITS-1:0] & mask)
+            && m.location(tuple, found[KEY_BITS-1:0] & mask_table[slice][tuple]) == where)
+          return 1'b1;
+      end
+      fail($sformatf("bench: no key of slice %0d tuple %0d lands on location %0d", slice, tuple, where));
+      return 1'b0;
+    endfunction
+
+    // Word W of slice 1 holds A (tuple 3, 24 mask bits) and B (tuple 6, 48
+    // bits) is left out. N (tuple 2, 16 bits) is inserted and takes W, then N
+    // and A are deleted. The packets of A, B and N share the bits of the
+    // disjoint mask of tuple 4, where the lower rule L matches them all.
+    task test_collision_replace();
+      localparam logic [KEY_BITS-1:0] LOWER_MASK = 112'hFF_0000_FFFF_00;
+      int a;
+      int b;
+      int n;
+      int l;
+      int where;
+      logic [127:0] key;
+      logic [127:0] keys [$];
+      logic [127:0] probes [$];
+      int lower;
+      int changed;
+
+      plan_tuple(1, 2, mask_pattern(5));
+      plan_tuple(1, 3, mask_pattern(6));
+      plan_tuple(1, 4, LOWER_MASK);
+      plan_tuple(1, 6, mask_pattern(4));
+      ring_flush();
+
+      key = random_key();
+      a = soft_add(1, 3, key, 400);
+      where = soft_location(a);
+      l = soft_add(1, 4, key, 5);
+      if (soft_location(l) == where)
+        fail("bench: the lower rule shares the contested word");
+      void'(sharing_key_at(1, 6, where, key, LOWER_MASK, key));
+      b = soft_add(1, 6, key, 900);
+      void'(sharing_key_at(1, 2, where, key, LOWER_MASK, key));
+      n = soft_add(1, 2, key, 200, 1'b0);
+      soft_place(1);
+      expect_stored(a, 1'b1, "first rule");
+      expect_stored(b, 1'b0, "second rule");
+      lower = int'(soft_index(l));
+      changed = windows_changed;
+
+      probes.push_back(soft_rules[a].key);
+      probes.push_back(soft_rules[b].key);
+      probes.push_back(soft_rules[n].key);
+      probes.push_back(sharing(soft_rules[a].key, LOWER_MASK));
+      keys = probes;
+      for (int i = 0; i < 4; i++)
+        keys.push_back(random_key());
+      foreach (keys[k])
+        for (int s = 0; s < SLICES; s++)
+          mark_bloom_rows(s, keys[k]);
+      foreach (keys[k])
+        for (int s = 0; s < SLICES; s++)
+          mark_rule_rows(s, keys[k]);
+      load_tables();
+      enable_planned();
+      traffic_keys = keys;
+      traffic_min_gap = 2;
+      traffic_max_gap = 3;
+      start_traffic();
+      core_cycles(200);
+      probe_round(probes, '{1, 2, 1, 1}, '{int'(soft_index(a)), -1, lower, lower});
+
+      // N inserted: the word blocked, N's action, N's word, then its Bloom bits
+      soft_rules[n].live = 1'b1;
+      landed_rule(1, where, blocked_word());
+      probe_round(probes, '{2, 2, 1, 1}, '{-1, -1, lower, lower});
+      landed_action(1, where);
+      landed_rule(1, where, make_rule_word(2, 200, soft_rules[n].rule.masked, 1'b1));
+      probe_round(probes, '{2, 2, 1, 1}, '{-1, -1, lower, lower});
+      landed_bloom(n);
+      check_placement(1);
+      expect_stored(n, 1'b1, "inserted rule");
+      expect_stored(a, 1'b0, "replaced rule");
+      probe_round(probes, '{2, 2, 1, 1}, '{-1, -1, int'(soft_index(n)), lower});
+
+      // N deleted: its Bloom bits, the word blocked, then A again
+      soft_rules[n].live = 1'b0;
+      landed_bloom(n);
+      probe_round(probes, '{2, 2, 1, 1}, '{-1, -1, lower, lower});
+      landed_rule(1, where, blocked_word());
+      landed_action(1, where);
+      landed_rule(1, where, make_rule_word(3, 400, soft_rules[a].rule.masked, 1'b1));
+      check_placement(1);
+      expect_stored(a, 1'b1, "first rule again");
+      probe_round(probes, '{1, 2, 1, 1}, '{int'(soft_index(a)), -1, lower, lower});
+
+      // A deleted: B is the last claimant and takes the word with the flag clear
+      soft_rules[a].live = 1'b0;
+      landed_bloom(a);
+      probe_round(probes, '{1, 2, 1, 1}, '{lower, -1, lower, lower});
+      landed_rule(1, where, blocked_word());
+      landed_action(1, where);
+      landed_rule(1, where, make_rule_word(6, 900, soft_rules[b].rule.masked, 1'b0));
+      check_placement(1);
+      expect_stored(b, 1'b1, "last claimant");
+      probe_round(probes, '{1, 1, 1, 1}, '{lower, int'(soft_index(b)), lower, lower});
+
+      // the first block, the words of A and B and the three Bloom writes change results
+      if (windows_changed - changed != 6)
+        fail($sformatf("%0d writes under traffic changed a result, 6 expected", windows_changed - changed));
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    // Word W of slice 2 tuple 1 holds S, and R of the same tuple is left out.
+    // R moves to tuple 5, which has the same mask. L of tuple 3 matches the
+    // packets of both.
+    task test_collision_move();
+      localparam logic [KEY_BITS-1:0] LOWER_MASK = 112'hFF_0000_FFFF_00;
+      int s_rule;
+      int r;
+      int moved;
+      int l;
+      int where;
+      logic [127:0] key;
+      logic [127:0] keys [$];
+      logic [127:0] probes [$];
+      int lower;
+      int changed;
+
+      plan_tuple(2, 1, mask_pattern(6));
+      plan_tuple(2, 3, LOWER_MASK);
+      plan_tuple(2, 5, mask_pattern(6));
+      ring_flush();
+
+      key = random_key();
+      s_rule = soft_add(2, 1, key, 700);
+      where = soft_location(s_rule);
+      l = soft_add(2, 3, key, 5);
+      // R on its own Bloom row, so that deleting it clears a bit that S keeps
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        place_t first;
+        place_t second;
+        void'(sharing_key_at(2, 1, where, soft_rules[s_rule].key, LOWER_MASK, key));
+        first = place(2, 1, key);
+        second = place(2, 1, soft_rules[s_rule].key);
+        if (first.bloom_row != second.bloom_row && m.location(5, key[KEY_BITS-1:0] & mask_table[2][5]) != where
+            && m.location(5, key[KEY_BITS-1:0] & mask_table[2][5]) != soft_location(l))
+          break;
+      end
+      r = soft_add(2, 1, key, 300);
+      moved = soft_add(2, 5, key, 300, 1'b0);
+      soft_place(2);
+      expect_stored(s_rule, 1'b1, "higher-priority rule");
+      expect_stored(r, 1'b0, "rule to move");
+      if (soft_location(l) == where)
+        fail("bench: the lower rule shares the contested word");
+      lower = int'(soft_index(l));
+      changed = windows_changed;
+
+      probes.push_back(soft_rules[s_rule].key);
+      probes.push_back(soft_rules[r].key);
+      probes.push_back(sharing(soft_rules[r].key, LOWER_MASK));
+      keys = probes;
+      for (int i = 0; i < 4; i++)
+        keys.push_back(random_key());
+      foreach (keys[k])
+        for (int s = 0; s < SLICES; s++)
+          mark_bloom_rows(s, keys[k]);
+      foreach (keys[k])
+        for (int s = 0; s < SLICES; s++)
+          mark_rule_rows(s, keys[k]);
+      load_tables();
+      enable_planned();
+      traffic_keys = keys;
+      traffic_min_gap = 2;
+      traffic_max_gap = 3;
+      start_traffic();
+      core_cycles(200);
+      probe_round(probes, '{1, 2, 1}, '{int'(soft_index(s_rule)), -1, lower});
+
+      // R inserted in tuple 5: action, word, Bloom bits; its packets still overflow
+      soft_rules[moved].live = 1'b1;
+      landed_action(2, soft_location(moved));
+      landed_rule(2, soft_location(moved), make_rule_word(5, 300, soft_rules[moved].rule.masked, 1'b0));
+      landed_bloom(moved);
+      probe_round(probes, '{1, 2, 1}, '{int'(soft_index(s_rule)), -1, lower});
+
+      // R deleted from tuple 1: its Bloom bits, then the flag of W
+      soft_rules[r].live = 1'b0;
+      landed_bloom(r);
+      probe_round(probes, '{1, 1, 1}, '{int'(soft_index(s_rule)), int'(soft_index(moved)), lower});
+      landed_rule(2, where, make_rule_word(1, 700, soft_rules[s_rule].rule.masked, 1'b0));
+      check_placement(2);
+      expect_stored(moved, 1'b1, "moved rule");
+      probe_round(probes, '{1, 1, 1}, '{int'(soft_index(s_rule)), int'(soft_index(moved)), lower});
+
+      // the Bloom writes in both tuples change the results of R's packets
+      if (windows_changed - changed != 2)
+        fail($sformatf("%0d writes under traffic changed a result, 2 expected", windows_changed - changed));
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -4196,6 +4940,10 @@ package cls_bench_pkg;
         "reset_frame": test_reset_frame();
         "four_state": test_four_state();
         "full_table": test_full_table();
+        "collision_directed": test_collision_directed();
+        "collision_full": test_collision_full();
+        "collision_replace": test_collision_replace();
+        "collision_move": test_collision_move();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -4259,7 +5007,7 @@ package cls_bench_pkg;
       reset_ring_engine();
       run_now.length = 0;
 
-      limit_ns = 400000;
+      limit_ns = test_name == "collision_full" ? 3000000 : 400000;
       if ($value$plusargs("limit_ns=%d", limit_ns))
         ;
     endfunction

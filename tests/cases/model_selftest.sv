@@ -544,6 +544,176 @@ module model_selftest;
     expect_equal("hit counter after reset", model.hit_count(), 1);
   endtask
 
+
+  // rules that need one word
+
+  function automatic rule_t port_rule(int slice, int tuple, int port, int rule_priority);
+    rule_t rule;
+    rule.tuple = tuple;
+    rule.rule_priority = rule_priority;
+    rule.masked = port_key(port) & mask_of[slice][tuple];
+    return rule;
+  endfunction
+
+  // a port of the second tuple whose masked key lands on the word of the first port in the first tuple
+  function automatic int colliding_port(int slice, int tuple, int port, int other_tuple, int from = 1);
+    int want;
+    want = location(slice, tuple, make_key(16'h0, port));
+    for (int candidate = from; candidate < 65536; candidate++)
+      if (candidate != port && location(slice, other_tuple, make_key(16'h0, candidate)) == want)
+        return candidate;
+    $fatal(1, "selftest: no port collides with port %0d", port);
+    return 0;
+  endfunction
+
+  function automatic void set_word(int slice, rule_t rule, bit contested);
+    int place;
+    place = int'(model.location(rule.tuple, rule.masked));
+    model.set_rule(slice, place / 256, place % 256, make_rule_word(rule.tuple, rule.rule_priority, rule.masked, contested));
+  endfunction
+
+  // The port rule of tuple 2 has the wider mask and keeps the word that the
+  // port and protocol rule of tuple 5 needs too. A protocol rule in tuple 6
+  // is the lower-priority match of every key.
+  task automatic contested_word();
+    localparam logic [KEY_BITS-1:0] PORT_PROTOCOL_MASK = 112'hFF_FFFF;
+    localparam logic [KEY_BITS-1:0] PROTOCOL_MASK = 112'hFF;
+    rule_t rules [$];
+    bit stored [$];
+    int winner [int];
+    int demand [int];
+    logic [127:0] stored_key;
+    logic [127:0] unstored_key;
+    logic [127:0] plain_key;
+    int port;
+    int other;
+    int place;
+    fresh();
+    use_mask(1, 2, PORT_MASK);
+    use_mask(1, 5, PORT_PROTOCOL_MASK);
+    use_mask(1, 6, PROTOCOL_MASK);
+    model.set_enable(1, 8'b0110_0100);
+
+    port = 443;
+    other = colliding_port(1, 2, port, 5);
+    while (location(1, 6, make_key(16'h0, port)) == location(1, 2, make_key(16'h0, port)))
+      other = colliding_port(1, 2, port, 5, other + 1);
+    stored_key = make_key(16'h0051, port);
+    unstored_key = make_key(16'h0052, other);
+    plain_key = make_key(16'h0053, other ^ 16'h8000);
+    rules.push_back(port_rule(1, 2, port, 100));
+    rules.push_back(port_rule(1, 5, other, 900));
+    rules.push_back(port_rule(1, 6, other, 50));
+    model.place_rules(1, rules, stored, winner, demand);
+    place = location(1, 2, stored_key);
+    expect_equal("wider mask stored", stored[0], 1);
+    expect_equal("narrower mask left out", stored[1], 0);
+    expect_equal("protocol rule stored", stored[2], 1);
+    expect_equal("rules on the shared word", demand[place], 2);
+    expect_equal("words filled", winner.num(), 2);
+
+    model.load_placement(1, rules, stored);
+    for (int t = 2; t <= 6; t += 4)
+      make_hit(1, t, stored_key);
+    make_hit(1, 5, unstored_key);
+    make_hit(1, 6, unstored_key);
+    model.set_action(1024 + place, 39'h51);
+    model.set_action(1024 + location(1, 6, stored_key), 39'h56);
+
+    model.key_in(100, stored_key);
+    model.key_in(102, unstored_key);
+    model.key_in(104, plain_key);
+    expect_result("stored rule of a contested word", 100, hit_result(stored_key, 1, place, 39'h51, 0));
+    expect_result("left-out rule, lower-priority hit", 102, hit_result(unstored_key, 1, location(1, 6, unstored_key), 39'h56, 1));
+    expect_result("only the lower-priority rule", 104, hit_result(plain_key, 1, location(1, 6, plain_key), 39'h56, 0));
+
+    // the same miss on a word that is not contested
+    set_word(1, rules[0], 0);
+    model.key_in(200, unstored_key);
+    expect_result("miss on a plain word", 200, hit_result(unstored_key, 1, location(1, 6, unstored_key), 39'h56, 0));
+
+    // an invalid contested word, as in the first step of a replacement
+    model.set_rule(1, place / 256, place % 256, {11'd0, 1'b1, 3'd0, 1'b0, 112'h0});
+    model.key_in(300, stored_key);
+    expect_result("invalid contested word", 300, hit_result(stored_key, 1, location(1, 6, stored_key), 39'h56, 1));
+    expect_equal("overflow counter of contested words", model.overflow_count(), 2);
+  endtask
+
+  // ties on mask width go to priority, then tuple, then key
+  task automatic placement_order();
+    rule_t rules [$];
+    bit stored [$];
+    int winner [int];
+    int demand [int];
+    int port;
+    int other;
+    int third;
+    fresh();
+    use_mask(0, 1, PORT_MASK);
+    use_mask(0, 3, PORT_MASK);
+    use_mask(0, 4, 112'hFFF_FF00);
+    port = 8080;
+    other = colliding_port(0, 1, port, 3);
+    third = colliding_port(0, 1, port, 1);
+
+    rules.push_back(port_rule(0, 3, other, 20));
+    rules.push_back(port_rule(0, 1, port, 10));
+    model.place_rules(0, rules, stored, winner, demand);
+    expect_equal("equal widths, higher priority", stored[0], 1);
+    expect_equal("equal widths, lower priority", stored[1], 0);
+
+    rules[0].rule_priority = 10;
+    model.place_rules(0, rules, stored, winner, demand);
+    expect_equal("equal priorities, lower tuple", stored[1], 1);
+    expect_equal("equal priorities, higher tuple", stored[0], 0);
+
+    rules.push_back(port_rule(0, 1, third, 10));
+    model.place_rules(0, rules, stored, winner, demand);
+    expect_equal("one tuple, lower key", stored[port < third ? 1 : 2], 1);
+    expect_equal("one tuple, higher key", stored[port < third ? 2 : 1], 0);
+    expect_equal("three rules on one word", demand[location(0, 1, make_key(16'h0, port))], 3);
+
+    rules.push_back(port_rule(0, 4, colliding_port(0, 1, port, 4), 2000));
+    model.place_rules(0, rules, stored, winner, demand);
+    expect_equal("narrow mask never stored over a wider one", stored[3], 0);
+    expect_equal("stored rules of four", stored[0] + stored[1] + stored[2] + stored[3], 1);
+  endtask
+
+  // A catch-all hashes to bank 0 row 0 in every tuple, and keeps that word
+  // against the port rule that lands there.
+  task automatic catch_all();
+    rule_t rules [$];
+    bit stored [$];
+    int winner [int];
+    int demand [int];
+    logic [127:0] port_only;
+    logic [127:0] other;
+    int port;
+    fresh();
+    use_mask(3, 0, NO_MASK);
+    use_mask(3, 7, PORT_MASK);
+    model.set_enable(3, 8'b1000_0001);
+    port = 1;
+    while (location(3, 7, make_key(16'h0, port)) != 0)
+      port++;
+    port_only = make_key(16'h0061, port);
+    other = make_key(16'h0062, port ^ 16'h0101);
+    rules.push_back(port_rule(3, 7, port, 1500));
+    rules.push_back(port_rule(3, 0, 0, 0));
+    model.place_rules(3, rules, stored, winner, demand);
+    expect_equal("catch-all stored", stored[1], 1);
+    expect_equal("port rule left out", stored[0], 0);
+    model.load_placement(3, rules, stored);
+    make_hit(3, 0, other);
+    make_hit(3, 7, port_only);
+    model.set_action(3072, 39'h60);
+
+    model.key_in(100, other);
+    model.key_in(102, port_only);
+    expect_result("catch-all alone", 100, hit_result(other, 3, 0, 39'h60, 0));
+    expect_result("port rule behind the catch-all", 102, hit_result(port_only, 3, 0, 39'h60, 1));
+  endtask
+
   initial begin
     for (int t = 0; t < TUPLES; t++)
       for (int j = 0; j < HASH_BITS; j++)
@@ -561,6 +731,9 @@ module model_selftest;
     full_queue();
     rule_write_window();
     reset_in_flight();
+    contested_word();
+    placement_order();
+    catch_all();
 
     if (failures != 0)
       $fatal(1, "model selftest: %0d of %0d checks failed", failures, checks);
