@@ -165,14 +165,11 @@ Second review
        word, and software cannot store both. A packet that matches the rule
        left out is misclassified with overflow = 0.
      - serious
-     - open
-     - No fix. This is a capacity limit of the plan, which keeps one location
-       per rule. Software detects a collision when it builds the tables and
-       places the rule in another tuple with the same mask, which hashes with
-       its own H3 matrix, or leaves it to the slow path (Irwell-CLS
-       specification, section Rule collisions). A change of the architecture
-       would need a review of its own.
-     - not covered while open
+     - fixed
+     - The contested flag in the rule word sends the packets of a rule left
+       out to the slow path (Irwell-CLS specification, section Rule
+       collisions). The change had a review of its own, below.
+     - ``collision_directed``, ``collision_full``
    * - 2
      - Clock insertion and the result output budget. The results have
        833 - 415 - 25 = 393 ps from the edge at the ``core_clk`` port to the
@@ -238,3 +235,139 @@ Second review
        header of an ENABLE, Bloom or action write at each ring_clk edge from
        the one before the fall to the first that refuses, at four phases of
        the fall
+
+Review of the contested flag
+============================
+
+The contested flag changed the RTL after the freeze, so the change was
+reviewed in the same way, from the requirements and the changed
+specification alone. The first six cases were found while the change was
+planned, the others by the review. Runs named ``collision_*`` are run by
+``make bench-collision``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Shares. A random full table of 1,024 keys in one slice fills about
+       647 words, so about 377 keys (36.8%) reach the slow path and about
+       271 words are contested, 11.5% of the keys when 1,024 are spread over
+       four slices. The scheduler reads one location for each filter hit,
+       which the requirements fix.
+     - moderate
+     - stated
+     - The specification gives these shares and keeps one location per rule.
+     - ``collision_full``: 36.84% of keys left out, 270.2 contested words
+       per slice, 34.1% of packets with overflow (seed 14)
+   * - 2
+     - Catch-all rule. A lowest-priority catch-all rule collides with some
+       rule with a probability of 63% in a full slice. If it were the one
+       left out, every packet that matched nothing else would overflow.
+     - serious
+     - fixed
+     - The placement rule stores the claimant with the widest mask.
+     - ``collision_directed``, a catch-all rule beside a colliding rule
+   * - 3
+     - Replacing a rule. The rule word goes to the slice and the action to
+       the top, they land separately, and a write comes back done before it
+       lands, so a packet can meet the new rule with the old action.
+     - serious
+     - fixed
+     - Software writes the word invalid and contested, then the action, then
+       the new rule, each after the previous write has landed, which a read
+       of the node's STATUS shows.
+     - ``collision_replace``, under traffic, every result checked
+   * - 4
+     - Tuple range. The flag takes the fourth bit of the tuple field, which
+       is free only while ``TUPLES`` is at most 8.
+     - moderate
+     - fixed
+     - The specification limits ``TUPLES`` to 6 to 8, which the four Bloom
+       SRAMs of two tuples fix anyway, and ``cls_slice`` stops elaboration
+       above 8.
+     - elaboration of ``cls_slice``
+   * - 5
+     - Moving a rule. A rule moved to another tuple keeps overflowing while
+       its Bloom bits and its old word's flag remain in the first tuple.
+     - moderate
+     - fixed
+     - Software clears them after the rule's new word, action and bits have
+       landed.
+     - ``collision_move``
+   * - 6
+     - Structured tables. H3 is linear, so rules that differ in a few key
+       bits hash to an affine set of words and can fill far fewer words than
+       random ones.
+     - moderate
+     - stated
+     - The specification gives the share and the remedy, spreading such a
+       set over tuples with the same mask or over slices.
+     - ``collision_full +table=structured``: a /24 of destinations times
+       four ports left 37.5% out, three slices filling 512 words and one
+       1,024
+   * - 7
+     - Reset during an update. A reset can drop a posted write after its
+       frame came back done, so a STATUS read then shows it as landed. If
+       the write that set a flag is dropped, a rule left out is
+       misclassified with overflow = 0 until the word is written again.
+     - serious
+     - fixed
+     - Software repeats an update during which either reset was asserted,
+       from its first write.
+     - specification only, the outcome of a write cut by a reset is checked
+       by ``test=reset_write``
+   * - 8
+     - Zero masked key. H3 has no constant term, so a zero masked key
+       hashes to word {0, 0} and Bloom row 0 in every tuple, and the zero
+       keys of a slice's tuples always collide.
+     - moderate
+     - stated
+     - A per-tuple hash offset was tried and taken out, because the changed
+       netlist overflowed the slice's global routing (run r06). Software
+       places tuples with a zero-key rule in different slices. Beyond four,
+       the flag keeps the result safe.
+     - not covered
+   * - 9
+     - Tuple range against the requirements, which accept 6 to 10 tuples.
+     - minor
+     - stated
+     - The requirements' range served the trial synthesis, which settled on
+       8. The specification states the narrower range.
+     - none needed
+   * - 10
+     - Power-up. SRAM contents are unknown, so an unwritten rule word can
+       hold a contested flag and a false Bloom hit on it overflows.
+     - moderate
+     - fixed
+     - Software writes every rule word invalid with the flag clear and
+       every Bloom word zero before it enables a tuple.
+     - specification only
+   * - 11
+     - Capacity against the requirements, which give 1,024 masked keys per
+       slice. With one hashed location per rule a slice stores about 647
+       random rules.
+     - moderate
+     - stated
+     - The specification states the limit for the customer and software.
+     - ``collision_full``
+   * - 12
+     - Wording. A moved rule that was stored matches in both tuples until
+       its delete lands, and a new rule can take effect before its Bloom
+       write lands where other rules set the same bits.
+     - minor
+     - fixed
+     - The specification's update rules say so.
+     - ``collision_move``
+
+The review also worked through the steady state (overflow clear implies the
+ideal result), every update sequence without a reset, the pipeline timing of
+the contested miss in each read window, the bit counts of the rule word, and
+the capacity figures, and found them sound.
+
