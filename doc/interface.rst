@@ -722,6 +722,32 @@ zero until software loads the tables and enables tuples. The ENABLE read value
 differs from the core's enables after a core reset, and software rewrites
 ENABLE after one.
 
+What a core reset alone did to a posted write sent before ``core_rst_n`` fell
+follows from the reply and from whether software saw the write end (section
+Write handshake).
+
+.. list-table:: A posted write and a core reset alone
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Seen by software
+     - Outcome
+   * - Reply with refused set
+     - Not executed. The table word or snapshot keeps its old value.
+   * - Reply with refused clear, the write seen to end before the fall
+     - Executed. The new table word or snapshot stands.
+   * - Reply with refused clear, the end not seen before the fall
+     - Executed or dropped. The table word or snapshot holds the old or the
+       new value, whole.
+
+In the last case the outcome depends on whether the core executed the write
+before its synchronized reset took effect, and a table write can wait up to
+256 core_clk cycles for its free cycle (section Table writes). The reply is the
+same for both outcomes, and STATUS reads 0 for both once the handshake has
+ended after the reset, so the ring does not show which one occurred. Software
+sends such a write again after the reset, which leaves the new value, or tells
+the two values apart by a lookup of a key that reads the word.
+
 Minimum length
 --------------
 

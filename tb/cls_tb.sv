@@ -2001,6 +2001,120 @@ package cls_bench_pkg;
       if (intended_checked < 20)
         fail($sformatf("only %0d results checked against the cases built", intended_checked));
       check_counters();
+      row_ties(0);
+      check_counters();
+    endtask
+
+    // Equal priorities in one bank, on two rows that differ in one bit, so the lower row
+    // must win. The last four tuples are taken in tuple order. The lower row is slot 1 against
+    // slot 0, the s7 spill read against the own best, and the s8 spill read against the
+    // own best and against the s7 spill read. Layout codes: 1 the lower row, 2 the higher
+    // row, 3 a candidate that reads the empty row of the bank. Each tuple has one Bloom
+    // row of ones and one of zeros, so the load is mostly the rules.
+    task row_ties(input int slice);
+      logic [127:0] keys [$];
+      int checked;
+      int layout [4][4];
+      bit used [BANKS][BANK_ROWS];
+      int empty_row [BANKS];
+      int first;
+      int hot_row [TUPLES];
+      int cold_row [TUPLES];
+      layout = '{'{2, 1, 0, 0}, '{2, 3, 1, 0}, '{2, 3, 3, 1}, '{3, 3, 2, 1}};
+
+      first = TUPLES - 4;
+      for (int s = 0; s < SLICES; s++)
+        planned[s] = '0;
+      enable_planned();
+      core_cycles(25);
+      for (int t = first; t < TUPLES; t++) begin
+        plan_tuple(slice, t, mask_pattern(0));
+        hot_row[t] = int'($urandom % BLOOM_ROWS);
+        cold_row[t] = (hot_row[t] + 1 + int'($urandom % (BLOOM_ROWS - 1))) % BLOOM_ROWS;
+        bloom_table[slice][t][hot_row[t]] = '1;
+        bloom_table[slice][t][cold_row[t]] = '0;
+        bloom_known[slice][t][hot_row[t]] = 1'b1;
+        bloom_known[slice][t][cold_row[t]] = 1'b1;
+        bloom_dirty[slice][t][hot_row[t]] = 1'b1;
+        bloom_dirty[slice][t][cold_row[t]] = 1'b1;
+      end
+      ring_flush();
+      foreach (used[b, r])
+        used[b][r] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        do
+          empty_row[b] = int'($urandom % BANK_ROWS);
+        while (!row_free(slice, b, empty_row[b]));
+        used[b][empty_row[b]] = 1'b1;
+        rule_table[slice][b][empty_row[b]] = 128'b0;
+        rule_known[slice][b][empty_row[b]] = 1'b1;
+        rule_dirty[slice][b][empty_row[b]] = 1'b1;
+      end
+
+      for (int b = 0; b < BANKS; b++)
+        for (int j = 0; j < 8; j++)
+          for (int shape = 0; shape < 4; shape++) begin
+            bit found;
+            found = 1'b0;
+            for (int attempt = 0; attempt < 50 && !found; attempt++) begin
+              logic [127:0] key;
+              int rows [4];
+              int low;
+              int high;
+              int rule_priority;
+              bit ok;
+              low = int'($urandom % BANK_ROWS) & ~(1 << j);
+              high = low | (1 << j);
+              if (used[b][low] || used[b][high] || !row_free(slice, b, low) || !row_free(slice, b, high))
+                continue;
+              for (int i = 0; i < 4; i++) begin
+                case (layout[shape][i])
+                  1: rows[i] = low;
+                  2: rows[i] = high;
+                  3: rows[i] = empty_row[b];
+                  default: rows[i] = -1;
+                endcase
+                want_field(slice, first + i, BLOOM_ROW_LSB, 7, rows[i] < 0 ? cold_row[first + i] : hot_row[first + i]);
+                if (rows[i] >= 0) begin
+                  want_field(slice, first + i, BANK_LSB, 2, b);
+                  want_field(slice, first + i, BANK_ROW_LSB, 8, rows[i]);
+                end
+              end
+              if (!solve_key(key, random_key()))
+                continue;
+              ok = 1'b1;
+              for (int i = 0; i < 4; i++) begin
+                place_t where;
+                where = place(slice, first + i, key);
+                if (where.bloom_row != (rows[i] < 0 ? cold_row[first + i] : hot_row[first + i]))
+                  ok = 1'b0;
+                if (rows[i] >= 0 && (where.bank != b || where.row != rows[i]))
+                  ok = 1'b0;
+              end
+              if (!ok)
+                continue;
+              rule_priority = int'($urandom % 2048);
+              for (int i = 0; i < 4; i++)
+                if (layout[shape][i] == 1 || layout[shape][i] == 2)
+                  void'(add_rule(slice, first + i, key, rule_priority));
+              used[b][low] = 1'b1;
+              used[b][high] = 1'b1;
+              intended[key[KEY_BITS-1:0]] = index_of(slice, b, low);
+              keys.push_back(key);
+              found = 1'b1;
+            end
+            if (!found)
+              fail($sformatf("bench: no key for a row tie in slice %0d bank %0d bit %0d", slice, b, j));
+          end
+
+      sync_tables();
+      enable_planned();
+      checked = intended_checked;
+      foreach (keys[k])
+        send_alone(keys[k], 1);
+      drain();
+      if (intended_checked - checked != keys.size())
+        fail($sformatf("%0d of %0d row ties checked against the cases built", intended_checked - checked, keys.size()));
     endtask
 
     // spill queue and overflow
@@ -2941,6 +3055,18 @@ package cls_bench_pkg;
       end
     endtask
 
+    // A write that was taken but not seen to end before a reset left either value. Software
+    // sends it again, after which the new value must stand.
+    task write_again(input table_op_t op, input logic [127:0] probes [$]);
+      queue_table_write(op);
+      ring_flush();
+      wait_all_idle();
+      apply_everywhere(op);
+      foreach (probes[k])
+        send_key(with_tag(probes[k]), 4);
+      drain();
+    endtask
+
     task test_reset_write();
       logic [127:0] first;
       logic [127:0] second;
@@ -3015,11 +3141,32 @@ package cls_bench_pkg;
           if (refused && window_choice == 1)
             fail("a refused rule write was executed");
           window_close();
+          if (!refused)
+            write_again(op, pool);
           if (rule_table[3][where.bank][where.row] === words[1 - current])
             current = 1 - current;
           note($sformatf("rule write, resets %0d, offset %0d: %s", variant, offset + shift, current == 0 ? "first" : "second"));
         end
         check_counters();
+      end
+
+      // a write seen to end before the core reset has executed
+      for (int round = 0; round < 6; round++) begin
+        table_op_t op;
+        op = rule_op(3, where.bank, where.row, words[1 - current]);
+        queue_table_write(op);
+        ring_flush();
+        wait_idle(4, done);
+        apply_everywhere(op);
+        current = 1 - current;
+        core_cycles(int'($urandom % 40));
+        clear_of_edges(150);
+        reset_pulse(1'b1, 1'b0);
+        after_reset();
+        enable_planned();
+        foreach (pool[k])
+          send_key(with_tag(pool[k]), 4);
+        drain();
       end
 
       // core reset while an enable write is pending: the tuple stays off
@@ -3233,6 +3380,8 @@ package cls_bench_pkg;
           if (refused && window_choice == 1)
             fail("a refused action write was executed");
           window_close();
+          if (!refused)
+            write_again(op, '{hit_key});
           if (action_table[action_index] === actions[1 - current])
             current = 1 - current;
         end
@@ -3258,6 +3407,8 @@ package cls_bench_pkg;
           if (refused && window_choice == 1)
             fail("a refused Bloom write was executed");
           window_close();
+          if (!refused)
+            write_again(op, '{bloom_keys[0], bloom_keys[1]});
           if (bloom_table[1][0][where.bloom_row] === bloom_words[1 - current])
             current = 1 - current;
         end
