@@ -971,32 +971,51 @@ where it stands, through the top testbench. The runs are:
        throughput and latency figures, activity for power
    * - ``spacing``
      - keys at spacings 2, 3 and 4 where the older lookup spills and both
-       lookups match
-   * - ``priority``
-     - priority and index ties inside a slice and across slices
-   * - ``spill``
-     - three to six candidates in one bank, a full spill queue, overflow
-   * - ``table_write_load``
+       lookups match, priority and index ties, and equal-priority rules on
+       rows one bit apart in every pair of read windows of every bank
+   * - ``overflow``
+     - three to six candidates in one bank, a full spill queue, candidates
+       left unread
+   * - ``table_load``
      - posted writes at full load with spilling traffic, write completion
        time against 256 cycles
-   * - ``ring_access``
-     - reads and writes of every node, accesses to a busy node, malformed
-       runs, hop counts beyond the classifier
-   * - ``mask_change``
+   * - ``ring``
+     - reads and writes of every register of every node, accesses to a busy
+       node, malformed runs, hop counts beyond the classifier
+   * - ``tuple_mask``
      - disable, drain, mask change and enable of tuples during traffic
-   * - ``reset_core``
-     - core reset alone in mid-traffic and in each cycle of a pending write
-       and a snapshot, first key after release
-   * - ``reset_ring``
-     - ring reset alone in mid-traffic and in each cycle of a pending write,
-       first frame after release
-   * - ``reset_both``
-     - both resets together from a random start state
+   * - ``reset_traffic``
+     - each reset alone and both together in mid-traffic, and the first key
+       and frame after each
+   * - ``reset_write``
+     - core reset, ring reset and both in each cycle of a posted write, the
+       table checked against what the frame returned and STATUS showed
+   * - ``reset_snapshot``
+     - resets during a counter snapshot, an action write and a Bloom write
    * - ``reset_frame``
      - ring reset asserted and released in each word of a frame, then normal
        accesses
    * - ``four_state``
-     - lookups after reset with tuples and tables partly unwritten
+     - a random start state, lookups after reset with tuples and tables
+       partly unwritten
+   * - ``full_table``
+     - every slice, tuple and bank loaded, masks, priorities, rows, actions
+       and Bloom bits spread
+   * - ``collision_directed``
+     - a packet of a rule left out that also matches a lower rule of
+       another tuple, and a catch-all rule beside a colliding rule
+   * - ``collision_full``
+     - 1,024 keys per slice drawn without regard to collisions and placed by
+       the placement rule, every result against a classifier that holds every
+       rule, or with ``+table=structured`` a /24 of destinations
+   * - ``collision_replace``
+     - a word's rule replaced and deleted under traffic in the order that
+       section Rule collisions gives
+   * - ``collision_move``
+     - a rule moved to another tuple under traffic
+
+The sign-off command runs the first twelve, which is as many as it takes, and
+``make bench-collision`` runs the collision runs.
 
 Sign-off is the installed sign-off command, configured for ``cls_slice`` and
 for ``cls_top``. It checks the testbench on the RTL and the netlists, coverage
@@ -1015,4 +1034,4 @@ own for what the command does not measure:
   floorplan and scan targets (keep-outs, pin sides, macro orientation, chains,
   routing layers).
 
-None of these runs has been made at the time of writing.
+The run records give the figures of each run that was made.
