@@ -107,7 +107,7 @@ $(SLICE)/detail_place.stamp: $(SLICE)/3_2_scan_stitch.odb flow/slice/detail_plac
 $(SLICE)/3_3_detail_place.odb: $(SLICE)/detail_place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/detail_place.tcl,$(SLICE)/logs/3_3_detail_place.log))
 
-$(SLICE)/cts.stamp: $(SLICE)/3_3_detail_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/cts.stamp: $(SLICE)/3_3_detail_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/clock_channels.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
 $(SLICE)/4_cts.odb: $(SLICE)/cts.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/cts.tcl,$(SLICE)/logs/4_cts.log))
@@ -143,15 +143,28 @@ $(SLICE)/cls_slice_%.lib: $(SLICE)/abstract.stamp
 	  $(call layout,flow/slice/abstract.tcl,$(SLICE)/logs/abstract_$*.log))
 $(SLICE)/cls_slice.lef: $(SLICE)/cls_slice_SS.lib
 
-# clock slew at every pin of the routed slice's clock trees, at TT
-SLEW_LIMIT ?= 60
+# Clock slew at every pin of the routed slice's clock trees, at each corner
+# and in each mode, on sign-off's parasitics of that corner. The limit is the
+# SDC's clock-path transition.
+SLEW_CORNERS = SS TT FF
+SLEW_MODES = func shift
+SLEW_PARASITICS_SLICE ?= $(SIGNOFF_DIR)/cls_slice/parasitics
+# $(1) settings, $(2) libraries, $(3) SDC, $(4) database, $(5) SPEF, $(6) mode, $(7) corner, $(8) log and report stem
+slew_session = $(1) LIB_FILES="$(2)" SDC_FILE=$(3) SLEW_DB=$(4) SLEW_SPEF=$(5) SLEW_MODE=$(6) SLEW_CORNER=$(7) \
+  SLEW_ANNOTATION=$(8)_parasitics.txt $(call layout,flow/clock_slew.tcl,$(8).log)
+# $(1) settings, $(2) macro libraries, $(3) design, $(4) database, $(5) parasitics folder, $(6) log stem
+clock_slew = fails=0; for corner in $(SLEW_CORNERS); do for mode in $(SLEW_MODES); do \
+  stem=$(6)_$${mode}_$${corner}; \
+  ( $(call slew_session,$(1),$(call corner_libs,$${corner}) $(2),constraints/$(3).$${mode}.sdc,$(4),$(5)/$${corner}.spef,$${mode},$${corner},$${stem}) ) \
+    > /dev/null || fails=1; \
+  grep -E '^(over|worst|clock slew|FAIL)' $${stem}.log | head -20; \
+  grep -q "^clock slew $${mode} $${corner}:" $${stem}.log || fails=1; \
+  done; done; test $$fails = 0
 .PHONY: clock-slew-slice
 clock-slew-slice:
 	$(call missing,$(SLICE)/6_final.odb)
-	$(SLICE_ENV) LIB_FILES="$(call corner_libs,TT) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)" \
-	  SLEW_DB=$(SLICE)/6_final.odb SLEW_LIMIT=$(SLEW_LIMIT) \
-	  $(call layout,flow/clock_slew.tcl,$(SLICE)/logs/clock_slew.log)
-	grep -E '^(over|clock slew)' $(SLICE)/logs/clock_slew.log
+	@mkdir -p $(SLICE)/logs
+	@$(call clock_slew,$(SLICE_ENV),$(SLICE_MACROS:%=$(LIB_DIR)/%.lib),cls_slice,$(SLICE)/6_final.odb,$(SLEW_PARASITICS_SLICE),$(SLICE)/logs/clock_slew)
 
 # picture of the routed slice
 $(SLICE)/image.stamp: $(SLICE)/6_final.odb flow/image.py FORCE
@@ -298,14 +311,13 @@ clock-arrival-top: $(TOP)/slice_latency.txt
 	  > $(TOP)/reports/clock_arrival_$(ARRIVAL_STAGE).txt
 	cat $(TOP)/reports/clock_arrival_$(ARRIVAL_STAGE).txt
 
-# clock slew at every pin of the routed top's clock trees, at TT
+# clock slew of the routed top's trees, slice clock pins included
+SLEW_PARASITICS_TOP ?= $(SIGNOFF_DIR)/cls_top/parasitics
 .PHONY: clock-slew-top
 clock-slew-top:
-	$(call missing,$(TOP)/6_final.odb $(SLICE)/cls_slice_TT.lib)
-	$(TOP_LAYOUT_ENV) LIB_FILES="$(call corner_libs,TT) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_TT.lib" \
-	  SLEW_DB=$(TOP)/6_final.odb SLEW_LIMIT=$(SLEW_LIMIT) \
-	  $(call layout,flow/clock_slew.tcl,$(TOP)/logs/clock_slew.log)
-	grep -E '^(over|clock slew)' $(TOP)/logs/clock_slew.log
+	$(call missing,$(TOP)/6_final.odb $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib)
+	@mkdir -p $(TOP)/logs
+	@$(call clock_slew,$(TOP_LAYOUT_ENV),$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_$${corner}.lib,cls_top,$(TOP)/6_final.odb,$(SLEW_PARASITICS_TOP),$(TOP)/logs/clock_slew)
 
 # picture of the routed top
 $(TOP)/image.stamp: $(TOP)/6_final.odb flow/image.py FORCE

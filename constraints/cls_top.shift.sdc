@@ -5,6 +5,7 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition -clock_path 80 [all_clocks]
 
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]

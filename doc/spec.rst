@@ -599,6 +599,18 @@ clock to output and about 60 ps for the output drive and OCV (estimates), the
 clock must reach the result register within about 250 ps. The ring ports have
 2.0 ns in and out against 5.0 ns.
 
+Hold margin of the slice
+------------------------
+
+The slice is signed off alone, but inside the top its registers see the top's
+clock at the slice pins and the top's loads on its ports. Flat timing of the
+top with the routed slices has read hold inside a slice 4 to 6 ps worse than
+the slice's own sign-off at FF. The slice therefore keeps 10 ps of hold slack
+at FF in its own sign-off, 6 ps for that difference and 4 ps of reserve. The
+flow's last hold repair, on extracted wires, has read hold up to 4.4 ps
+better than sign-off, so every hold repair of the slice (after the clock tree,
+at global route and after detailed route) keeps a margin of 15 ps at FF.
+
 Clocking
 ========
 
@@ -621,6 +633,15 @@ The same applies to ``ring_clk``. Each SRAM clock pin (about 25 fF) gets a pair
 of buffers of its own beside the pin, which the tree builder balances with the
 register leaves, so an SRAM read starts with the flops that launch its address
 without loading a register leaf.
+
+Every pin of the clock trees (buffers, clock gates, register and SRAM clock
+pins, and the slice clock pins at the top) is held to a transition of 80 ps at
+every corner and in both modes. The register and clock gate tables are
+characterized at clock transitions of 5 to 320 ps, doubling from point to
+point, so up to 80 ps their setup, hold and clock to output are interpolated
+between points at most 40 ps apart. The fakeram views cover 9 to 227 ps at
+their clock pin. The limit is a quarter of the libraries' data
+transition limit (320 ps). SS is the slowest corner, so the limit binds there.
 
 Registers with a common enable are gated by ``cls_clock_gate``, which wraps
 ``ICGx1_ASAP7_75t_L`` and takes ``scan_en`` as its test enable, so gated flops

@@ -106,7 +106,8 @@ equivalence-slice:
 # They read the final layouts, netlists and parasitics, which make signoff
 # builds first, and fail with "missing input" where one is not there.
 CHECKS = slvt-share channel-width utilization-slice floorplan-slice-final floorplan-top-final \
-  scan-shift-slice scan-shift-top four-state latency-gate flat-timing-func flat-timing-shift ir-total
+  scan-shift-slice scan-shift-top four-state latency-gate flat-timing-func flat-timing-shift ir-total \
+  clock-slew-slice clock-slew-top
 
 .PHONY: checks
 checks:
@@ -126,6 +127,8 @@ $(eval $(call counted_check,latency-gate,,latency-gate))
 $(eval $(call counted_check,ir-total,,ir-total))
 $(eval $(call counted_check,flat-timing-func,,flat-timing-func))
 $(eval $(call counted_check,flat-timing-shift,,flat-timing-shift))
+$(eval $(call counted_check,clock-slew-slice,,clock-slew-slice))
+$(eval $(call counted_check,clock-slew-top,,clock-slew-top))
 
 .PHONY: slvt-share channel-width ir-total
 # static drop of the top and of a slice together, from the whole sign-off runs
@@ -204,8 +207,8 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 # recipes below also derive from the placed slice and the constraints.
 expect_failure = if ( $(1) ) > /dev/null 2>&1; then echo "a check passed a bad input"; exit 1; fi
 
-.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case
-cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case
+.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case
+cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case
 
 # a constraint on a port that does not exist, a mode without output delays,
 # and two SRAMs on one spot beside a cell that lost its supply
@@ -228,6 +231,22 @@ placed-case:
 	grep -q 'FAIL.*unconstrained endpoints' $(PLACED_CASE)/unconstrained.log
 	grep -q 'FAIL macros .* overlap' $(PLACED_CASE)/broken.log
 	grep -q 'FAIL supply pin .* has no net' $(PLACED_CASE)/broken.log
+
+# the routed slice against a clock-path limit that its trees cannot meet,
+# against constraints without one, and without parasitics
+CLOCK_SLEW_CASE = $(BUILD)/clock_slew_case
+clock_slew_case = $(call slew_session,$(SLICE_ENV),$(call corner_libs,SS) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib),$(1),$(SLICE)/6_final.odb,$(2),func,SS,$(CLOCK_SLEW_CASE)/$(3))
+clock-slew-case:
+	$(call missing,$(SLICE)/6_final.odb $(SLEW_PARASITICS_SLICE)/SS.spef)
+	mkdir -p $(CLOCK_SLEW_CASE)
+	grep -v 'set_max_transition -clock_path' constraints/cls_slice.func.sdc > $(CLOCK_SLEW_CASE)/unlimited.sdc
+	$(call expect_failure,$(call clock_slew_case,tests/cases/clock_slew/tight.sdc,$(SLEW_PARASITICS_SLICE)/SS.spef,tight))
+	$(call expect_failure,$(call clock_slew_case,$(CLOCK_SLEW_CASE)/unlimited.sdc,$(SLEW_PARASITICS_SLICE)/SS.spef,unlimited))
+	$(call expect_failure,$(call clock_slew_case,constraints/cls_slice.func.sdc,$(CLOCK_SLEW_CASE)/no_such.spef,no_parasitics))
+	grep -h '^FAIL' $(CLOCK_SLEW_CASE)/tight.log $(CLOCK_SLEW_CASE)/unlimited.log $(CLOCK_SLEW_CASE)/no_parasitics.log
+	grep -q 'FAIL func SS: [0-9]* pins over' $(CLOCK_SLEW_CASE)/tight.log
+	grep -q 'FAIL func SS: no clock-path slew limit' $(CLOCK_SLEW_CASE)/unlimited.log
+	grep -q 'FAIL func SS: no parasitics' $(CLOCK_SLEW_CASE)/no_parasitics.log
 
 # a turned SRAM, soft keep-outs, a cut scan link and a signal layer above M5
 FLOORPLAN_CASE = $(BUILD)/floorplan_case

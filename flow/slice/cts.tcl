@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_pins.tcl
+source $::env(FLOW_DIR)/clock_channels.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 read_db $results/3_3_detail_place.odb
@@ -13,12 +14,29 @@ source $::env(TIMING_SETTINGS_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 unset_case_analysis [get_ports scan_en]
 
+# clock sinks in the macro channels
+# The tree builder joins its cells by straight lines across the macro columns.
+# One branch that it drew 24 um long from the Bloom channel to the west of the
+# Bloom column was routed around the column's south end, 172 um, and its
+# buffer saw 116 ps of slew at SS.
+set channel_halo 2.0
+set channel_detour 20.0
+buffer_channel_sinks BUFx12f_ASAP7_75t_L $channel_halo $channel_detour
+
 # SRAM clock pins
 buffer_macro_clock_pins fakeram_* BUFx4_ASAP7_75t_L
 
 # tree
+# The tree aims at half the SDC's clock-path limit at the registers. Left to
+# that limit, it aimed at 62 ps, and routing adds about a fifth to its
+# estimate. No wire of the tree runs longer than 50 um between its cells: a
+# 75 um branch from the Bloom channel's mouth to the west of the column reached
+# 77 ps at SS.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L
+  -root_buf BUFx12f_ASAP7_75t_L -max_slew 40 -distance_between_buffers 50
+foreach entry [clock_nets_across_channels $channel_halo $channel_detour] {
+  puts [format "clock net %s takes %.0f um more through a channel mouth" {*}$entry]
+}
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -27,11 +45,12 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # setup at the slow corner and hold at the fast one
-# Flat timing of the top reads hold inside a block 4 to 6 ps worse than the
-# block alone, so the block keeps 8 ps.
+# Hold keeps 15 ps at the fast corner. That covers up to 6 ps that flat timing
+# of the top loses inside the slice, up to 5 ps by which sign-off reads worse
+# than the flow's last repair, and 4 ps of reserve.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 

@@ -18,7 +18,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
-set hold_margin 8
+set hold_margin 15
 source $::env(HOLD_REPAIR_TCL)
 detailed_placement
 check_placement

@@ -21,7 +21,7 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer $bot
 # repair on extracted wires
 # Hold into the SRAMs lost about 10 ps from global to detailed routes, so
 # hold is repaired once more at the fast corner and the new cells routed.
-set hold_margin 4
+set hold_margin 15
 source $::env(ROUTED_REPAIR_TCL)
 check_antennas -report_file $reports/5_2_antenna.rpt
 

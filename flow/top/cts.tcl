@@ -28,6 +28,9 @@ set max_skew 30
 # branch along the spine left 63 ps at the next buffer at TT, where the limit
 # is 60.
 set buffer_distance 80
+# The tree aims at half the SDC's clock-path limit at the registers, as in the
+# slice, where that limit alone set an aim of 62 ps.
+set max_slew 40
 source $::env(CLOCK_TREE_TCL)
 
 # slice clock pins
