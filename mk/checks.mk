@@ -292,14 +292,16 @@ latency-case:
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/spread.log 17)
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/failed.log 17)
 
-# sign-off of every level from the sources: the slice to GDS and views, the
+# sign-off of every level from the sources
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
+# the figures; without it the record check compares against that file.: the slice to GDS and views, the
 # top on them, one whole sign-off run at a time, then the project's own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory top
-	signoff run signoff/cls_slice.toml --out $(SIGNOFF_DIR)/cls_slice -j $(NUM_THREADS)
-	signoff run signoff/cls_top.toml --out $(SIGNOFF_DIR)/cls_top -j $(NUM_THREADS)
+	signoff run signoff/cls_slice.toml --out $(SIGNOFF_DIR)/cls_slice -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cls_top.toml --out $(SIGNOFF_DIR)/cls_top -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 ir-case:
