@@ -207,8 +207,8 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 # recipes below also derive from the placed slice and the constraints.
 expect_failure = if ( $(1) ) > /dev/null 2>&1; then echo "a check passed a bad input"; exit 1; fi
 
-.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case
-cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case
+.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case contested-case
+cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case contested-case
 
 # a constraint on a port that does not exist, a mode without output delays,
 # and two SRAMs on one spot beside a cell that lost its supply
@@ -354,3 +354,14 @@ model-case:
 	$(call expect_failure,$(SELFTEST)/no_contested/model_selftest > $(SELFTEST)/no_contested_run.log 2>&1)
 	grep -E '^FAIL' $(SELFTEST)/no_contested_run.log | cut -c1-120
 	grep -q 'FAIL left-out rule, lower-priority hit' $(SELFTEST)/no_contested_run.log
+
+# the full_table run on RTL whose banks never report a contested miss
+CONTESTED_CASE = $(BUILD)/contested_case
+contested-case:
+	mkdir -p $(CONTESTED_CASE)
+	sed "s/assign best_miss = .*;/assign best_miss = 1'b0;/" rtl/cls_rule_best.sv > $(CONTESTED_CASE)/cls_rule_best.sv
+	if cmp -s rtl/cls_rule_best.sv $(CONTESTED_CASE)/cls_rule_best.sv; then echo "the case left the RTL unchanged"; exit 1; fi
+	$(call verilate,cls_tb,$(CONTESTED_CASE)/obj,$(patsubst rtl/cls_rule_best.sv,$(CONTESTED_CASE)/cls_rule_best.sv,$(BENCH_FILES)))
+	$(call expect_failure,$(CONTESTED_CASE)/obj/cls_tb +test=full_table +seed=12 +period_ns=0.833 > $(CONTESTED_CASE)/full_table.log 2>&1)
+	grep -m 2 '^BENCH ERROR' $(CONTESTED_CASE)/full_table.log
+	grep -q 'expected {.* overflow 1}, got {.* overflow 0}' $(CONTESTED_CASE)/full_table.log

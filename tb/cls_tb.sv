@@ -4202,6 +4202,214 @@ package cls_bench_pkg;
       slices.push_back(slice);
     endfunction
 
+    // contested words
+
+    typedef struct {
+      int slice;
+      int bank;
+      int order;
+      int index;
+      logic [127:0] left_out;
+      logic [127:0] stored;
+      logic [127:0] extra;
+      bit has_extra;
+      bit one_tuple;
+    } contested_t;
+
+    contested_t contested_words [$];
+
+    // reads of a key in one slice that miss a contested word, with the bank and
+    // the place among the bank's reads of the last such read
+    function int contested_misses(int slice, logic [127:0] key, output int bank, output int order);
+      int count [BANKS];
+      int misses;
+      foreach (count[b])
+        count[b] = 0;
+      misses = 0;
+      bank = -1;
+      order = -1;
+      for (int t = 0; t < TUPLES; t++)
+        if (bloom_hit(slice, t, key)) begin
+          place_t where;
+          logic [127:0] word;
+          bit hit;
+          where = place(slice, t, key);
+          word = rule_table[slice][where.bank][where.row];
+          hit = word[RULE_VALID_BIT] === 1'b1 && word[RULE_TUPLE_LSB +: RULE_TUPLE_BITS] === RULE_TUPLE_BITS'(t)
+                && word[KEY_BITS-1:0] === where.masked;
+          if (rule_known[slice][where.bank][where.row] && word[RULE_CONTESTED_BIT] === 1'b1 && !hit) begin
+            misses++;
+            bank = where.bank;
+            order = count[where.bank];
+          end
+          count[where.bank]++;
+        end
+      return misses;
+    endfunction
+
+    // a key whose candidate in the tuple lands on the word, with candidates of
+    // the lower tuples given ahead of it in the same bank
+    function bit contested_key(int slice, int tuple, int bank, int row, list_t ahead, output logic [127:0] key);
+      plan_t plan;
+      plan = empty_plan();
+      plan.bank[tuple] = bank;
+      plan.row[tuple] = row;
+      plan.kind[tuple] = HOT;
+      foreach (ahead[i]) begin
+        plan.bank[ahead[i]] = bank;
+        plan.kind[ahead[i]] = HOT;
+      end
+      return plan_key(slice, plan, key) && m.location(tuple, key[KEY_BITS-1:0] & mask_table[slice][tuple]) == bank * BANK_ROWS + row;
+    endfunction
+
+    // One word of a bank placed by the placement rule from a stored claimant and
+    // one or two left out. Reads of the first left-out claimant's key take the
+    // given place in the bank, behind candidates of lower tuples, and miss the
+    // word. The keys read no other contested word.
+    function void build_contested(int slice, int bank, int order, bit third);
+      list_t open_rows;
+      for (int r = 0; r < BANK_ROWS; r++)
+        if (!rule_known[slice][bank][r])
+          open_rows.push_back(r);
+      for (int attempt = 0; attempt < 40 && open_rows.size() > 0; attempt++) begin
+        contested_t entry;
+        rule_t rules [$];
+        logic [127:0] keys [$];
+        bit stored [$];
+        int winner [int];
+        int demand [int];
+        list_t ahead;
+        list_t none;
+        list_t order_of_tuples;
+        int row;
+        int where;
+        int tuples [3];
+        int priorities [3];
+        int miss_bank;
+        int miss_order;
+        bit good;
+
+        row = open_rows[$urandom % open_rows.size()];
+        where = bank * BANK_ROWS + row;
+        tuples[1] = order + int'($urandom % (TUPLES - order));
+        priorities[1] = int'($urandom % 2000);
+
+        // The stored claimant has the same tuple and a higher priority, or in every
+        // other word a tuple that the placement puts first.
+        tuples[0] = tuples[1];
+        priorities[0] = priorities[1] + 1 + int'($urandom % 40);
+        if ((slice + bank + order) % 2 == 1) begin
+          order_of_tuples = shuffled(TUPLES);
+          foreach (order_of_tuples[i]) begin
+            rule_t first;
+            rule_t second;
+            first = '{order_of_tuples[i], int'($urandom % 2048), '0};
+            second = '{tuples[1], priorities[1], '0};
+            if (order_of_tuples[i] != tuples[1] && m.placed_before(slice, first, second)) begin
+              tuples[0] = first.tuple;
+              priorities[0] = first.rule_priority;
+              break;
+            end
+          end
+        end
+        tuples[2] = int'($urandom % TUPLES);
+        priorities[2] = int'($urandom % 2048);
+
+        ahead = shuffled(tuples[1]);
+        while (ahead.size() > order)
+          void'(ahead.pop_back());
+        entry.slice = slice;
+        entry.bank = bank;
+        entry.order = order;
+        entry.index = int'(index_of(slice, bank, row));
+        entry.has_extra = third;
+        entry.one_tuple = tuples[0] == tuples[1];
+        if (!contested_key(slice, tuples[0], bank, row, none, entry.stored)
+            || !contested_key(slice, tuples[1], bank, row, ahead, entry.left_out)
+            || (third && !contested_key(slice, tuples[2], bank, row, none, entry.extra)))
+          continue;
+        keys.push_back(entry.stored);
+        keys.push_back(entry.left_out);
+        if (third)
+          keys.push_back(entry.extra);
+        foreach (keys[i])
+          rules.push_back('{tuples[i], priorities[i], keys[i][KEY_BITS-1:0] & mask_table[slice][tuples[i]]});
+
+        // one rule drawn twice, or a third claimant that the placement would store, is drawn again
+        good = 1'b1;
+        foreach (rules[i])
+          for (int j = 0; j < i; j++)
+            if (rules[i].tuple == rules[j].tuple && rules[i].masked == rules[j].masked)
+              good = 1'b0;
+        m.place_rules(slice, rules, stored, winner, demand);
+        if (!good || demand[where] != rules.size() || winner[where] != 0)
+          continue;
+
+        rule_table[slice][bank][row] = make_rule_word(rules[0].tuple, rules[0].rule_priority, rules[0].masked, 1'b1);
+        rule_known[slice][bank][row] = 1'b1;
+        good = contested_misses(slice, entry.stored, miss_bank, miss_order) == 0 && reads_all(slice, entry.stored)
+               && contested_misses(slice, entry.left_out, miss_bank, miss_order) == 1 && reads_all(slice, entry.left_out)
+               && miss_bank == bank && miss_order == order;
+        if (third)
+          good = good && contested_misses(slice, entry.extra, miss_bank, miss_order) == 1 && miss_bank == bank
+                 && reads_all(slice, entry.extra);
+        if (!good) begin
+          rule_table[slice][bank][row] = 128'b0;
+          rule_known[slice][bank][row] = 1'b0;
+          continue;
+        end
+        rule_dirty[slice][bank][row] = 1'b1;
+        if (!action_known[entry.index]) begin
+          action_table[entry.index] = random_action();
+          action_known[entry.index] = 1'b1;
+          action_dirty[entry.index] = 1'b1;
+        end
+        foreach (keys[i]) begin
+          mark_bloom_rows(slice, keys[i]);
+          mark_rule_rows(slice, keys[i]);
+        end
+        contested_words.push_back(entry);
+        return;
+      end
+      fail($sformatf("bench: no contested word in slice %0d bank %0d for read %0d", slice, bank, order));
+    endfunction
+
+    // Contested words in every bank, each missed in one of the four read windows:
+    // own slot 0, own slot 1 and the two spill cycles. Each left-out claimant's
+    // key is followed by a stored claimant's key of another bank, which must
+    // see no miss from the word read before.
+    task contested_round();
+      logic [127:0] keys [$];
+      int flags [$];
+      int slices [$];
+      int first;
+      int one_tuple;
+      for (int s = 0; s < SLICES; s++)
+        planned[s] = '1;
+      for (int s = 0; s < SLICES; s++) begin
+        first = contested_words.size();
+        for (int order = 0; order < 4; order++)
+          for (int b = 0; b < BANKS; b++)
+            build_contested(s, b, order, order % 2 == 0);
+        for (int i = first; i < contested_words.size(); i++) begin
+          contested_t next;
+          next = contested_words[i + 1 < contested_words.size() ? i + 1 : first];
+          add_key(keys, flags, slices, contested_words[i].left_out, 2, s);
+          add_key(keys, flags, slices, next.stored, 1, s);
+          intended[next.stored[KEY_BITS-1:0]] = 12'(next.index);
+          if (contested_words[i].has_extra)
+            add_key(keys, flags, slices, contested_words[i].extra, 2, s);
+        end
+      end
+      one_tuple = 0;
+      foreach (contested_words[i])
+        one_tuple += contested_words[i].one_tuple;
+      short_actions();
+      load_tables();
+      $display("%0d contested words, %0d of them with two claimants in one tuple, %0d keys", contested_words.size(), one_tuple, keys.size());
+      run_slices(keys, flags, slices, 200, 1'b0);
+    endtask
+
     task test_full_table();
       logic [127:0] keys [$];
       int flags [$];
@@ -4328,6 +4536,7 @@ package cls_bench_pkg;
       short_actions();
       load_tables();
       run_slices(keys, flags, slices, 150, 1'b0);
+      contested_round();
 
       check_quiet_reads();
       check_counters();
