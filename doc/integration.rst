@@ -212,17 +212,55 @@ every functional port, since the minimum delays are the same.
 Resets and the ring
 ===================
 
-Both resets are asynchronous, active low, and must be held low for the
-minimum length that the interface gives, section Resets. Keys and ring words
-presented during a reset are dropped. The ring output of one classifier
-feeds the ring input of the next, and the hop count of a frame runs on from
-one classifier to the next, five nodes to a classifier.
+Both resets are asynchronous and active low. ``core_rst_n`` must stay low
+for at least 30 ns and ``ring_rst_n`` for at least 20 ns, with both clocks
+running, and at power-up both are asserted together (Irwell-CLS interface,
+section Resets). During a core reset keys are ignored and ``result_valid``
+is low. During a ring reset ring words are dropped and ``ring_out`` is idle,
+while lookups go on.
+
+The ring output of one classifier feeds the ring input of the next. Each
+classifier holds five nodes (the top, then NW, NE, SW and SE), each of which
+registers the word, so a word taken at ``ring_in`` at edge n appears at
+``ring_out`` after edge n + 4. The 8-bit hop count of a frame runs on from
+one classifier to the next, so node k of classifier c (both counted from 0
+along the chain) has hop count 5c + k, and the eight classifiers of a line
+card use hop counts 0 to 39. The ring's port budgets (2.0 ns
+in and out of each 5.0 ns cycle) hold for the wire between two classifiers,
+which the chip's integration must keep within that budget.
+
+Rule tables
+===========
+
+The hardware stores each rule at the one word that its hash gives. Software
+that loads the tables must place rules, set the contested flag and order
+its writes as the Irwell-CLS specification, section Rule collisions, gives.
+In short:
+
+- Before any tuple is enabled, every rule word is written invalid with the
+  flag clear and every Bloom word zero.
+- Where several rules need one word, the rule with the widest mask is
+  stored, the word's contested flag is set, and the other rules go to the
+  slow path. Their Bloom bits are set all the same, so their packets
+  overflow.
+- Tuples that hold a rule with a zero masked key (a catch-all rule, or a
+  VRF-only rule for VRF 0) go to different slices, since such keys need
+  word {0, 0} in every tuple.
+- Each write of an update starts after the previous one has landed, which a
+  read of the node's STATUS showing bit 0 clear confirms. An update during
+  which either reset was asserted is repeated from its first write.
+
+A slice stores about 647 of 1,024 random rules, and a random full table
+sends about 37% of its rules to the slow path, 11.5% when 1,024 rules are
+spread over the four slices. Structured tables can do worse, and are spread
+over several tuples with the same mask.
 
 Power
 =====
 
-The top's mesh is on M8 and M9. Each rail is fed at one point on every M9
-strap under a bump, with the bumps of each rail 50 um apart along the
-spine; the points are listed in the sign-off configuration of the top. The
-static drop budget is 2.2% of the supply in the top and 0.8% in a slice, 3%
-in all.
+The top's mesh is on M8 and M9, with the M8 and M9 straps every 5 um for
+each rail and a strap pair on the mid-line of each slice row. Each rail is
+fed from a grid of 50 bumps, 50 um apart in both directions, each on an M8
+strap of its own rail, with one feed point on the M9 strap under each bump.
+The points are listed in the top's sign-off configuration. The static drop
+budget is 2.2% of the supply in the top and 0.8% in a slice, 3% in all.
