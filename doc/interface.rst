@@ -389,9 +389,10 @@ lookup, so lookups are never delayed.
      - the first cycle in which no lookup reads the action table. Only
        lookups with a hit read it.
 
-A read after the write cycle returns the new word and a read before it the old
-word, whole in both cases. With the key gaps above, a posted write
-executes within 256 core_clk cycles of reaching the core.
+A posted Bloom or rule write that executes writes its SRAM in exactly one
+core_clk cycle. A read after the write cycle returns the new word and a read
+before it the old word, whole in both cases. With the key gaps above, a posted
+write executes within 256 core_clk cycles of reaching the core.
 
 Control ring
 ============

@@ -207,8 +207,8 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 # recipes below also derive from the placed slice and the constraints.
 expect_failure = if ( $(1) ) > /dev/null 2>&1; then echo "a check passed a bad input"; exit 1; fi
 
-.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case contested-case
-cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case contested-case
+.PHONY: cases placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case contested-case sram-write-case
+cases: placed-case floorplan-case equivalence-case slvt-case channel-case latency-case ir-case model-case clock-slew-case contested-case sram-write-case
 
 # a constraint on a port that does not exist, a mode without output delays,
 # and two SRAMs on one spot beside a cell that lost its supply
@@ -344,6 +344,17 @@ SELFTEST_FILES = rtl/cls_pkg.sv model/cls_model_pkg.sv tests/cases/model_selftes
 model-selftest:
 	$(call verilate,model_selftest,$(SELFTEST)/model,$(SELFTEST_FILES))
 	$(SELFTEST)/model/model_selftest > $(SELFTEST)/model_run.log 2>&1; status=$$?; grep -E '^(FAIL|model selftest)' $(SELFTEST)/model_run.log; exit $$status
+
+# the bench on a Bloom pair that grants each write twice
+SRAM_WRITE_CASE = $(BUILD)/cases/sram_write
+sram-write-case:
+	mkdir -p $(SRAM_WRITE_CASE)
+	sed 's/write_request & ~write_grant & /write_request \& /' rtl/cls_bloom_pair.sv > $(SRAM_WRITE_CASE)/cls_bloom_pair.sv
+	if cmp -s rtl/cls_bloom_pair.sv $(SRAM_WRITE_CASE)/cls_bloom_pair.sv; then echo "the case left the Bloom pair unchanged"; exit 1; fi
+	$(call verilate,cls_tb,$(SRAM_WRITE_CASE)/obj,$(filter-out rtl/cls_bloom_pair.sv,$(BENCH_FILES)) $(SRAM_WRITE_CASE)/cls_bloom_pair.sv)
+	$(call expect_failure,$(SRAM_WRITE_CASE)/obj/cls_tb +test=table_load +seed=4 +period_ns=0.833 > $(SRAM_WRITE_CASE)/run.log 2>&1)
+	grep -E '^BENCH ERROR' $(SRAM_WRITE_CASE)/run.log | head -3 | cut -c1-160
+	grep -q 'SRAM WRITES: .* Bloom SRAM .* was written in' $(SRAM_WRITE_CASE)/run.log
 
 # the model with contested misses left out of the overflow bit
 model-case:
