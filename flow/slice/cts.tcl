@@ -32,8 +32,13 @@ buffer_macro_clock_pins fakeram_* BUFx4_ASAP7_75t_L
 # estimate. No wire of the tree runs longer than 50 um between its cells: a
 # 75 um branch from the Bloom channel's mouth to the west of the column reached
 # 77 ps at SS.
+# A Bloom column with its halos is 20.7 um wide. Leaf clusters of at most
+# 18 um cannot hold sinks on both sides of a column, whose leaf net would be
+# routed round the column's end (a leaf buffer in the Bloom channel drove
+# three staging flops west of the column over 138 um, 109 ps at TT).
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_slew 40 -distance_between_buffers 50
+  -root_buf BUFx12f_ASAP7_75t_L -max_slew 40 -distance_between_buffers 50 \
+  -sink_clustering_max_diameter 18
 foreach entry [clock_nets_across_channels $channel_halo $channel_detour] {
   puts [format "clock net %s takes %.0f um more through a channel mouth" {*}$entry]
 }
