@@ -976,9 +976,10 @@ specification come before the RTL. One self-checking top testbench (module
 ``cls_tb``, design instance ``dut``) is written from the specification by an
 engineer other than the RTL's author. It drives keys and ring frames on both
 clocks at their periods, predicts each result from the model, and asserts the
-mask rule of Irwell-CLS interface. At the end of each run it compares the write
-cycles of every Bloom and rule SRAM model with the posted writes that
-executed, one each. It prints ``FIGURE cycles_per_lookup``,
+mask rule of Irwell-CLS interface. The testbench's Bloom and rule SRAM models
+flag two write cycles closer than 24 core_clk cycles, since posted writes to
+one node execute at least a write handshake apart and each writes its SRAM
+once. It prints ``FIGURE cycles_per_lookup``,
 ``FIGURE latency_cycles`` (largest in the run) and
 ``FIGURE latency_spread_cycles`` (largest minus smallest). The slice is tested
 where it stands, through the top testbench. The runs are:

@@ -353,8 +353,8 @@ sram-write-case:
 	if cmp -s rtl/cls_bloom_pair.sv $(SRAM_WRITE_CASE)/cls_bloom_pair.sv; then echo "the case left the Bloom pair unchanged"; exit 1; fi
 	$(call verilate,cls_tb,$(SRAM_WRITE_CASE)/obj,$(filter-out rtl/cls_bloom_pair.sv,$(BENCH_FILES)) $(SRAM_WRITE_CASE)/cls_bloom_pair.sv)
 	$(call expect_failure,$(SRAM_WRITE_CASE)/obj/cls_tb +test=table_load +seed=4 +period_ns=0.833 > $(SRAM_WRITE_CASE)/run.log 2>&1)
-	grep -E '^BENCH ERROR' $(SRAM_WRITE_CASE)/run.log | head -3 | cut -c1-160
-	grep -q 'SRAM WRITES: .* Bloom SRAM .* was written in' $(SRAM_WRITE_CASE)/run.log
+	grep -E 'SRAM WRITES' $(SRAM_WRITE_CASE)/run.log | head -3 | cut -c1-160
+	grep -q 'SRAM WRITES: .*g_bloom.* written again' $(SRAM_WRITE_CASE)/run.log
 
 # the model with contested misses left out of the overflow bit
 model-case:

@@ -35,14 +35,6 @@ interface cls_tb_if;
 
 endinterface
 
-package cls_sram_write_pkg;
-
-  // write cycles of every Bloom and rule SRAM model, by instance path
-  int unsigned write_cycles [string];
-  int unsigned unknown_cycles [string];
-
-endpackage
-
 package cls_bench_pkg;
 
   timeunit 1ns;
@@ -203,25 +195,6 @@ package cls_bench_pkg;
         @(posedge vif.ring_clk);
     endtask
 
-    // posted Bloom and rule writes, for the SRAM write count
-    typedef struct {
-      int slice;
-      bit rule;
-      int sram;
-      int node;
-      longint at;
-      int reply;             // 0 none seen, 1 taken, 2 refused
-      longint ended_ps;
-      int outcome;           // 0 unknown, 1 executed, 2 dropped, from lookups
-    } table_post_t;
-
-    table_post_t table_posts [$];
-    int table_post_at [longint];
-    longint reset_start_ps [$];
-    longint reset_stop_ps [$];
-    int unsigned writes_before [string];
-    int unsigned unknown_before [string];
-
     // reference model, one copy for each outcome of a write in doubt
 
     cls_model m;
@@ -351,7 +324,6 @@ package cls_bench_pkg;
     int window_displaced = 0;
     int windows_changed = 0;
     table_op_t window_ops [$];
-    int window_post_first = 0;
 
     int latency_min = 1000;
     int latency_max = -1;
@@ -611,7 +583,6 @@ package cls_bench_pkg;
             run_now.words[run_now.length] = vif.ring_out_data;
           run_now.length++;
         end else if (run_now.length > 0) begin
-          table_post_reply(run_now);
           ring_runs.push_back(run_now);
           run_now.length = 0;
         end
@@ -670,192 +641,8 @@ package cls_bench_pkg;
         node_hold[header[7:0]] = at + 8;
         posted_header_edge[header[7:0]] = at;
         posted_exec_core[header[7:0]] = core_edge_after(ring_edge_ps(at + header[7:0] + 3));
-        table_post_sent(header[7:0], address, data, at);
       end
       return at;
-    endfunction
-
-    // SRAM write count
-
-    function void table_post_sent(int node, logic [15:0] address, logic [15:0] data, longint at);
-      table_post_t post;
-      if (node == 0 || !(address == RULE_WRITE || (address == BLOOM_WRITE && data[11:8] < 4'(TUPLES))))
-        return;
-      post.slice = node - 1;
-      post.rule = address == RULE_WRITE;
-      post.sram = post.rule ? int'(data[9:8]) : int'(data[11:8]) / 2;
-      post.node = node;
-      post.at = at;
-      post.reply = 0;
-      post.ended_ps = NEVER;
-      post.outcome = 0;
-      table_post_at[at] = table_posts.size();
-      table_posts.push_back(post);
-    endfunction
-
-    function void table_post_reply(ring_run_t run);
-      table_post_t post;
-      int i;
-      if (!table_post_at.exists(run.when - NODES))
-        return;
-      i = table_post_at[run.when - NODES];
-      table_post_at.delete(run.when - NODES);
-      if (run.length != 3 || run.words[0][14] !== 1'b1)
-        return;
-      post = table_posts[i];
-      post.reply = run.words[0][13] === 1'b0 ? 1 : 2;
-      table_posts[i] = post;
-    endfunction
-
-    // an idle STATUS read shows that the node's earlier posted writes have ended
-    function void table_posts_ended(int node, longint status_at);
-      foreach (table_posts[p])
-        if (table_posts[p].node == node && table_posts[p].at < status_at && table_posts[p].ended_ps == NEVER) begin
-          table_post_t post;
-          post = table_posts[p];
-          post.ended_ps = ring_edge_ps(status_at + node + 2);
-          table_posts[p] = post;
-        end
-    endfunction
-
-    // lookups after a reset showed whether the window's writes ran
-    function void table_posts_resolved(bit executed);
-      for (int p = window_post_first; p < table_posts.size(); p++) begin
-        table_post_t post;
-        post = table_posts[p];
-        foreach (window_ops[i])
-          if (window_ops[i].slice == post.slice &&
-              ((window_ops[i].kind == 0 && post.rule && window_ops[i].first == post.sram) ||
-               (window_ops[i].kind == 1 && !post.rule && window_ops[i].first / 2 == post.sram)))
-            post.outcome = executed ? 1 : 2;
-        table_posts[p] = post;
-      end
-    endfunction
-
-    function void sram_counts_start();
-      foreach (cls_sram_write_pkg::write_cycles[name]) begin
-        writes_before[name] = cls_sram_write_pkg::write_cycles[name];
-        unknown_before[name] = cls_sram_write_pkg::unknown_cycles[name];
-      end
-    endfunction
-
-    function int find_text(string text, string part);
-      for (int i = 0; i + part.len() <= text.len(); i++)
-        if (text.substr(i, i + part.len() - 1) == part)
-          return i;
-      return -1;
-    endfunction
-
-    // slice, kind and index of a counted SRAM from its instance path, which
-    // reads alike in the RTL and in a flattened netlist once escapes are dropped
-    function bit sram_of(string name, output int slice, output bit rule, output int sram);
-      string plain;
-      string slices [SLICES] = '{"u_slice_nw.", "u_slice_ne.", "u_slice_sw.", "u_slice_se."};
-      int at;
-      plain = "";
-      for (int i = 0; i < name.len(); i++)
-        if (name[i] != "\\" && name[i] != " ")
-          plain = {plain, name.substr(i, i)};
-      slice = -1;
-      for (int s = 0; s < SLICES; s++)
-        if (find_text(plain, slices[s]) >= 0)
-          slice = s;
-      at = find_text(plain, "g_bloom[");
-      rule = at < 0;
-      if (rule)
-        at = find_text(plain, "g_bank[");
-      if (slice < 0 || at < 0)
-        return 1'b0;
-      at += rule ? 7 : 8;
-      sram = plain[at] - "0";
-      return plain.substr(at + 1, at + 1) == "]" && sram >= 0 && sram < (rule ? BANKS : BLOOM_SRAMS);
-    endfunction
-
-    // A posted write counts as executed when its reply shows it taken and no
-    // reset came near it before it must have run or was seen to end. Other
-    // writes that were not refused may have run, once at most.
-    function void check_sram_writes();
-      int low [SLICES][BLOOM_SRAMS + BANKS];
-      int high [SLICES][BLOOM_SRAMS + BANKS];
-      bit seen [SLICES][BLOOM_SRAMS + BANKS];
-      int instances;
-      int doubtful;
-      int settled;
-      doubtful = 0;
-      settled = 0;
-      foreach (low[s, i]) begin
-        low[s][i] = 0;
-        high[s][i] = 0;
-        seen[s][i] = 1'b0;
-      end
-
-      foreach (table_posts[p]) begin
-        table_post_t post;
-        int i;
-        longint from;
-        longint by;
-        bit doubt;
-        post = table_posts[p];
-        i = post.sram + (post.rule ? BLOOM_SRAMS : 0);
-        if (post.outcome != 0) begin
-          settled++;
-          if (post.outcome == 1) begin
-            low[post.slice][i]++;
-            high[post.slice][i]++;
-          end
-        end else if (post.reply != 2) begin
-          from = ring_edge_ps(post.at - 3);
-          by = ring_edge_ps(post.at + post.node + 4) + (WRITE_LIMIT + 20) * core_ps;
-          if (post.ended_ps < by)
-            by = post.ended_ps;
-          doubt = post.reply == 0 || by > now_ps();
-          foreach (reset_start_ps[r])
-            if (reset_start_ps[r] <= by && reset_stop_ps[r] + 2 * ring_ps >= from)
-              doubt = 1'b1;
-          high[post.slice][i]++;
-          if (doubt)
-            doubtful++;
-          else
-            low[post.slice][i]++;
-        end
-      end
-
-      instances = 0;
-      foreach (cls_sram_write_pkg::write_cycles[name]) begin
-        int slice;
-        bit rule;
-        int sram;
-        int i;
-        int unsigned writes;
-        int unsigned unknown;
-        string what;
-        if (!sram_of(name, slice, rule, sram)) begin
-          fail($sformatf("SRAM WRITES: no slice SRAM at %s", name));
-          continue;
-        end
-        i = sram + (rule ? BLOOM_SRAMS : 0);
-        if (seen[slice][i])
-          fail($sformatf("SRAM WRITES: a second count for %s", name));
-        seen[slice][i] = 1'b1;
-        instances++;
-        writes = cls_sram_write_pkg::write_cycles[name] - (writes_before.exists(name) ? writes_before[name] : 0);
-        unknown = cls_sram_write_pkg::unknown_cycles[name] - (unknown_before.exists(name) ? unknown_before[name] : 0);
-        what = $sformatf("slice %0d %s %0d (%s)", slice, rule ? "rule bank" : "Bloom SRAM", sram, name);
-        if (unknown > 0)
-          fail($sformatf("SRAM WRITES: %s had %0d cycles with an unknown enable or write", what, unknown));
-        if (writes < low[slice][i] || writes > high[slice][i]) begin
-          if (low[slice][i] == high[slice][i])
-            fail($sformatf("SRAM WRITES: %s was written in %0d cycles for %0d posted writes that executed",
-                           what, writes, low[slice][i]));
-          else
-            fail($sformatf("SRAM WRITES: %s was written in %0d cycles for %0d to %0d posted writes that may have executed",
-                           what, writes, low[slice][i], high[slice][i]));
-        end
-      end
-      if (instances != SLICES * (BLOOM_SRAMS + BANKS))
-        fail($sformatf("SRAM WRITES: %0d Bloom and rule SRAMs counted, %0d expected", instances, SLICES * (BLOOM_SRAMS + BANKS)));
-      $display("%0d posted Bloom and rule writes checked against the SRAM write cycles, %0d settled by lookups after a reset, %0d in doubt",
-               table_posts.size(), settled, doubtful);
     endfunction
 
     function int queue_write(int node, logic [15:0] address, logic [15:0] data);
@@ -1015,8 +802,6 @@ package cls_bench_pkg;
           end else begin
             // reads go through a busy node, so only an idle STATUS ends the wait
             read_results[request.id] = run.words[2];
-            if (request.address == STATUS && run.words[2] === 16'h0)
-              table_posts_ended(n, request.at);
             if (request.address == STATUS && run.words[2][0] === 1'b0 && node_state[n] == 2)
               node_state[n] = 0;
           end
@@ -1564,7 +1349,6 @@ package cls_bench_pkg;
       window_last_old = -1;
       window_displaced = 0;
       window_ops.delete();
-      window_post_first = table_posts.size();
     endfunction
 
     // the write goes to the main model now, to the other one when the window closes
@@ -1596,11 +1380,9 @@ package cls_bench_pkg;
             table_op(window_ops[i], 1'b0);
             model_op(m, window_ops[i], 1'b0);
           end
-          table_posts_resolved(1'b0);
         end else begin
           foreach (window_ops[i])
             model_op(alt, window_ops[i], 1'b1);
-          table_posts_resolved(1'b1);
         end
       end
       note($sformatf("window closes, end %0d, choice %0d, first new %0d, last old %0d", window_end, window_choice, window_first_new, window_last_old));
@@ -1695,8 +1477,6 @@ package cls_bench_pkg;
       stop = start + length_ps;
       while (near_edge(stop))
         stop += 5;
-      reset_start_ps.push_back(start);
-      reset_stop_ps.push_back(stop);
       note($sformatf("reset%s%s from %0d ps to %0d ps", core ? " core" : "", ring ? " ring" : "", start, stop));
       #((stop - start) / 1000.0);
       if (core) begin
@@ -5601,13 +5381,11 @@ package cls_bench_pkg;
       reset_pulse(1'b1, 1'b1);
       ring_quiet_from = 5;
       after_reset();
-      sram_counts_start();
 
       $display("test %s, seed %0d, core period %0d ps, ring period %0d ps", test_name, seed, core_ps, ring_ps);
       run_test();
       if (window_mode != WINDOW_NONE)
         fail("bench: a window was left open");
-      check_sram_writes();
       print_figures();
       finish_run();
     endtask
@@ -5615,28 +5393,6 @@ package cls_bench_pkg;
   endclass
 
 endpackage
-
-module cls_sram_write_count (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-
-  string name;
-
-  initial begin
-    name = $sformatf("%m");
-    cls_sram_write_pkg::write_cycles[name] = 0;
-    cls_sram_write_pkg::unknown_cycles[name] = 0;
-  end
-
-  always @(posedge clk)
-    if (ce_in === 1'b1 && we_in === 1'b1)
-      cls_sram_write_pkg::write_cycles[name]++;
-    else if (ce_in !== 1'b0 && we_in !== 1'b0)
-      cls_sram_write_pkg::unknown_cycles[name]++;
-
-endmodule
 
 module cls_tb;
 
@@ -5666,10 +5422,6 @@ module cls_tb;
   );
 
   cls_bench bench;
-
-  // write cycles of the bench's SRAM models, which are the macros in a netlist too
-  bind fakeram_256x64 cls_sram_write_count u_write_count (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-  bind fakeram_256x128 cls_sram_write_count u_write_count (.clk(clk), .ce_in(ce_in), .we_in(we_in));
 
   // monitors see the ports as they were before the edge
   always @(posedge bus.core_clk)

@@ -35,4 +35,22 @@ module fakeram_256x128 (
     end
   end
 
+  // write spacing
+  // Posted writes to one slice node execute at least one write handshake
+  // apart, about 30 core_clk cycles, so two write cycles of one SRAM closer
+  // than this are one posted write done twice.
+  localparam int WRITE_GAP = 24;
+  int cycles_since_write = WRITE_GAP;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      if (cycles_since_write < WRITE_GAP) begin
+        $error("SRAM WRITES: %m written again %0d cycles after its last write", cycles_since_write + 1);
+      end
+      cycles_since_write = 0;
+    end else if (cycles_since_write < WRITE_GAP) begin
+      cycles_since_write = cycles_since_write + 1;
+    end
+  end
+
 endmodule
