@@ -170,13 +170,13 @@ latency-gate: $(SIMULATION)/cells.v
 scan-shift-slice: $(SIMULATION)/cells.v
 	$(call missing,$(SCAN_SLICE_NETLIST) $(SLICE)/scan_chains.txt)
 	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_slice.v $(SCAN_SLICE_NETLIST)
-	printf '%s\n' +define+DUT=cls_slice $< $(SIMULATION)/gates_slice.v $(SIMULATION_MODELS) $(SCAN_SLICE_NETLIST) \
+	printf '%s\n' +define+DUT=cls_slice +define+SCAN_SHIFT $< $(SIMULATION)/gates_slice.v $(SIMULATION_MODELS) $(SCAN_SLICE_NETLIST) \
 	  scripts/scan_shift_tb.sv > $(SIMULATION)/scan_slice.f
 	$(call simulate,$(SIMULATION)/scan_slice.f,scan_shift_tb,$(SIMULATION)/scan_slice.log,$$($(call chain_lengths,$(SLICE)/scan_chains.txt,1)))
 scan-shift-top: $(SIMULATION)/cells.v
 	$(call missing,$(TOP_NETLISTS) $(SLICE)/scan_chains.txt $(TOP)/scan_chains.txt)
 	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_top.v $(TOP_NETLISTS)
-	printf '%s\n' +define+DUT=cls_top $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) \
+	printf '%s\n' +define+DUT=cls_top +define+SCAN_SHIFT $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) \
 	  scripts/scan_shift_tb.sv > $(SIMULATION)/scan_top.f
 	$(call simulate,$(SIMULATION)/scan_top.f,scan_shift_tb,$(SIMULATION)/scan_top.log,$$($(call chain_lengths,$(SLICE)/scan_chains.txt $(TOP)/scan_chains.txt,4)))
 four-state: $(SIMULATION)/cells.v

@@ -38,7 +38,9 @@ module fakeram_256x128 (
   // write spacing
   // Posted writes to one slice node execute at least one write handshake
   // apart, about 30 core_clk cycles, so two write cycles of one SRAM closer
-  // than this are one posted write done twice.
+  // than this are one posted write done twice. Scan shift writes at random,
+  // so the scan benches leave the check out.
+`ifndef SCAN_SHIFT
   localparam int WRITE_GAP = 24;
   int cycles_since_write = WRITE_GAP;
 
@@ -52,5 +54,6 @@ module fakeram_256x128 (
       cycles_since_write = cycles_since_write + 1;
     end
   end
+`endif
 
 endmodule
