@@ -199,3 +199,40 @@ proc clock_nets_across_channels {halo detour} {
   }
   return $across
 }
+
+# The same split for one net after the tree is built: the pins in each
+# channel other than the driver's get a buffer at that channel's mouth, and a
+# driver in a channel reaches the pins outside through a buffer at its mouth.
+proc split_at_mouths {net_name cell halo} {
+  set channels [macro_channels $halo]
+  set net [[ord::get_db_block] findNet $net_name]
+  set home -1
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    set channel [channel_of $channels [pin_location $iterm]]
+    if {[$iterm isOutputSignal]} {
+      set home $channel
+    } elseif {[$iterm isInputSignal]} {
+      dict lappend groups $channel $iterm
+    }
+  }
+  set buffers {}
+  dict for {channel iterms} $groups {
+    if {$channel == $home} continue
+    set through [expr {$channel >= 0 ? $channel : $home}]
+    set mouth [lrange [lindex $channels $through] 4 5]
+    set loads [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set name [string map {. _ \\[ _ \\] _ [ _ ] _} $net_name]_mouth$through
+    # the mouth buffers of the first split are dont_touch, and may be loads here
+    set held [lmap iterm $iterms {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+    lappend buffers [insert_buffer -buffer_cell $cell -load_pins $loads -location $mouth \
+      -buffer_name $name -net_name $name]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+  }
+  return $buffers
+}

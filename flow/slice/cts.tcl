@@ -39,9 +39,18 @@ buffer_macro_clock_pins fakeram_* BUFx4_ASAP7_75t_L
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_slew 40 -distance_between_buffers 50 \
   -sink_clustering_max_diameter 18
+
+# repeaters at the mouths on the detours left
+# A few gate outputs and upper nets still run round a column's end, and the
+# first such net reached 87 ps at SS at its far buffer although an ICGx8DC
+# drove it. Each is split at the channel's mouth by a BUFx12f.
 foreach entry [clock_nets_across_channels $channel_halo $channel_detour] {
-  puts [format "clock net %s takes %.0f um more through a channel mouth" {*}$entry]
+  lassign $entry net_name extra
+  set buffers [split_at_mouths $net_name BUFx12f_ASAP7_75t_L $channel_halo]
+  puts [format "clock net %s takes %.0f um more through a channel mouth, split by %d buffers" \
+    $net_name $extra [llength $buffers]]
 }
+detailed_placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1
