@@ -97,20 +97,18 @@ balanced to that arrival.
 
    * - clock
      - SS (ns)
-     - TT (ns)
      - FF (ns)
    * - ``core_clk``
-     - 0.427
-     - 0.325
-     - 0.266
+     - 0.446
+     - 0.270
    * - ``ring_clk``
-     - 0.345
+     - 0.442
      - 0.260
-     - 0.210
 
-These figures come from the sign-off run of the routed top (run top_r1). The
+These figures come from the routed top of the release run (layouts of commit
+d29a06f), timed with the flow's extraction (``make clock-arrival-top``). The
 registers on both sides of every slice port see the same clock to within
-12 ps at SS, so timing across the levels is flat timing of ordinary
+9 ps at SS, so timing across the levels is flat timing of ordinary
 register paths.
 
 Port budgets
@@ -127,10 +125,9 @@ the top. The minimum delay is 0 on every port.
 The slack is that of the worst flat path through the ports of the group,
 from flat timing of the routed top with the four routed slices and their
 parasitics (setup at SS, hold at FF, over the four placed slices for a slice
-group, with the worst of them in parentheses). The figures are from the
-layouts built at commit 7dbea3e and are refreshed from the flat boundary
-excerpts in the run records (``make flat-excerpts FLAT_EXCERPTS=runs``)
-after each final run.
+group, with the worst of them in parentheses). The figures are those of the
+release run (layouts of commit d29a06f), from the flat boundary excerpts in
+the run records, which ``make flat-excerpts FLAT_EXCERPTS=runs`` writes.
 
 .. list-table:: Port budgets and flat slack, ``func`` unless noted
    :header-rows: 1
@@ -147,66 +144,66 @@ after each final run.
        from a key pin to S0 and the top about 220 ps before the pin (110 um
        of buffered wire from K0 or K1, clock to output, skew and OCV). The
        remaining 400 ps are split evenly.
-     - 284.9 (NE)
-     - 52.4 (SW)
+     - 294.4 (SE)
+     - 61.2 (SW)
    * - slice ``result_valid``, ``result_data``
      - 330 out
      - The slice needs about 270 ps from its output register to a result
        pin and the top about 130 ps after the pin (70 um of wire to R1 or
        RS, setup included). The remaining 400 ps are split evenly.
-     - 390.2 (NW)
-     - 45.7 (NE)
+     - 356.9 (SW)
+     - 52.8 (SE)
    * - slice ``ring_in_valid``, ``ring_in_data``
      - 3000 in
      - Two slices keep 2000 ps each of the 5000 ps ring cycle, which leaves
        1000 ps for the longest hop through the top (NE to SW, about 300 um).
-     - 3722.7 (SW)
-     - 157.5 (SE)
+     - 3604.9 (SW)
+     - 159.7 (NW)
    * - slice ``ring_out_valid``, ``ring_out_data``
      - 3000 out
      - As for the ring inputs. The path from SE ends at the top's
        ``ring_out`` port, under the top's budget.
-     - 2235.2 (SE)
-     - 145.8 (SE)
+     - 2235.1 (SE)
+     - 156.2 (SE)
    * - slice scan ports, ``shift``
      - 3000 in and out
      - 3000 ps of the 10 ns shift cycle on each side.
-     - 6633.0 (NW)
-     - 55.1 (SE)
+     - 6597.9 (NW)
+     - 82.1 (NW)
    * - top ``key_valid``, ``key_data``
      - 375 in
      - The parser is adjacent. 833 - 375 - 25 = 433 ps remain to K0 less its
        setup, plus the insertion delay of K0.
-     - 86.8
-     - 29.6
+     - 91.6
+     - 16.6
    * - top ``result_valid``, ``result_data``
      - 415 out, 10 fF
      - The packet editor sits across a channel. 833 - 415 - 25 = 393 ps
        remain from the clock edge to the pins, so the clock must reach the
        result register within about 250 ps.
-     - 82.2
-     - 29.3
+     - 80.8
+     - 37.9
    * - top ``ring_in_valid``, ``ring_in_data``
      - 2000 in
      - 2.0 ns of the 5.0 ns ring cycle outside, as the requirements give.
-     - 2182.3
-     - 72.6
+     - 2232.1
+     - 84.9
    * - top ``ring_out_valid``, ``ring_out_data``
      - 2000 out
      - As for the ring inputs. The ports are driven from the node register
        of SE without a register in the top.
-     - 2235.2
-     - 145.8
+     - 2235.1
+     - 156.2
    * - top timed ports, ``shift``
      - 3000 in and out
      - 3000 ps of the 10 ns shift cycle on each side.
-     - 6182.3
-     - 29.3
+     - 6232.1
+     - 16.6
 
 The scan inputs of chains 0 to 2 carry the key inputs' budgets, and those
 of chain 3 the ring inputs'. In ``func``, ``scan_en`` holds the scan paths
-off except those from the top's ``scan_in`` ports into NW, whose worst slack is 91.0 ps at SS and
-69.2 ps at FF. The hold slack in ``shift`` equals that of ``func`` on
+off except those from the top's ``scan_in`` ports into NW, whose worst slack is 66.6 ps at SS and
+82.1 ps at FF. The hold slack in ``shift`` equals that of ``func`` on
 every functional port, since the minimum delays are the same.
 
 Resets and the ring

@@ -610,6 +610,8 @@ at FF in its own sign-off, 6 ps for that difference and 4 ps of reserve. The
 flow's last hold repair, on extracted wires, has read hold up to 4.4 ps
 better than sign-off, so every hold repair of the slice (after the clock tree,
 at global route and after detailed route) keeps a margin of 15 ps at FF.
+In the release run the slice read +10.8 ps of hold at FF in its own
+sign-off, and flat timing of the top with its four slices +10.2 ps.
 
 Clocking
 ========
@@ -759,7 +761,7 @@ Sizing
 
 ``TUPLES`` is 8. The first synthesis gave 21,503 slice cells and the first
 placement 25,792 without taps. After the timing rework the slice synthesizes
-to 20,930 cells and places to about 24,000 without taps and fill. A ninth
+to about 20,900 cells and places to about 26,000 without taps and fill. A ninth
 tuple would add about 1,500 cells and a fifth Bloom SRAM, and it would also
 need a fourth tuple bit in the rule word, which the contested flag now takes
 (section Rule collisions). ``TUPLES`` may therefore range from 6 to 8, and
@@ -778,15 +780,18 @@ Throughput stays at one lookup every two cycles and capacity scales as
      - Placed (taps and fill apart)
    * - ``cls_slice``
      - about 25,000
-     - 20,930
-     - 23,883
+     - 20,936
+     - 26,197
    * - ``cls_top`` (own cells)
      - about 10,000
      - 2,816
-     - 5,128
+     - 4,904
 
-The counts are those of the signed-off layouts recorded in the run records.
-The top places about 5,100 cells where about 10,000 were estimated, because
+The counts are those of the release run (run record r08), 109,692 placed
+cells in the die with the four slices. The slice's hold margin (section Hold
+margin of the slice) added about 1,300 hold buffers to the count of the first
+signed-off layouts.
+The top places about 4,900 cells where about 10,000 were estimated, because
 its function needs no more. It holds the key intake, a key station and two
 result stations on the spine, the four-way resolve, the action table's two
 SRAMs with their ports, the 15-stage tag delay, the result register, two

@@ -3,33 +3,33 @@ cls_slice,bench_cycles_per_lookup,2
 cls_slice,bench_latency_cycles,17
 cls_slice,bench_latency_spread_cycles,0
 cls_slice,bench_write_completion_cycles,106
-cls_slice,cell_area_um2,4104.75
+cls_slice,cell_area_um2,4289.54
 cls_slice,core_area_um2,23699.4
 cls_slice,die_area_um2,23699.4
 cls_slice,excepted_endpoints,6440
 cls_slice,exceptions,14
-cls_slice,hold_slack_ns,0.001042
+cls_slice,hold_slack_ns,0.010797
 cls_slice,max_delays_ns,0.833
 cls_slice,period_ns,0.833
-cls_slice,power_mw,40.7966
-cls_slice,setup_slack_ns,0.088077
-cls_slice,synth_cells,20930
-cls_slice,timed_endpoints,19034
-cls_slice,wire_length_um,337208
+cls_slice,power_mw,40.8609
+cls_slice,setup_slack_ns,0.061204
+cls_slice,synth_cells,20936
+cls_slice,timed_endpoints,19082
+cls_slice,wire_length_um,371880
 cls_top,bench_cycles_per_lookup,2
 cls_top,bench_latency_cycles,17
 cls_top,bench_latency_spread_cycles,0
 cls_top,bench_write_completion_cycles,106
-cls_top,cell_area_um2,704.666
+cls_top,cell_area_um2,691.063
 cls_top,core_area_um2,124615
 cls_top,die_area_um2,124615
 cls_top,excepted_endpoints,936
 cls_top,exceptions,14
-cls_top,hold_slack_ns,0.010147
+cls_top,hold_slack_ns,0.010149
 cls_top,max_delays_ns,0.833
 cls_top,period_ns,0.833
-cls_top,power_mw,176.412
-cls_top,setup_slack_ns,0.065781
+cls_top,power_mw,176.64
+cls_top,setup_slack_ns,0.073072
 cls_top,synth_cells,2816
 cls_top,timed_endpoints,5556
-cls_top,wire_length_um,123007
+cls_top,wire_length_um,122949
