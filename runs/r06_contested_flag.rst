@@ -13,7 +13,7 @@ clear::
    collision_full: ideal check: key bff37928...8a gives {tag bff3 ... hit 0 overflow 0} without overflow, the ideal classifier hit 1 index cba
 
 With the flag, both pass, as do the twelve sign-off runs. The slice was laid
-out with the flow of r05 in a build of its own (lead). Synthesis gave 20,944
+out with the flow of r05 in a build of its own (trial1). Synthesis gave 20,944
 cells against 20,930, global routing passed, and the flow's last report read
 setup +45.0 ps at SS and hold +4.77 ps at FF. Detailed routing took 1,041 s
 against 241 to 353 s before, because global routing had left 2,067 gcell

@@ -24,7 +24,7 @@ Fixes, in the slice's tree stage:
   of the slice), against 8 ps before.
 
 The first layout of the contested flag's RTL with the first three changes
-but the leaf span (build lead3) went through a whole sign-off of both
+but the leaf span (build trial3) went through a whole sign-off of both
 levels. The slice failed one check, its top failed only ``levels`` for that
 reason::
 
@@ -36,7 +36,7 @@ reason::
 The leaf buffer ``clkbuf_leaf_0__05090_`` stood in the Bloom channel at
 (74.2, 56.2) um and drove 80 flops there and three staging flops west of the
 column at x = 50 um, over 138 um of wire round the column's south end. With
-leaf clusters of at most 18 um (build lead4) no leaf net detours, and the
+leaf clusters of at most 18 um (build trial4) no leaf net detours, and the
 slice's clocks, slack, corners and electrical groups passed.
 
 .. list-table:: Slice, sign-off figures
@@ -44,8 +44,8 @@ slice's clocks, slack, corners and electrical groups passed.
 
    * - figure
      - r05
-     - lead3
-     - lead4
+     - trial3
+     - trial4
    * - setup at SS
      - +88.1 ps
      - +99.4 ps
@@ -65,7 +65,7 @@ slice's clocks, slack, corners and electrical groups passed.
 
 The margin costs cells. Hold buffers after the tree rose from 1,131 to about
 2,450, and the slice's utilization from 53.3% to 54.1%, inside the
-floorplan check's 53% +- 1.5%. The top of lead3, on the lead3 slice, read
+floorplan check's 53% +- 1.5%. The top of trial3, on the trial3 slice, read
 setup +67.6 ps and hold +9.1 ps, and its DRC group took 1,255 s.
 
 Flat timing was suspected of missing the slices' parasitics. A session that

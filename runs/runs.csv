@@ -6,11 +6,11 @@ r04,cls_slice,8f01508,whole sign-off (slice_whole),+88.1 sign-off,0,+1.0 sign-of
 r04,cls_top,8f01508,whole sign-off (top_whole),+81.1 sign-off,0,+9.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5072 placed top cells,,82.2 with the slices
 r05,cls_slice,a382a11,whole sign-off PASS (cls_slice),+88.1 sign-off,0,+1.0 sign-off,0,0 router; 0 DRC in 53 of 264 windows,23883 placed,4105,53.3
 r05,cls_top,a382a11,whole sign-off PASS (cls_top),+65.8 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5128 placed top cells,705,82.2 with the slices
-r06,cls_slice,5be7e17,detailed route (lead),+45.0 flow,0,+4.8 flow,0 (2067 tracks over 115%),0 router,20944 synthesized,,
-r06,cls_slice,e809952,global route (lead2),not reached,,,"GRT-0116, 23 gcell edges short",not routed,21014 synthesized,,
-r07,cls_slice,5be7e17 + tree fixes,whole sign-off (lead3),+99.4 sign-off,0,+10.6 sign-off,0,0 router; 0 DRC in 53 of 264 windows,25941 placed,4296,54.1
-r07,cls_top,5be7e17 + tree fixes,whole sign-off (lead3),+67.6 sign-off,0,+9.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,,698,82.2 with the slices
-r07,cls_slice,7c825bc,clocks slack corners (lead4),+93.8 sign-off,0,+11.9 sign-off,0,0 router,,,
+r06,cls_slice,5be7e17,detailed route (trial1),+45.0 flow,0,+4.8 flow,0 (2067 tracks over 115%),0 router,20944 synthesized,,
+r06,cls_slice,e809952,global route (trial2),not reached,,,"GRT-0116, 23 gcell edges short",not routed,21014 synthesized,,
+r07,cls_slice,5be7e17 + tree fixes,whole sign-off (trial3),+99.4 sign-off,0,+10.6 sign-off,0,0 router; 0 DRC in 53 of 264 windows,25941 placed,4296,54.1
+r07,cls_top,5be7e17 + tree fixes,whole sign-off (trial3),+67.6 sign-off,0,+9.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,,698,82.2 with the slices
+r07,cls_slice,7c825bc,clocks slack corners (trial4),+93.8 sign-off,0,+11.9 sign-off,0,0 router,,,
 r08,cls_slice,26c3242,make signoff from a clean checkout (first),+93.8 sign-off,0,+11.9 sign-off,0,0 router; 0 DRC in 53 of 264 windows,26039 in the netlist,,54.1
 r08,cls_slice,d29a06f,make signoff from a clean checkout (release),+61.2 sign-off,0,+10.8 sign-off,0,0 router; 0 DRC in 102 of 264 windows over three seeds,26197 placed,4290,54.1
 r08,cls_top,d29a06f,make signoff from a clean checkout (release),+73.1 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4904 placed top cells,691,82.2 with the slices
