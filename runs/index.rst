@@ -22,3 +22,6 @@ Records
    r03_routed_top
    r04_whole_signoff
    r05_signoff_pass
+   r06_contested_flag
+   r07_clock_tree
+   r08_release
