@@ -13,4 +13,4 @@ r07,cls_top,5be7e17 + tree fixes,whole sign-off (trial3),+67.6 sign-off,0,+9.1 s
 r07,cls_slice,7c825bc,clocks slack corners (trial4),+93.8 sign-off,0,+11.9 sign-off,0,0 router,,,
 r08,cls_slice,26c3242,make signoff from a clean checkout (first),+93.8 sign-off,0,+11.9 sign-off,0,0 router; 0 DRC in 53 of 264 windows,26039 in the netlist,,54.1
 r08,cls_slice,d29a06f,make signoff from a clean checkout (release),+61.2 sign-off,0,+10.8 sign-off,0,0 router; 0 DRC in 102 of 264 windows over three seeds,26197 placed,4290,54.1
-r08,cls_top,d29a06f,make signoff from a clean checkout (release),+73.1 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4904 placed top cells,691,82.2 with the slices
+r08,cls_top,d29a06f,make signoff from a clean checkout (release),+73.1 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in about 550 of 1275 windows over three seeds,4904 placed top cells,691,82.2 with the slices

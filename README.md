@@ -40,7 +40,7 @@ requirement's per-macro figure, so those figures are estimates.
 | clock-path slew at most 80 ps (SDC), every tree pin, SS, TT, FF | worst 56.5 ps (slice), 47.7 ps (top), at SS | make checks |
 | one lookup every two cycles | 2.000 cycles per lookup | bench, test=workload |
 | latency at most 18 cycles, the same for every lookup | 17 cycles, spread 0, on RTL and on the routed netlists | bench; make checks |
-| no lookup misclassified without overflow (rule collisions) | contested flag; 36.8% of 1,024 random keys per slice left to the slow path, every result equal to an ideal classifier's or overflowing | bench, test=full_table; make bench-collision |
+| no lookup misclassified without overflow (rule collisions) | contested flag; every result equal to an ideal classifier's or overflowing; 36.84% of 1,024 random keys per slice left to the slow path, 34.08% of packets overflowing | bench, test=full_table; make bench-collision on the release checkout (collision_full, seed 14) |
 | key input delay 375 ps, result output delay 415 ps | met, flat slack +91.6 ps (keys) and +80.8 ps (results) at SS | make checks, runs/flat_boundaries_func.txt |
 | outline about 2:1, frozen at RTL freeze | die 508.302 x 245.160 um (2.07:1), 124,615 um2 | cls_top goals |
 | utilization 53% in the slices | 54.1% | cls_slice, make checks |
