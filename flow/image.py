@@ -1,6 +1,7 @@
 # Draws the cell and macro outlines of a DEF into a PNG with KLayout.
 # Variables (klayout -rd): tech (the platform's .lyt), lefs, source, out,
-# width in pixels.
+# width in pixels, and optionally marked, a file whose lines begin with the
+# names of cells to draw in red.
 import os
 
 import pya
@@ -16,6 +17,7 @@ config.produce_pins = False
 config.produce_labels = False
 # cells as their LEF outlines, not as empty cells awaiting a GDS
 config.macro_resolution_mode = 1
+config.instance_property_name = "NAME"
 options.lefdef_config = config
 
 view = pya.LayoutView(True)
@@ -35,14 +37,25 @@ for instance in physical:
     instance.delete()
 outline = layout.layer(235, 0)
 macros = layout.layer(1000, 0)
+red = layout.layer(1001, 0)
 top.shapes(outline).clear()
 for instance in top.each_inst():
     box = instance.bbox()
     if box.width() * layout.dbu > 5.0 and box.height() * layout.dbu > 5.0:
         top.shapes(macros).insert(box)
 
+# marked cells are grown by a micron so that single cells show
+names = set()
+if "marked" in globals() and marked:
+    with open(marked) as listing:
+        names = {line.split()[0] for line in listing if line.strip()}
+grow = int(1.0 / layout.dbu)
+for instance in top.each_inst():
+    if instance.property("NAME") in names or instance.cell.name in names:
+        top.shapes(red).insert(instance.bbox().enlarged(grow, grow))
+
 view.clear_layers()
-for layer, fill, frame in ((outline, 0x8a96a8, 0x8a96a8), (macros, 0xb8e08a, 0x2f5a1a)):
+for layer, fill, frame in ((outline, 0x8a96a8, 0x8a96a8), (macros, 0xb8e08a, 0x2f5a1a), (red, 0xe02020, 0xa00000)):
     properties = pya.LayerPropertiesNode()
     info = layout.get_info(layer)
     properties.source = f"{info.layer}/{info.datatype}@1"
