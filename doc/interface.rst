@@ -256,7 +256,8 @@ Each slice s holds ``TUPLES`` tuples t (8 planned). For each tuple whose
 enable was set when the lookup sampled it:
 
 #. The masked key is MK = K & M, with M the tuple's 112-bit mask.
-#. The hash h = H3(t, MK) gives 35 bits (section Hash).
+#. The hash h = H3(t, MK) gives 35 bits (section Hash). In hash mode 1
+   (release 1.1) h is H3(t, MK) XOR ``hash_offset(t)``.
 #. The Bloom word W is read from Bloom SRAM t/2 of the slice at address
    {t mod 2, h[6:0]}. The tuple is a candidate when W[h[12:7]],
    W[h[18:13]] and W[h[24:19]] are all set.
@@ -285,8 +286,8 @@ Hash
 
 The H3 rows come from a fixed seed and depend only on the tuple number within
 the slice, so tuple t hashes alike in every slice. Output bit j of tuple t is
-the parity of MK & ``h3_row(t, j)``, for j = 0 to 34. A zero masked key
-therefore hashes to zero in every tuple.
+the parity of MK & ``h3_row(t, j)``, for j = 0 to 34. In hash mode 0 a zero
+masked key therefore hashes to zero in every tuple.
 
 .. code-block:: systemverilog
 
@@ -322,6 +323,43 @@ therefore hashes to zero in every tuple.
      - rule bank
    * - 34:27
      - bank row
+
+Release 1.1 adds hash mode 1, selected by CONFIG bit 0 of each slice (section
+Slice registers). In mode 1 tuple t XORs ``hash_offset(t)`` into h, and every
+use of h (Bloom row and bit numbers, bank, row) takes the result. Mode 0 is
+the hash of release 1.0.
+
+.. code-block:: systemverilog
+
+   function automatic logic [34:0] hash_offset(input int tuple);
+     logic [34:0] offset;
+     offset = '0;
+     offset[18:13] = 6'd21;
+     offset[24:19] = 6'd42;
+     offset[26:25] = 2'(tuple % 4);
+     offset[27] = 1'((tuple / 4) % 2);
+     return offset;
+   endfunction
+
+.. list-table:: Zero masked key in hash mode 1
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Tuple
+     - Bank
+     - Row
+     - Bloom row
+     - Bloom bits
+   * - 0 to 3
+     - t
+     - 0
+     - 0
+     - 0, 21, 42
+   * - 4 to 7
+     - t - 4
+     - 1
+     - 0
+     - 0, 21, 42
 
 Verify scheduler
 ================
@@ -490,12 +528,19 @@ Slice registers
    * - 0x0000
      - STATUS
      - R
-     - [0] busy, [1] core in reset as the ring sees it, other bits 0
+     - [0] busy, [1] core in reset as the ring sees it, [15:12] revision (1
+       in release 1.1, 0 in release 1.0), other bits 0
    * - 0x0001
      - ENABLE
      - RW
      - [TUPLES-1:0] tuple enables. A write posts them to the core. A read
        returns the ring copy of the last value written, other bits 0.
+   * - 0x0002
+     - CONFIG
+     - RW
+     - release 1.1. [0] hash mode, 0 after a ring reset. Other bits read 0
+       and writes to them are ignored. A write changes the mode at once,
+       without a handshake.
    * - 0x0010 to 0x0017
      - STAGE0 to STAGE7
      - RW
@@ -560,6 +605,11 @@ Write-only registers read as 0. Bits of BLOOM_WRITE and RULE_WRITE data that
 are not listed must be written as 0, and the tuple number must be below
 ``TUPLES``. Neither reset touches the staging words, the masks, the ENABLE
 read value or the snapshot registers, so they are unknown until first written.
+The ring reset clears CONFIG, and the core reset keeps it.
+
+Software tests bits 0 and 1 of STATUS alone, because a slice's STATUS of
+release 1.1 carries the revision in bits 15:12. Release 1.0 software that
+compares the whole of a slice's STATUS with 0 or 1 needs that change.
 
 A node executes every read, so STATUS shows bit 0 while a posted write keeps
 the node busy and bit 1 while its core is in reset. The snapshot words read 0
@@ -660,6 +710,12 @@ Requests that meet
        the MASK frame itself take longer than 20 core_clk cycles.
        The testbench asserts the rule. Lookups of that slice while it is
        broken give results that are not specified.
+   * - A hash mode change and lookups in flight
+     - Release 1.1. Software changes CONFIG bit 0 only while every tuple of
+       the slice is disabled and drained, as for a mask, and then rewrites
+       the slice's tables (Irwell-CLS specification, section Table
+       updates). The testbench asserts the rule. A change that breaks it
+       gives results of that slice that are not specified.
    * - An ENABLE write and lookups
      - A lookup uses the enables it samples in its s0. The bounds of the
        first row apply to the change, and each slice switches at its own
@@ -701,7 +757,8 @@ rises after the fourth edge after the input rises (section Release).
    * - Clears
      - lookups in flight, tuple enables, both counters, the core side of the
        handshakes. The key guard restarts.
-     - the parse state, output valid, request and busy of the nodes
+     - the parse state, output valid, request and busy of the nodes, and in
+       release 1.1 the hash mode
    * - Keeps
      - masks, staging words, the ENABLE read value, snapshot registers, SRAM
        contents, all ring state

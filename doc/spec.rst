@@ -208,7 +208,8 @@ Slice units
      - Content
    * - Hash
      - about 15,000 XOR2 (estimate)
-     - masked key and H3 hash of each tuple, 35 output bits each
+     - masked key and H3 hash of each tuple, 35 output bits each, and in
+       release 1.1 the tuple's offset in hash mode 1
    * - Bloom test
      - 4 ``cls_sram_256x64``
      - one 64-bit word per tuple and lookup, three bits tested
@@ -240,6 +241,16 @@ The matrix depends on the tuple number within the slice. The outputs give the
 Bloom row (7 bits), three bit numbers (6 bits each), the rule bank (2 bits)
 and the bank row (8 bits). The exact definition is in Irwell-CLS interface,
 section Hash.
+
+Release 1.1 adds a hash mode, bit 0 of the slice register CONFIG. In mode 1
+tuple t XORs a fixed offset, the function ``hash_offset`` in ``cls_pkg``, into
+its 35 bits. The offset is applied at the outputs of the hash register, so the
+parity trees and the register are those of release 1.0. It moves the zero
+masked key of tuple t to bank t mod 4 and row t / 4, and sets the zero key's
+three Bloom bit numbers to 0, 21 and 42. Mode 0 is the reset value and is the
+hash of release 1.0, so release 1.0 software runs unchanged. Like the masks,
+the mode is static in the core and changes only while every tuple of the slice
+is disabled.
 
 A row selects about half of the 112 key bits, so the hash is about 8 x 35 x 55
 two-input XORs, roughly 60% of the slice. The cell count therefore scales
@@ -863,6 +874,10 @@ probability of 1 - (1 - 1/1024)^1023 = 63%. If it were the one left out,
 every packet that matched nothing else would overflow. The placement rule
 keeps it stored, so only packets of the other rule overflow.
 
+The placement rule and the contested flag are the same in both hash modes of
+release 1.1. The claimants of a word are found with the hash of the slice's
+mode.
+
 Table updates
 -------------
 
@@ -909,6 +924,27 @@ To delete a rule D:
    a replacement. If D was left out, or was the last claimant, rewrite the
    stored word with the flag clear once a single claimant is left, or
    invalid with the flag clear once none is left.
+
+To change the hash mode of a slice (release 1.1):
+
+#. Write ENABLE with every bit clear. The tuples are drained 20 core_clk
+   cycles after that write has executed, which a CONFIG write taken after it
+   has landed meets, as a MASK write does.
+#. Write CONFIG bit 0.
+#. Rewrite every Bloom word of every tuple from the rules, with the hash of
+   the new mode. The bit numbers b and c move in every tuple, tuple 0
+   included.
+#. Place the rules of the slice again with the new hash. Rewrite every rule
+   word that changes, with its flag, write the words that now hold no rule
+   invalid with the flag clear, and write the actions of the words that now
+   hold a rule. Tuple 0 keeps its locations, but the flags of its words can
+   change.
+#. Write ENABLE.
+
+While the tuples are disabled the slice reports no match and no overflow, as
+during a mask change. A ring reset returns CONFIG to mode 0 while the tuples
+stay enabled, so after a ring reset a slice that was in mode 1 gives results
+that are not specified until software has repeated the change-over.
 
 To move a rule to another tuple (with the same mask, in this or another
 slice), insert it in the new tuple first, including its action and Bloom
@@ -959,12 +995,60 @@ A share of keys does not bound the share of packets, which depends on the
 traffic each rule draws. Besides the packets of rules left out, a packet
 overflows when a false Bloom hit reads a contested word.
 
-H3 is linear and has no constant term, so a zero masked key hashes to word
-{0, 0} and Bloom row 0 in every tuple. The zero keys of a slice's tuples (a
-catch-all rule, or a VRF-only rule for VRF 0) therefore always collide.
-Software places tuples that hold such a rule in different slices, which keeps
-up to four of them stored. Beyond four, the flag sends the packets of the
-rules left out to the slow path.
+In hash mode 0, H3 is linear and has no constant term, so a zero masked key
+hashes to word {0, 0} and Bloom row 0 in every tuple. The zero keys of a
+slice's tuples (a catch-all rule, or a VRF-only rule for VRF 0) therefore
+always collide. Software places tuples that hold such a rule in different
+slices, which keeps up to four of them stored. Beyond four, the flag sends the
+packets of the rules left out to the slow path. An all-zero key that matches
+several tuples puts all its candidates in bank 0, where two are read in the
+slot reads and the rest spill or overflow. A zero key also tests a single
+Bloom bit (bit 0 of row 0), so a VRF-only tuple without a VRF 0 rule gives VRF
+0 packets a false hit whenever another rule of the tuple sets that bit.
+
+In hash mode 1 (release 1.1) the zero keys of the eight tuples fall on eight
+different words, two in each bank. A slice then stores a zero-key rule in each
+of its tuples, the all-zero key is read in its two slot reads in every bank
+without a spill, and a zero key tests three different Bloom bits. Software
+no longer has to place zero-key tuples in different slices.
+
+A constant offset for each tuple keeps the capacity estimate and the shares
+of random and structured tables. The collision runs (``collision_full`` with
+seed 14, and with ``+table=structured`` and seed 17) gave these figures on
+release 1.1. The random figures of the two modes differ only in which keys
+meet in a word.
+
+.. list-table:: Collision runs on release 1.1 (1,024 keys per slice)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Mode 1
+     - Mode 0
+   * - Random keys left out
+     - 37.16%
+     - 36.84%
+   * - Random keys, words filled per slice
+     - 643.5
+     - 646.8
+   * - Random keys, contested words per slice
+     - 271.5
+     - 270.2
+   * - Random keys, packets with overflow
+     - 35.81%
+     - 34.08%
+   * - Structured keys left out
+     - 37.50%
+     - 37.50%
+   * - Structured keys, words filled per slice
+     - 640.0
+     - 640.0
+   * - Structured keys, contested words per slice
+     - 384.0
+     - 384.0
+   * - Structured keys, packets with overflow
+     - 37.21%
+     - 37.04%
 
 Rules that differ only in a few key bits hash to an affine set of words. Structured tables, such as the hosts of
 one destination prefix with all other fields equal, can fill far fewer words
@@ -1042,9 +1126,52 @@ where it stands, through the top testbench. The runs are:
        section Rule collisions gives
    * - ``collision_move``
      - a rule moved to another tuple under traffic
+   * - ``eco_zero_keys``
+     - release 1.1, mode 1: zero-key rules in all eight tuples of one slice,
+       the catch-all among them, probed with the all-zero key, VRF 0 keys,
+       keys of other VRFs and keys zero under one tuple's mask. Every result
+       is the ideal classifier's with overflow clear, and the all-zero key
+       has two candidates in each bank.
+   * - ``eco_vrf_zero``
+     - release 1.1, mode 1: the catch-all beside a VRF-only rule for VRF 0
+       among random rules of one slice, under random traffic
+   * - ``eco_mode_clear``
+     - release 1.1, mode 0: the zero-key table placed with the release 1.0
+       hash, with the release 1.0 overflows
+   * - ``eco_mode_rule``
+     - release 1.1: the change-over from mode 0 to mode 1 under the table of
+       ``eco_mode_clear``, then two mode changes that break the rule on
+       purpose, which the testbench's assertion must flag, and none other
+   * - ``eco_bloom_bits``
+     - release 1.1, mode 1: distinct zero-key Bloom bits, a zero key against
+       each two of its three bits, and a VRF-only tuple without a VRF 0 rule
+       whose zero-key word is contested
+   * - ``eco_registers``
+     - release 1.1: STATUS revision, CONFIG read back, kept by the core reset
+       and cleared by the ring reset
+   * - ``eco_directed``
+     - release 1.1: ``eco_registers``, ``eco_zero_keys``, ``eco_mode_rule``
+       and ``eco_bloom_bits`` in one run, each on slices of its own
 
 The sign-off command runs the first twelve, which is as many as it takes, and
 ``make bench-collision`` runs the collision runs.
+
+Release 1.1 is checked on copies of the sources patched by ``make eco-src``.
+``+hash_mode=1`` sets mode 1 in every slice before a run starts. The sign-off
+configurations of release 1.1 run the twelve runs of release 1.0 with
+``workload``, ``spacing``, ``overflow``, ``table_load`` and ``tuple_mask`` in
+mode 1. The runs with ring resets stay in mode 0, because a ring reset clears
+the mode, and ``full_table`` keeps the mode 0 run of release 1.0. For
+``cls_slice``, ``eco_directed`` takes the place of ``reset_snapshot``, whose
+counter snapshot lies in the top.
+``make bench-eco`` runs every ``eco_*`` run and four release 1.0 runs in mode
+1 with other seeds, ``make bench-eco-signoff``
+the twelve runs of release 1.0 on release 1.1, and ``make bench-collision-eco``
+the collision runs in mode 1. ``make eco-mode-clear-compare`` runs the
+testbench on both releases in mode 0 and requires equal digests of every
+result, and ``make eco-tests-on-1.0`` requires ``eco_zero_keys``,
+``eco_vrf_zero``, ``eco_bloom_bits`` and ``eco_registers`` to fail on
+release 1.0.
 
 Sign-off is the installed sign-off command, configured for ``cls_slice`` and
 for ``cls_top``. It checks the testbench on the RTL and the netlists, coverage
