@@ -336,3 +336,5 @@ picture = klayout -zz -r flow/image.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.ly
 
 include mk/handoff.mk
 include mk/checks.mk
+include mk/eco_bench.mk
+include mk/eco.mk

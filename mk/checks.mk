@@ -24,7 +24,8 @@ CI_THREADS ?= 8
 CI_SIGNOFF_GROUPS_top ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_GROUPS_slice ?= lock,design,bench
 CI_CHECKS = signoff-top signoff-slice flow-slice placed-slice-func placed-slice-shift \
-  equivalence-slice early-slice early-top floorplan-slice model-selftest bench-collision
+  equivalence-slice early-slice early-top floorplan-slice model-selftest bench-collision \
+  signoff-slice-eco bench-eco eco-tests-on-1.0
 
 # commands that come with the machine image, for CI to look for
 .PHONY: image-commands
@@ -48,11 +49,21 @@ $(eval $(call counted_check,early-top,,early-top))
 $(eval $(call counted_check,floorplan-slice,flow-slice,floorplan-check-slice))
 $(eval $(call counted_check,model-selftest,,model-selftest))
 $(eval $(call counted_check,bench-collision,,bench-collision))
+$(eval $(call counted_check,signoff-slice-eco,,ci-signoff-slice-eco))
+$(eval $(call counted_check,bench-eco,,bench-eco))
+$(eval $(call counted_check,eco-tests-on-1.0,,eco-tests-on-1.0))
 
 # sign-off of the sources, one out folder for each run
 .PHONY: ci-signoff-top ci-signoff-slice early-slice early-top
 ci-signoff-top ci-signoff-slice: ci-signoff-%:
 	signoff run signoff/cls_$*.toml --only $(CI_SIGNOFF_GROUPS_$*) --out $(SIGNOFF_DIR)/ci_$* -j $(NUM_THREADS)
+
+# The 1.1 design file names the patched copy under build/, which is made
+# there whatever build folder CI uses.
+.PHONY: ci-signoff-slice-eco
+ci-signoff-slice-eco:
+	$(MAKE) --no-print-directory eco-src BUILD=build
+	signoff run signoff/cls_slice_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_slice_eco -j $(NUM_THREADS)
 
 # constraints and taps of the placed slice and of the synthesized top
 early-slice:
@@ -142,10 +153,14 @@ channel-width:
 
 # simulations
 # The netlists default to the final ones; SCAN_SLICE_NETLIST and
-# TOP_NETLISTS (top first) can name others, such as placed ones.
+# TOP_NETLISTS (top first) can name others, such as placed ones. The
+# package, model and testbench of the workload run can be named as well.
 SIMULATION = $(BUILD)/simulation
 SCAN_SLICE_NETLIST ?= $(SLICE)/6_final.v
 TOP_NETLISTS ?= $(TOP)/6_final.v $(SLICE)/6_final.v
+SIMULATION_PKG ?= rtl/cls_pkg.sv
+SIMULATION_MODEL ?= model/cls_model_pkg.sv
+SIMULATION_TB ?= tb/cls_tb.sv
 SIMULATION_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
   tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv
 
@@ -163,8 +178,8 @@ chain_lengths = awk -v slice=$(SLICE)/scan_chains.txt '/^chain/ { length_of[$$2]
 latency-gate: $(SIMULATION)/cells.v
 	$(call missing,$(TOP_NETLISTS))
 	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_top.v $(TOP_NETLISTS)
-	printf '%s\n' rtl/cls_pkg.sv $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) \
-	  model/cls_model_pkg.sv tb/cls_tb.sv > $(SIMULATION)/latency.f
+	printf '%s\n' $(SIMULATION_PKG) $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) \
+	  $(SIMULATION_MODEL) $(SIMULATION_TB) > $(SIMULATION)/latency.f
 	$(call simulate,$(SIMULATION)/latency.f,cls_tb,$(SIMULATION)/latency.log,+test=workload +seed=1 +period_ns=0.833)
 	scripts/check_latency.sh $(SIMULATION)/latency.log 17
 scan-shift-slice: $(SIMULATION)/cells.v
@@ -200,7 +215,18 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 	  TOP_SPEF=$(TOP)/6_final.spef SLICE_SPEF=$(SLICE)/6_final.spef \
 	  SLOW_LIB_FILES="$(call corner_files,SS)" FAST_LIB_FILES="$(call corner_files,FF)" \
 	  $(call layout,scripts/flat_timing.tcl,$(TOP)/logs/flat_timing_$*.log)
-	grep -E '^(flat|FAIL)' $(TOP)/logs/flat_timing_$*.log
+	grep -E '^(flat|group|FAIL)' $(TOP)/logs/flat_timing_$*.log
+
+# worst setup and hold of each path group of the routed slice alone, on
+# sign-off's parasitics
+.PHONY: group-slack-slice
+group-slack-slice:
+	$(call missing,$(SLICE)/6_final.odb $(SLEW_PARASITICS_SLICE)/SS.spef $(SLEW_PARASITICS_SLICE)/FF.spef)
+	@mkdir -p $(SLICE)/logs
+	SDC_FILE=constraints/cls_slice.func.sdc GROUP_DB=$(SLICE)/6_final.odb GROUP_PARASITICS=$(SLEW_PARASITICS_SLICE) \
+	  SLOW_LIB_FILES="$(call corner_files,SS)" FAST_LIB_FILES="$(call corner_files,FF)" \
+	  $(call layout,scripts/group_slack.tcl,$(SLICE)/logs/group_slack.log)
+	grep -E '^(group|FAIL)' $(SLICE)/logs/group_slack.log
 
 # bad inputs
 # Each check has to fail on its own bad inputs in tests/cases, which the
@@ -282,20 +308,27 @@ channel-case:
 
 # hand-off views of the routed design
 # Views, stand-alone constraints, the pin plan check and the flat excerpts,
-# all in build/handoff (mk/handoff.mk). Any view that cannot be written or
-# fails its check stops the target.
-.PHONY: handoff
-handoff: handoff-views handoff-sdc pin-plan-check flat-excerpts
+# all in build/handoff (mk/handoff.mk), then those of release 1.1 in
+# build/handoff_eco (mk/eco.mk). Any view that cannot be written or fails its
+# check stops the target.
+HANDOFF_PARTS = handoff-views handoff-sdc pin-plan-check flat-excerpts
+.PHONY: handoff handoff-1.0
+handoff-1.0: $(HANDOFF_PARTS)
 	@ls -l $(HANDOFF)
+handoff: handoff-1.0
+	$(MAKE) --no-print-directory handoff-eco
 
 latency-case:
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/spread.log 17)
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/failed.log 17)
 
 # sign-off of every level from the sources
+# Release 1.0 is built and signed off first, since the 1.1 slice starts from
+# its routed slice and the 1.1 top is its top. Then the ECO is built, each
+# level of 1.1 is signed off, and the project's checks run on the 1.1
+# layouts as they ran on 1.0's. One whole sign-off run at a time.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
-# the figures; without it the record check compares against that file.: the slice to GDS and views, the
-# top on them, one whole sign-off run at a time, then the project's own checks
+# the figures. Without it, the record check compares against that file.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice
@@ -303,6 +336,12 @@ signoff:
 	signoff run signoff/cls_slice.toml --out $(SIGNOFF_DIR)/cls_slice -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/cls_top.toml --out $(SIGNOFF_DIR)/cls_top -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory group-slack-slice
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/cls_slice_eco.toml --out $(SIGNOFF_DIR)/cls_slice_eco -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cls_top_eco.toml --out $(SIGNOFF_DIR)/cls_top_eco -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory group-slack-eco
 
 ir-case:
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)

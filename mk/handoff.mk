@@ -39,8 +39,9 @@ handoff-views: abstract-top
 # then reads it alone as well.
 HANDOFF_SDC = cls_top.func cls_top.shift cls_slice.func cls_slice.shift
 sdc_level = $(firstword $(subst ., ,$(1)))
+sdc_results = $(if $(filter cls_top,$(1)),$(TOP),$(SLICE))
 sdc_libs = $(call corner_libs,$(2)) $(if $(filter cls_top,$(1)),$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_$(2).lib,$(SLICE_MACROS:%=$(LIB_DIR)/%.lib))
-sdc_session = DESIGN_NAME=$(1) TIMING_DB=$(BUILD)/$(1)/6_final.odb TIMING_SPEF=$(BUILD)/$(1)/6_final.spef \
+sdc_session = DESIGN_NAME=$(1) TIMING_DB=$(call sdc_results,$(1))/6_final.odb TIMING_SPEF=$(call sdc_results,$(1))/6_final.spef \
   SS_LIB_FILES="$(call sdc_libs,$(1),SS)" TT_LIB_FILES="$(call sdc_libs,$(1),TT)" FF_LIB_FILES="$(call sdc_libs,$(1),FF)" \
   SCRIPTS_DIR=$(CURDIR)/scripts
 sdc_netlists = $(if $(filter cls_top,$(1)),$(TOP)/6_final.v,$(SLICE)/6_final.v)
@@ -49,7 +50,7 @@ sdc_netlists = $(if $(filter cls_top,$(1)),$(TOP)/6_final.v,$(SLICE)/6_final.v)
 handoff-sdc: $(HANDOFF_SDC:%=sdc-%)
 	grep -h -E '^(cls_|sta |FAIL)' $(HANDOFF_SDC:%=$(HANDOFF_CHECKS)/sdc_%.log) $(HANDOFF_SDC:%=$(HANDOFF_CHECKS)/sta_%.log)
 $(HANDOFF_SDC:%=sdc-%): sdc-%:
-	$(call missing,$(FINAL_FILES) $(BUILD)/$(call sdc_level,$*)/6_final.odb)
+	$(call missing,$(FINAL_FILES) $(call sdc_results,$(call sdc_level,$*))/6_final.odb)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@rm -f $(HANDOFF)/$*.sdc $(HANDOFF_CHECKS)/$*.slack
 	$(call sdc_session,$(call sdc_level,$*)) SDC_FILE=constraints/$*.sdc \

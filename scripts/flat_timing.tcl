@@ -44,6 +44,11 @@ foreach corner {slow fast} {
   }
 }
 
+# worst path of each group
+if {$mode eq "func"} {
+  source scripts/group_report.tcl
+}
+
 # worst path through each boundary, for the excerpt of this run
 if {[info exists ::env(BOUNDARY_EXCERPT)]} {
   source scripts/flat_boundaries.tcl

@@ -207,7 +207,7 @@ set keep [new_net eco_config_keep]
 gate INVx1_ASAP7_75t_L eco_config_keep [list A $config_write] $keep $anchor
 set mode_next [new_net eco_hash_mode_next]
 gate AO22x1_ASAP7_75t_L eco_hash_mode_next [list A1 $config_write A2 $write_bit B1 $keep B2 $mode_hold] $mode_next $anchor
-set mode_name "u_ctrl.hash_mode\$_SDFFE_PN0P_"
+set mode_name "u_ctrl.hash_mode\$_SDFFE_PP0P_"
 set mode_register [gate DFFHQNx1_ASAP7_75t_L $mode_name [list D $mode_next] $mode_complement $anchor]
 set ring_leaf [[$anchor findITerm CLK] getNet]
 [$mode_register findITerm CLK] connect $ring_leaf
