@@ -74,7 +74,7 @@
       "+test=table_load +seed=4 +hash_mode=1",
       "+test=ring +seed=5",
       "+test=tuple_mask +seed=6 +hash_mode=1",
-      "+test=reset_traffic +seed=7",
+      "+test=reset_traffic +seed=7 +hash_mode=1",
       "+test=reset_write +seed=8",
       "+test=reset_snapshot +seed=9",
       "+test=reset_frame +seed=10",

@@ -332,8 +332,10 @@ planned, the others by the review. Runs named ``collision_*`` are run by
      - A per-tuple hash offset was tried and taken out, because the changed
        netlist overflowed the slice's global routing (run r06). Software
        places tuples with a zero-key rule in different slices. Beyond four,
-       the flag keeps the result safe.
-     - not covered
+       the flag keeps the result safe. Release 1.1 adds the offset behind
+       hash mode 1, as an ECO on the routed slice (section Review of the
+       hash mode).
+     - in release 1.1, ``eco_zero_keys``
    * - 9
      - Tuple range against the requirements, which accept 6 to 10 tuples.
      - minor
@@ -371,3 +373,168 @@ ideal result), every update sequence without a reset, the pipeline timing of
 the contested miss in each read window, the bit counts of the rule word, and
 the capacity figures, and found them sound.
 
+
+Review of the hash mode
+=======================
+
+Release 1.1 adds a per-tuple hash offset behind a mode bit, as a functional
+ECO on the signed-off slice. The first three cases were found while the
+change was planned. The specification then went to one reviewer, who read
+only the requirements and the changed specification and found the others.
+Runs named ``eco_*`` run on the patched RTL (``make bench-eco``), and those
+the slice's release 1.1 sign-off lists also run there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Release 1.0 software on a 1.1 slice. It stores a tuple 1 rule at the
+       rule's 1.0 location, the offset hash reads another word, finds it
+       invalid or foreign and not contested, and returns a lower-priority
+       match (the catch-all of tuple 0, which does not move) with overflow
+       clear. Tuple 0 still works, so a short bring-up test passes.
+     - serious
+     - fixed
+     - CONFIG bit 0 selects the offsets and resets to 0, which is the 1.0
+       hash. Software changes it only while every tuple of the slice is
+       disabled, and STATUS carries a revision field so that software knows
+       the bit exists.
+     - ``eco_mode_clear``, and ``make eco-mode-clear-compare`` (equal result
+       digests on 1.0 and on 1.1 with the bit clear); the bench flags a
+       change of the bit while a tuple is enabled (``eco_mode_rule``)
+   * - 2
+     - Zero key and the Bloom filter. All three bit numbers of a zero key
+       are 0, so it tests one Bloom bit. A VRF-only tuple without a VRF 0
+       rule, whose zero-key bit another rule sets, makes every VRF 0 packet
+       read that tuple's zero word, which is contested in about a quarter of
+       such tables, so every VRF 0 packet overflows.
+     - moderate
+     - fixed
+     - In mode 1 bit numbers b and c get 21 and 42 in every tuple, so a zero
+       key tests three distinct bits.
+     - ``eco_bloom_bits``
+   * - 3
+     - Register stage of the offset. A netlist change at the scheduler's
+       bank one-hot and an RTL patch that XORs the offset at the hash output
+       put the offset in different registers. The carried bank and row bits
+       then differ between the designs, and equivalence fails although the
+       outputs agree.
+     - moderate
+     - fixed
+     - The netlist and the RTL patch both apply the offset at the outputs of
+       the hash register, which has the most slack of the hash paths.
+     - sign-off's equivalence of the 1.1 slice with its patched RTL
+       resynthesized
+   * - 4
+     - Ring reset in mode 1. A ring reset alone cleared CONFIG while the
+       tuples stayed enabled, so every key of a tuple 1 to 7 rule missed,
+       with overflow clear, until software repeated the change-over. The
+       interface says that lookups go on through a ring reset.
+     - serious
+     - fixed
+     - The ring's view of the core reset clears CONFIG, together with the
+       enables, and a ring reset alone keeps it. After a core reset software
+       writes CONFIG and then ENABLE, and the tables stand.
+     - ``test=reset_traffic`` with ``+hash_mode=1`` (a sign-off run and
+       ``eco_ring_reset``), ``eco_registers``; ``make
+       eco-ring-reset-case`` sees the run fail with the old clear
+   * - 5
+     - Change-over and traffic. Every tuple of the slice is disabled while
+       its Bloom and rule words are rewritten, about 0.3 ms of ring writes,
+       and a packet whose best rule is in that slice gets a lower match or
+       a miss with overflow clear.
+     - serious
+     - stated
+     - No hardware change. The mode is set once, when the tables are loaded,
+       and a change-over under traffic is the same as a mask change of 1.0.
+       The interface says so, and software moves the slice's rules to other
+       slices first or accepts the misses.
+     - specification only
+   * - 6
+     - Revision in STATUS. Release 1.0 gave the other STATUS bits as 0, so
+       1.0 software that waits for the whole word to read 0 never ends on
+       1.1.
+     - serious
+     - stated
+     - The release asks for the revision in STATUS bits that read 0 in
+       1.0. The interface now has software test STATUS by bits 0 and 1.
+       The testbench's own STATUS compares, which took the whole word,
+       expect the revision on 1.1.
+     - ``eco_registers``
+   * - 7
+     - Reset during a change-over. Software cannot tell that a reset cut
+       the change-over, and enables the tuples in the wrong mode.
+     - moderate
+     - fixed
+     - A ring reset no longer changes CONFIG (case 4), and a core reset
+       clears the enables with it. The change-over reads CONFIG back before
+       it writes ENABLE.
+     - ``eco_mode_rule``
+   * - 8
+     - Address 0x0002 was unknown in 1.0, where a write to it did nothing.
+       1.0 software that writes unknown addresses with tuples enabled now
+       changes the hash.
+     - moderate
+     - stated
+     - The interface forbids writes to undefined addresses.
+     - specification only
+   * - 9
+     - Shared resets in ``eco_directed``. Its parts run on slices of their
+       own but share both resets, so the resets of one part could clear
+       the enables and mode of another.
+     - moderate
+     - fixed
+     - The register part, with its resets, runs first, and the run checks
+       that no tuple is enabled before those resets.
+     - ``eco_directed``
+   * - 10
+     - CONFIG crossing. The clocking section listed only synchronizers and
+       held handshake data as crossings.
+     - minor
+     - fixed
+     - CONFIG is a static crossing like the masks, bounded by the
+       constraints' 833 ps max_delay between the clocks and listed in the
+       slice's sign-off configuration.
+     - sign-off's crossings and constrained checks of the 1.1 slice
+   * - 11
+     - Equal priorities. Ties go to the lowest index {bank, row}, which the
+       offset moves, so two overlapping rules of equal priority can swap
+       their winner between the modes.
+     - minor
+     - stated
+     - The specification says so, and software gives overlapping rules
+       distinct priorities.
+     - specification only
+   * - 12
+     - Capacity wording. A constant offset does not keep the share of every
+       structured table, and a zero-key rule can still lose its word to a
+       claimant that outranks it by the placement rule.
+     - minor
+     - fixed
+     - The specification limits the claims to the measured tables and
+       states the placement-rule condition.
+     - ``collision_full``, random and structured, in both modes (``make
+       bench-collision-eco``)
+   * - 13
+     - CONFIG writes. CONFIG starts no handshake but was missing from the
+       writes that need only one idle word, and a write of the value
+       already held with tuples enabled was not said to be legal.
+     - minor
+     - fixed
+     - The interface lists CONFIG among those writes, and the mode rule
+       applies to a change of value only.
+     - ``eco_registers``, ``eco_mode_rule``
+
+The reviewer also worked through the offset function (bank t mod 4, row
+t / 4, bit numbers 0, 21 and 42 for a zero key), the all-zero key's two
+slot reads in every bank without a spill, the unchanged capacity figures of
+random tables, mode 0 as the 1.0 hash bit for bit, the 20-cycle drain
+before a CONFIG write, and a core reset during a change-over, and found them
+sound.

@@ -327,7 +327,9 @@ masked key therefore hashes to zero in every tuple.
 Release 1.1 adds hash mode 1, selected by CONFIG bit 0 of each slice (section
 Slice registers). In mode 1 tuple t XORs ``hash_offset(t)`` into h, and every
 use of h (Bloom row and bit numbers, bank, row) takes the result. Mode 0 is
-the hash of release 1.0.
+the hash of release 1.0. A rule's index {bank, row} differs between the
+modes, and with it the winner among matching rules of equal priority, so
+software gives overlapping rules distinct priorities.
 
 .. code-block:: systemverilog
 
@@ -509,8 +511,11 @@ second word. Unknown addresses read 0. A write executes in the ring cycle
 after its third word, and only when the next input word is idle, so a run that
 is not three words long is forwarded but never executed. A read in a longer
 run still has its third word replaced. A write to an unknown address or to a
-read-only register is done, not refused, and changes nothing. A frame that
-leaves ``ring_out`` with done clear was addressed beyond this classifier.
+read-only register is done, not refused, and changes nothing. Software
+writes no unknown address all the same, because a later release can assign
+it. Address 0x0002 was unknown in release 1.0 and is CONFIG in release 1.1,
+where a write there with tuples enabled breaks the hash mode rule. A frame
+that leaves ``ring_out`` with done clear was addressed beyond this classifier.
 Software retries a refused write, and can read STATUS to see why it was
 refused.
 
@@ -538,9 +543,9 @@ Slice registers
    * - 0x0002
      - CONFIG
      - RW
-     - release 1.1. [0] hash mode, 0 after a ring reset. Other bits read 0
-       and writes to them are ignored. A write changes the mode at once,
-       without a handshake.
+     - release 1.1. [0] hash mode, 0 after a core reset and kept by a ring
+       reset. Other bits read 0 and writes to them are ignored. A write
+       changes the mode at once, without a handshake.
    * - 0x0010 to 0x0017
      - STAGE0 to STAGE7
      - RW
@@ -605,11 +610,16 @@ Write-only registers read as 0. Bits of BLOOM_WRITE and RULE_WRITE data that
 are not listed must be written as 0, and the tuple number must be below
 ``TUPLES``. Neither reset touches the staging words, the masks, the ENABLE
 read value or the snapshot registers, so they are unknown until first written.
-The ring reset clears CONFIG, and the core reset keeps it.
+The core reset clears CONFIG together with the tuple enables, and a ring
+reset alone keeps it, so lookups go on in their mode through a ring reset.
+After a core reset software writes CONFIG, reads it back and then writes
+ENABLE. The tables are kept, and only a table update that the reset
+interrupted is repeated.
 
-Software tests bits 0 and 1 of STATUS alone, because a slice's STATUS of
-release 1.1 carries the revision in bits 15:12. Release 1.0 software that
-compares the whole of a slice's STATUS with 0 or 1 needs that change.
+Software tests STATUS by its bits 0 and 1, never as a whole word, because a
+slice's STATUS of release 1.1 carries the revision in bits 15:12. Release 1.0
+software that compares the whole of a slice's STATUS with 0 or 1 must be
+changed before it runs on release 1.1.
 
 A node executes every read, so STATUS shows bit 0 while a posted write keeps
 the node busy and bit 1 while its core is in reset. The snapshot words read 0
@@ -691,8 +701,8 @@ Requests that meet
      - Frames are handled in ring order. While the handshake of a posted write
        keeps the node busy, a later write to the node is refused and changes
        nothing, and a later read is executed. Reads, and writes of STAGE,
-       ACTION_STAGE and MASK, start no handshake, so they can follow each
-       other one idle word apart.
+       ACTION_STAGE, MASK and CONFIG, start no handshake, so they can follow
+       each other one idle word apart.
    * - A ring access to a node whose core is in reset
      - A write is refused in the same way, and a read is executed. A posted
        write that the core has not executed when its reset takes effect is
@@ -711,11 +721,20 @@ Requests that meet
        The testbench asserts the rule. Lookups of that slice while it is
        broken give results that are not specified.
    * - A hash mode change and lookups in flight
-     - Release 1.1. Software changes CONFIG bit 0 only while every tuple of
-       the slice is disabled and drained, as for a mask, and then rewrites
-       the slice's tables (Irwell-CLS specification, section Table
-       updates). The testbench asserts the rule. A change that breaks it
-       gives results of that slice that are not specified.
+     - Release 1.1. Software changes the value of CONFIG bit 0 only while
+       every tuple of the slice is disabled and drained, as for a mask, and
+       then rewrites the slice's tables (Irwell-CLS specification, section
+       Table updates). A write of the value CONFIG already holds is allowed
+       at any time. The core reset clears CONFIG while it holds the enables
+       clear, which meets the rule. The testbench asserts the rule. A change
+       that breaks it gives results of that slice that are not specified.
+   * - A hash mode change-over and traffic
+     - Release 1.1. The slice's tuples are disabled for the whole
+       change-over, so its rules give no match and no overflow. A packet
+       whose best rule is in that slice gets a lower match from another
+       slice or a miss with overflow clear. Software moves that traffic to
+       rules in other slices before the change-over, or accepts those
+       results while it lasts.
    * - An ENABLE write and lookups
      - A lookup uses the enables it samples in its s0. The bounds of the
        first row apply to the change, and each slice switches at its own
@@ -756,14 +775,14 @@ rises after the fourth edge after the input rises (section Release).
      - ``ring_rst_n``
    * - Clears
      - lookups in flight, tuple enables, both counters, the core side of the
-       handshakes. The key guard restarts.
-     - the parse state, output valid, request and busy of the nodes, and in
-       release 1.1 the hash mode
+       handshakes, and in release 1.1 the hash mode (CONFIG). The key guard
+       restarts.
+     - the parse state, output valid, request and busy of the nodes
    * - Keeps
      - masks, staging words, the ENABLE read value, snapshot registers, SRAM
-       contents, all ring state
+       contents, all other ring state
      - lookups, tuple enables, counters, masks, staging words, snapshot
-       registers, SRAM contents
+       registers, SRAM contents, and in release 1.1 the hash mode (CONFIG)
    * - During the reset
      - keys are ignored and ``result_valid`` is low. Each node refuses every
        write and executes every read while its ring view of the core reset
@@ -778,7 +797,7 @@ At power-up both resets are asserted together. The tuple enables are then
 clear, so lookups give a result with hit, overflow, action and index at
 zero until software loads the tables and enables tuples. The ENABLE read value
 differs from the core's enables after a core reset, and software rewrites
-ENABLE after one.
+ENABLE after one, in release 1.1 after CONFIG.
 
 What a core reset alone did to a posted write sent before ``core_rst_n`` fell
 follows from the reply and from whether software saw the write end (section

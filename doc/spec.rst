@@ -249,8 +249,14 @@ parity trees and the register are those of release 1.0. It moves the zero
 masked key of tuple t to bank t mod 4 and row t / 4, and sets the zero key's
 three Bloom bit numbers to 0, 21 and 42. Mode 0 is the reset value and is the
 hash of release 1.0, so release 1.0 software runs unchanged. Like the masks,
-the mode is static in the core and changes only while every tuple of the slice
-is disabled.
+the mode is static in the core, and its value changes only while every tuple
+of the slice is disabled and drained.
+
+The core reset clears CONFIG together with the tuple enables, and a ring
+reset alone keeps it. A ring reset leaves the tuples enabled and lookups going
+on, so clearing the mode there would move the Bloom bits and words of every
+enabled tuple under traffic. After a core reset the tuples are disabled anyway
+and software writes CONFIG again before ENABLE.
 
 A row selects about half of the 112 key bits, so the hash is about 8 x 35 x 55
 two-input XORs, roughly 60% of the slice. The cell count therefore scales
@@ -324,7 +330,10 @@ to one pick across the four banks, which feeds the output register, so only
 the four bank results travel to the pick. Within a bank the higher priority
 wins, then the lower row, and across the banks the higher priority, then the
 lower bank. The slice result therefore has the highest priority and then the
-lowest rule index {bank, row}.
+lowest rule index {bank, row}. In release 1.1 the index of a rule depends on
+the hash mode, so the winner among overlapping rules of equal priority can
+differ between the modes. Software gives overlapping rules distinct
+priorities.
 
 Contested misses are gathered beside the matches. A flag of the own slots
 collects the misses of s7 and s8, the spill accumulator's flag takes it with
@@ -336,12 +345,14 @@ Ring node
 ---------
 
 ``cls_slice_ctrl`` holds the ring node (``cls_ring_node``), the two mask
-copies, the eight 16-bit staging words, the ring copy of the tuple enables and
-the handshake that posts enable, Bloom and rule writes to the core domain. The
-masks are ring-domain registers without reset. They are quasi-static into the
-core, which is allowed because software changes a mask only while its tuple is
-disabled and drained. The rule write staging sits in the rule channels, next
-to the banks it writes.
+copies, the eight 16-bit staging words, the ring copy of the tuple enables,
+the hash mode register of release 1.1 and the handshake that posts enable,
+Bloom and rule writes to the core domain. The masks are ring-domain registers
+without reset, and the hash mode is cleared by the ring view of the core
+reset. Both are quasi-static into the core, which is allowed because software
+changes a mask only while its tuple is disabled and drained, and the mode only
+while every tuple of the slice is. The rule write staging sits in the rule
+channels, next to the banks it writes.
 
 A Bloom or rule write is offered to the datapath from the core cycle in which
 the synchronized request edge is seen. Each Bloom SRAM and each bank registers
@@ -686,9 +697,13 @@ shift in the ``shift`` mode.
      - K0, K1, the two R1 stations, RS, result register
      - 6
 
-Only synchronizers and the held data of the write handshakes cross between the
-clocks. The data is held stable in the sending domain for the whole handshake,
-and the constraints bound those paths in delay with their reason.
+Synchronizers, the held data of the write handshakes and the static ring
+registers of a slice (the masks and, in release 1.1, CONFIG) cross between the
+clocks. The handshake data is held stable in the sending domain for the whole
+handshake, and the static registers change only while the tuples that use them
+are disabled and drained. The constraints bound all these paths with the
+crossings' max_delay of one core_clk period, and the sign-off configurations
+list them as qualified or static crossings with their reason.
 
 Resets
 ------
@@ -930,7 +945,7 @@ To change the hash mode of a slice (release 1.1):
 #. Write ENABLE with every bit clear. The tuples are drained 20 core_clk
    cycles after that write has executed, which a CONFIG write taken after it
    has landed meets, as a MASK write does.
-#. Write CONFIG bit 0.
+#. Write CONFIG bit 0. CONFIG starts no handshake and takes effect at once.
 #. Rewrite every Bloom word of every tuple from the rules, with the hash of
    the new mode. The bit numbers b and c move in every tuple, tuple 0
    included.
@@ -939,12 +954,18 @@ To change the hash mode of a slice (release 1.1):
    invalid with the flag clear, and write the actions of the words that now
    hold a rule. Tuple 0 keeps its locations, but the flags of its words can
    change.
+#. Read CONFIG back. When bit 0 is not the mode written, start again from
+   the first step.
 #. Write ENABLE.
 
 While the tuples are disabled the slice reports no match and no overflow, as
-during a mask change. A ring reset returns CONFIG to mode 0 while the tuples
-stay enabled, so after a ring reset a slice that was in mode 1 gives results
-that are not specified until software has repeated the change-over.
+during a mask change, so packets whose best rule is in that slice get a lower
+match from another slice or a miss. A ring reset during the change-over keeps
+CONFIG but can drop a frame, which the read-back and the rules for table
+updates above cover. A core reset clears CONFIG and the enables and keeps the
+tables. After a core reset, during the change-over or at any other time,
+software repeats the interrupted table update, writes CONFIG, reads it back and
+then writes ENABLE.
 
 To move a rule to another tuple (with the same mask, in this or another
 slice), insert it in the new tuple first, including its action and Bloom
@@ -1007,16 +1028,19 @@ Bloom bit (bit 0 of row 0), so a VRF-only tuple without a VRF 0 rule gives VRF
 0 packets a false hit whenever another rule of the tuple sets that bit.
 
 In hash mode 1 (release 1.1) the zero keys of the eight tuples fall on eight
-different words, two in each bank. A slice then stores a zero-key rule in each
-of its tuples, the all-zero key is read in its two slot reads in every bank
-without a spill, and a zero key tests three different Bloom bits. Software
-no longer has to place zero-key tuples in different slices.
+different words, two in each bank. The zero-key rule of each tuple is then
+stored, unless another claimant of its word outranks it by the placement rule.
+The all-zero key is read in its two slot reads in every bank without a spill,
+and a zero key tests three different Bloom bits. Software no longer has to
+place zero-key tuples in different slices.
 
-A constant offset for each tuple keeps the capacity estimate and the shares
-of random and structured tables. The collision runs (``collision_full`` with
-seed 14, and with ``+table=structured`` and seed 17) gave these figures on
-release 1.1. The random figures of the two modes differ only in which keys
-meet in a word.
+The capacity estimate assumes uniform hashing, which a constant offset does
+not change. It says nothing about structured tables. The offsets move the
+affine sets of different tuples against each other, so a structured table can
+leave a different share out in each mode. The figures below are measured on
+one random and one structured table, with the collision runs
+``collision_full`` (seed 14) and with ``+table=structured`` (seed 17), and
+hold for those tables only.
 
 .. list-table:: Collision runs on release 1.1 (1,024 keys per slice)
    :header-rows: 1
@@ -1065,10 +1089,10 @@ specification come before the RTL. One self-checking top testbench (module
 ``cls_tb``, design instance ``dut``) is written from the specification by an
 engineer other than the RTL's author. It drives keys and ring frames on both
 clocks at their periods, predicts each result from the model, and asserts the
-mask rule of Irwell-CLS interface. The testbench's Bloom and rule SRAM models
-flag two write cycles closer than 24 core_clk cycles, since posted writes to
-one node execute at least a write handshake apart and each writes its SRAM
-once. It prints ``FIGURE cycles_per_lookup``,
+mask rule and the hash mode rule of Irwell-CLS interface. The testbench's
+Bloom and rule SRAM models flag two write cycles closer than 24 core_clk
+cycles, since posted writes to one node execute at least a write handshake
+apart and each writes its SRAM once. It prints ``FIGURE cycles_per_lookup``,
 ``FIGURE latency_cycles`` (largest in the run) and
 ``FIGURE latency_spread_cycles`` (largest minus smallest). The slice is tested
 where it stands, through the top testbench. The runs are:
@@ -1140,18 +1164,23 @@ where it stands, through the top testbench. The runs are:
        hash, with the release 1.0 overflows
    * - ``eco_mode_rule``
      - release 1.1: the change-over from mode 0 to mode 1 under the table of
-       ``eco_mode_clear``, then two mode changes that break the rule on
-       purpose, which the testbench's assertion must flag, and none other
+       ``eco_mode_clear``, with CONFIG read back before ENABLE, a write of the
+       same mode with the tuples enabled under traffic, which the testbench's
+       assertion must not flag, then two mode changes that break the rule on
+       purpose, which it must flag, and none other
    * - ``eco_bloom_bits``
      - release 1.1, mode 1: distinct zero-key Bloom bits, a zero key against
        each two of its three bits, and a VRF-only tuple without a VRF 0 rule
        whose zero-key word is contested
    * - ``eco_registers``
-     - release 1.1: STATUS revision, CONFIG read back, kept by the core reset
-       and cleared by the ring reset
+     - release 1.1: STATUS revision, CONFIG read back, a CONFIG write one idle
+       word after a STAGE write, CONFIG kept by a ring reset and cleared by
+       the core reset and by both resets
    * - ``eco_directed``
      - release 1.1: ``eco_registers``, ``eco_zero_keys``, ``eco_mode_rule``
-       and ``eco_bloom_bits`` in one run, each on slices of its own
+       and ``eco_bloom_bits`` in one run. ``eco_registers`` goes first,
+       before any tuple is enabled, because its resets act on every slice.
+       The others each take slices of their own.
 
 The sign-off command runs the first twelve, which is as many as it takes, and
 ``make bench-collision`` runs the collision runs.
@@ -1159,13 +1188,17 @@ The sign-off command runs the first twelve, which is as many as it takes, and
 Release 1.1 is checked on copies of the sources patched by ``make eco-src``.
 ``+hash_mode=1`` sets mode 1 in every slice before a run starts. The sign-off
 configurations of release 1.1 run the twelve runs of release 1.0 with
-``workload``, ``spacing``, ``overflow``, ``table_load`` and ``tuple_mask`` in
-mode 1. The runs with ring resets stay in mode 0, because a ring reset clears
-the mode, and ``full_table`` keeps the mode 0 run of release 1.0. For
-``cls_slice``, ``eco_directed`` takes the place of ``reset_snapshot``, whose
-counter snapshot lies in the top.
-``make bench-eco`` runs every ``eco_*`` run and four release 1.0 runs in mode
-1 with other seeds, ``make bench-eco-signoff``
+``workload``, ``spacing``, ``overflow``, ``table_load``, ``tuple_mask`` and
+``reset_traffic`` in mode 1. In ``reset_traffic`` the ring resets under
+traffic keep the mode, and after each core reset the testbench finds CONFIG
+at 0, writes it, reads it back and writes ENABLE, without rewriting the
+tables. The other runs with resets stay in mode 0, and ``full_table`` keeps
+the mode 0 run of release 1.0. For ``cls_slice``, ``eco_directed`` takes the
+place of ``reset_snapshot``, whose counter snapshot lies in the top.
+``make bench-eco`` runs every ``eco_*`` run and five release 1.0 runs in mode
+1 with other seeds (``eco_ring_reset`` is ``reset_traffic``), and
+``make eco-ring-reset-case`` requires ``eco_ring_reset`` to fail on RTL in
+which the ring reset clears the mode. ``make bench-eco-signoff``
 the twelve runs of release 1.0 on release 1.1, and ``make bench-collision-eco``
 the collision runs in mode 1. ``make eco-mode-clear-compare`` runs the
 testbench on both releases in mode 0 and requires equal digests of every

@@ -72,3 +72,11 @@ diff -ru a/model/cls_model_pkg.sv b/model/cls_model_pkg.sv
            word = bloom_words[s][t][value[BIT_A_LSB-1:BLOOM_ROW_LSB]];
            if ((word[value[BIT_A_LSB +: 6]] & word[value[BIT_B_LSB +: 6]] & word[value[BIT_C_LSB +: 6]]) !== 1'b1)
              continue;
+@@ -680,6 +695,7 @@
+       pending.delete();
+       for (int s = 0; s < SLICES; s++) begin
+         enables[s] = '0;
++        hash_modes[s] = 1'b0;
+         schedulers[s] = new(s);
+       end
+       hits = 0;

@@ -82,14 +82,16 @@ diff -ru a/rtl/cls_slice_ctrl.sv b/rtl/cls_slice_ctrl.sv
      for (int word = 0; word < STAGE_WORDS; word++) begin
        read_data = read_data | ({16{address == STAGE_ADDRESS + 16'(word)}} & stage[word]);
      end
-@@ -117,6 +123,16 @@
+@@ -117,6 +123,18 @@
      end
    end
  
 +  // Hash mode, static in the core like the masks. Software changes it only
-+  // while every tuple of the slice is disabled and drained.
++  // while every tuple of the slice is disabled and drained. The core reset
++  // clears it with the enables, and a ring reset alone keeps it, so that
++  // lookups go on in their mode through a ring reset.
 +  always_ff @(posedge ring_clk) begin
-+    if (!ring_rst_n) begin
++    if (!core_rst_ring_n) begin
 +      hash_mode <= 1'b0;
 +    end else if (write_enable && address == CONFIG_ADDRESS) begin
 +      hash_mode <= write_data[0];

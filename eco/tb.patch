@@ -60,30 +60,55 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
        where.bloom_row = int'(h[BIT_A_LSB-1:BLOOM_ROW_LSB]);
        where.bit_a = int'(h[BIT_A_LSB +: 6]);
        where.bit_b = int'(h[BIT_B_LSB +: 6]);
-@@ -1118,6 +1126,41 @@
+@@ -1118,6 +1126,66 @@
        alt.set_mask(slice, tuple, mask);
      endfunction
  
-+    // The hash mode may change only while every tuple of the slice is disabled
-+    // and drained. A test that breaks the rule on purpose arms mode_rule_armed,
-+    // and the changes it flags are listed instead of failing the run.
++    // The hash mode may change its value only while every tuple of the slice
++    // is disabled and drained, or while the core reset holds the enables clear.
++    // A write of the value it has is always allowed. A test that breaks the
++    // rule on purpose arms mode_rule_armed, and the changes it flags are
++    // listed instead of failing the run.
 +    bit mode_rule_armed = 1'b0;
 +    int mode_rule_flagged [$];
 +
-+    function void queue_hash_mode(int slice, bit mode, logic [14:0] spare = '0);
-+      bit quiet;
-+      quiet = enable_now[slice] === '0;
++    function bit hash_mode_may_change(int slice);
++      if (core_in_reset)
++        return 1'b1;
++      if (enable_now[slice] !== '0)
++        return 1'b0;
 +      for (int t = 0; t < TUPLES; t++)
 +        if (vif.cyc < drained_from[slice][t] + 20)
-+          quiet = 1'b0;
-+      assert (quiet || mode == hash_mode_now[slice])
-+        else hash_mode_broken(slice, $sformatf("bench: hash mode of slice %0d changed while a tuple is enabled or not drained (cycle %0d, enables %b)",
-+                                               slice, vif.cyc, enable_now[slice]));
-+      void'(queue_write(slice + 1, CONFIG, {spare, mode}));
++          return 1'b0;
++      return 1'b1;
++    endfunction
++
++    function void set_hash_mode_now(int slice, bit mode, string cause);
++      assert (mode == hash_mode_now[slice] || hash_mode_may_change(slice))
++        else hash_mode_broken(slice, $sformatf("bench: %s changed the hash mode of slice %0d while a tuple is enabled or not drained (cycle %0d, enables %b)",
++                                               cause, slice, vif.cyc, enable_now[slice]));
 +      hash_mode_now[slice] = mode;
 +      m.set_hash_mode(slice, mode);
 +      alt.set_hash_mode(slice, mode);
 +    endfunction
++
++    function void queue_hash_mode(int slice, bit mode, logic [14:0] spare = '0);
++      set_hash_mode_now(slice, mode, "a CONFIG write");
++      void'(queue_write(slice + 1, CONFIG, {spare, mode}));
++    endfunction
++
++    task wait_drained(input int slice);
++      while (!hash_mode_may_change(slice))
++        @(posedge vif.core_clk);
++    endtask
++
++    // CONFIG read back before the tuples are enabled again
++    task confirm_hash_mode(input int slice);
++      logic [15:0] value;
++      ring_read(slice + 1, CONFIG, value);
++      if (value !== {15'b0, hash_mode_now[slice]})
++        fail($sformatf("slice %0d CONFIG reads %h before ENABLE, mode %0d written", slice, value, hash_mode_now[slice]));
++    endtask
 +
 +    function void hash_mode_broken(int slice, string message);
 +      if (mode_rule_armed)
@@ -102,21 +127,18 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
      // quiet enable write: no lookup is in flight
      task set_enables(input int slice, input logic [TUPLES-1:0] enables);
        table_op_t op;
-@@ -1443,6 +1486,13 @@
-     function void ring_reset_begins(longint t);
-       longint a;
-       a = ring_edge_before(t);
-+      for (int s = 0; s < SLICES; s++) begin
-+        if (hash_mode_now[s] && enable_now[s] !== '0)
-+          hash_mode_broken(s, $sformatf("bench: a ring reset clears the hash mode of slice %0d while tuples %b are enabled", s, enable_now[s]));
-+        hash_mode_now[s] = 1'b0;
-+        m.set_hash_mode(s, 1'b0);
-+        alt.set_hash_mode(s, 1'b0);
-+      end
-       ring_quiet_from = a + 5;
-       ring_quiet_until = NEVER;
-       reset_ring_engine();
-@@ -1545,8 +1595,11 @@
+@@ -1421,6 +1489,10 @@
+       for (int s = 0; s < SLICES; s++)
+         enable_now[s] = '0;
+       core_in_reset = 1'b1;
++
++      // the ring view of the core reset clears CONFIG after the enables
++      for (int s = 0; s < SLICES; s++)
++        set_hash_mode_now(s, 1'b0, "the core reset");
+       core_refusal_first = ring_edge_before(t) + 2;
+       core_refusal_last = NEVER;
+       counters_follow_model = 1'b1;
+@@ -1545,8 +1617,11 @@
  
      function bit expected_register(int node, logic [15:0] address, output logic [15:0] value);
        value = 16'h0;
@@ -129,7 +151,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
        if (node == 0) begin
          if (address >= ACTION_STAGE && address < ACTION_STAGE + 3) begin
            value = stage_value[0][address - ACTION_STAGE];
-@@ -1566,6 +1619,10 @@
+@@ -1566,6 +1641,10 @@
          value = enable_value[node];
          return enable_known[node];
        end
@@ -140,7 +162,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
        if (address >= STAGE && address < STAGE + 8) begin
          value = stage_value[node][address - STAGE];
          return stage_known[node][address - STAGE];
-@@ -1598,6 +1655,7 @@
+@@ -1598,6 +1677,7 @@
            end
          end else begin
            list.push_back(ENABLE);
@@ -148,7 +170,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
            for (int i = 0; i < 8; i++)
              list.push_back(STAGE + 16'(i));
            for (int t = 0; t < TUPLES; t++)
-@@ -1745,6 +1803,7 @@
+@@ -1745,6 +1825,7 @@
          $display("FIGURE latency_cycles %0d", latency_max);
          $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
        end
@@ -156,7 +178,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
      endtask
  
      // tests
-@@ -2477,6 +2536,8 @@
+@@ -2477,6 +2558,8 @@
          for (int t = 0; t < TUPLES; t++)
            queue_mask(s, t, {$urandom, $urandom, $urandom, 16'($urandom)});
        for (int s = 0; s < SLICES; s++)
@@ -165,7 +187,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
          queue_table_write(enable_op(s, 8'b0));
        ring_flush();
        wait_all_idle();
-@@ -2490,7 +2551,7 @@
+@@ -2490,7 +2573,7 @@
        unknown_top.push_back(16'h0100);
        unknown_top.push_back(16'h1234);
        unknown_top.push_back(16'hFFFF);
@@ -174,7 +196,36 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
        unknown_slice.push_back(16'h0018);
        unknown_slice.push_back(16'h0022);
        unknown_slice.push_back(16'h0030);
-@@ -2905,6 +2966,7 @@
+@@ -2775,6 +2858,20 @@
+ 
+     // resets in mid-traffic and the first access after each
+ 
++    // After a core reset in mode 1, software writes CONFIG again and reads it
++    // back before ENABLE. The tables are kept.
++    task restore_hash_modes();
++      if (!start_hash_mode)
++        return;
++      for (int s = 0; s < SLICES; s++) begin
++        wait_drained(s);
++        queue_hash_mode(s, 1'b1);
++      end
++      ring_flush();
++      for (int s = 0; s < SLICES; s++)
++        confirm_hash_mode(s);
++    endtask
++
+     task small_setup(int rules);
+       for (int s = 0; s < SLICES; s++) begin
+         plan_tuple(s, 0, mask_pattern(0));
+@@ -2885,6 +2982,7 @@
+         after_reset();
+         drain();
+         check_registers();
++        restore_hash_modes();
+         enable_planned();
+       end
+ 
+@@ -2905,6 +3003,7 @@
            fail($sformatf("%0d replies to %0d STATUS reads during a core reset", ring_runs.size(), NODES));
          for (int n = 0; n < NODES && ring_runs.size() > 0; n++) begin
            run = ring_runs.pop_front();
@@ -182,7 +233,15 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
            if (run.length != 3 || run.words[0] !== 16'h4000 || run.words[1] !== STATUS || run.words[2] !== in_reset)
              fail($sformatf("STATUS of node %0d read during a core reset came back %h %h %h, expected 4000 0000 %h",
                             n, run.words[0], run.words[1], run.words[2], in_reset));
-@@ -2930,7 +2992,7 @@
+@@ -2912,6 +3011,7 @@
+         ring_runs.delete();
+         after_reset();
+         check_registers();
++        restore_hash_modes();
+         enable_planned();
+       end
+ 
+@@ -2930,10 +3030,12 @@
          purge_runs(ring_release_edge);
          wait_ring_edge(at + NODES + 4);
          take_run(10, run, got);
@@ -191,7 +250,12 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
            fail($sformatf("STATUS read at ring edge 6 after both resets came back %h %h", run.words[0], run.words[2]));
          after_reset();
          drain();
-@@ -3622,9 +3684,11 @@
++        check_registers();
++        restore_hash_modes();
+         enable_planned();
+       end
+       start_traffic();
+@@ -3622,9 +3724,11 @@
  
      // one hash field of one tuple must take a value
      function void want_field(int slice, int tuple, int lsb, int width, int value);
@@ -204,7 +268,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
        end
      endfunction
  
-@@ -4259,7 +4323,7 @@
+@@ -4259,7 +4363,7 @@
          plan.bank[ahead[i]] = bank;
          plan.kind[ahead[i]] = HOT;
        end
@@ -213,7 +277,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
      endfunction
  
      // One word of a bank placed by the placement rule from a stored claimant and
-@@ -4582,7 +4646,7 @@
+@@ -4582,7 +4686,7 @@
      endfunction
  
      function int soft_location(int number);
@@ -222,7 +286,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
      endfunction
  
      function logic [11:0] soft_index(int number);
-@@ -4745,7 +4809,7 @@
+@@ -4745,7 +4849,7 @@
        for (int attempt = 0; attempt < 8; attempt++) begin
          want_field(slice, tuple, BANK_LSB, 2, where / BANK_ROWS);
          want_field(slice, tuple, BANK_ROW_LSB, 8, where % BANK_ROWS);
@@ -231,7 +295,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
            return 1'b1;
        end
        fail($sformatf("bench: no key of slice %0d tuple %0d lands on location %0d", slice, tuple, where));
-@@ -4861,7 +4925,7 @@
+@@ -4861,7 +4965,7 @@
          x[s] = soft_add(s, 1, random_key(), 300 + s);
          do
            void'(key_at(s, 2, soft_location(x[s]), other));
@@ -240,7 +304,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
          y[s] = soft_add(s, 2, other, 1800 + s);
          l[s] = soft_add(s, 4, other, 10 + s);
        end
-@@ -5084,7 +5148,7 @@
+@@ -5084,7 +5188,7 @@
          want_field(slice, tuple, BANK_LSB, 2, where / BANK_ROWS);
          want_field(slice, tuple, BANK_ROW_LSB, 8, where % BANK_ROWS);
          if (solve_key(found, sharing(key, mask), mask) && (found[KEY_BITS-1:0] & mask) == (key[KEY_BITS-1:0] & mask)
@@ -249,7 +313,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
            return 1'b1;
        end
        fail($sformatf("bench: no key of slice %0d tuple %0d lands on location %0d", slice, tuple, where));
-@@ -5227,8 +5291,8 @@
+@@ -5227,8 +5331,8 @@
          void'(sharing_key_at(2, 1, where, soft_rules[s_rule].key, LOWER_MASK, key));
          first = place(2, 1, key);
          second = place(2, 1, soft_rules[s_rule].key);
@@ -260,7 +324,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
            break;
        end
        r = soft_add(2, 1, key, 300);
-@@ -5286,6 +5350,497 @@
+@@ -5286,6 +5390,570 @@
        check_counters();
      endtask
  
@@ -541,13 +605,26 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
 +      soft_place(slice);
 +      for (int t = 0; t < TUPLES; t++)
 +        expect_stored(numbers[t], 1'b1, $sformatf("zero-key rule of tuple %0d after the change-over", t));
++      confirm_hash_mode(slice);
 +      foreach (flags[k])
 +        flags[k] = 1;
 +      load_probe_keys(keys);
 +      zero_key_traffic(keys, flags, 400);
 +
-+      // the rule broken twice on purpose, then kept
++      // a write of the same mode with the tuples enabled, under traffic
 +      mode_rule_armed = 1'b1;
++      traffic_keys = keys;
++      start_traffic();
++      core_cycles(30);
++      queue_hash_mode(slice, 1'b1, 15'($urandom));
++      ring_flush();
++      core_cycles(30);
++      stop_traffic();
++      drain();
++      if (mode_rule_flagged.size() != 0)
++        fail($sformatf("a CONFIG write of the same mode with tuples enabled was flagged %0d times", mode_rule_flagged.size()));
++
++      // the rule broken twice on purpose, then kept
 +      queue_hash_mode(slice, 1'b0);
 +      ring_flush();
 +      if (mode_rule_flagged.size() != 1)
@@ -574,6 +651,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
 +      // mode 0 words, which the model follows
 +      wait_idle(slice + 1, done);
 +      check_registers();
++      confirm_hash_mode(slice);
 +      enable_planned();
 +      foreach (keys[k])
 +        probe(keys[k], 0);
@@ -697,8 +775,13 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
 +      check_counters();
 +    endtask
 +
-+    // the directed runs of release 1.1 in one, each on slices of its own
++    // The directed runs of release 1.1 in one, each on slices of its own. The
++    // resets of eco_registers act on every slice, so that run goes first,
++    // before any tuple is enabled.
 +    task test_eco_directed();
++      for (int s = 0; s < SLICES; s++)
++        if (enable_now[s] !== '0)
++          fail("bench: tuples enabled before the resets of eco_registers");
 +      test_eco_registers();
 +      test_eco_zero_keys();
 +      retire_slices();
@@ -707,8 +790,8 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
 +      test_eco_bloom_bits();
 +    endtask
 +
-+    // STATUS carries the revision, CONFIG bit 0 the hash mode, which only the
-+    // ring reset clears
++    // STATUS carries the revision, CONFIG bit 0 the hash mode, which the core
++    // reset clears and a ring reset alone keeps
 +    task test_eco_registers();
 +      logic [15:0] value;
 +      check_registers();
@@ -736,29 +819,83 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
 +        end
 +      end
 +
-+      // the core reset keeps the mode, the ring reset clears it
++      // CONFIG one idle word after a STAGE write
++      for (int s = 0; s < SLICES; s++) begin
++        ring_request_t request [2];
++        ring_run_t run;
++        bit got;
++        bit refused;
++        bit mode;
++        mode = ~hash_mode_now[s];
++        request[0].address = STAGE + 16'(s);
++        request[0].data = stage_data(s + 1, s);
++        request[1].address = CONFIG;
++        request[1].data = {15'($urandom), mode};
++        for (int i = 0; i < 2; i++) begin
++          request[i].write = 1'b1;
++          request[i].node = s + 1;
++          request[i].id = 0;
++          request[i].at = send_frame(header_of(1'b1, s + 1), request[i].address, request[i].data);
++        end
++        if (request[1].at != request[0].at + 4)
++          fail("bench: the CONFIG frame is not one idle word after the STAGE frame");
++        wait_ring_edge(request[1].at);
++        for (int i = 0; i < 2; i++) begin
++          take_run(ring_latency + 12, run, got);
++          if (!got) begin
++            fail($sformatf("no reply to the write of slice %0d address %h", s, request[i].address));
++            continue;
++          end
++          check_reply(request[i], run, refused);
++          if (refused)
++            fail($sformatf("the write of slice %0d address %h one idle word after the last was refused", s, request[i].address));
++        end
++        stage_value[s + 1][s] = request[0].data;
++        stage_known[s + 1][s] = 1'b1;
++        set_hash_mode_now(s, mode, "a CONFIG write");
++      end
++      check_registers();
++
++      // a ring reset alone keeps the mode, the core reset clears it
 +      for (int s = 0; s < SLICES; s++)
 +        queue_hash_mode(s, 1'b1);
 +      ring_flush();
-+      clear_of_edges(100);
-+      reset_pulse(1'b1, 1'b0);
-+      after_reset();
-+      check_registers();
 +      clear_of_edges(100);
 +      reset_pulse(1'b0, 1'b1);
 +      after_reset();
 +      check_registers();
 +      for (int s = 0; s < SLICES; s++) begin
 +        ring_read(s + 1, CONFIG, value);
++        if (value !== 16'h1)
++          fail($sformatf("slice %0d CONFIG reads %h after a ring reset in mode 1", s, value));
++      end
++      clear_of_edges(100);
++      reset_pulse(1'b1, 1'b0);
++      after_reset();
++      check_registers();
++      for (int s = 0; s < SLICES; s++) begin
++        ring_read(s + 1, CONFIG, value);
 +        if (value !== 16'h0)
-+          fail($sformatf("slice %0d CONFIG reads %h after the ring reset", s, value));
++          fail($sformatf("slice %0d CONFIG reads %h after the core reset", s, value));
++      end
++      for (int s = 0; s < SLICES; s++)
++        queue_hash_mode(s, 1'b1);
++      ring_flush();
++      clear_of_edges(100);
++      reset_pulse(1'b1, 1'b1);
++      after_reset();
++      check_registers();
++      for (int s = 0; s < SLICES; s++) begin
++        ring_read(s + 1, CONFIG, value);
++        if (value !== 16'h0)
++          fail($sformatf("slice %0d CONFIG reads %h after both resets", s, value));
 +      end
 +    endtask
 +
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -5304,6 +5859,13 @@
+@@ -5304,6 +5972,13 @@
          "collision_full": test_collision_full();
          "collision_replace": test_collision_replace();
          "collision_move": test_collision_move();
@@ -772,7 +909,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -5319,6 +5881,10 @@
+@@ -5319,6 +5994,10 @@
          ;
        if ($test$plusargs("verbose"))
          verbose = 1'b1;
@@ -783,7 +920,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
        void'($urandom(seed));
        core_ps = longint'($rtoi(core_period * 1000.0 + 0.5));
        ring_ps = longint'($rtoi(ring_period * 1000.0 + 0.5));
-@@ -5332,6 +5898,7 @@
+@@ -5332,6 +6011,7 @@
        for (int s = 0; s < SLICES; s++) begin
          planned[s] = '0;
          enable_now[s] = '0;
@@ -791,7 +928,7 @@ diff -ru a/tb/cls_tb.sv b/tb/cls_tb.sv
          for (int t = 0; t < TUPLES; t++) begin
            mask_table[s][t] = '0;
            mask_written[s][t] = 1'b0;
-@@ -5381,8 +5948,11 @@
+@@ -5381,8 +6061,11 @@
        reset_pulse(1'b1, 1'b1);
        ring_quiet_from = 5;
        after_reset();

@@ -9,7 +9,7 @@
      model.set_rule(slice, place / 256, place % 256, make_rule_word(rule.tuple, rule.rule_priority, rule.masked, contested));
    endfunction
  
-@@ -714,6 +714,86 @@
+@@ -714,6 +714,90 @@
      expect_result("port rule behind the catch-all", 102, hit_result(port_only, 3, 0, 39'h60, 1));
    endtask
  
@@ -91,12 +91,16 @@
 +    model.set_action(2048 + top_place, 39'h77);
 +    model.key_in(200, zero);
 +    expect_result("mode 1 all-zero key, highest of eight", 200, hit_result(zero, 2, top_place, 39'h77, 0));
++
++    model.core_reset();
++    for (int t = 0; t < TUPLES; t++)
++      expect_equal($sformatf("offset of tuple %0d after a core reset", t), longint'(model.offset(2, t)), 0);
 +  endtask
 +
    initial begin
      for (int t = 0; t < TUPLES; t++)
        for (int j = 0; j < HASH_BITS; j++)
-@@ -734,6 +814,7 @@
+@@ -734,6 +818,7 @@
      contested_word();
      placement_order();
      catch_all();

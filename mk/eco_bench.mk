@@ -29,7 +29,7 @@ eco-src: $(ECO_SRC)/patched
 # runs of the hash mode on the patched bench
 ECO_BENCH_DIR = $(ECO)/bench
 ECO_RUNS = eco_zero_keys eco_vrf_zero eco_mode_clear eco_mode_rule eco_bloom_bits eco_registers eco_directed \
-  eco_workload eco_spacing eco_overflow eco_full_table
+  eco_workload eco_spacing eco_overflow eco_full_table eco_ring_reset
 eco_zero_keys_ARGS = +test=eco_zero_keys +seed=21
 eco_vrf_zero_ARGS = +test=eco_vrf_zero +seed=22
 eco_mode_clear_ARGS = +test=eco_mode_clear +seed=23
@@ -41,6 +41,7 @@ eco_workload_ARGS = +test=workload +seed=31 +hash_mode=1
 eco_spacing_ARGS = +test=spacing +seed=32 +hash_mode=1
 eco_overflow_ARGS = +test=overflow +seed=33 +hash_mode=1
 eco_full_table_ARGS = +test=full_table +seed=34 +hash_mode=1
+eco_ring_reset_ARGS = +test=reset_traffic +seed=35 +hash_mode=1
 
 # sign-off's twelve runs, as its design file lists them
 signoff_plusargs = python3 -c 'import json; print(json.load(open("designs/cls_slice.json"))["bench"]["plusargs"]$(1))'
@@ -48,7 +49,7 @@ SIGNOFF_RUNS = $(addprefix signoff,$(shell seq $(shell $(call signoff_plusargs,.
 signoff_args = $(shell $(call signoff_plusargs,[$(patsubst signoff%,%,$(1)) - 1]))
 
 .PHONY: bench-eco bench-eco-signoff bench-collision-eco bench-collision-eco-clear eco-tests-on-1.0 eco-mode-clear-compare \
-  model-selftest-eco model-eco-case
+  model-selftest-eco model-eco-case eco-ring-reset-case
 bench-eco: $(ECO_RUNS:%=eco-run-%)
 bench-eco-signoff: $(SIGNOFF_RUNS:%=eco-run-%)
 bench-collision-eco: $(COLLISION_RUNS:%=eco-mode-run-%)
@@ -111,3 +112,16 @@ model-eco-case: $(ECO_SELFTEST_FILES)
 	$(call expect_failure,$(ECO)/selftest/no_offset/model_selftest > $(ECO)/selftest/no_offset_run.log 2>&1)
 	grep -m 3 '^FAIL' $(ECO)/selftest/no_offset_run.log | cut -c1-120
 	grep -q 'FAIL mode 1 zero hash of tuple' $(ECO)/selftest/no_offset_run.log
+
+# the ring reset clearing the mode, as in the first 1.1 RTL: resets under
+# traffic in mode 1 must fail
+ECO_RING_RESET_CASE = $(BUILD)/cases/eco_ring_reset
+cases: eco-ring-reset-case
+eco-ring-reset-case: $(ECO_BENCH_FILES)
+	mkdir -p $(ECO_RING_RESET_CASE)
+	sed 's/if (!core_rst_ring_n) begin/if (!ring_rst_n) begin/' $(ECO_SRC)/rtl/cls_slice_ctrl.sv > $(ECO_RING_RESET_CASE)/cls_slice_ctrl.sv
+	if cmp -s $(ECO_SRC)/rtl/cls_slice_ctrl.sv $(ECO_RING_RESET_CASE)/cls_slice_ctrl.sv; then echo "the case left the RTL unchanged"; exit 1; fi
+	$(call verilate,cls_tb,$(ECO_RING_RESET_CASE)/obj,$(patsubst $(ECO_SRC)/rtl/cls_slice_ctrl.sv,$(ECO_RING_RESET_CASE)/cls_slice_ctrl.sv,$(ECO_BENCH_FILES)))
+	$(call expect_failure,$(ECO_RING_RESET_CASE)/obj/cls_tb $(eco_ring_reset_ARGS) +period_ns=0.833 > $(ECO_RING_RESET_CASE)/run.log 2>&1)
+	grep -m 3 '^BENCH ERROR' $(ECO_RING_RESET_CASE)/run.log | cut -c1-200
+	grep -q '^BENCH ERROR.*\(register 0002 reads 0000, expected 0001\|MISMATCH for the key\)' $(ECO_RING_RESET_CASE)/run.log

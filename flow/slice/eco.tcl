@@ -153,6 +153,7 @@ set owned_complement [register_net "$node.owned\$_SDFFE_PP0P_"]
 set owned_write_complement [register_net "$node.owned_write\$_SDFFE_PP0P_"]
 set data_complement [register_net "$node.out_data\[0\]\$_SDFF_PP0_"]
 set reset_complement [register_net "u_ring_reset.rst_n\$_DFF_P_"]
+set core_reset_complement [register_net "u_core_reset_ring.rst_n\$_DFF_P_"]
 set valid_buffer [[$block findBTerm ring_in_valid] getNet]
 set ring_valid ""
 foreach iterm [$valid_buffer getITerms] {
@@ -197,16 +198,18 @@ gate AND3x1_ASAP7_75t_L eco_write_enable [list A $write_high B $write_low C [lin
 set config_write [new_net eco_config_write]
 gate AND2x2_ASAP7_75t_L eco_config_write [list A $write_enable B $config_address] $config_write $anchor
 
-# hash mode register, cleared by the ring reset
+# Hash mode register, cleared by the ring's view of the core reset. A write
+# can end after that view asserted, so the clear also covers the write.
 set mode_complement [new_net eco_hash_mode_complement]
-set mode_hold [new_net eco_hash_mode_hold]
-gate NOR2x1_ASAP7_75t_L eco_hash_mode_hold [list A $reset_complement B $mode_complement] $mode_hold $anchor
+set mode [new_net eco_hash_mode]
 set write_bit [new_net eco_write_bit]
 gate INVx1_ASAP7_75t_L eco_write_bit [list A $data_complement] $write_bit $anchor
 set keep [new_net eco_config_keep]
 gate INVx1_ASAP7_75t_L eco_config_keep [list A $config_write] $keep $anchor
+set mode_select [new_net eco_hash_mode_select]
+gate AOI22x1_ASAP7_75t_L eco_hash_mode_select [list A1 $config_write A2 $write_bit B1 $keep B2 $mode] $mode_select $anchor
 set mode_next [new_net eco_hash_mode_next]
-gate AO22x1_ASAP7_75t_L eco_hash_mode_next [list A1 $config_write A2 $write_bit B1 $keep B2 $mode_hold] $mode_next $anchor
+gate NOR2x1_ASAP7_75t_L eco_hash_mode_next [list A $mode_select B $core_reset_complement] $mode_next $anchor
 set mode_name "u_ctrl.hash_mode\$_SDFFE_PP0P_"
 set mode_register [gate DFFHQNx1_ASAP7_75t_L $mode_name [list D $mode_next] $mode_complement $anchor]
 set ring_leaf [[$anchor findITerm CLK] getNet]
@@ -221,7 +224,6 @@ gate NOR3x1_ASAP7_75t_L eco_read_low [list A $armed_complement B [lindex $positi
 set read_word [new_net eco_read_word]
 gate AND2x2_ASAP7_75t_L eco_read_word [list A $read_high B $read_low] $read_word $anchor
 
-set mode [new_net eco_hash_mode]
 gate INVx3_ASAP7_75t_L eco_hash_mode [list A $mode_complement] $mode $mode_register
 set mode_read [new_net eco_mode_read]
 gate AND3x1_ASAP7_75t_L eco_mode_read [list A $read_word B $config_address C $mode] $mode_read $anchor
