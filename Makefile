@@ -332,7 +332,8 @@ stream = klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.ly
   -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd gds="$(CELL_GDS) $(5)" -rd empty="fakeram*" \
   -rd source=$(1) -rd out=$(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 picture = klayout -zz -r flow/image.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-  -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd source=$(1) -rd out=$(3) -rd width=600 > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+  -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd source=$(1) -rd out=$(3) -rd width=600 $(if $(5),-rd marked=$(5)) \
+  > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 include mk/handoff.mk
 include mk/checks.mk

@@ -60,6 +60,14 @@ $(ECO_SLICE)/cls_slice_%.lib: $(ECO_SLICE)/abstract.stamp
 	  $(call layout,flow/slice/abstract.tcl,$(ECO_SLICE)/logs/abstract_$*.log))
 $(ECO_SLICE)/cls_slice.lef: $(ECO_SLICE)/cls_slice_SS.lib
 
+# picture of the 1.1 slice, the ECO's cells in red
+.PHONY: image-slice-eco
+image-slice-eco: doc/images/cls_slice_eco.png
+$(ECO_SLICE)/image.stamp: $(ECO_SLICE)/6_final.odb flow/image.py FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+doc/images/cls_slice_eco.png: $(ECO_SLICE)/image.stamp
+	$(call picture,$(ECO_SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(ECO_SLICE)/logs/image.log,$(ECO_SLICE)/reports/eco_cells.txt)
+
 # top: the 1.0 layout, copied
 $(ECO_TOP)/layout.stamp: $(ECO_TOP_LAYOUT:%=$(TOP)/%) FORCE
 	$(call stamp,$(TOP))

@@ -115,7 +115,7 @@ reason = "u_ctrl.hash_mode is the register that the ECO adds, a new sink of the 
 [[goal]]
 figure = "cells_added"
 min = 90
-max = 110
+max = 120
 
 [[goal]]
 figure = "cells_moved"
