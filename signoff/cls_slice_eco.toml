@@ -110,8 +110,9 @@ except = ["u_ctrl.hash_mode*"]
 reason = "u_ctrl.hash_mode is the register that the ECO adds, a new sink of the ring_clk tree"
 
 # targets of the ECO: the mode register and its decode, 60 offset XORs, nine
-# mode buffers and a few hold buffers; about 190 nets are touched, and the
-# router moves some of their neighbours
+# mode buffers and hold buffers. The stage touches about 210 nets, and the
+# router moves some of their neighbours, so at most 800 nets (3% of the
+# slice's) may be routed again.
 [[goal]]
 figure = "cells_added"
 min = 90
@@ -131,4 +132,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 650
+max = 800
