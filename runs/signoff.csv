@@ -16,6 +16,23 @@ cls_slice,setup_slack_ns,0.061204
 cls_slice,synth_cells,20936
 cls_slice,timed_endpoints,19082
 cls_slice,wire_length_um,371880
+cls_slice_eco,bench_cycles_per_lookup,2
+cls_slice_eco,bench_latency_cycles,17
+cls_slice_eco,bench_latency_spread_cycles,0
+cls_slice_eco,bench_write_completion_cycles,125
+cls_slice_eco,cell_area_um2,4304.54
+cls_slice_eco,core_area_um2,23699.4
+cls_slice_eco,die_area_um2,23699.4
+cls_slice_eco,excepted_endpoints,7064
+cls_slice_eco,exceptions,14
+cls_slice_eco,hold_slack_ns,0.010799
+cls_slice_eco,max_delays_ns,0.833
+cls_slice_eco,period_ns,0.833
+cls_slice_eco,power_mw,40.8541
+cls_slice_eco,setup_slack_ns,0.060777
+cls_slice_eco,synth_cells,20987
+cls_slice_eco,timed_endpoints,19084
+cls_slice_eco,wire_length_um,372881
 cls_top,bench_cycles_per_lookup,2
 cls_top,bench_latency_cycles,17
 cls_top,bench_latency_spread_cycles,0
@@ -33,3 +50,20 @@ cls_top,setup_slack_ns,0.073072
 cls_top,synth_cells,2816
 cls_top,timed_endpoints,5556
 cls_top,wire_length_um,122949
+cls_top_eco,bench_cycles_per_lookup,2
+cls_top_eco,bench_latency_cycles,17
+cls_top_eco,bench_latency_spread_cycles,0
+cls_top_eco,bench_write_completion_cycles,125
+cls_top_eco,cell_area_um2,691.063
+cls_top_eco,core_area_um2,124615
+cls_top_eco,die_area_um2,124615
+cls_top_eco,excepted_endpoints,936
+cls_top_eco,exceptions,14
+cls_top_eco,hold_slack_ns,0.010149
+cls_top_eco,max_delays_ns,0.833
+cls_top_eco,period_ns,0.833
+cls_top_eco,power_mw,176.612
+cls_top_eco,setup_slack_ns,0.072699
+cls_top_eco,synth_cells,2816
+cls_top_eco,timed_endpoints,5556
+cls_top_eco,wire_length_um,122949
