@@ -261,3 +261,58 @@ fed from a grid of 50 bumps, 50 um apart in both directions, each on an M8
 strap of its own rail, with one feed point on the M9 strap under each bump.
 The points are listed in the top's sign-off configuration. The static drop
 budget is 2.2% of the supply in the top and 0.8% in a slice, 3% in all.
+
+Release 1.1
+===========
+
+Release 1.1 adds the hash mode of the Irwell-CLS specification (CONFIG bit 0
+of each slice). It was made as a functional ECO on the routed slice of
+release 1.0, so the slice's outline, pins, pin order, abstract and clock tree
+are those of 1.0, and no 1.0 cell moved. The top's own layout is that of 1.0
+as well.
+
+For the chip's owner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - view
+     - release 1.1 against 1.0
+   * - ``cls_top.gds``, ``cls_slice.gds``
+     - new: the slice has 108 more cells and 669 rerouted
+       nets, and the top's GDS merges the new slice
+   * - ``cls_slice_{SS,TT,FF}.lib``, ``cls_top_{SS,TT,FF}.lib``
+     - new, written from the 1.1 layouts; the arcs and pins are those of
+       1.0
+   * - ``cls_slice.v``, ``cls_slice.spef``
+     - new; ``cls_top.v`` and ``cls_top.spef`` are those of 1.0
+   * - ``cls_top.lef``, ``cls_slice.lef``, pin plan
+     - unchanged; ``make handoff`` checks that they equal 1.0's
+   * - constraints and port budgets
+     - unchanged
+
+The flat slack of the 1.1 die is +55.9 ps of setup at SS and +10.2 ps of
+hold at FF (1.0: +56.1 and +10.2 ps). Through the top's key pins it is
++93.1 ps of setup and through its result pins +75.6 ps (1.0: +91.6 and
++80.8 ps), from the flat boundary excerpts of run r09. The clock arrival at
+the top's registers and the power feed are those of 1.0.
+
+For software:
+
+- STATUS bits 15:12 read 1 (0 in release 1.0). Software tests busy and the
+  core reset by STATUS bits 0 and 1, never by the whole word.
+- CONFIG (address 0x0002) bit 0 selects the hash mode. It reads 0 after a
+  core reset or power-up, which is the 1.0 hash, and a ring reset keeps it.
+  Software written for 1.0 therefore runs unchanged in mode 0, as long as
+  it writes no address that 1.0 did not define.
+- The change-over to mode 1 disables every tuple of the slice, writes CONFIG,
+  reads it back, rewrites every Bloom word of every tuple and every rule word
+  whose place or flag changes, with its action, and then enables the tuples.
+  While the tuples are disabled the slice's rules give no match and no
+  overflow. After a core reset, CONFIG and then ENABLE are written again.
+- In mode 1 the zero masked keys of the eight tuples of a slice fall on
+  eight different words, so tuples with a catch-all or a VRF-only rule for
+  VRF 0 no longer need slices of their own. The placement rule, the
+  contested flag and the shares of random and structured tables are those
+  of mode 0, within the figures of the specification.

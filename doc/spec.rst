@@ -756,13 +756,22 @@ slices in order. Flops are swapped to scan flops after the floorplan and the
 chains are stitched by location after global placement. Shift runs at 10 ns on
 both clocks, with 3.0 ns of input and output delay on the timed ports.
 
+The hash mode register of release 1.1 is on no chain. It was added by an ECO
+to the routed slice, where a place on a chain would change the length of
+chain 3 and the order of the 1.0 links, which the top's chains and the scan
+shift check take from 1.0. The chains of 1.1 are therefore those of 1.0. The
+register is written and read through the ring, so its own faults and those
+of the offset XORs' mode inputs are covered by functional test only.
+
 Frozen outlines
 ===============
 
 The RTL is frozen at commit fdecccb, and with it the outlines below. A later
 change to the RTL needs a reason from a report, a review or a failing test.
 The contested flag (section Rule collisions) is such a change, made for case 1
-of the second review, and it kept the outlines. The sign-off configurations
+of the second review, and it kept the outlines. The hash mode of release 1.1
+is made as an ECO on the routed 1.0 slice, with the RTL change as a patch, so
+the frozen RTL and the outlines stay as they are. The sign-off configurations
 hold each outline as a goal on the die area (23,690 to 23,710 um2 for the
 slice, 124,600 to 124,630 um2 for the top).
 

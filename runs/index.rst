@@ -25,3 +25,4 @@ Records
    r06_contested_flag
    r07_clock_tree
    r08_release
+   r09_eco_hash_mode

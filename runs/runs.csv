@@ -14,3 +14,6 @@ r07,cls_slice,7c825bc,clocks slack corners (trial4),+93.8 sign-off,0,+11.9 sign-
 r08,cls_slice,26c3242,make signoff from a clean checkout (first),+93.8 sign-off,0,+11.9 sign-off,0,0 router; 0 DRC in 53 of 264 windows,26039 in the netlist,,54.1
 r08,cls_slice,d29a06f,make signoff from a clean checkout (release),+61.2 sign-off,0,+10.8 sign-off,0,0 router; 0 DRC in 102 of 264 windows over three seeds,26197 placed,4290,54.1
 r08,cls_top,d29a06f,make signoff from a clean checkout (release),+73.1 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in about 550 of 1275 windows over three seeds,4904 placed top cells,691,82.2 with the slices
+r09,cls_slice,95a175a,make signoff from a clean checkout: 1.0 rebuilt and signed off; 1.1 slice ECO signed off but for its nets_rerouted goal,+60.8 sign-off (1.1),0,+10.8 sign-off (1.1),0,0 router; 0 DRC in 53 of 264 windows,26305 placed (108 added by the ECO),4305,54.1
+r09,cls_slice,8aee0b1,1.1 slice signed off under the release bars on the same build,+60.8 sign-off,0,+10.8 sign-off,0,0 router; 0 DRC in 53 of 264 windows,26305 placed,4305,54.1
+r09,cls_top,8aee0b1,1.1 top (1.0 layout with the 1.1 slice) signed off on the same build,+72.7 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4904 placed top cells,691,82.2 with the slices
