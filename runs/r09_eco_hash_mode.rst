@@ -17,8 +17,15 @@ slice's nets) from commit 8aee0b1, which changes no input of any build
 stage. On the same build, at 8aee0b1, the 1.1 slice was then signed off
 under the release bars, the 1.1 top signed off with ``--record``, the
 project's checks run on the 1.1 layouts (``make checks-eco``), and the 1.1
-top signed off under the release bars. A ``make signoff`` from an empty
-build at 8aee0b1 is not part of this record.
+top signed off under the release bars.
+
+A second clean checkout, of commit 1c81278 (the bound of 800 and the
+recorded rows of 1.1), with an empty build folder and 8 threads, then ran
+``make signoff SIGNOFF_FLAGS=--release`` in 97 minutes: all four
+configurations gave SIGNOFF PASS under the release bars (cls_slice 29
+checks, cls_top 30, cls_slice_eco 30, cls_top_eco 31), ``make checks`` and
+``make checks-eco`` passed 14 of 14 each, and the 1.1 slice's DEF and every
+figure below came out the same as in the first build.
 
 Where the offset goes
 ---------------------

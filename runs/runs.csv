@@ -17,3 +17,5 @@ r08,cls_top,d29a06f,make signoff from a clean checkout (release),+73.1 sign-off,
 r09,cls_slice,95a175a,make signoff from a clean checkout: 1.0 rebuilt and signed off; 1.1 slice ECO signed off but for its nets_rerouted goal,+60.8 sign-off (1.1),0,+10.8 sign-off (1.1),0,0 router; 0 DRC in 53 of 264 windows,26305 placed (108 added by the ECO),4305,54.1
 r09,cls_slice,8aee0b1,1.1 slice signed off under the release bars on the same build,+60.8 sign-off,0,+10.8 sign-off,0,0 router; 0 DRC in 53 of 264 windows,26305 placed,4305,54.1
 r09,cls_top,8aee0b1,1.1 top (1.0 layout with the 1.1 slice) signed off on the same build,+72.7 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4904 placed top cells,691,82.2 with the slices
+r09,cls_slice,1c81278,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 1.0 and 1.1 all PASS,+60.8 sign-off (1.1),0,+10.8 sign-off (1.1),0,0 router; 0 DRC in 53 of 264 windows,26305 placed,4305,54.1
+r09,cls_top,1c81278,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 1.0 and 1.1 all PASS,+72.7 sign-off (1.1),0,+10.1 sign-off (1.1),0,0 router; 0 DRC in 255 of 1275 windows,4904 placed top cells,691,82.2 with the slices

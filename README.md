@@ -33,7 +33,9 @@ goals (669 nets routed again, at most 650), with every other check passing.
 That bound was set to 800 in commit 8aee0b1, which changes no input of any
 build stage, and on the same build the 1.1 slice was signed off under the
 release bars, the 1.1 top signed off, `make checks-eco` and `make handoff`
-run, and the 1.1 top signed off under the release bars. Release 1.0's own
+run, and the 1.1 top signed off under the release bars. One `make signoff
+SIGNOFF_FLAGS=--release` from an empty build of commit 1c81278 then passed
+all four configurations with the same figures. Release 1.0's own
 figures are in run record r08. Slack is the sign-off command's own, on the
 extracted layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, in both modes. SRAM paths use the kit's typical-only macro views with
@@ -73,10 +75,11 @@ All four configurations (cls_slice and cls_top of 1.0, cls_slice_eco and
 cls_top_eco of 1.1) give SIGNOFF PASS on one clean build, both 1.1 levels
 also under the release bars, every project check passes on the 1.1 layouts
 (14 of 14), `make handoff` builds and checks the views of both releases,
-and signoff/pending is empty. One `make signoff` from an empty build has
-not yet passed all four configurations at one commit, since the run at
-95a175a stopped at the goal above. Later commits change documents and
-runs/signoff.csv only.
+and signoff/pending is empty. A second clean checkout, of commit 1c81278,
+then passed all four configurations under the release bars in one `make
+signoff SIGNOFF_FLAGS=--release` from an empty build (97 minutes), with
+both sets of checks at 14 of 14 and the same figures. Later commits change
+documents only.
 
 Release 1.0 still builds as it was released: rtl/, model/, tb/, the
 constraints and the flow scripts are those of 1.0, `make slice top` rebuilds
