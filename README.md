@@ -68,9 +68,10 @@ those figures are estimates.
 
 ## Status
 
-Release 1.1 is the layouts of commits 95a175a and 8aee0b1, which differ in
-one goal bound only: release 1.0 with hash mode 1 (Irwell-CLS
-specification, section Hash) added as a functional ECO on its routed slice.
+Release 1.1 is the layouts of commit 1c81278, which are those of 95a175a
+and 8aee0b1 too (the commits differ in a goal bound and recorded rows):
+release 1.0 with hash mode 1 (Irwell-CLS specification, section Hash)
+added as a functional ECO on its routed slice.
 All four configurations (cls_slice and cls_top of 1.0, cls_slice_eco and
 cls_top_eco of 1.1) give SIGNOFF PASS on one clean build, both 1.1 levels
 also under the release bars, every project check passes on the 1.1 layouts
