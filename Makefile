@@ -30,6 +30,13 @@ export SC_LEF = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5
 # sources
 RTL_FILES = rtl/cls_pkg.sv $(filter-out rtl/cls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# constraints of each level, by the stem of their file names; the 1.35 GHz
+# grade sets its own (mk/grade.mk)
+SLICE_CONSTRAINTS ?= cls_slice
+TOP_CONSTRAINTS ?= cls_top
+SLICE_SDC = constraints/$(SLICE_CONSTRAINTS).func.sdc
+TOP_SDC = constraints/$(TOP_CONSTRAINTS).func.sdc
+
 # content stamps
 # A stamp holds the hash of its inputs and settings, and is rewritten only when
 # that hash changes, so a stage reruns when the content of what it reads
@@ -45,7 +52,7 @@ timed = start=$$(date +%s); $(1); echo "$(notdir $@) $$(( $$(date +%s) - start )
 SLICE = $(BUILD)/cls_slice
 SLICE_VIEWS = $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib
 SLICE_ENV = DESIGN_NAME=cls_slice RESULTS_DIR=$(SLICE) REPORTS_DIR=$(SLICE)/reports \
-  SDC_FILE=constraints/cls_slice.func.sdc \
+  SDC_FILE=$(SLICE_SDC) \
   LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)" \
   ADDITIONAL_LEFS="$(SLICE_MACROS:%=$(LEF_DIR)/%.lef)" \
   SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5
@@ -71,13 +78,13 @@ image-slice: doc/images/cls_slice.png
 abstract-slice: $(SLICE_VIEWS)
 slice: finish-slice abstract-slice
 
-$(SLICE)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_slice.func.sdc FORCE
+$(SLICE)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SLICE_SDC) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/1_synth.v: $(SLICE)/synth.stamp
 	@mkdir -p $(SLICE)/reports $(SLICE)/logs
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_SYNTH) SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" $(call synthesize,$(SLICE)/logs/1_synth.log))
 
-$(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v flow/slice/floorplan.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v flow/slice/floorplan.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/floorplan.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/floorplan.tcl,$(SLICE)/logs/2_1_floorplan.log))
@@ -92,32 +99,32 @@ $(SLICE)/scan_swap.stamp: $(SLICE)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/lib
 $(SLICE)/2_3_scan_swap.odb: $(SLICE)/scan_swap.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/scan_swap.tcl,$(SLICE)/logs/2_3_scan_swap.log))
 
-$(SLICE)/place.stamp: $(SLICE)/2_3_scan_swap.odb flow/slice/place.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/place.stamp: $(SLICE)/2_3_scan_swap.odb flow/slice/place.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/3_1_place.odb: $(SLICE)/place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/place.tcl,$(SLICE)/logs/3_1_place.log))
 
-$(SLICE)/scan_stitch.stamp: $(SLICE)/3_1_place.odb flow/slice/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/scan_stitch.stamp: $(SLICE)/3_1_place.odb flow/slice/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/3_2_scan_stitch.odb: $(SLICE)/scan_stitch.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/scan_stitch.tcl,$(SLICE)/logs/3_2_scan_stitch.log))
 
-$(SLICE)/detail_place.stamp: $(SLICE)/3_2_scan_stitch.odb flow/slice/detail_place.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/detail_place.stamp: $(SLICE)/3_2_scan_stitch.odb flow/slice/detail_place.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/3_3_detail_place.odb: $(SLICE)/detail_place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/detail_place.tcl,$(SLICE)/logs/3_3_detail_place.log))
 
-$(SLICE)/cts.stamp: $(SLICE)/3_3_detail_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/clock_channels.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/cts.stamp: $(SLICE)/3_3_detail_place.odb flow/slice/cts.tcl flow/clock_pins.tcl flow/clock_channels.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
 $(SLICE)/4_cts.odb: $(SLICE)/cts.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/cts.tcl,$(SLICE)/logs/4_cts.log))
 
-$(SLICE)/grt.stamp: $(SLICE)/4_cts.odb flow/slice/global_route.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/grt.stamp: $(SLICE)/4_cts.odb flow/slice/global_route.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
 $(SLICE)/5_1_grt.odb: $(SLICE)/grt.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/global_route.tcl,$(SLICE)/logs/5_1_grt.log))
 
-$(SLICE)/route.stamp: $(SLICE)/5_1_grt.odb flow/slice/route.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/route.stamp: $(SLICE)/5_1_grt.odb flow/slice/route.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS))
 $(SLICE)/5_2_route.odb: $(SLICE)/route.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(call layout,flow/slice/route.tcl,$(SLICE)/logs/5_2_route.log))
@@ -135,7 +142,7 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 # output. The views come from the routed slice unless ABSTRACT_SOURCE names an
 # earlier stage, so that the top can start from the placed one.
 ABSTRACT_SOURCE ?= 6_final
-$(SLICE)/abstract.stamp: $(SLICE)/$(ABSTRACT_SOURCE).odb flow/slice/abstract.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/abstract.stamp: $(SLICE)/$(ABSTRACT_SOURCE).odb flow/slice/abstract.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(ABSTRACT_SOURCE))
 $(SLICE)/cls_slice_%.lib: $(SLICE)/abstract.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$* \
@@ -164,7 +171,7 @@ clock_slew = fails=0; for corner in $(SLEW_CORNERS); do for mode in $(SLEW_MODES
 clock-slew-slice:
 	$(call missing,$(SLICE)/6_final.odb)
 	@mkdir -p $(SLICE)/logs
-	@$(call clock_slew,$(SLICE_ENV),$(SLICE_MACROS:%=$(LIB_DIR)/%.lib),cls_slice,$(SLICE)/6_final.odb,$(SLEW_PARASITICS_SLICE),$(SLICE)/logs/clock_slew)
+	@$(call clock_slew,$(SLICE_ENV),$(SLICE_MACROS:%=$(LIB_DIR)/%.lib),$(SLICE_CONSTRAINTS),$(SLICE)/6_final.odb,$(SLEW_PARASITICS_SLICE),$(SLICE)/logs/clock_slew)
 
 # picture of the routed slice
 $(SLICE)/image.stamp: $(SLICE)/6_final.odb flow/image.py FORCE
@@ -177,7 +184,7 @@ doc/images/cls_slice.png: $(SLICE)/image.stamp
 # and timing model.
 TOP = $(BUILD)/cls_top
 TOP_DIRS = DESIGN_NAME=cls_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports \
-  SDC_FILE=constraints/cls_top.func.sdc
+  SDC_FILE=$(TOP_SDC)
 TOP_ENV = $(TOP_DIRS) LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib)"
 TOP_LAYOUT_ENV = $(TOP_DIRS) \
   LIB_FILES="$(LVT_LIBS) $(SLVT_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_SS.lib" \
@@ -203,13 +210,13 @@ finish-top: $(TOP)/6_final.gds
 image-top: doc/images/cls_top.png
 top: finish-top
 
-$(TOP)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_top.func.sdc FORCE
+$(TOP)/synth.stamp: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(TOP_SDC) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/1_synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	@echo "$(notdir $@)"; $(call timed,$(TOP_ENV) SYNTH_BLACKBOXES=cls_slice RTL_FILES="$(RTL_FILES)" $(call synthesize,$(TOP)/logs/1_synth.log))
 
-$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib flow/top/floorplan.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib flow/top/floorplan.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log))
@@ -224,24 +231,24 @@ $(TOP)/scan_swap.stamp: $(TOP)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/librari
 $(TOP)/2_3_scan_swap.odb: $(TOP)/scan_swap.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/scan_swap.tcl,$(TOP)/logs/2_3_scan_swap.log))
 
-$(TOP)/place.stamp: $(TOP)/2_3_scan_swap.odb flow/top/place.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/place.stamp: $(TOP)/2_3_scan_swap.odb flow/top/place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/3_1_place.odb: $(TOP)/place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/3_1_place.log))
 
-$(TOP)/scan_stitch.stamp: $(TOP)/3_1_place.odb flow/top/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/scan_stitch.stamp: $(TOP)/3_1_place.odb flow/top/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/3_2_scan_stitch.odb: $(TOP)/scan_stitch.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/scan_stitch.tcl,$(TOP)/logs/3_2_scan_stitch.log))
 
-$(TOP)/detail_place.stamp: $(TOP)/3_2_scan_stitch.odb flow/slice/detail_place.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/detail_place.stamp: $(TOP)/3_2_scan_stitch.odb flow/slice/detail_place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/3_3_detail_place.odb: $(TOP)/detail_place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/detail_place.tcl,$(TOP)/logs/3_3_detail_place.log))
 
 # latency of the slice's own tree to its port registers, from the database
 # that its views were written from
-$(TOP)/slice_latency.stamp: $(SLICE)/$(ABSTRACT_SOURCE).odb flow/top/slice_latency.tcl flow/top/arrival.tcl flow/libraries.tcl constraints/cls_slice.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/slice_latency.stamp: $(SLICE)/$(ABSTRACT_SOURCE).odb flow/top/slice_latency.tcl flow/top/arrival.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS) $(ABSTRACT_SOURCE))
 $(TOP)/slice_latency.txt: $(TOP)/slice_latency.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) SLICE_SOURCE=$(ABSTRACT_SOURCE) LATENCY_TABLE=$@ \
@@ -250,18 +257,18 @@ $(TOP)/slice_latency.txt: $(TOP)/slice_latency.stamp
 # The tree and every stage after it read the slice's fast view too. The tree
 # clocks each slice pin early by the slice's own latency.
 $(TOP)/cts.stamp: $(TOP)/3_3_detail_place.odb $(TOP_VIEWS) $(TOP)/slice_latency.txt flow/top/cts.tcl flow/top/arrival.tcl \
-  flow/clock_pins.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk tools/clock_tree.tcl $(TOOL_HOOKS) FORCE
+  flow/clock_pins.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk tools/clock_tree.tcl $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_CORNERS))
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(TOP_CORNERS) LATENCY_TABLE=$(TOP)/slice_latency.txt \
 	  CLOCK_TREE_TCL=$(CURDIR)/tools/clock_tree.tcl $(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log))
 
-$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(TOP_VIEWS) flow/top/global_route.tcl flow/top/arrival.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb $(TOP_VIEWS) flow/top/global_route.tcl flow/top/arrival.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_CORNERS))
 $(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(TOP_CORNERS) $(call layout,flow/top/global_route.tcl,$(TOP)/logs/5_1_grt.log))
 
-$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_VIEWS) flow/top/route.tcl flow/top/arrival.tcl flow/libraries.tcl constraints/cls_top.func.sdc tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb $(TOP_VIEWS) flow/top/route.tcl flow/top/arrival.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_CORNERS))
 $(TOP)/5_2_route.odb: $(TOP)/route.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(TOP_CORNERS) $(call layout,flow/top/route.tcl,$(TOP)/logs/5_2_route.log))
@@ -317,7 +324,7 @@ SLEW_PARASITICS_TOP ?= $(SIGNOFF_DIR)/cls_top/parasitics
 clock-slew-top:
 	$(call missing,$(TOP)/6_final.odb $(SLICE)/cls_slice_SS.lib $(SLICE)/cls_slice_TT.lib $(SLICE)/cls_slice_FF.lib)
 	@mkdir -p $(TOP)/logs
-	@$(call clock_slew,$(TOP_LAYOUT_ENV),$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_$${corner}.lib,cls_top,$(TOP)/6_final.odb,$(SLEW_PARASITICS_TOP),$(TOP)/logs/clock_slew)
+	@$(call clock_slew,$(TOP_LAYOUT_ENV),$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_$${corner}.lib,$(TOP_CONSTRAINTS),$(TOP)/6_final.odb,$(SLEW_PARASITICS_TOP),$(TOP)/logs/clock_slew)
 
 # picture of the routed top
 $(TOP)/image.stamp: $(TOP)/6_final.odb flow/image.py FORCE
@@ -339,3 +346,4 @@ include mk/handoff.mk
 include mk/checks.mk
 include mk/eco_bench.mk
 include mk/eco.mk
+include mk/grade.mk

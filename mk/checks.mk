@@ -66,17 +66,19 @@ ci-signoff-slice-eco:
 	signoff run signoff/cls_slice_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_slice_eco -j $(NUM_THREADS)
 
 # constraints and taps of the placed slice and of the synthesized top
+SLICE_CONFIG ?= cls_slice
+TOP_CONFIG ?= cls_top
 early-slice:
 	$(call missing,$(SLICE)/3_3_detail_place.def)
-	signoff run signoff/cls_slice.toml --early $(SLICE)/3_3_detail_place.def --out $(SIGNOFF_DIR)/ci_slice_early -j $(NUM_THREADS)
+	signoff run signoff/$(SLICE_CONFIG).toml --early $(SLICE)/3_3_detail_place.def --out $(SIGNOFF_DIR)/ci_$(SLICE_CONFIG:cls_%=%)_early -j $(NUM_THREADS)
 early-top: synth-top
-	signoff run signoff/cls_top.toml --early $(TOP)/1_synth.v --out $(SIGNOFF_DIR)/ci_top_early -j $(NUM_THREADS)
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP)/1_synth.v --out $(SIGNOFF_DIR)/ci_$(TOP_CONFIG:cls_%=%)_early -j $(NUM_THREADS)
 
 # placed slice: endpoints, constraints, macros and supplies in each mode
 .PHONY: placed-slice-func placed-slice-shift
 placed-slice-func placed-slice-shift: placed-slice-%:
 	$(call missing,$(SLICE)/3_3_detail_place.odb)
-	$(SLICE_ENV) PLACED_DB=$(SLICE)/3_3_detail_place.odb CHECK_SDC=constraints/cls_slice.$*.sdc \
+	$(SLICE_ENV) PLACED_DB=$(SLICE)/3_3_detail_place.odb CHECK_SDC=constraints/$(SLICE_CONSTRAINTS).$*.sdc \
 	  $(call layout,scripts/check_placed.tcl,$(SLICE)/logs/check_placed_$*.log)
 	tail -n 4 $(SLICE)/logs/check_placed_$*.log
 
@@ -210,7 +212,7 @@ FLAT_INPUTS = $(TOP)/6_final.v $(SLICE)/6_final.v $(TOP)/6_final.spef $(SLICE)/6
 flat-timing-func flat-timing-shift: flat-timing-%:
 	$(call missing,$(FLAT_INPUTS))
 	@mkdir -p $(TOP)/reports $(TOP)/logs
-	TIMING_MODE=$* SDC_FILE=constraints/cls_top.$*.sdc REPORTS_DIR=$(TOP)/reports \
+	TIMING_MODE=$* SDC_FILE=constraints/$(TOP_CONSTRAINTS).$*.sdc REPORTS_DIR=$(TOP)/reports \
 	  TOP_NETLIST=$(TOP)/6_final.v SLICE_NETLIST=$(SLICE)/6_final.v \
 	  TOP_SPEF=$(TOP)/6_final.spef SLICE_SPEF=$(SLICE)/6_final.spef \
 	  SLOW_LIB_FILES="$(call corner_files,SS)" FAST_LIB_FILES="$(call corner_files,FF)" \
@@ -223,7 +225,7 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 group-slack-slice:
 	$(call missing,$(SLICE)/6_final.odb $(SLEW_PARASITICS_SLICE)/SS.spef $(SLEW_PARASITICS_SLICE)/FF.spef)
 	@mkdir -p $(SLICE)/logs
-	SDC_FILE=constraints/cls_slice.func.sdc GROUP_DB=$(SLICE)/6_final.odb GROUP_PARASITICS=$(SLEW_PARASITICS_SLICE) \
+	SDC_FILE=$(SLICE_SDC) GROUP_DB=$(SLICE)/6_final.odb GROUP_PARASITICS=$(SLEW_PARASITICS_SLICE) \
 	  SLOW_LIB_FILES="$(call corner_files,SS)" FAST_LIB_FILES="$(call corner_files,FF)" \
 	  $(call layout,scripts/group_slack.tcl,$(SLICE)/logs/group_slack.log)
 	grep -E '^(group|FAIL)' $(SLICE)/logs/group_slack.log

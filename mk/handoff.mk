@@ -100,8 +100,8 @@ flat-boundaries-func flat-boundaries-shift: flat-boundaries-%:
 	  BOUNDARY_EXCERPT=$(FLAT_EXCERPTS)/flat_boundaries_$*.txt FLAT_RUN="$(FLAT_RUN)" \
 	  $(call layout,scripts/flat_timing.tcl,$(TOP)/logs/flat_boundaries_$*.log)
 	grep -E '^(flat|boundary|FAIL)' $(TOP)/logs/flat_boundaries_$*.log
-FLAT_SDC_func ?= constraints/cls_top.func.sdc
-FLAT_SDC_shift ?= constraints/cls_top.shift.sdc
+FLAT_SDC_func ?= constraints/$(TOP_CONSTRAINTS).func.sdc
+FLAT_SDC_shift ?= constraints/$(TOP_CONSTRAINTS).shift.sdc
 
 # bad inputs of the hand-off checks
 # a pin moved off its bus pitch, a fast view with the slow corner's arcs, an

@@ -49,6 +49,11 @@ if {$mode eq "func"} {
   source scripts/group_report.tcl
 }
 
+# failing endpoints by group, where a table is asked for
+if {[info exists ::env(ENDPOINT_TABLE)]} {
+  source scripts/endpoint_groups.tcl
+}
+
 # worst path through each boundary, for the excerpt of this run
 if {[info exists ::env(BOUNDARY_EXCERPT)]} {
   source scripts/flat_boundaries.tcl

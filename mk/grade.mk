@@ -1,0 +1,69 @@
+# release 2.0, the 1.35 GHz grade
+# The function is that of 1.1, so both levels are built from the patched
+# copy in ECO_SRC, with the grade's constraints, in folders of their own. No
+# stage reads a database of 1.0 or 1.1. Each grade target runs the target of
+# the same name after "grade-" with the levels set to the grade's.
+include tools/grade.mk
+
+GRADE_SLICE = $(BUILD)/cls_slice_1350
+GRADE_TOP = $(BUILD)/cls_top_1350
+GRADE_LEVELS = SLICE=$(GRADE_SLICE) TOP=$(GRADE_TOP) RTL_FILES="$(ECO_RTL_FILES)" \
+  SLICE_CONSTRAINTS=cls_slice_1350 TOP_CONSTRAINTS=cls_top_1350 SLICE_CONFIG=cls_slice_1350 TOP_CONFIG=cls_top_1350 \
+  SIMULATION=$(BUILD)/simulation_1350 SIMULATION_PKG=$(ECO_SRC)/rtl/cls_pkg.sv \
+  SIMULATION_MODEL=$(ECO_SRC)/model/cls_model_pkg.sv SIMULATION_TB=$(ECO_SRC)/tb/cls_tb.sv \
+  IR_REPORTS="$(SIGNOFF_DIR)/cls_slice_1350/report.json $(SIGNOFF_DIR)/cls_top_1350/report.json" \
+  SLEW_PARASITICS_SLICE=$(SIGNOFF_DIR)/cls_slice_1350/parasitics SLEW_PARASITICS_TOP=$(SIGNOFF_DIR)/cls_top_1350/parasitics \
+  TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL) TOOL_HOOKS="$(GRADE_TOOL_HOOKS)"
+
+ifneq ($(abspath $(SLICE)),$(abspath $(GRADE_SLICE)))
+
+grade-%: $(ECO_SRC)/patched FORCE
+	@$(MAKE) --no-print-directory $(GRADE_LEVELS) $*
+
+endif
+
+# failing endpoints by group: ENDPOINT_STAGE of one level (its estimate, or
+# ENDPOINT_SPEF), and flat across both levels of the final layouts
+ENDPOINT_STAGE ?= 5_1_grt
+ENDPOINT_SPEF ?=
+.PHONY: endpoints-slice endpoints-top endpoints-flat
+endpoints-slice endpoints-top: endpoints-%:
+	$(call missing,$(if $(filter slice,$*),$(SLICE),$(TOP))/$(ENDPOINT_STAGE).odb)
+	@mkdir -p $(if $(filter slice,$*),$(SLICE),$(TOP))/reports
+	$(if $(filter slice,$*),$(SLICE_ENV),$(TOP_LAYOUT_ENV)) SLOW_LIB_FILES="$(call corner_files,SS) $(if $(filter top,$*),$(SLICE)/cls_slice_SS.lib)" \
+	  ENDPOINT_DB=$(if $(filter slice,$*),$(SLICE),$(TOP))/$(ENDPOINT_STAGE).odb ENDPOINT_SPEF="$(ENDPOINT_SPEF)" \
+	  ENDPOINT_TABLE=$(if $(filter slice,$*),$(SLICE),$(TOP))/reports/endpoints_$(ENDPOINT_STAGE).txt \
+	  $(call layout,scripts/level_endpoints.tcl,$(if $(filter slice,$*),$(SLICE),$(TOP))/logs/endpoints_$(ENDPOINT_STAGE).log)
+	grep -E '^(worst|endpoint)' $(if $(filter slice,$*),$(SLICE),$(TOP))/logs/endpoints_$(ENDPOINT_STAGE).log
+endpoints-flat:
+	$(call missing,$(FLAT_INPUTS))
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	TIMING_MODE=func SDC_FILE=$(TOP_SDC) REPORTS_DIR=$(TOP)/reports \
+	  TOP_NETLIST=$(TOP)/6_final.v SLICE_NETLIST=$(SLICE)/6_final.v \
+	  TOP_SPEF=$(TOP)/6_final.spef SLICE_SPEF=$(SLICE)/6_final.spef \
+	  SLOW_LIB_FILES="$(call corner_files,SS)" FAST_LIB_FILES="$(call corner_files,FF)" \
+	  ENDPOINT_TABLE=$(TOP)/reports/endpoints_flat.txt \
+	  $(call layout,scripts/flat_timing.tcl,$(TOP)/logs/endpoints_flat.log) || true
+	grep -E '^(flat|endpoint)' $(TOP)/logs/endpoints_flat.log
+
+# CI: the sources of both grade levels, and the grade slice through
+# placement with its checks, its equivalence and the early sign-off
+CI_CHECKS += signoff-slice-1350 signoff-top-1350 flow-slice-1350 placed-slice-1350-func placed-slice-1350-shift \
+  equivalence-slice-1350 early-slice-1350 early-top-1350 floorplan-slice-1350
+$(eval $(call counted_check,signoff-slice-1350,,ci-signoff-slice-1350))
+$(eval $(call counted_check,signoff-top-1350,,ci-signoff-top-1350))
+$(eval $(call counted_check,flow-slice-1350,,grade-detail-place-slice))
+$(eval $(call counted_check,placed-slice-1350-func,flow-slice-1350,grade-placed-slice-func))
+$(eval $(call counted_check,placed-slice-1350-shift,flow-slice-1350,grade-placed-slice-shift))
+$(eval $(call counted_check,equivalence-slice-1350,flow-slice-1350,grade-equivalence-slice))
+$(eval $(call counted_check,early-slice-1350,flow-slice-1350,grade-early-slice))
+$(eval $(call counted_check,early-top-1350,,grade-early-top))
+$(eval $(call counted_check,floorplan-slice-1350,flow-slice-1350,grade-floorplan-check-slice))
+
+# The grade's design files name the patched copy under build/, which is made
+# there whatever build folder CI uses.
+.PHONY: ci-signoff-slice-1350 ci-signoff-top-1350
+ci-signoff-slice-1350 ci-signoff-top-1350: ci-signoff-%-1350:
+	$(MAKE) --no-print-directory eco-src BUILD=build
+	signoff run signoff/cls_$*_1350.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_1350 -j $(NUM_THREADS)
+
