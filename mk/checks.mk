@@ -163,6 +163,7 @@ TOP_NETLISTS ?= $(TOP)/6_final.v $(SLICE)/6_final.v
 SIMULATION_PKG ?= rtl/cls_pkg.sv
 SIMULATION_MODEL ?= model/cls_model_pkg.sv
 SIMULATION_TB ?= tb/cls_tb.sv
+CORE_PERIOD_NS ?= 0.833
 SIMULATION_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
   tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv
 
@@ -182,7 +183,7 @@ latency-gate: $(SIMULATION)/cells.v
 	tclsh scripts/clock_gate_models.tcl tb/models/ICGx1_ASAP7_75t_L.sv $(SIMULATION)/gates_top.v $(TOP_NETLISTS)
 	printf '%s\n' $(SIMULATION_PKG) $< $(SIMULATION)/gates_top.v $(SIMULATION_MODELS) $(TOP_NETLISTS) \
 	  $(SIMULATION_MODEL) $(SIMULATION_TB) > $(SIMULATION)/latency.f
-	$(call simulate,$(SIMULATION)/latency.f,cls_tb,$(SIMULATION)/latency.log,+test=workload +seed=1 +period_ns=0.833)
+	$(call simulate,$(SIMULATION)/latency.f,cls_tb,$(SIMULATION)/latency.log,+test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS))
 	scripts/check_latency.sh $(SIMULATION)/latency.log 17
 scan-shift-slice: $(SIMULATION)/cells.v
 	$(call missing,$(SCAN_SLICE_NETLIST) $(SLICE)/scan_chains.txt)
@@ -303,6 +304,9 @@ slvt-case:
 	@mkdir -p $(BUILD)/cases
 	$(call expect_failure,tclsh scripts/check_slvt.tcl tests/cases/slvt/cls_slice.v tests/cases/slvt/cls_top.v > $(BUILD)/cases/slvt.log)
 	cat $(BUILD)/cases/slvt.log
+	$(call expect_failure,tclsh scripts/check_slvt.tcl tests/cases/slvt/level/cls_slice.v tests/cases/slvt/level/cls_top.v > $(BUILD)/cases/slvt_level.log)
+	cat $(BUILD)/cases/slvt_level.log
+	grep -q 'SLVT share of the top over the limit' $(BUILD)/cases/slvt_level.log
 channel-case:
 	@mkdir -p $(BUILD)/cases
 	$(call expect_failure,tclsh scripts/check_channel.tcl tests/cases/channel/cls_top.def tests/cases/channel/cls_slice.lef > $(BUILD)/cases/channel.log)
@@ -319,6 +323,7 @@ handoff-1.0: $(HANDOFF_PARTS)
 	@ls -l $(HANDOFF)
 handoff: handoff-1.0
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory handoff-1350
 
 latency-case:
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/spread.log 17)
@@ -328,7 +333,9 @@ latency-case:
 # Release 1.0 is built and signed off first, since the 1.1 slice starts from
 # its routed slice and the 1.1 top is its top. Then the ECO is built, each
 # level of 1.1 is signed off, and the project's checks run on the 1.1
-# layouts as they ran on 1.0's. One whole sign-off run at a time.
+# layouts as they ran on 1.0's. Release 2.0 is built last from the patched
+# sources, reading no database of the others, and signed off and checked
+# the same way. One whole sign-off run at a time.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
 # the figures. Without it, the record check compares against that file.
 .PHONY: signoff
@@ -344,6 +351,12 @@ signoff:
 	signoff run signoff/cls_top_eco.toml --out $(SIGNOFF_DIR)/cls_top_eco -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory group-slack-eco
+	$(MAKE) --no-print-directory grade-slice
+	$(MAKE) --no-print-directory grade-top
+	signoff run signoff/cls_slice_1350.toml --out $(SIGNOFF_DIR)/cls_slice_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cls_top_1350.toml --out $(SIGNOFF_DIR)/cls_top_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks-1350
+	$(MAKE) --no-print-directory group-slack-1350
 
 ir-case:
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)

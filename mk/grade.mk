@@ -13,12 +13,19 @@ GRADE_LEVELS = SLICE=$(GRADE_SLICE) TOP=$(GRADE_TOP) RTL_FILES="$(ECO_RTL_FILES)
   SIMULATION_MODEL=$(ECO_SRC)/model/cls_model_pkg.sv SIMULATION_TB=$(ECO_SRC)/tb/cls_tb.sv \
   IR_REPORTS="$(SIGNOFF_DIR)/cls_slice_1350/report.json $(SIGNOFF_DIR)/cls_top_1350/report.json" \
   SLEW_PARASITICS_SLICE=$(SIGNOFF_DIR)/cls_slice_1350/parasitics SLEW_PARASITICS_TOP=$(SIGNOFF_DIR)/cls_top_1350/parasitics \
-  TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL) TOOL_HOOKS="$(GRADE_TOOL_HOOKS)"
+  TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL) TOOL_HOOKS="$(GRADE_TOOL_HOOKS)" \
+  CHECKS_DIR=$(BUILD)/checks_1350 CORE_PERIOD_NS=0.740 HANDOFF=$(BUILD)/handoff_1350
 
 ifneq ($(abspath $(SLICE)),$(abspath $(GRADE_SLICE)))
 
 grade-%: $(ECO_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(GRADE_LEVELS) $*
+
+# project checks on the grade's layouts, with its sign-off runs' reports and
+# parasitics, the patched model and testbench, and the grade's clock
+.PHONY: checks-1350 group-slack-1350
+checks-1350: grade-checks
+group-slack-1350: grade-group-slack-slice
 
 endif
 
@@ -67,3 +74,27 @@ ci-signoff-slice-1350 ci-signoff-top-1350: ci-signoff-%-1350:
 	$(MAKE) --no-print-directory eco-src BUILD=build
 	signoff run signoff/cls_$*_1350.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_1350 -j $(NUM_THREADS)
 
+
+# hand-off of 2.0
+# The grade is a drop-in, so its slice and top abstracts and the pin plan
+# must equal those handed off for 1.0 before the rest is written.
+HANDOFF_1350 = $(BUILD)/handoff_1350
+.PHONY: handoff-1350
+handoff-1350:
+	$(call missing,$(HANDOFF)/cls_slice.lef $(HANDOFF)/cls_top.lef $(HANDOFF_CHECKS)/pin_plan.rst)
+	$(MAKE) --no-print-directory grade-handoff-views
+	python3 scripts/pin_plan.py $(HANDOFF_1350)/cls_top.lef $(HANDOFF_1350)/cls_slice.lef $(HANDOFF_1350)/checks/pin_plan.rst
+	$(call same_view,$(HANDOFF)/cls_slice.lef,$(HANDOFF_1350)/cls_slice.lef)
+	$(call same_view,$(HANDOFF)/cls_top.lef,$(HANDOFF_1350)/cls_top.lef)
+	$(call same_view,$(HANDOFF_CHECKS)/pin_plan.rst,$(HANDOFF_1350)/checks/pin_plan.rst)
+	@echo "cls_slice.lef, cls_top.lef and the pin plan of 2.0 equal those of 1.0"
+	$(MAKE) --no-print-directory $(addprefix grade-,$(filter-out handoff-views,$(HANDOFF_PARTS)))
+	@ls -l $(HANDOFF_1350)
+
+# picture of the routed grade slice
+.PHONY: image-slice-1350
+image-slice-1350: doc/images/cls_slice_1350.png
+$(GRADE_SLICE)/image.stamp: $(GRADE_SLICE)/6_final.odb flow/image.py FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+doc/images/cls_slice_1350.png: $(GRADE_SLICE)/image.stamp
+	$(call picture,$(GRADE_SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(GRADE_SLICE)/logs/image.log)

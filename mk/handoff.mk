@@ -37,14 +37,15 @@ handoff-views: abstract-top
 # and its parasitics, and read back in a fresh session without the arrival
 # procs, where its slack must equal the source's at every corner. OpenSTA
 # then reads it alone as well.
-HANDOFF_SDC = cls_top.func cls_top.shift cls_slice.func cls_slice.shift
+HANDOFF_SDC = $(TOP_CONSTRAINTS).func $(TOP_CONSTRAINTS).shift $(SLICE_CONSTRAINTS).func $(SLICE_CONSTRAINTS).shift
 sdc_level = $(firstword $(subst ., ,$(1)))
-sdc_results = $(if $(filter cls_top,$(1)),$(TOP),$(SLICE))
-sdc_libs = $(call corner_libs,$(2)) $(if $(filter cls_top,$(1)),$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_$(2).lib,$(SLICE_MACROS:%=$(LIB_DIR)/%.lib))
-sdc_session = DESIGN_NAME=$(1) TIMING_DB=$(call sdc_results,$(1))/6_final.odb TIMING_SPEF=$(call sdc_results,$(1))/6_final.spef \
+sdc_design = $(if $(filter $(TOP_CONSTRAINTS),$(1)),cls_top,cls_slice)
+sdc_results = $(if $(filter $(TOP_CONSTRAINTS),$(1)),$(TOP),$(SLICE))
+sdc_libs = $(call corner_libs,$(2)) $(if $(filter $(TOP_CONSTRAINTS),$(1)),$(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(SLICE)/cls_slice_$(2).lib,$(SLICE_MACROS:%=$(LIB_DIR)/%.lib))
+sdc_session = DESIGN_NAME=$(call sdc_design,$(1)) TIMING_DB=$(call sdc_results,$(1))/6_final.odb TIMING_SPEF=$(call sdc_results,$(1))/6_final.spef \
   SS_LIB_FILES="$(call sdc_libs,$(1),SS)" TT_LIB_FILES="$(call sdc_libs,$(1),TT)" FF_LIB_FILES="$(call sdc_libs,$(1),FF)" \
   SCRIPTS_DIR=$(CURDIR)/scripts
-sdc_netlists = $(if $(filter cls_top,$(1)),$(TOP)/6_final.v,$(SLICE)/6_final.v)
+sdc_netlists = $(if $(filter $(TOP_CONSTRAINTS),$(1)),$(TOP)/6_final.v,$(SLICE)/6_final.v)
 
 .PHONY: handoff-sdc $(HANDOFF_SDC:%=sdc-%)
 handoff-sdc: $(HANDOFF_SDC:%=sdc-%)
