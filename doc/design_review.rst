@@ -538,3 +538,86 @@ slot reads in every bank without a spill, the unchanged capacity figures of
 random tables, mode 0 as the 1.0 hash bit for bit, the 20-cycle drain
 before a CONFIG write, and a core reset during a change-over, and found them
 sound.
+
+Review of the 1.35 GHz grade
+============================
+
+Release 2.0 builds the function of release 1.1 again for a core clock of
+740 ps (Irwell-CLS specification, section Release 2.0: the 1.35 GHz grade).
+One reviewer, with the requirements and the plan of the grade, looked for
+cases that fail against the grade's budgets. The five cases below are rows
+22 to 26 of the plan's review of the grade, numbered here from 1 as in the
+other tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - SLVT on the hash trees. The plan gave SLVT to the hash trees, which
+       cannot take it, because a slice's hash has about 8 x 35 x 55 =
+       15,400 XORs, 64% of its cells, against the specification's 28%. It
+       also aims at the wrong paths. At 740 ps the hash register inputs
+       pass (+1 to +68 ps), the failing slice path starts at the Bloom hit
+       registers, and the top's -20 ps lies in neither group.
+     - serious
+     - SLVT is assigned by slack, from the endpoint groups of the first
+       run, and counted in each level against 28% of that level's cells.
+     - check ``slvt-share`` of ``make grade-checks`` on each 2.0 level,
+       and the first run's endpoint groups in run record r10
+   * - 2
+     - Estimate from the wrong layout. The one full rebuild with a
+       per-tuple offset (run r06) overflowed the slice's global routing,
+       and the plan's estimate of 40 ps was taken from the 1.0 placement
+       with the ECO, not from a rebuild.
+     - serious
+     - The first run is a full rebuild of the 1.1 RTL at 740 ps through
+       global routing. Its overflow and hold buffers are read before any
+       timing work, since run r07 traced the overflow of r06 to hold
+       buffers from a detouring clock tree.
+     - run record r10 (overflow, hold buffers, endpoint groups)
+   * - 3
+     - Utilization as a result. The plan treated slice utilization as an
+       outcome, where the requirements set 53%. In the fixed outline each
+       further point is about 237 um2, which is 5.4% more cell area on M1
+       to M5.
+     - serious
+     - The 2.0 slice passes the utilization check of 1.0. Speed comes
+       first from means that add no area (Vt swap, clock arrival,
+       restructuring) and from upsizing last, and the run records give the
+       area of each group of fixes.
+     - check ``utilization-slice`` of ``make grade-checks`` on the 2.0
+       slice, and run records r10 and r11
+   * - 4
+     - IR split. A split of 2.3% in the top and 0.7% in a slice left the
+       top only 0.11 points above its estimate of 2.19%, which is scaled
+       for frequency alone. Two more points of slice utilization take the
+       top to about 2.31%, and wider M8 and M9 straps would change the
+       frozen supply pins.
+     - moderate
+     - 2.4% in the top and 0.6% in a slice, with the top's drop estimated
+       from the grade's placed netlist. Where the top is over, its M8
+       straps and M8 to M9 vias are strengthened, and the M9 supply pins
+       keep their 1.0 shapes.
+     - IR drop of both 2.0 levels in their sign-off runs, and their sum
+       (check ``ir-total`` of ``make grade-checks``)
+   * - 5
+     - Scan inputs in the functional mode. No step of the plan's order of
+       fixes reached the worst flat path of run r09, from ``scan_in[1]``
+       into a hash register of a slice in ``func`` at an input delay of
+       375 ps, which fails by 25 ps at 740 ps.
+     - moderate
+     - The constraints decide the scan inputs in ``func``. The grade keeps
+       the keys' budget of 375 ps on them and meets it without an
+       exception, so no testbench assertion is needed.
+     - flat timing of 2.0 in both modes (checks ``flat-timing-func`` and
+       ``flat-timing-shift`` of ``make grade-checks``)
+
+The reviewer also checked the plan's own arithmetic (365 and 325 ps at the
+top's edges, 93 ps lost on every path, and drops of 0.52% in a slice and
+2.19% in the top) and found it sound.

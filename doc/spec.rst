@@ -1090,6 +1090,227 @@ tuples with the same mask, or over slices, since each tuple number has its own
 matrix, and to place the rules of the set that collide in the tuple where
 they do not.
 
+Release 2.0: the 1.35 GHz grade
+===============================
+
+Release 2.0 runs the core clock at 740 ps (1.35 GHz), where releases 1.0 and
+1.1 run it at 833 ps. With one lookup every two cycles it classifies 675 M
+lookups/s. Its function is that of release 1.1, the RTL with the hash mode
+patches, and both levels are built again through the full flow for the new
+period. The grade is a drop-in replacement for release 1.0. The outline,
+the ports, the pins and the pin order of ``cls_slice`` and ``cls_top``, the
+slice abstract and the top's signal pins are those of 1.0.
+
+The sign-off configurations are ``cls_slice_1350`` and ``cls_top_1350``.
+``make grade-slice`` and ``make grade-top`` build the two levels in
+``build/cls_slice_1350`` and ``build/cls_top_1350``, and any other target of
+the Makefile runs for the grade as ``grade-TARGET`` (``make grade-checks``
+runs the project's checks on the grade's layouts).
+
+Timing is signed off at the corners of release 1.0, with the same
+uncertainties, OCV and clock-path slew limit (sections Timing budgets and
+Clocking). ``ring_clk`` stays at 5.0 ns and scan shift at 10 ns in the
+``shift`` mode. The latency stays at 17 cycles for every lookup, and the
+register map is unchanged. The physical limits are also those of 1.0: at
+most 28% SLVT cells in each level, channels of at most 12 um, the routing
+layers of section Power, and a slice utilization of 53%, which the
+utilization check accepts within 1.5 points.
+
+Clock and budgets
+-----------------
+
+.. list-table:: Flop to flop at SS at 740 ps (estimate)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Cycle
+     - 740
+   * - Setup uncertainty
+     - -25
+   * - OCV at 5% on clock and data
+     - about -35
+   * - Clock to output of an LVT scan flop (SDFHx1)
+     - -70 to -90
+   * - Setup of the capturing flop
+     - -25
+   * - Left for logic and wire
+     - about 570
+
+Every path has 93 ps less than at 833 ps. After a fakeram read, at 240 ps
+with its derate, about 420 ps remain (740 - 25 - 240 - 25 - about 30 of
+OCV).
+
+SLVT is not reserved for particular logic in the grade. Synthesis and repair
+assign it by slack, starting from the failing endpoint groups of the first
+full run, and the share is counted in each level against the specification's
+limit of 28% of that level's cells. Because the slice outline and its
+utilization are fixed, speed is taken first from means that add no area (Vt
+swap, clock arrival and restructuring) and from upsizing last. Every layout
+stage runs the router's setup repair at its high effort.
+
+The parser, the packet editor and the channel to it are unchanged, so the
+top keeps its port budgets. At 740 ps they leave the top less time than
+before, as the table shows. The times left are before setup uncertainty.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - External delay
+     - Left in the top at 740 ps
+     - Left in the top at 833 ps
+   * - ``key_valid``, ``key_data`` (input)
+     - 375 ps
+     - 365 ps
+     - 458 ps
+   * - ``result_valid``, ``result_data`` (output, 10 fF)
+     - 415 ps
+     - 325 ps
+     - 418 ps
+   * - ring ports (input and output)
+     - 2.0 ns
+     - 3.0 ns
+     - 3.0 ns
+
+Slice port budgets
+------------------
+
+The slice has one set of port budgets for all four placed contexts, counted
+from the mean clock arrival at the registers on either side of the pin. Of
+the 715 ps that remain of the period after setup uncertainty, a key needs
+about 180 ps inside the slice (pin buffer, wire to S0, setup and skew) and
+about 220 ps in the top (clock to output of the spine station and up to
+110 um of buffered wire). A result needs about 270 ps inside the slice, from
+the output register to the pin, and about 130 ps in the top. Both directions
+therefore have 315 ps to spare, which are split evenly between the levels.
+The keys get an input delay of 375 ps, which leaves 340 ps inside the slice,
+and the results an output delay of 290 ps, which leaves 425 ps.
+
+In the ``func`` mode the scan inputs of chains 0 to 2 take the keys' budget
+and that of chain 3 the ring's. The ring budgets are those of 1.0. The ring
+hops pass through the top without a register, so each budget of the pair
+covers the longest hop (NE to SW, about 300 um of wire) besides both slices.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+   :widths: 32 14 18 18 18
+
+   * - Ports
+     - Clock
+     - Outside at 740 ps
+     - Inside at 740 ps
+     - Outside in 1.0
+   * - ``key_valid``, ``key_data`` (input)
+     - ``core_clk``
+     - 375 ps
+     - 340 ps
+     - 420 ps
+   * - ``result_valid``, ``result_data`` (output)
+     - ``core_clk``
+     - 290 ps
+     - 425 ps
+     - 330 ps
+   * - ``scan_in[0]`` to ``scan_in[2]`` (input, ``func``)
+     - ``core_clk``
+     - 375 ps
+     - 340 ps
+     - 420 ps
+   * - ``scan_in[3]`` (input, ``func``)
+     - ``ring_clk``
+     - 3.0 ns
+     - 1975 ps
+     - 3.0 ns
+   * - ring ports (input and output)
+     - ``ring_clk``
+     - 3.0 ns
+     - 1975 ps
+     - 3.0 ns
+
+Crossing bounds
+---------------
+
+``core_clk`` and ``ring_clk`` remain asynchronous, and the grade bounds the
+two directions of crossing separately, at both levels and in both modes.
+Into the ring domain every crossing is a two-flop synchronizer or data held
+stable behind one, so its path must settle within one core period, 740 ps.
+The raw resets keep the same bound of one core period.
+
+Into the core domain, the core reads the command word and the staging words
+that the ring domain holds for a posted write. Their bound follows from the
+write handshake (Irwell-CLS interface, section Write handshake):
+
+#. The staging words are written by earlier frames, at least three ring_clk
+   cycles before the request is raised. The command word is launched at the
+   same ring_clk edge as the request. No word that the core reads therefore
+   changes after the request is launched.
+#. The first synchronizer flop of the core catches the request at a core_clk
+   edge, called E here. The words were launched with the request or earlier,
+   so they have been on their way since before E.
+#. At E + 1 the second flop holds the request, and the core's handshake
+   raises its requested flag from that flop's output.
+#. At E + 2 the unit that executes the write takes the requested flag into
+   its grant register. No core register acts on the command or staging
+   words before this edge.
+
+The words therefore have two core periods, less the setup of the capturing
+flop and the skew of both clock trees at their registers. The bound is
+2 x 740 - 100 = 1380 ps, where the 100 ps cover up to 25 ps of setup, the
+skew of each tree and a reserve. The bound applies to every path from
+``ring_clk`` to ``core_clk``. It also holds for the masks and CONFIG, because
+these change only while the tuples that use them are disabled and drained.
+At one core period, as in release 1.0, the staging-word path of the 1.1
+layout would fail by about 32 ps at 740 ps, although the handshake gives it
+two periods.
+
+Scan inputs in the functional mode
+----------------------------------
+
+In the ``func`` mode ``scan_en`` is held at 0, so a scan input reaches only
+scan-data pins that are not selected. These paths carry no function, but the
+grade keeps a budget on them at both levels (375 ps on ``scan_in[0]`` to
+``scan_in[2]``, as for the keys) and meets it rather than excepting the
+paths. No timing exception and no testbench assertion on ``scan_en`` is
+therefore needed, and flat timing of release 2.0 in the ``func`` mode covers
+these paths. On the 1.1 layout the path from ``scan_in[1]`` into a hash
+register of a slice would fail this budget by 25 ps at 740 ps. The grade's
+placement meets it.
+
+Power and IR
+------------
+
+The requirements give the SRAM power at 1.2 GHz, so IR analysis of the grade
+scales it by 1.125. This gives 11.7 mW of macros in each slice and about
+51.8 mW in the die.
+
+.. list-table:: SRAM power for IR analysis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - 256x64
+     - 1.0 mW
+     - 1.125 mW
+   * - 256x128
+     - 1.6 mW
+     - 1.8 mW
+   * - 2048x39
+     - 2.2 mW
+     - 2.475 mW
+
+The specification's limit of 3% static IR drop per rail is split as 2.4% in
+the top and 0.6% in a slice, where releases 1.0 and 1.1 use 2.2% and 0.8%.
+Scaled by the same factor, the drops of the 1.1 layouts (1.95% in the top and
+0.46% in a slice) give estimates of 2.19% and 0.52%, and each share lies
+about 10% above its estimate. The top's drop is estimated again from the
+grade's placed netlist. Where the top exceeds its share, its M8 straps and
+the M8 to M9 vias are strengthened, and the M9 supply pins keep the shapes of
+release 1.0.
+
 Verification and sign-off
 =========================
 
