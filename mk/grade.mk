@@ -98,3 +98,16 @@ $(GRADE_SLICE)/image.stamp: $(GRADE_SLICE)/6_final.odb flow/image.py FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 doc/images/cls_slice_1350.png: $(GRADE_SLICE)/image.stamp
 	$(call picture,$(GRADE_SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(GRADE_SLICE)/logs/image.log)
+
+# more draws of the DRC deck's windows, a run of its own for each seed:
+# the grade's new layouts, and the 1.1 slice, whose ECO cells were checked
+# on the default draw alone
+DRC_SEEDS ?= 2 3
+DRC_DRAW_CONFIGS ?= cls_slice_eco cls_slice_1350 cls_top_1350
+drc_seed = $(lastword $(subst -, ,$(1)))
+.PHONY: drc-draws
+drc-draws: $(foreach config,$(DRC_DRAW_CONFIGS),$(DRC_SEEDS:%=drc-draw-$(config)-%))
+drc-draw-%:
+	signoff run signoff/$(patsubst %-$(call drc_seed,$*),%,$*).toml --only drc --seed $(call drc_seed,$*) \
+	  --out $(SIGNOFF_DIR)/drc_$(subst -,_,$*) -j $(NUM_THREADS) > $(SIGNOFF_DIR)/drc_$(subst -,_,$*).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SIGNOFF)|note: the deck|markers' $(SIGNOFF_DIR)/drc_$(subst -,_,$*).log; exit $$status
