@@ -335,24 +335,28 @@ latency-case:
 # level of 1.1 is signed off, and the project's checks run on the 1.1
 # layouts as they ran on 1.0's. Release 2.0 is built last from the patched
 # sources, reading no database of the others, and signed off and checked
-# the same way. One whole sign-off run at a time.
+# the same way. Each release's layouts and netlists must equal those that
+# runs/digests.txt records. One whole sign-off run at a time.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
 # the figures. Without it, the record check compares against that file.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory check-digests-1.0
 	signoff run signoff/cls_slice.toml --out $(SIGNOFF_DIR)/cls_slice -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/cls_top.toml --out $(SIGNOFF_DIR)/cls_top -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory group-slack-slice
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory check-digests-1.1
 	signoff run signoff/cls_slice_eco.toml --out $(SIGNOFF_DIR)/cls_slice_eco -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/cls_top_eco.toml --out $(SIGNOFF_DIR)/cls_top_eco -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory group-slack-eco
 	$(MAKE) --no-print-directory grade-slice
 	$(MAKE) --no-print-directory grade-top
+	$(MAKE) --no-print-directory check-digests-2.0
 	signoff run signoff/cls_slice_1350.toml --out $(SIGNOFF_DIR)/cls_slice_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/cls_top_1350.toml --out $(SIGNOFF_DIR)/cls_top_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks-1350

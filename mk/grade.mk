@@ -111,3 +111,29 @@ drc-draw-%:
 	signoff run signoff/$(patsubst %-$(call drc_seed,$*),%,$*).toml --only drc --seed $(call drc_seed,$*) \
 	  --out $(SIGNOFF_DIR)/drc_$(subst -,_,$*) -j $(NUM_THREADS) > $(SIGNOFF_DIR)/drc_$(subst -,_,$*).log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)|note: the deck|markers' $(SIGNOFF_DIR)/drc_$(subst -,_,$*).log; exit $$status
+
+# digests of each release's final layouts and netlists
+# runs/digests.txt records them (make digests), and make signoff compares
+# each release's rebuild with it. Paths count from the build folder.
+DIGESTS = runs/digests.txt
+DIGEST_LEVELS_1.0 = cls_slice cls_top
+DIGEST_LEVELS_1.1 = cls_slice_eco cls_top_eco
+DIGEST_LEVELS_2.0 = cls_slice_1350 cls_top_1350
+digest_files = $(foreach level,$(DIGEST_LEVELS_$(1)),$(level)/6_final.def $(level)/6_final.v $(level)/6_final.gds)
+DIGEST_RELEASES = 1.0 1.1 2.0
+.PHONY: digests $(DIGEST_RELEASES:%=check-digests-%) digest-case
+digests:
+	{ echo "# SHA-256 of the final layouts and netlists, the GDS dates read as zero;"; \
+	  echo "# written by make digests (scripts/layout_digests.py) from the layouts of commit $$(git rev-parse --short HEAD)"; \
+	  ( cd $(BUILD) && python3 $(CURDIR)/scripts/layout_digests.py $(foreach release,$(DIGEST_RELEASES),$(call digest_files,$(release))) ); } \
+	  > $(DIGESTS).next && mv $(DIGESTS).next $(DIGESTS)
+$(DIGEST_RELEASES:%=check-digests-%): check-digests-%:
+	cd $(BUILD) && python3 $(CURDIR)/scripts/layout_digests.py --check $(CURDIR)/$(DIGESTS) $(call digest_files,$*)
+
+# the check against a record with one digest changed
+cases: digest-case
+digest-case:
+	@mkdir -p $(BUILD)/cases
+	sed '0,/^[0-9a-f]/s/^[0-9a-f]/x/' $(DIGESTS) > $(BUILD)/cases/digests.txt
+	$(call expect_failure,cd $(BUILD) && python3 $(CURDIR)/scripts/layout_digests.py --check cases/digests.txt $(call digest_files,1.0) > cases/digests.log)
+	grep '^FAIL' $(BUILD)/cases/digests.log
