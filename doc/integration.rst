@@ -316,3 +316,77 @@ For software:
   VRF 0 no longer need slices of their own. The placement rule, the
   contested flag and the shares of random and structured tables are those
   of mode 0, within the figures of the specification.
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.35 GHz grade: the function of release 1.1 built again,
+both levels through the whole flow, for a core clock of 740 ps (Irwell-CLS
+specification, section Release 2.0: the 1.35 GHz grade). It is a drop-in
+for release 1.0. ``make handoff`` writes its views into ``build/handoff_1350``
+after it has checked that the slice and top abstracts and the pin plan
+equal those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - view
+     - release 2.0 against 1.0
+   * - ``cls_top.gds``, ``cls_slice.gds``
+     - new layouts of both levels inside the 1.0 outlines, macros in the
+       1.0 places
+   * - ``cls_top.lef``, ``cls_slice.lef``, pin plan
+     - unchanged: ``make handoff`` checks that they equal 1.0's, the M8 and
+       M9 supply pins of the top included
+   * - ``cls_slice_{SS,TT,FF}.lib``, ``cls_top_{SS,TT,FF}.lib``
+     - new, written from the 2.0 layouts with the 740 ps constraints; pins
+       and arcs are those of 1.0
+   * - ``cls_top.v``, ``cls_slice.v``, ``*.spef``
+     - new
+   * - ``cls_{top,slice}_1350.{func,shift}.sdc``
+     - stand-alone constraints at 740 ps; the top's port budgets are those
+       of 1.0, the slice's are derived again for 740 ps
+
+What the chip keeps: the outline, pins and pin order, the top's M9 supply
+pins and bump points, the port budgets of the top (375 ps into the key
+pins, 415 ps out of the result pins, 2.0 ns on the ring), the ring at
+200 MHz and scan shift at 100 MHz, the latency of 17 cycles and the
+register map of 1.1. The M8 and M9 mesh is that of 1.0, since the grade's
+static drop stays within its share without a stronger mesh.
+
+What changes for the chip's owner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - core clock
+     - 833 ps
+     - 740 ps
+   * - mean ``core_clk`` arrival at the top's registers, SS / FF
+     - 0.450 / 0.273 ns
+     - 0.420 / 0.248 ns
+   * - mean ``ring_clk`` arrival at the top's registers, SS / FF
+     - 0.440 / 0.260 ns
+     - 0.439 / 0.265 ns
+   * - flat setup slack at SS through the top's key / result pins
+     - +93.1 / +75.6 ps
+     - +47.5 / +52.7 ps
+   * - power of the top with its slices at TT (workload)
+     - 176.6 mW
+     - 196.1 mW
+   * - static drop, top / slice / together (limits 2.4%, 0.6%, 3%)
+     - 1.95% / 0.46% / 2.41% (limits 2.2% and 0.8%)
+     - 2.16% / 0.38% / 2.54%
+   * - SRAM power taken for IR, per 256x64 / 256x128 / 2048x39
+     - 1.0 / 1.6 / 2.2 mW
+     - 1.125 / 1.8 / 2.475 mW
+
+The clock arrivals and power come from the sign-off runs of the 1.1 and 2.0
+tops (runs r09 and r11), the flat slack from their flat boundary excerpts.
+The parser's and the packet editor's clocks are balanced to the new mean
+arrival, as for 1.0. Power and drop rest on the SRAM figures of the
+requirements, scaled for the grade, and are estimates.

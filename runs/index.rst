@@ -26,3 +26,5 @@ Records
    r07_clock_tree
    r08_release
    r09_eco_hash_mode
+   r10_grade_first_run
+   r11_grade_closed

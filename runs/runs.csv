@@ -19,3 +19,8 @@ r09,cls_slice,8aee0b1,1.1 slice signed off under the release bars on the same bu
 r09,cls_top,8aee0b1,1.1 top (1.0 layout with the 1.1 slice) signed off on the same build,+72.7 sign-off,0,+10.1 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4904 placed top cells,691,82.2 with the slices
 r09,cls_slice,1c81278,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 1.0 and 1.1 all PASS,+60.8 sign-off (1.1),0,+10.8 sign-off (1.1),0,0 router; 0 DRC in 53 of 264 windows,26305 placed,4305,54.1
 r09,cls_top,1c81278,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 1.0 and 1.1 all PASS,+72.7 sign-off (1.1),0,+10.1 sign-off (1.1),0,0 router; 0 DRC in 255 of 1275 windows,4904 placed top cells,691,82.2 with the slices
+r10,cls_slice,a6d860d,2.0 first run through global routing (740 ps; scan inputs not timed),-63.4 flow estimate,-0.37,+15.0 flow,786 before reroute passes; forecast routes (121% tightest),not routed,,,53.9
+r10,cls_top,a6d860d,2.0 first run through global routing on the slice's global-route views,+48.8 estimate,0,,forecast routes (68% tightest),not routed,,,82.2 with the slices
+r10,cls_slice,a6d860d,1.1 routed slice timed at 740 ps with the 2.0 constraints (reference),-15.4 on 1.1 sign-off parasitics,-0.05,+11.1,0,0,26305 placed,4305,54.1
+r11,cls_slice,a9052a5,2.0 whole sign-off with --record (high-effort flow),+30.5 sign-off,0,+9.7 sign-off,0,0 router; 0 DRC in 53 of 264 windows,25807 placed,4230,53.8
+r11,cls_top,a9052a5,2.0 whole sign-off with --record,+52.0 sign-off,0,+7.3 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4910 placed top cells,699,82.2 with the slices

@@ -16,6 +16,23 @@ cls_slice,setup_slack_ns,0.061204
 cls_slice,synth_cells,20936
 cls_slice,timed_endpoints,19082
 cls_slice,wire_length_um,371880
+cls_slice_1350,bench_cycles_per_lookup,2
+cls_slice_1350,bench_latency_cycles,17
+cls_slice_1350,bench_latency_spread_cycles,0
+cls_slice_1350,bench_write_completion_cycles,128
+cls_slice_1350,cell_area_um2,4229.73
+cls_slice_1350,core_area_um2,23699.4
+cls_slice_1350,die_area_um2,23699.4
+cls_slice_1350,excepted_endpoints,7064
+cls_slice_1350,exceptions,14
+cls_slice_1350,hold_slack_ns,0.0097
+cls_slice_1350,max_delays_ns,2.12
+cls_slice_1350,period_ns,0.74
+cls_slice_1350,power_mw,45.3711
+cls_slice_1350,setup_slack_ns,0.030515
+cls_slice_1350,synth_cells,20995
+cls_slice_1350,timed_endpoints,19086
+cls_slice_1350,wire_length_um,342765
 cls_slice_eco,bench_cycles_per_lookup,2
 cls_slice_eco,bench_latency_cycles,17
 cls_slice_eco,bench_latency_spread_cycles,0
@@ -50,6 +67,24 @@ cls_top,setup_slack_ns,0.073072
 cls_top,synth_cells,2816
 cls_top,timed_endpoints,5556
 cls_top,wire_length_um,122949
+cls_top_1350,bench_cycles_per_lookup,2
+cls_top_1350,bench_latency_cycles,17
+cls_top_1350,bench_latency_spread_cycles,0
+cls_top_1350,bench_write_completion_cycles,128
+cls_top_1350,cell_area_um2,698.819
+cls_top_1350,core_area_um2,124615
+cls_top_1350,die_area_um2,124615
+cls_top_1350,excepted_endpoints,936
+cls_top_1350,exceptions,14
+cls_top_1350,hold_slack_ns,0.007332
+cls_top_1350,lookups_per_us,675.676
+cls_top_1350,max_delays_ns,2.12
+cls_top_1350,period_ns,0.74
+cls_top_1350,power_mw,196.091
+cls_top_1350,setup_slack_ns,0.051989
+cls_top_1350,synth_cells,2784
+cls_top_1350,timed_endpoints,5556
+cls_top_1350,wire_length_um,122127
 cls_top_eco,bench_cycles_per_lookup,2
 cls_top_eco,bench_latency_cycles,17
 cls_top_eco,bench_latency_spread_cycles,0
