@@ -1448,9 +1448,28 @@ own for what the command does not measure:
   reset,
 - flat timing across both levels in both modes at SS and FF, with the slice
   budgets as handed over,
-- the 18-cycle latency measured by the testbench on the gate-level netlist,
+- the latency (17 cycles, the limit being 18) measured by the testbench on
+  the gate-level netlist,
 - slice utilization, channel width, the SLVT share of at most 28%, and the
   floorplan and scan targets (keep-outs, pin sides, macro orientation, chains,
   routing layers).
+
+Release 2.0 is judged by the tests of release 1.1, unchanged. Its sign-off
+configurations run the same twelve runs on the patched sources as those of
+release 1.1, at the grade's period of 0.74 ns, which the design files give
+and the testbench takes from ``+period_ns``. The workload's cycles per
+lookup give the top's figure of lookups per microsecond, at least 675.
+``make checks-1350`` runs the project's checks on the grade's layouts, with
+the gate-level workload at 0.74 ns, and the SLVT share is held to 28% in
+each level as well as in the die. ``make endpoints-slice``,
+``endpoints-top`` and ``endpoints-flat`` sort the failing setup endpoints
+of a stage or of the final layouts into the groups that the grade's run
+records name.
+
+Each release must rebuild to the same layouts and netlists. ``make
+digests`` records the SHA-256 of every final DEF, netlist and GDS of the
+three releases in ``runs/digests.txt`` (a GDS with its writing dates read
+as zero), and ``make signoff`` compares each release's rebuild with it
+before it signs the release off.
 
 The run records give the figures of each run that was made.

@@ -198,6 +198,15 @@ by 25.3 ps. The top's hold at FF, +7.3 ps, is the thinnest margin of the
 grade (1.1: +10.1 ps). The top's mesh was not changed, since its drop
 stayed 0.24 points under its share.
 
+Steps of the plan that were not needed: no SLVT was assigned beyond what
+repair chose by slack (4.0% of the slice's cells and 3.3% of the top's),
+no clock arrival was moved at a failing register, the key and result
+registers kept the places that the 1.0 floorplan gives them (the top's key,
+result and scan pins kept +47.5, +52.7 and +57.8 ps), and no upsizing or
+RTL change was made outside repair. The drop was read from the sign-off
+runs of the routed layouts, which the flow reached a few minutes after
+placement, and not estimated separately at placement.
+
 Not run here: the DRC deck covered the default draw of windows (53 of 264
 in the slice, 255 of 1275 in the top); ``make drc-draws`` runs two more
 seeds on each grade level and on the 1.1 slice.
