@@ -203,7 +203,8 @@ repair chose by slack (4.0% of the slice's cells and 3.3% of the top's),
 no clock arrival was moved at a failing register, the key and result
 registers kept the places that the 1.0 floorplan gives them (the top's key,
 result and scan pins kept +47.5, +52.7 and +57.8 ps), and no upsizing or
-RTL change was made outside repair. The drop was read from the sign-off
+RTL change was made outside repair. No endpoint failed after detailed
+routing, so no ECO stage on the routed database was needed. The drop was read from the sign-off
 runs of the routed layouts, which the flow reached a few minutes after
 placement, and not estimated separately at placement.
 
