@@ -91,13 +91,16 @@ handoff-1350:
 	$(MAKE) --no-print-directory $(addprefix grade-,$(filter-out handoff-views,$(HANDOFF_PARTS)))
 	@ls -l $(HANDOFF_1350)
 
-# picture of the routed grade slice
+# picture of the routed grade slice; in the grade's own runs of make the
+# slice's picture rule already names the stamp
+ifneq ($(abspath $(SLICE)),$(abspath $(GRADE_SLICE)))
 .PHONY: image-slice-1350
 image-slice-1350: doc/images/cls_slice_1350.png
 $(GRADE_SLICE)/image.stamp: $(GRADE_SLICE)/6_final.odb flow/image.py FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 doc/images/cls_slice_1350.png: $(GRADE_SLICE)/image.stamp
 	$(call picture,$(GRADE_SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(GRADE_SLICE)/logs/image.log)
+endif
 
 # more draws of the DRC deck's windows, a run of its own for each seed:
 # the grade's new layouts, and the 1.1 slice, whose ECO cells were checked
