@@ -28,3 +28,4 @@ Records
    r09_eco_hash_mode
    r10_grade_first_run
    r11_grade_closed
+   r12_release_2_0

@@ -24,3 +24,5 @@ r10,cls_top,a6d860d,2.0 first run through global routing on the slice's global-r
 r10,cls_slice,a6d860d,1.1 routed slice timed at 740 ps with the 2.0 constraints (reference),-15.4 on 1.1 sign-off parasitics,-0.05,+11.1,0,0,26305 placed,4305,54.1
 r11,cls_slice,a9052a5,2.0 whole sign-off with --record (high-effort flow),+30.5 sign-off,0,+9.7 sign-off,0,0 router; 0 DRC in 53 of 264 windows,25807 placed,4230,53.8
 r11,cls_top,a9052a5,2.0 whole sign-off with --record,+52.0 sign-off,0,+7.3 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4910 placed top cells,699,82.2 with the slices
+r12,cls_slice,bc45c41,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 1.0 1.1 and 2.0 all PASS,+30.5 sign-off (2.0),0,+9.7 sign-off (2.0),0,0 router; 0 DRC in 53 of 264 windows (three seeds on r11's layout),25807 placed,4230,53.8
+r12,cls_top,bc45c41,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 1.0 1.1 and 2.0 all PASS,+52.0 sign-off (2.0),0,+7.3 sign-off (2.0),0,0 router; 0 DRC in 255 of 1275 windows (three seeds on r11's layout),4910 placed top cells,699,82.2 with the slices

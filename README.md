@@ -28,8 +28,10 @@ east column.
 
 The release 1.1 column comes from run record r09: one `make signoff
 SIGNOFF_FLAGS=--release` from an empty build of commit 1c81278. The release
-2.0 column comes from run record r11: both 2.0 levels signed off in whole
-runs with `--record` on the layouts of commit a9052a5. Slack is the sign-off command's own, on the extracted
+2.0 column comes from run record r12: one `make signoff
+SIGNOFF_FLAGS=--release` from an empty build of commit bc45c41, which built
+and signed off all six configurations and rebuilt the grade's layouts of
+run r11 byte for byte. Slack is the sign-off command's own, on the extracted
 layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for hold, in
 both modes. SRAM paths use the kit's typical-only macro views with a 10%
 derate, and SRAM power is the requirements' per-macro figure (scaled by
@@ -37,7 +39,8 @@ derate, and SRAM power is the requirements' per-macro figure (scaled by
 
 | target (from the requirements, the ECO's plan or the grade's) | release 1.1 | release 2.0 | source |
 |---|---|---|---|
-| sign-off of every level | SIGNOFF PASS on cls_slice_eco (30 checks) and cls_top_eco (31 checks) under the release bars; 1.0's two levels pass on the same build | SIGNOFF PASS on cls_slice_1350 (29 checks) and cls_top_1350 (30 checks) | make signoff, signoff run --release |
+| sign-off of every level | SIGNOFF PASS on cls_slice_eco (30 checks) and cls_top_eco (31 checks) under the release bars; 1.0's two levels pass on the same build | SIGNOFF PASS on cls_slice_1350 (30 checks) and cls_top_1350 (31 checks) under the release bars, record within 2%; the four 1.0 and 1.1 configurations pass on the same build | make signoff, signoff run --release |
+| ECO on the routed 1.0 slice (1.1) | 108 cells added, 0 moved, removed or resized, 669 nets routed again; pins, pin order, outline, placement and clock tree frozen against 1.0 | not an ECO: both levels rebuilt; ports, pins, pin order and outline frozen against 1.0 | [frozen] and goals of each level |
 | core clock at SS with OCV (833 ps, 740 ps) | setup +60.8 ps (slice), +72.7 ps (top) | setup +30.5 ps (slice), +52.0 ps (top) | sign-off of each level |
 | hold at FF | +10.8 ps (slice), +10.1 ps (top) | +9.7 ps (slice), +7.3 ps (top) | sign-off of each level |
 | flat timing across both levels, func and shift, SS and FF | setup +55.9 ps at SS, hold +10.2 ps at FF | setup +26.2 ps at SS, hold +10.4 ps at FF | make checks-eco, make checks-1350 |
@@ -60,16 +63,18 @@ derate, and SRAM power is the requirements' per-macro figure (scaled by
 
 ## Status
 
-Release 2.0, the 1.35 GHz grade, is the layouts of run r11 (commit
-a9052a5): the 1.1 RTL rebuilt through the whole flow at 740 ps, every layout
-stage at the router's high effort, in the 1.0 outlines and floorplan. Its
-two configurations give SIGNOFF PASS, the project's checks pass on its
-layouts (14 of 14), and
+Release 2.0, the 1.35 GHz grade, is the layouts of commit bc45c41, which
+are those of run r11 (commit a9052a5): the 1.1 RTL rebuilt through the whole
+flow at 740 ps, every layout stage at the router's high effort, in the 1.0
+outlines and floorplan. One `make signoff SIGNOFF_FLAGS=--release` from an
+empty build of bc45c41 (run r12, 151 minutes) gave SIGNOFF PASS under the
+release bars on all six configurations (cls_slice, cls_top, cls_slice_eco,
+cls_top_eco, cls_slice_1350, cls_top_1350), the project's checks passed on
+the layouts of each release (14 of 14, three times), each release's
+layouts and netlists equalled runs/digests.txt, and
 `make handoff` builds its views in build/handoff_1350 with the slice and top
-abstracts and the pin plan equal to 1.0's. runs/digests.txt records the layouts
-and netlists of all three releases. signoff/pending is empty. The release
-bars and one clean `make signoff` of all six configurations are not yet
-recorded here.
+abstracts and the pin plan equal to 1.0's. signoff/pending is empty. Later commits change
+documents and the Makefile's picture rule only.
 
 ![2.0 slice](doc/images/cls_slice_1350.png)
 
