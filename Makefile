@@ -37,6 +37,13 @@ TOP_CONSTRAINTS ?= cls_top
 SLICE_SDC = constraints/$(SLICE_CONSTRAINTS).func.sdc
 TOP_SDC = constraints/$(TOP_CONSTRAINTS).func.sdc
 
+# floorplan and power grid scripts of each level; the 24-tuple derivative
+# sets its own (mk/t6.mk)
+SLICE_FLOORPLAN_TCL ?= flow/slice/floorplan.tcl
+SLICE_PDN_TCL ?= flow/slice/pdn.tcl
+TOP_FLOORPLAN_TCL ?= flow/top/floorplan.tcl
+TOP_PDN_TCL ?= flow/top/pdn.tcl
+
 # content stamps
 # A stamp holds the hash of its inputs and settings, and is rewritten only when
 # that hash changes, so a stage reruns when the content of what it reads
@@ -84,15 +91,15 @@ $(SLICE)/1_synth.v: $(SLICE)/synth.stamp
 	@mkdir -p $(SLICE)/reports $(SLICE)/logs
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_SYNTH) SYNTH_BLACKBOXES="" RTL_FILES="$(RTL_FILES)" $(call synthesize,$(SLICE)/logs/1_synth.log))
 
-$(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v flow/slice/floorplan.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v $(SLICE_FLOORPLAN_TCL) flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/floorplan.stamp
-	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/floorplan.tcl,$(SLICE)/logs/2_1_floorplan.log))
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,$(SLICE_FLOORPLAN_TCL),$(SLICE)/logs/2_1_floorplan.log))
 
-$(SLICE)/pdn.stamp: $(SLICE)/2_1_floorplan.odb flow/slice/pdn.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/pdn.stamp: $(SLICE)/2_1_floorplan.odb $(SLICE_PDN_TCL) flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/2_2_pdn.odb: $(SLICE)/pdn.stamp
-	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/pdn.tcl,$(SLICE)/logs/2_2_pdn.log))
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,$(SLICE_PDN_TCL),$(SLICE)/logs/2_2_pdn.log))
 
 $(SLICE)/scan_swap.stamp: $(SLICE)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
@@ -216,15 +223,15 @@ $(TOP)/1_synth.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	@echo "$(notdir $@)"; $(call timed,$(TOP_ENV) SYNTH_BLACKBOXES=cls_slice RTL_FILES="$(RTL_FILES)" $(call synthesize,$(TOP)/logs/1_synth.log))
 
-$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib flow/top/floorplan.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_SS.lib $(TOP_FLOORPLAN_TCL) flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
-	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_1_floorplan.log))
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOORPLAN_TCL),$(TOP)/logs/2_1_floorplan.log))
 
-$(TOP)/pdn.stamp: $(TOP)/2_1_floorplan.odb flow/top/pdn.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/pdn.stamp: $(TOP)/2_1_floorplan.odb $(TOP_PDN_TCL) flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/2_2_pdn.odb: $(TOP)/pdn.stamp
-	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_2_pdn.log))
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,$(TOP_PDN_TCL),$(TOP)/logs/2_2_pdn.log))
 
 $(TOP)/scan_swap.stamp: $(TOP)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
@@ -347,3 +354,4 @@ include mk/checks.mk
 include mk/eco_bench.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/t6.mk

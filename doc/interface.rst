@@ -533,8 +533,8 @@ Slice registers
    * - 0x0000
      - STATUS
      - R
-     - [0] busy, [1] core in reset as the ring sees it, [15:12] revision (1
-       in release 1.1, 0 in release 1.0), other bits 0
+     - [0] busy, [1] core in reset as the ring sees it, [15:12] revision
+       (table Revisions below), other bits 0
    * - 0x0001
      - ENABLE
      - RW
@@ -566,6 +566,35 @@ Slice registers
      - RW
      - bits 16w+15:16w of the mask of tuple t, for w = 0 to 6. A write
        changes both mask copies of the slice.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - Revision
+     - Release
+     - ``TUPLES``
+     - Tuples written by software
+   * - 0
+     - 1.0
+     - 8
+     - 0 to 7
+   * - 1
+     - 1.1 and 2.0
+     - 8
+     - 0 to 7
+   * - 2
+     - 3.0, the 24-tuple derivative
+     - 6
+     - 0 to 5
+
+A driver reads the revision of each slice before it writes masks, enables
+or tables, and writes no tuple at or above the part's ``TUPLES``. On the
+six-tuple part the masks of tuples 6 and 7 do not exist (writes are ignored,
+reads give 0), ENABLE bits 7:6 are ignored and read 0, a Bloom write to tuple
+6 or above is dropped without a posted write, and a rule word tagged 6 or 7
+is stored but never matches (Irwell-CLS specification, section Release 3.0,
+Function at six tuples).
 
 Top registers
 -------------

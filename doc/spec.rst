@@ -1311,6 +1311,120 @@ grade's placed netlist. Where the top exceeds its share, its M8 straps and
 the M8 to M9 vias are strengthened, and the M9 supply pins keep the shapes of
 release 1.0.
 
+Release 3.0: the 24-tuple derivative
+====================================
+
+Release 3.0 is a smaller part for line cards that need fewer mask sets. It
+has the function and clock of release 2.0 (the 1.1 function at 740 ps) with
+six tuples in each slice, 24 in all, so a slice holds three Bloom SRAMs and
+the die 30 macros, in outlines of its own that are smaller than those of
+1.0. Releases 1.0, 1.1 and 2.0 stay as they are.
+
+The sign-off configurations are ``cls_slice_t6`` and ``cls_top_t6``. Any
+target of the Makefile runs for the derivative as ``t6-TARGET`` (``make
+t6-slice``, ``make t6-global-route-top``), in ``build/cls_slice_t6`` and
+``build/cls_top_t6``. Modules, instances, clocks, modes, ports and port
+prefixes are those of 1.0, because a chip carries one part or the other.
+
+Sources and patches
+-------------------
+
+The derivative's sources are those of release 1.1, the locked RTL, model and
+testbench with the 1.1 patches, with two patches of its own applied after
+them to a copy. Both live in the folder ``t6``:
+
+* the RTL patch (``t6/rtl.patch``) sets ``TUPLES`` in ``cls_pkg`` to 6 and
+  the revision in the slice's STATUS register to 2. Nothing else changes.
+  ``BLOOM_SRAMS`` = (``TUPLES`` + 1) / 2 becomes 3, and the RTL, which is
+  written for 6 to 8 tuples, builds the rest from the package.
+* the bench patch (``t6/tb.patch``, and ``t6/tests.patch`` for the model's
+  self-test) lets the testbench run at six tuples (section Testbench at six
+  tuples). It is written from this section apart from the RTL patch.
+
+The model takes the tuple count from the package and is not patched.
+
+Function at six tuples
+----------------------
+
+Everything that Irwell-CLS interface states for ``TUPLES`` tuples holds with
+``TUPLES`` = 6: the latency of 17 cycles for every lookup, one lookup every
+two cycles, the four rule banks of 1,024 words with two reads per bank per
+lookup, the compare, the pick, the register map and the hash mode. Bloom SRAM
+k holds tuples 2k and 2k + 1 (SRAMs 0 to 2): tuple 2k reads it in s1 and tuple
+2k + 1 in s2, at address {t mod 2, Bloom row}. The die holds 24 tuples (mask
+sets) where the eight-tuple part holds 32. The rule banks keep their 4,096
+words per slice, and the usable share of section Capacity does not change.
+
+Tuples 6 and 7 do not exist in the derivative. The registers and commands
+that would reach them behave as the interface states for a tuple at or above
+``TUPLES``:
+
+.. list-table:: Registers and commands of tuples 6 and 7 in the derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Effect
+   * - MASK 6 and MASK 7 (0x0130 to 0x0136, 0x0138 to 0x013E), write
+     - accepted by the ring node and ignored: no mask register exists, the
+       write posts nothing and leaves busy low
+   * - MASK 6 and MASK 7, read
+     - 0
+   * - ENABLE, write of bits 7:6
+     - ignored; bits 5:0 post to the core as usual
+   * - ENABLE, read
+     - bits 5:0 as written, bits 15:6 read 0
+   * - BLOOM_WRITE with tuple 6 to 15
+     - accepted and dropped: no write is posted, busy stays low, and no
+       Bloom SRAM changes (the same holds for tuples 8 to 15 on the
+       eight-tuple part)
+   * - RULE_WRITE of a word tagged 6 or 7 (R[115:113])
+     - posted and written as any rule word. The word never matches, since a
+       candidate's tuple is at most 5. A candidate of another tuple that reads
+       it finds no match there, and sets overflow if R[116] (contested) is
+       set, as for any word of another tuple
+
+Software tells the parts apart by the slice STATUS revision: 1 on the
+eight-tuple parts of releases 1.1 and 2.0, 2 on the six-tuple part of release
+3.0 (0 on release 1.0). A driver written for eight tuples would otherwise
+store rules in tuples 6 and 7 with no refusal, and a packet would return a
+lower-priority rule with hit set and overflow clear. The tuple count is not
+probed through ENABLE, which would enable tuples whose masks and tables are
+not yet written. Irwell-CLS interface, section Slice registers, lists each
+revision with its tuple count.
+
+With the hash mode set, the zero masked keys of tuples 0 to 5 land in banks
+0, 1, 2, 3, 0 and 1 (rows 0, 0, 0, 0, 1 and 1), so an all-zero key that
+matches all six tuples makes two candidates in banks 0 and 1 and one in banks
+2 and 3, six distinct words with at most two in a bank, and still reads in
+one window with no spill.
+
+Testbench at six tuples
+-----------------------
+
+The locked testbench does not compile at six tuples: two tests assign
+eight-item patterns to arrays of ``TUPLES`` items. Several tests also name
+tuples 6 and 7, and the 1.1 zero-key test expects two zero-key candidates in
+every bank. The bench patch therefore:
+
+* keeps every test and every case of each test, fills arrays of ``TUPLES``
+  items without a fixed item count, and keeps the random draws of an
+  eight-tuple run unchanged;
+* takes only tuples below ``TUPLES`` where a test picks or names a tuple,
+  mapping a case on tuple 6 or 7 to a tuple that exists;
+* expects in bank b as many zero-key candidates as there are tuples
+  t < ``TUPLES`` with t mod 4 = b ({2, 2, 1, 1} at six tuples, {2, 2, 2, 2}
+  at eight);
+* expects STATUS revision 2 at six tuples and 1 at eight;
+* enables, in the four-state run, at least one tuple in every slice, and
+  prints the enabled tuples of each slice.
+
+At eight tuples the patched bench gives the locked bench's verdicts, check
+counts and figures with the same seeds: ``make t6-bench-compare`` runs the
+sign-off runs and the 1.1 runs on both and compares their verdicts, their
+result counts and digests and their ``FIGURE`` lines. The model's self-test
+runs at six and at eight tuples.
+
 Verification and sign-off
 =========================
 
