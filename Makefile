@@ -43,6 +43,7 @@ SLICE_FLOORPLAN_TCL ?= flow/slice/floorplan.tcl
 SLICE_PDN_TCL ?= flow/slice/pdn.tcl
 TOP_FLOORPLAN_TCL ?= flow/top/floorplan.tcl
 TOP_PDN_TCL ?= flow/top/pdn.tcl
+PDN_INPUTS ?=
 
 # content stamps
 # A stamp holds the hash of its inputs and settings, and is rewritten only when
@@ -96,7 +97,7 @@ $(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v $(SLICE_FLOORPLAN_TCL) flow/librari
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/floorplan.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,$(SLICE_FLOORPLAN_TCL),$(SLICE)/logs/2_1_floorplan.log))
 
-$(SLICE)/pdn.stamp: $(SLICE)/2_1_floorplan.odb $(SLICE_PDN_TCL) flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/pdn.stamp: $(SLICE)/2_1_floorplan.odb $(SLICE_PDN_TCL) $(PDN_INPUTS) flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/2_2_pdn.odb: $(SLICE)/pdn.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,$(SLICE_PDN_TCL),$(SLICE)/logs/2_2_pdn.log))
@@ -228,7 +229,7 @@ $(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(SLICE)/cls_slice.lef $(SLICE)/cls_sli
 $(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOORPLAN_TCL),$(TOP)/logs/2_1_floorplan.log))
 
-$(TOP)/pdn.stamp: $(TOP)/2_1_floorplan.odb $(TOP_PDN_TCL) flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/pdn.stamp: $(TOP)/2_1_floorplan.odb $(TOP_PDN_TCL) $(PDN_INPUTS) flow/libraries.tcl tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/2_2_pdn.odb: $(TOP)/pdn.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,$(TOP_PDN_TCL),$(TOP)/logs/2_2_pdn.log))
@@ -304,11 +305,14 @@ abstract-top-SS abstract-top-TT abstract-top-FF: abstract-top-%:
 	  $(call layout,flow/top/abstract.tcl,$(TOP)/logs/abstract_$*.log)
 	test -s $(TOP)/cls_top_$*.lib $(if $(filter SS,$*),&& test -s $(TOP)/cls_top.lef)
 
-# supply feed points under the bumps, from the routed top's M9 straps
+# supply feed points under the bumps, from the top's M9 straps, written into
+# the top's sign-off configuration; the straps are final from the power grid
+# on, so SOURCES_STAGE may name an earlier stage
+SOURCES_STAGE ?= 6_final
 .PHONY: power-sources-top
 power-sources-top:
-	$(call missing,$(TOP)/6_final.odb)
-	SOURCES_DB=$(TOP)/6_final.odb SIGNOFF_TOML=signoff/cls_top.toml \
+	$(call missing,$(TOP)/$(SOURCES_STAGE).odb)
+	SOURCES_DB=$(TOP)/$(SOURCES_STAGE).odb SIGNOFF_TOML=signoff/$(TOP_CONFIG).toml \
 	  $(call layout,scripts/power_sources.tcl,$(TOP)/logs/power_sources.log)
 	grep -E '^(VDD|VSS):' $(TOP)/logs/power_sources.log
 

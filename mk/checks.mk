@@ -21,10 +21,12 @@ CI_BUILD ?= $(BUILD)/ci
 CI_THREADS ?= 8
 # The top's bench draws mutants over every module, the slices' included, and
 # coverage counts from the RTL freeze on; the slice is tested where it stands.
+# The placed slices of 1.0 and 2.0 left CI with release 3.0, since their
+# inputs no longer change; make signoff rebuilds them and checks their
+# digests.
 CI_SIGNOFF_GROUPS_top ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_GROUPS_slice ?= lock,design,bench
-CI_CHECKS = signoff-top signoff-slice flow-slice placed-slice-func placed-slice-shift \
-  equivalence-slice early-slice early-top floorplan-slice model-selftest bench-collision \
+CI_CHECKS = signoff-top signoff-slice early-top model-selftest bench-collision \
   signoff-slice-eco bench-eco eco-tests-on-1.0
 
 # commands that come with the machine image, for CI to look for
@@ -83,16 +85,20 @@ placed-slice-func placed-slice-shift: placed-slice-%:
 	tail -n 4 $(SLICE)/logs/check_placed_$*.log
 
 # floorplan and scan targets, on the placed layout unless FLOORPLAN_STAGE names another
+# A level whose outline is fixed for the check (the derivative's) gives it as
+# width and height in um.
 FLOORPLAN_STAGE ?= 3_3_detail_place
+SLICE_OUTLINE ?=
+TOP_OUTLINE ?=
 .PHONY: floorplan-check-slice floorplan-check-top
 floorplan-check-slice:
 	$(call missing,$(SLICE)/$(FLOORPLAN_STAGE).def)
-	$(SLICE_ENV) LEVEL=slice CHECK_DEF=$(SLICE)/$(FLOORPLAN_STAGE).def \
+	$(SLICE_ENV) LEVEL=slice CHECK_DEF=$(SLICE)/$(FLOORPLAN_STAGE).def FLOORPLAN_OUTLINE="$(SLICE_OUTLINE)" \
 	  $(call layout,scripts/check_floorplan.tcl,$(SLICE)/logs/check_floorplan_$(FLOORPLAN_STAGE).log)
 	grep -v -E '^(read |\[INFO|generated-by)' $(SLICE)/logs/check_floorplan_$(FLOORPLAN_STAGE).log
 floorplan-check-top:
 	$(call missing,$(TOP)/$(FLOORPLAN_STAGE).def $(SLICE)/cls_slice.lef)
-	$(TOP_LAYOUT_ENV) LEVEL=top CHECK_DEF=$(TOP)/$(FLOORPLAN_STAGE).def \
+	$(TOP_LAYOUT_ENV) LEVEL=top CHECK_DEF=$(TOP)/$(FLOORPLAN_STAGE).def FLOORPLAN_OUTLINE="$(TOP_OUTLINE)" \
 	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/check_floorplan_$(FLOORPLAN_STAGE).log)
 	grep -v -E '^(read |\[INFO|generated-by)' $(TOP)/logs/check_floorplan_$(FLOORPLAN_STAGE).log
 

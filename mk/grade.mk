@@ -33,12 +33,13 @@ endif
 # ENDPOINT_SPEF), and flat across both levels of the final layouts
 ENDPOINT_STAGE ?= 5_1_grt
 ENDPOINT_SPEF ?=
+ENDPOINT_MARGIN ?= 0
 .PHONY: endpoints-slice endpoints-top endpoints-flat
 endpoints-slice endpoints-top: endpoints-%:
 	$(call missing,$(if $(filter slice,$*),$(SLICE),$(TOP))/$(ENDPOINT_STAGE).odb)
 	@mkdir -p $(if $(filter slice,$*),$(SLICE),$(TOP))/reports
 	$(if $(filter slice,$*),$(SLICE_ENV),$(TOP_LAYOUT_ENV)) SLOW_LIB_FILES="$(call corner_files,SS) $(if $(filter top,$*),$(SLICE)/cls_slice_SS.lib)" \
-	  ENDPOINT_DB=$(if $(filter slice,$*),$(SLICE),$(TOP))/$(ENDPOINT_STAGE).odb ENDPOINT_SPEF="$(ENDPOINT_SPEF)" \
+	  ENDPOINT_DB=$(if $(filter slice,$*),$(SLICE),$(TOP))/$(ENDPOINT_STAGE).odb ENDPOINT_SPEF="$(ENDPOINT_SPEF)" ENDPOINT_MARGIN=$(ENDPOINT_MARGIN) \
 	  ENDPOINT_TABLE=$(if $(filter slice,$*),$(SLICE),$(TOP))/reports/endpoints_$(ENDPOINT_STAGE).txt \
 	  $(call layout,scripts/level_endpoints.tcl,$(if $(filter slice,$*),$(SLICE),$(TOP))/logs/endpoints_$(ENDPOINT_STAGE).log)
 	grep -E '^(worst|endpoint)' $(if $(filter slice,$*),$(SLICE),$(TOP))/logs/endpoints_$(ENDPOINT_STAGE).log
@@ -53,10 +54,9 @@ endpoints-flat:
 	  $(call layout,scripts/flat_timing.tcl,$(TOP)/logs/endpoints_flat.log) || true
 	grep -E '^(flat|endpoint)' $(TOP)/logs/endpoints_flat.log
 
-# CI: the sources of both grade levels, and the grade slice through
-# placement with its checks, its equivalence and the early sign-off
-CI_CHECKS += signoff-slice-1350 signoff-top-1350 flow-slice-1350 placed-slice-1350-func placed-slice-1350-shift \
-  equivalence-slice-1350 early-slice-1350 early-top-1350 floorplan-slice-1350
+# CI: the sources of both grade levels and the early sign-off of its top;
+# the grade slice's placement checks are run by make, not by CI
+CI_CHECKS += signoff-slice-1350 signoff-top-1350 early-top-1350
 $(eval $(call counted_check,signoff-slice-1350,,ci-signoff-slice-1350))
 $(eval $(call counted_check,signoff-top-1350,,ci-signoff-top-1350))
 $(eval $(call counted_check,flow-slice-1350,,grade-detail-place-slice))

@@ -24,20 +24,82 @@ $(T6_RTL_FILES): $(T6_SRC)/patched ;
 .PHONY: t6-src
 t6-src: $(T6_SRC)/patched
 
+# outlines fixed from the trial layout (specification, section Release 3.0),
+# which the floorplan checks hold each level to
+T6_SLICE_OUTLINE = 189.648 110.16
+T6_TOP_OUTLINE = 457.326 245.16
 T6_SLICE = $(BUILD)/cls_slice_t6
 T6_TOP = $(BUILD)/cls_top_t6
 T6_LEVELS = SLICE=$(T6_SLICE) TOP=$(T6_TOP) RTL_FILES="$(T6_RTL_FILES)" \
   SLICE_CONSTRAINTS=cls_slice_t6 TOP_CONSTRAINTS=cls_top_t6 SLICE_CONFIG=cls_slice_t6 TOP_CONFIG=cls_top_t6 \
   SLICE_FLOORPLAN_TCL=flow/t6/slice_floorplan.tcl SLICE_PDN_TCL=flow/t6/slice_pdn.tcl \
-  TOP_FLOORPLAN_TCL=flow/t6/top_floorplan.tcl TOP_PDN_TCL=flow/t6/top_pdn.tcl \
+  TOP_PDN_TCL=flow/t6/top_pdn.tcl PDN_INPUTS=flow/strap_offset.tcl \
   SIMULATION=$(BUILD)/simulation_t6 SIMULATION_PKG=$(T6_SRC)/rtl/cls_pkg.sv \
   SIMULATION_MODEL=$(T6_SRC)/model/cls_model_pkg.sv SIMULATION_TB=$(T6_SRC)/tb/cls_tb.sv \
   IR_REPORTS="$(SIGNOFF_DIR)/cls_slice_t6/report.json $(SIGNOFF_DIR)/cls_top_t6/report.json" \
   SLEW_PARASITICS_SLICE=$(SIGNOFF_DIR)/cls_slice_t6/parasitics SLEW_PARASITICS_TOP=$(SIGNOFF_DIR)/cls_top_t6/parasitics \
   TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL) TOOL_HOOKS="$(GRADE_TOOL_HOOKS)" \
+  SLICE_OUTLINE="$(T6_SLICE_OUTLINE)" TOP_OUTLINE="$(T6_TOP_OUTLINE)" \
   CHECKS_DIR=$(BUILD)/checks_t6 CORE_PERIOD_NS=0.740 HANDOFF=$(BUILD)/handoff_t6
 
 ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
 t6-%: $(T6_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(T6_LEVELS) $*
 endif
+
+# power of each level at a stage, which the drop estimates of a trial layout
+# scale from (run record r13); the top counts each slice at POWER_SLICE_MW
+POWER_STAGE ?= 5_1_grt
+POWER_SLICE_MW ?=
+.PHONY: level-power-slice level-power-top
+level-power-slice level-power-top: level-power-%:
+	$(call missing,$(if $(filter slice,$*),$(SLICE),$(TOP))/$(POWER_STAGE).odb)
+	@mkdir -p $(if $(filter slice,$*),$(SLICE),$(TOP))/logs
+	@$(if $(filter slice,$*),$(SLICE_ENV),$(TOP_LAYOUT_ENV)) TYPICAL_LIB_FILES="$(call corner_files,TT)" \
+	  POWER_DB=$(if $(filter slice,$*),$(SLICE),$(TOP))/$(POWER_STAGE).odb POWER_SLICE_MW=$(POWER_SLICE_MW) \
+	  $(call layout,scripts/level_power.tcl,$(if $(filter slice,$*),$(SLICE),$(TOP))/logs/power_$(POWER_STAGE).log)
+	@grep '^power ' $(if $(filter slice,$*),$(SLICE),$(TOP))/logs/power_$(POWER_STAGE).log
+
+# CI: the sources of both levels, and the slice through placement with its
+# checks, its equivalence and the early sign-off of both levels
+CI_CHECKS += signoff-slice-t6 signoff-top-t6 flow-slice-t6 placed-slice-t6-func placed-slice-t6-shift \
+  equivalence-slice-t6 early-slice-t6 early-top-t6 floorplan-slice-t6
+$(eval $(call counted_check,signoff-slice-t6,,ci-signoff-slice-t6))
+$(eval $(call counted_check,signoff-top-t6,,ci-signoff-top-t6))
+$(eval $(call counted_check,flow-slice-t6,,t6-detail-place-slice))
+$(eval $(call counted_check,placed-slice-t6-func,flow-slice-t6,t6-placed-slice-func))
+$(eval $(call counted_check,placed-slice-t6-shift,flow-slice-t6,t6-placed-slice-shift))
+$(eval $(call counted_check,equivalence-slice-t6,flow-slice-t6,t6-equivalence-slice))
+$(eval $(call counted_check,early-slice-t6,flow-slice-t6,t6-early-slice))
+$(eval $(call counted_check,early-top-t6,,t6-early-top))
+$(eval $(call counted_check,floorplan-slice-t6,flow-slice-t6,t6-floorplan-check-slice))
+
+# The design files name the patched copy under build/, which is made there
+# whatever build folder CI uses.
+.PHONY: ci-signoff-slice-t6 ci-signoff-top-t6
+ci-signoff-slice-t6 ci-signoff-top-t6: ci-signoff-%-t6:
+	$(MAKE) --no-print-directory t6-src BUILD=build
+	signoff run signoff/cls_$*_t6.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_t6 -j $(NUM_THREADS)
+
+# picture of the placed slice of the trial
+.PHONY: image-slice-t6
+image-slice-t6: doc/images/cls_slice_t6.png
+$(T6_SLICE)/image.stamp: $(T6_SLICE)/3_3_detail_place.odb flow/image.py FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+doc/images/cls_slice_t6.png: $(T6_SLICE)/image.stamp
+	$(call picture,$(T6_SLICE)/3_3_detail_place.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(T6_SLICE)/logs/image.log)
+
+# the floorplan check on the placed slice against a narrower outline and a
+# wider least channel than it has
+T6_OUTLINE_CASE = $(BUILD)/cases/t6_outline
+cases: t6-outline-case
+.PHONY: t6-outline-case
+t6-outline-case:
+	$(call missing,$(T6_SLICE)/3_3_detail_place.def)
+	mkdir -p $(T6_OUTLINE_CASE)
+	$(call expect_failure,$(SLICE_ENV) LEVEL=slice CHECK_DEF=$(T6_SLICE)/3_3_detail_place.def \
+	  FLOORPLAN_OUTLINE="189.216 110.16" FLOORPLAN_CHANNEL_MIN=18.5 \
+	  $(call layout,scripts/check_floorplan.tcl,$(T6_OUTLINE_CASE)/check.log))
+	grep '^FAIL' $(T6_OUTLINE_CASE)/check.log | cut -c1-120
+	grep -q 'FAIL outline 189.648 x 110.160 um is not the fixed 189.216 x 110.160 um' $(T6_OUTLINE_CASE)/check.log
+	grep -q 'FAIL macro channel at x = .* is 18.002 um wide, under 18.5 um' $(T6_OUTLINE_CASE)/check.log

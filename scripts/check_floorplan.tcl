@@ -6,6 +6,10 @@ read_def $::env(CHECK_DEF)
 
 set level $::env(LEVEL)
 set checks [expr {[info exists ::env(FLOORPLAN_CHECKS)] ? $::env(FLOORPLAN_CHECKS) : {utilization halos pins orientation chains layers}}]
+# a level whose outline is fixed names it, and slices their least macro channel
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne "" && ![info exists ::env(FLOORPLAN_CHECKS)]} {
+  lappend checks outline channels
+}
 set block [ord::get_db_block]
 set failures 0
 
@@ -401,6 +405,47 @@ if {"layers" in $checks} {
     }
   }
   puts "layers: settings $::env(SIGNAL_LAYERS) and $::env(CLOCK_LAYERS), wires up to M$top_signal and supplies up to M$top_supply"
+}
+
+# outline
+if {"outline" in $checks} {
+  lassign $::env(FLOORPLAN_OUTLINE) width height
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  puts [format "outline: %.3f x %.3f um, fixed at %.3f x %.3f um" $die_width $die_height $width $height]
+  if {abs($die_width - $width) > 0.0005 || abs($die_height - $height) > 0.0005 || [$die xMin] != 0 || [$die yMin] != 0} {
+    fail [format "outline %.3f x %.3f um is not the fixed %.3f x %.3f um" $die_width $die_height $width $height]
+  }
+}
+
+# macro channels
+# Columns that face each other (MY west of R0) hold a channel between them,
+# which has to be at least FLOORPLAN_CHANNEL_MIN wide for the nets that
+# leave through its mouth.
+if {"channels" in $checks && $level eq "slice"} {
+  set least [expr {[info exists ::env(FLOORPLAN_CHANNEL_MIN)] ? $::env(FLOORPLAN_CHANNEL_MIN) : 18.0}]
+  set edges {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    dict set edges [$box xMin] [list [$box xMax] [$inst getOrient]]
+  }
+  set widths {}
+  set previous {}
+  foreach x [lsort -integer [dict keys $edges]] {
+    lassign [dict get $edges $x] x_max orient
+    if {$previous ne "" && [lindex $previous 1] eq "MY" && $orient eq "R0"} {
+      set width [um [expr {$x - [lindex $previous 0]}]]
+      lappend widths [format %.3f $width]
+      if {$width < $least - 0.0005} {
+        fail [format "macro channel at x = %.3f um is %.3f um wide, under %.1f um" [um [lindex $previous 0]] $width $least]
+      }
+    }
+    set previous [list $x_max $orient]
+  }
+  if {[llength $widths] == 0} {
+    fail "no macro channel found"
+  }
+  puts "channels: [join $widths {, }] um, at least $least um"
 }
 
 if {$failures > 0} {

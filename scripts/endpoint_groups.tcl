@@ -44,9 +44,11 @@ proc endpoint_group {start end launch capture} {
   return other
 }
 
+# ENDPOINT_MARGIN (ps) widens the list to endpoints that pass by less
 set endpoint_corner slow
+set endpoint_margin [expr {[info exists ::env(ENDPOINT_MARGIN)] && $::env(ENDPOINT_MARGIN) ne "" ? $::env(ENDPOINT_MARGIN) : 0.0}]
 set paths [find_timing_paths -path_delay max -corner $endpoint_corner -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max 0.0]
+  -endpoint_path_count 1 -slack_max $endpoint_margin]
 array unset group_count
 array unset group_worst
 array unset group_total
@@ -76,7 +78,11 @@ foreach path $paths {
   }
 }
 close $table
-puts [format "endpoints failing setup at %s: %d" $endpoint_corner [llength $paths]]
+if {$endpoint_margin == 0.0} {
+  puts [format "endpoints failing setup at %s: %d" $endpoint_corner [llength $paths]]
+} else {
+  puts [format "endpoints with setup slack below %.1f ps at %s: %d" $endpoint_margin $endpoint_corner [llength $paths]]
+}
 foreach group [lsort [array names group_count]] {
   puts [format "endpoint group %-18s %5d endpoints, worst %7.1f ps, total %9.1f ps, %s" $group \
     $group_count($group) $group_worst($group) $group_total($group) $group_example($group)]

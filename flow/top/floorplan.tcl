@@ -11,11 +11,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # outline
 # Two slices and the 12 um channel between them, then the east column, make
-# 508.302 um (9413 sites); two slice rows and the spine make 245.16 um
-# (908 rows). The channel is 11.988 um (222 sites) and the spine 24.84 um
-# (92 rows), so every slice edge lies on the site and row grid.
-set slice_width 215.136
-set slice_height 110.16
+# the width (508.302 um, 9413 sites, with the slice of 1.0); two slice rows
+# and the spine make the height (245.16 um, 908 rows). The slice's size is
+# read from its abstract. Its width is a whole number of sites and its
+# height of rows, the channel is 11.988 um (222 sites) and the spine
+# 24.84 um (92 rows), so every slice edge lies on the site and row grid.
+set slice_master [[ord::get_db] findMaster cls_slice]
+if {$slice_master eq "NULL"} {
+  error "no abstract of cls_slice"
+}
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set channel 11.988
 set spine 24.84
 set east_column 66.042
