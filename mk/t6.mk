@@ -81,13 +81,16 @@ ci-signoff-slice-t6 ci-signoff-top-t6: ci-signoff-%-t6:
 	$(MAKE) --no-print-directory t6-src BUILD=build
 	signoff run signoff/cls_$*_t6.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_t6 -j $(NUM_THREADS)
 
-# picture of the placed slice of the trial
+# picture of the placed slice of the trial; in the derivative's own runs of
+# make the slice's picture rule names the stamp
+ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
 .PHONY: image-slice-t6
 image-slice-t6: doc/images/cls_slice_t6.png
-$(T6_SLICE)/image.stamp: $(T6_SLICE)/3_3_detail_place.odb flow/image.py FORCE
+$(T6_SLICE)/placed_image.stamp: $(T6_SLICE)/3_3_detail_place.odb flow/image.py FORCE
 	$(call stamp,$(SLICE_SETTINGS))
-doc/images/cls_slice_t6.png: $(T6_SLICE)/image.stamp
+doc/images/cls_slice_t6.png: $(T6_SLICE)/placed_image.stamp
 	$(call picture,$(T6_SLICE)/3_3_detail_place.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(T6_SLICE)/logs/image.log)
+endif
 
 # the floorplan check on the placed slice against a narrower outline and a
 # wider least channel than it has
