@@ -1425,6 +1425,177 @@ sign-off runs and the 1.1 runs on both and compares their verdicts, their
 result counts and digests and their ``FIGURE`` lines. The model's self-test
 runs at six and at eight tuples.
 
+Sizing of the derivative
+------------------------
+
+The plan's estimates came from the 2.0 slice at about 1,500 cells a tuple.
+The derivative's first synthesis counts more per tuple, since most of a
+tuple is its hash: the 2.0 slice synthesizes to 21,003 cells and the
+six-tuple slice to 16,756 (3,649 registers), about 2,100 cells a tuple. The
+top is unchanged at 2,790 cells (1,019 registers). The trial layout (run
+record r13) placed 17,632 slice cells and reached 20,298 after the clock
+tree and hold repair at global routing, and 4,318 in the top, taps apart.
+
+.. list-table:: Cell counts of the derivative (taps and fill apart)
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Level
+     - Plan's estimate
+     - Synthesized
+     - Trial, global routing
+     - Corrected estimate
+   * - ``cls_slice``
+     - about 22,500
+     - 16,756
+     - 20,298
+     - about 20,600
+   * - ``cls_top`` (own cells)
+     - about 4,900
+     - 2,790
+     - 4,318
+     - about 4,900
+   * - die (4 slices and top)
+     - about 95,000
+     - 69,814
+     - 85,510
+     - about 87,300
+
+The corrected slice estimate scales the 2.0 slice's growth from synthesis to
+the routed layout (21,003 to 25,807 cells) to 16,756 synthesized cells.
+Nothing is added to reach a size. The die holds 30 macros: three 256x64 Bloom
+SRAMs and four 256x128 rule banks in each slice, and the two 2048x39 action
+SRAMs of the top.
+
+Floorplan of the derivative
+---------------------------
+
+The slice keeps the height of 1.0 (110.16 um), so the 84 um wall of rule
+banks, the logic band along the spine edge and the spine itself keep their
+geometry. The four rule banks stand flush with the north edge in the east,
+as in 1.0, with the same 18 um compare channels and the rule masks beside
+them.
+
+Three Bloom SRAMs no longer make two full columns of two. Bloom SRAM 0
+stands alone at the top of the westmost column, and SRAMs 1 and 2 are
+stacked in the next column, facing it across the Bloom channel. The space
+below SRAM 0 (about 17 x 40 um) then opens onto the western logic area,
+where the hash of all six tuples sits beside the key pins, so the hash
+registers of every tuple reach their SRAM's read command and select flops
+without crossing the wall. The alternative, SRAM 2 alone at the bottom of
+the second column, would have left a pocket above it at the north edge that
+only the channel can reach. The Bloom channel's narrowest section now lies
+between SRAMs 0 and 1 and carries the nets of those two SRAMs only (about
+440, where 1.0's 22 um channel carried about 870 for four), so it is 18 um
+wide like the rule channels. Below that section the channel opens west.
+
+Each channel's mouth is where its pair of columns ends, at the bottom of
+SRAM 0 for the Bloom channel and at the wall's foot for the rule channels.
+As in 1.0, the lowest 8 um of each mouth is kept free of cells during global
+placement, and cells below it are held to 40% density. The scheduler and
+the pick sit in the band along the spine edge. The floorplan script finds
+the SRAMs by query and derives the columns, the channels and the mouths
+from what it finds.
+
+Outline of the derivative
+-------------------------
+
+The outline is fixed from the trial layout of run record r13 at 53%
+utilization, counted as in the utilization check (cells, taps and macros
+over the core). The first trial, at the plan's width of 196.128 um, placed
+10,931 um2 of cells, taps and macros (7,725 um2 of them the seven SRAMs),
+which grew to 11,212 um2 with the clock tree and hold repair at global
+routing. The width puts 53% between these two figures, as the 2.0 slice
+lies between 52.3% placed and 53.8% routed, so that the placed slice and
+the final layout both stay within the check's 1.5 points:
+(10,931 + 11,212) / 2 / 0.53 / 110.16 um = 189.63 um, rounded up to
+189.648 um, the next multiple of 0.432 um (the least common multiple of the
+0.054 um site and the 0.048 um M5 pitch). At that width the trial placed the
+slice at 52.30% and reached 53.75% at global routing.
+
+.. list-table:: Outlines of the derivative
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Width
+     - Height
+     - Area
+   * - ``cls_slice``
+     - 189.648 um (3,512 sites)
+     - 110.160 um (408 rows)
+     - 20,891.6 um2
+   * - ``cls_top`` (die)
+     - 457.326 um (8,469 sites)
+     - 245.160 um (908 rows)
+     - 112,118.0 um2
+
+The die is two slice widths, the 11.988 um channel between the west and
+east slices and the 66.042 um east column wide (2 x 189.648 + 11.988 +
+66.042 = 457.326 um), and two slice heights and the 24.84 um spine high, so
+its aspect ratio is 1.87:1. The slices stand in the four corners as in
+1.0, the north pair at R0 and the south pair at MX, and the action SRAMs
+stand upright in the east column centred on the spine. The slice is 25.5 um
+narrower than in 1.0 and the die 51.0 um. The outline moves only for a
+reason from a report.
+
+Pins of the derivative
+----------------------
+
+The 184 slice pins keep the pin order of 1.0 on the spine-facing edge: the
+113 key pins in the west, the ring, scan, clock and reset pins in the middle
+and the 24 result pins in the east, on M5, one order for both rows and both
+columns. The shorter edge takes pitches of 14 tracks for the keys, 20 for
+the middle group and 16 for the results (0.672, 0.96 and 0.768 um, where
+1.0 has 16, 24 and 20). The keys start and the results end 100 tracks
+(4.8 um) from the corners, and the middle group stands halfway between
+them, so the pins run from 4.81 to 184.81 um. The top keeps its port sides:
+keys west, results east, ring and clocks south, scan north.
+
+Budgets and power of the derivative
+-----------------------------------
+
+Timing is that of 2.0 (section Release 2.0): ``core_clk`` at 740 ps, the
+top's port budgets, the ring and shift clocks and the crossing bounds with
+their derivation. The slice port budgets are derived again from the trial
+layouts at global routing, one set for all four placed contexts. A key
+takes 245 ps in the top (from the clock at the key station to the farthest
+key pin of an east slice) and 172 ps inside the slice, and a result 169 ps
+inside and 134 ps in the top (from the pin to the clock gate of a west
+result station). Of the 715 ps left after uncertainty, the 299 ps to spare
+on a key and the 412 ps on a result are split evenly between the levels.
+
+.. list-table:: Slice port budgets of the derivative
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Outside at 740 ps
+     - Inside at 740 ps
+     - Outside in 2.0
+   * - ``key_valid``, ``key_data``, ``scan_in[0]`` to ``scan_in[2]`` (``func``)
+     - 390 ps
+     - 325 ps
+     - 375 ps
+   * - ``result_valid``, ``result_data``
+     - 340 ps
+     - 375 ps
+     - 290 ps
+   * - ring ports, ``scan_in[3]`` (``func``)
+     - 3.0 ns
+     - 1975 ps
+     - 3.0 ns
+
+The 3% static drop is split as in 2.0, 2.4% in the top and 0.6% in a slice,
+with the SRAM figures of 2.0 (1.125, 1.8 and 2.475 mW). The top's M8 and M9
+mesh keeps the pitches of 1.0 (each rail every 5 um on both layers), the
+supply pins are the M9 straps, and the bumps stand 50 um apart, 45 for each
+rail in five rows. The M5 straps of both levels take the offset that keeps
+every strap pair off the edges of the macros and their halos. The trial's
+drop estimates scale the signed-off drops of 2.0 by the power per area of
+each level at global routing (run record r13): 0.37% in the slice and 2.09%
+in the top, 2.46% in all.
+
 Verification and sign-off
 =========================
 

@@ -29,3 +29,4 @@ Records
    r10_grade_first_run
    r11_grade_closed
    r12_release_2_0
+   r13_t6_trial

@@ -1,0 +1,232 @@
+r13: trial layout of the 24-tuple derivative
+============================================
+
+The derivative's first runs took the six-tuple RTL (``make t6-src``: the 1.1
+copy with ``t6/rtl.patch``) through synthesis and both levels through
+global routing at 740 ps, with scan flops, clock trees, OCV and uncertainty
+in, on the new floorplans (``make t6-global-route-slice``, then ``make
+t6-global-route-top ABSTRACT_SOURCE=5_1_grt``, 8 threads). Three trials ran
+on the way to commit dbe7ea9, which holds the third: the first at the plan's
+slice width of 196.128 um, the second at the derived width of 189.648 um
+with the slice budgets of 2.0, the third at that width with the budgets
+derived from the second. No earlier database was read.
+
+Synthesis
+---------
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - level
+     - cells
+     - registers
+     - area with SRAMs (um2)
+   * - ``cls_slice`` (six tuples)
+     - 16,756
+     - 3,649
+     - 10,309.5
+   * - ``cls_slice`` of 2.0 (eight tuples)
+     - 21,003
+     - 4,261
+     - 11,661.9
+   * - ``cls_top``
+     - 2,790
+     - 1,019
+     - 7,138.1
+
+Two tuples cost about 4,250 cells, 2,100 a tuple, where the plan took
+1,500. The top does not depend on the tuple count and synthesizes as in
+2.0.
+
+Floorplan
+---------
+
+The slice's wall keeps the four rule banks of 1.0 at the east end. Of the
+three Bloom SRAMs, SRAM 0 stands alone at the top of the westmost column
+and SRAMs 1 and 2 are stacked in the next, so the space below SRAM 0 joins
+the western logic area, where the picture shows the six hash clusters
+(``doc/images/cls_slice_t6.png``, the placed slice of the third trial). The
+hash logic fills that area up to the Bloom channel, the bit-test logic the
+upper channel, and the compare logic the two rule channels. The top keeps
+the floorplan of 1.0 with the narrower slices, read from the slice's
+abstract. The floorplan script, the power grid's strap offsets and the
+bump feed points are derived from what the scripts find
+(specification, section Release 3.0).
+
+Slice at global routing
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (the layout of r12, 215.136 um)
+     - trial 1, 196.128 um
+     - trial 2, 189.648 um, 2.0 budgets
+     - trial 3, 189.648 um, derived budgets
+   * - utilization, placed
+     - 52.32%
+     - 50.60%
+     - 52.34%
+     - 52.30%
+   * - utilization, global routing
+     - 53.9%
+     - 51.89%
+     - 53.83%
+     - 53.75%
+   * - hold buffers after the tree / at global routing
+     - 2,333 / 71
+     - 1,850 / 66
+     - 2,160 / 71
+     - 2,099 / 44
+   * - overflow left for the incremental passes
+     - 895
+     - 3
+     - none reported
+     - none reported
+   * - setup / hold (flow estimate)
+     - +2.9 / +15.0 ps
+     - +44.6 / +15.0 ps
+     - +67.0 / +15.0 ps
+     - +49.1 / +15.0 ps
+
+The router's forecast of the third trial::
+
+   [INFO GRT-9041] The design will route. The tightest area, (111.7, 25.1) (114.0, 27.4) um,
+   asks for 118% of what detailed routing fills with ease; 5% of the die asks for over 100%,
+   and what passes 115% adds up to 131 tracks.
+
+The tightest area is the mouth of the first rule channel, as the foot of
+the Bloom columns was in 2.0 (122%, 8% of the die over 100%, 480 tracks
+over 115%). The third trial placed 17,632 cells and reached 20,298 at
+global routing, taps apart, with 0.5% SLVT.
+
+Top at global routing
+---------------------
+
+The top met 740 ps with +75.3 ps of setup at SS and +8.3 ps of hold at FF
+after 418 hold buffers at the tree and 81 at global routing. Its tightest
+area asks for 78%. It placed 3,639 cells and reached 4,318, taps apart,
+with 2.8% SLVT.
+
+Endpoint groups
+---------------
+
+No endpoint failed setup at SS on either level (``make t6-endpoints-slice``
+and ``t6-endpoints-top``). With ``ENDPOINT_MARGIN=100`` the groups that
+come within 100 ps of failing are:
+
+.. list-table:: Endpoints within 100 ps of failing, third trial
+   :header-rows: 1
+
+   * - level
+     - group
+     - endpoints
+     - worst
+   * - slice
+     - Bloom test to scheduler
+     - 34
+     - +49.2 ps
+   * - slice
+     - compare and pick
+     - 42
+     - +69.5 ps
+   * - slice
+     - reset fan-out
+     - 2
+     - +50.6 ps
+   * - top
+     - result edge
+     - 14
+     - +80.6 ps
+   * - top
+     - scan inputs in ``func``
+     - 3
+     - +71.8 ps
+   * - top
+     - spine stations, key edge, counters
+     - 8
+     - +80.7 ps
+
+Slice port budgets
+------------------
+
+The slice budgets were measured on the second trial, whose slice had the
+2.0 budgets. A key took 245 ps in the top, from the clock at the key
+station to ``u_slice_ne/key_data[57]``, and 172 ps inside the slice, and a
+result 169 ps inside and 134 ps in the top, to the clock gate of the
+south-west result station (2.0's layouts at global routing, by the same
+measure: 280 ps and 163 ps in the top). Split evenly, that gives 390 ps
+outside on the keys and 340 ps on the results, which the third trial
+meets with the margins above.
+
+Drop estimate
+-------------
+
+``make t6-level-power-slice`` and ``t6-level-power-top`` give each level's
+power at global routing with one toggle in ten cycles, the slices in the
+top at the slice's figure. Scaled by the power per area against 2.0's
+layouts at the same stage, the signed-off drops of 2.0 give the estimates
+below. The mesh, the bump pitch and the slice height are those of 2.0, so
+the drop follows the current per area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, 2.0
+     - power, derivative
+     - per 1000 um2, 2.0 / derivative
+     - drop of 2.0 signed off
+     - estimate
+     - limit
+   * - slice
+     - 45.07 mW
+     - 38.75 mW
+     - 1.902 / 1.855 mW
+     - 0.376%
+     - 0.37%
+     - 0.6%
+   * - top
+     - 192.00 mW
+     - 166.55 mW
+     - 1.541 / 1.486 mW
+     - 2.163%
+     - 2.09%
+     - 2.4%
+
+The bump feed points of the derivative's top, 45 for each rail in five
+rows, were written into ``signoff/cls_top_t6.toml`` by ``make
+t6-power-sources-top SOURCES_STAGE=2_2_pdn``.
+
+Outline
+-------
+
+The first trial's slice held 10,931 um2 of cells, taps and macros placed
+and 11,212 um2 at global routing. At 53% between the two, as in 2.0, the
+width is 189.63 um, rounded up to 189.648 um (439 x 0.432 um), and the die
+2 x 189.648 + 11.988 + 66.042 = 457.326 um wide and 245.16 um high. The
+trials at that width placed the slice at 52.3% and routed it globally at
+53.8% (specification, section Release 3.0, Outline of the derivative).
+The floorplan check of the placed slice holds it to that outline, to
+18 um channels, its pins on M5 on the south edge, the orientation of its
+columns and its layers, and fails on a narrower outline
+(``make t6-outline-case``).
+
+Checks on the placed slice
+--------------------------
+
+``make t6-placed-slice-func`` and ``t6-placed-slice-shift`` passed, the
+placed slice is equivalent to the derivative's RTL (``make
+t6-equivalence-slice``, exit 0, seven SRAMs compared at their pins), and
+the early sign-off of both levels passed its groups (``make
+t6-early-slice``, ``t6-early-top``: SIGNOFF PARTIAL, the best verdict of an
+early run).
+
+Not run
+-------
+
+Detailed routing, the full pass and any whole sign-off of the derivative
+are left to the next step, on the fixed outline. The drop figures are
+estimates by scaling, not an analysis of the derivative's grid. The
+router's congestion was read from its forecast, not from a map.
