@@ -359,3 +359,4 @@ include mk/eco_bench.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/t6.mk
+include mk/t6_bench.mk

@@ -1,0 +1,128 @@
+# release 3.0 bench
+T6_BENCH = $(BUILD)/t6_bench
+T6_BENCH_PATCHES = $(wildcard t6/tb.patch t6/tests.patch)
+
+# A run keeps a second thread busy beside the one it simulates on, so two
+# runs at a time (make -j2) hold four threads.
+T6_BENCH_THREADS ?= 1
+T6_SIX = $(T6_BENCH)/six
+T6_EIGHT = $(T6_BENCH)/eight
+T6_EIGHT_SRC = $(T6_EIGHT)/src
+T6_LOCKED = $(T6_BENCH)/locked
+T6_COMPARE = $(T6_BENCH)/compare
+
+T6_BENCH_FILES = $(BENCH_FILES:%=$(T6_SRC)/%)
+T6_SELFTEST_FILES = $(SELFTEST_FILES:%=$(T6_SRC)/%)
+T6_EIGHT_FILES = $(BENCH_FILES:%=$(T6_EIGHT_SRC)/%)
+T6_EIGHT_SELFTEST_FILES = $(SELFTEST_FILES:%=$(T6_EIGHT_SRC)/%)
+
+$(sort $(filter-out $(T6_RTL_FILES),$(T6_BENCH_FILES) $(T6_SELFTEST_FILES))): $(T6_SRC)/patched ;
+
+# the 1.1 sources with the bench patches alone
+$(T6_EIGHT).stamp: $(ECO_SRC)/patched $(ECO_SOURCES) $(ECO_PATCHES) $(T6_BENCH_PATCHES) FORCE
+	$(call stamp,$(ECO_PATCHES) $(T6_BENCH_PATCHES))
+$(T6_EIGHT_SRC)/patched: $(T6_EIGHT).stamp
+	rm -rf $(T6_EIGHT_SRC)
+	mkdir -p $(T6_EIGHT)
+	cp -r $(ECO_SRC) $(T6_EIGHT_SRC)
+	rm -f $(T6_EIGHT_SRC)/patched
+	for patch in $(T6_BENCH_PATCHES); do patch -s -p1 -d $(T6_EIGHT_SRC) < $$patch || exit 1; done
+	touch $@
+$(sort $(T6_EIGHT_FILES) $(T6_EIGHT_SELFTEST_FILES)): $(T6_EIGHT_SRC)/patched ;
+
+# file lists
+$(T6_SIX)/bench.f: $(T6_BENCH_FILES)
+$(T6_EIGHT)/bench.f: $(T6_EIGHT_FILES)
+$(T6_LOCKED)/bench.f: $(ECO_BENCH_FILES)
+$(T6_SIX)/selftest.f: $(T6_SELFTEST_FILES)
+$(T6_EIGHT)/selftest.f: $(T6_EIGHT_SELFTEST_FILES)
+$(T6_SIX)/bench.f $(T6_EIGHT)/bench.f $(T6_LOCKED)/bench.f $(T6_SIX)/selftest.f $(T6_EIGHT)/selftest.f:
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+# sign-off, 1.1 and collision runs at the derivative's period
+T6_DESIGN = designs/cls_slice_t6.json
+t6_design = $(if $(wildcard $(T6_DESIGN)),$(shell python3 -c 'import json; design = json.load(open("$(T6_DESIGN)")); print($(1))'))
+T6_PERIOD_NS := $(call t6_design,[clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"][0])
+T6_SIGNOFF_COUNT := $(call t6_design,len(design["bench"]["plusargs"]))
+T6_SIGNOFF_RUNS = $(if $(T6_SIGNOFF_COUNT),$(addprefix signoff,$(shell seq $(T6_SIGNOFF_COUNT))))
+T6_COLLISION_RUNS = $(COLLISION_RUNS:%=%_mode) $(COLLISION_RUNS)
+T6_RUNS = $(T6_SIGNOFF_RUNS) $(ECO_RUNS) $(T6_COLLISION_RUNS)
+t6_signoff_args = $(call t6_design,design["bench"]["plusargs"][$(patsubst signoff%,%,$(1)) - 1])
+t6_run_args = $(strip $(if $(filter signoff%,$(1)),$(call t6_signoff_args,$(1)), \
+  $(if $(filter %_mode,$(1)),$($(1:_mode=)_ARGS) +hash_mode=1,$($(1)_ARGS))) +period_ns=$(T6_PERIOD_NS))
+
+# Runs take the simulation macros and not verilate, because Verilator 5.046
+# writes C++ that does not compile for the locked model's bit writes into a
+# read mask of six bits. $(1) file list, $(2) run, $(3) log
+t6_run = $(call simulate_bench,$(1),$(3),$(call t6_run_args,$(2)),$(T6_BENCH_THREADS))
+
+.PHONY: t6-bench t6-bench-compare t6-bench-compare-case t6-model-selftest t6-model-selftest-8
+t6-bench: $(T6_RUNS:%=t6-bench-run-%)
+	@$(call missing,$(T6_DESIGN))
+	@for run in $(T6_RUNS); do printf '%-26s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(T6_SIX)/$$run.log)"; done
+
+# six tuples, each line named by its run
+t6-bench-run-%: $(T6_SIX)/bench.f
+	@echo "$*: $(call t6_run_args,$*)"
+	@set -o pipefail; ( $(call t6_run,$<,$*,$(T6_SIX)/$*.log) ) | sed 's/^/$*: /'
+	@grep -q '^BENCH PASS' $(T6_SIX)/$*.log
+
+# eight tuples, patched against locked
+# The lines compared of a log name each one that is missing.
+t6_compared = { grep -E '^BENCH (PASS|FAIL)' $(1) || echo 'no verdict'; \
+  grep -E '^[0-9]+ results checked \(' $(1) || echo 'no result count'; \
+  grep -E '^results digest ' $(1) || echo 'no digest'; grep -E '^FIGURE ' $(1); }
+
+# $(1) run, $(2) patched log, $(3) locked log, $(4) folder of the compared lines
+t6_compare = $(call t6_compared,$(2)) > $(4)/$(1).patched 2> /dev/null; \
+  $(call t6_compared,$(3)) > $(4)/$(1).locked 2> /dev/null; \
+  ! grep -q '^no ' $(4)/$(1).patched $(4)/$(1).locked && diff $(4)/$(1).locked $(4)/$(1).patched > $(4)/$(1).diff
+
+# A run writes its row of the table whatever it finds, and the table fails
+# on a missing row or one that is not equal.
+t6-compare-run-%: $(T6_EIGHT)/bench.f $(T6_LOCKED)/bench.f
+	@mkdir -p $(T6_COMPARE)
+	@rm -f $(T6_COMPARE)/$*.row $(T6_COMPARE)/$*.diff
+	-@( $(call t6_run,$(T6_EIGHT)/bench.f,$*,$(T6_EIGHT)/$*.log) ) > /dev/null
+	-@( $(call t6_run,$(T6_LOCKED)/bench.f,$*,$(T6_LOCKED)/$*.log) ) > /dev/null
+	@if $(call t6_compare,$*,$(T6_EIGHT)/$*.log,$(T6_LOCKED)/$*.log,$(T6_COMPARE)); then outcome=equal; else outcome=DIFFERENT; fi; \
+	  locked=$$(grep -m 1 -oE '^BENCH (PASS|FAIL)' $(T6_LOCKED)/$*.log 2> /dev/null | cut -c7-); \
+	  patched=$$(grep -m 1 -oE '^BENCH (PASS|FAIL)' $(T6_EIGHT)/$*.log 2> /dev/null | cut -c7-); \
+	  results=$$(grep -m 1 -oE '^[0-9]+ results checked' $(T6_EIGHT)/$*.log 2> /dev/null | cut -d' ' -f1); \
+	  figures=$$(grep -c '^FIGURE ' $(T6_EIGHT)/$*.log 2> /dev/null); \
+	  printf '%-26s %-6s %-6s %-8s %-8s %s\n' $* "$${locked:-none}" "$${patched:-none}" "$${results:-none}" "$${figures:-0}" $$outcome \
+	    > $(T6_COMPARE)/$*.row
+
+t6-bench-compare: $(T6_RUNS:%=t6-compare-run-%)
+	@$(call missing,$(T6_DESIGN))
+	@printf '%-26s %-6s %-6s %-8s %-8s %s\n' run locked patch results figures lines
+	@for run in $(T6_RUNS); do cat $(T6_COMPARE)/$$run.row 2> /dev/null || echo "$$run: no comparison"; done
+	@for run in $(T6_RUNS); do grep -q ' equal$$' $(T6_COMPARE)/$$run.row 2> /dev/null || \
+	  { echo "the patched bench differs from the locked one at eight tuples"; exit 1; }; done
+	@echo "$(words $(T6_RUNS)) runs equal at eight tuples"
+
+# the patched bench at eight tuples without the check of the winners that
+# the cases were built for
+T6_COMPARE_CASE = $(T6_BENCH)/compare_case
+T6_COMPARE_CASE_RUN = eco_overflow
+cases: t6-bench-compare-case
+t6-bench-compare-case: $(T6_EIGHT_FILES) $(T6_LOCKED)/bench.f
+	mkdir -p $(T6_COMPARE_CASE)
+	rm -f $(T6_COMPARE_CASE)/run.diff
+	sed 's/if (seen\[1\] && !seen\[0\] && looked_up.exists/if (0 \&\& looked_up.exists/' $(T6_EIGHT_SRC)/tb/cls_tb.sv > $(T6_COMPARE_CASE)/cls_tb.sv
+	if cmp -s $(T6_EIGHT_SRC)/tb/cls_tb.sv $(T6_COMPARE_CASE)/cls_tb.sv; then echo "the case left the bench unchanged"; exit 1; fi
+	printf '%s\n' $(patsubst $(T6_EIGHT_SRC)/tb/cls_tb.sv,$(T6_COMPARE_CASE)/cls_tb.sv,$(T6_EIGHT_FILES)) > $(T6_COMPARE_CASE)/bench.f
+	-( $(call t6_run,$(T6_COMPARE_CASE)/bench.f,$(T6_COMPARE_CASE_RUN),$(T6_COMPARE_CASE)/patched.log) ) > /dev/null
+	-( $(call t6_run,$(T6_LOCKED)/bench.f,$(T6_COMPARE_CASE_RUN),$(T6_COMPARE_CASE)/locked.log) ) > /dev/null
+	$(call expect_failure,$(call t6_compare,run,$(T6_COMPARE_CASE)/patched.log,$(T6_COMPARE_CASE)/locked.log,$(T6_COMPARE_CASE)))
+	cat $(T6_COMPARE_CASE)/run.diff
+	grep -q '^> .*, 0 against the cases built' $(T6_COMPARE_CASE)/run.diff
+
+# model self-test at six and eight tuples
+t6_selftest = ( $(call simulate,$(1),model_selftest,$(2),--threads $(T6_BENCH_THREADS) --build-threads $(T6_BENCH_THREADS)) ) || exit 1; \
+  grep -q '^model selftest: [0-9]* checks passed' $(2)
+t6-model-selftest: $(T6_SIX)/selftest.f
+	@$(call t6_selftest,$<,$(T6_SIX)/selftest.log)
+t6-model-selftest-8: $(T6_EIGHT)/selftest.f
+	@$(call t6_selftest,$<,$(T6_EIGHT)/selftest.log)
