@@ -621,3 +621,87 @@ other tables.
 The reviewer also checked the plan's own arithmetic (365 and 325 ps at the
 top's edges, 93 ps lost on every path, and drops of 0.52% in a slice and
 2.19% in the top) and found it sound.
+
+Review of the 24-tuple derivative
+=================================
+
+Release 3.0 has the function and clock of release 2.0 with six tuples in
+each slice (Irwell-CLS specification, section Release 3.0: the 24-tuple
+derivative). One reviewer, with the requirements and the plan of the
+derivative, looked for faults at the limits of the changed tuple count, on
+errors and mode changes, and against the derivative's budgets. The four
+cases below are rows 27 to 30 of the plan's review of the derivative,
+numbered here from 1 as in the other tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - 1
+     - Bench at six tuples. The locked testbench does not compile with
+       ``TUPLES`` = 6, since two tests assign eight-item patterns to arrays
+       of ``TUPLES`` items, so there would be no bench, coverage, mutant,
+       throughput or gate-level latency result for the derivative.
+     - serious
+     - The derivative has a bench patch of its own, written from the
+       specification by an engineer other than the RTL patch's author,
+       which fills such arrays without a fixed item count. At eight tuples
+       it gives the locked bench's verdicts, check counts and figures with
+       the same seeds. It joins the lock before the derivative is signed
+       off.
+     - ``make t6-bench`` (every run at six tuples) and
+       ``make t6-bench-compare`` (the runs at eight tuples against the
+       locked bench), run record r13
+   * - 2
+     - Tests that assume eight tuples. The 1.1 zero-key test expects two
+       candidates in every bank and gets {2, 2, 1, 1}. The full-table test
+       builds rows on tuples 6 and 7, the four-state test plans tuple 7 in
+       slice 3, which then runs with no tuple enabled and passes without
+       covering it, and the overflow, collision-replace and model
+       self-test cases name tuples 6 and 7.
+     - serious
+     - The bench patch keeps every test and its cases, takes only tuples
+       below ``TUPLES``, and expects in bank b the number of tuples
+       t < ``TUPLES`` with t mod 4 = b.
+     - the same runs, the four-state run's line of enabled tuples in
+       every slice, and the model's self-test at six and eight tuples
+       (``make t6-model-selftest``, ``make t6-model-selftest-8``)
+   * - 3
+     - Telling the parts apart. Probing the tuple count through ENABLE
+       enables every tuple while masks and tables are unknown, against the
+       bring-up order. Without a probe STATUS reads revision 1 on both
+       parts, and a driver for eight tuples stores a rule in tuple 6 with
+       no refusal, so a packet returns a lower-priority catch-all with hit
+       set and overflow clear.
+     - moderate
+     - The derivative's RTL patch sets the slice's STATUS revision to 2,
+       and Irwell-CLS interface lists each revision with its tuple count.
+       No ENABLE probe.
+     - ``test=eco_registers`` and the other register runs at six tuples,
+       which expect revision 2 (``make t6-bench``)
+   * - 4
+     - Outline after sign-off. The plan fixed the outline after the first
+       sign-off, so both levels could pass with no outline goal and the
+       outline could move after sign-off.
+     - moderate
+     - The outline is derived from a trial synthesis and placement of the
+       six-tuple slice before the full pass (189.648 x 110.16 um for the
+       slice, 457.326 x 245.16 um for the die), and goals on
+       ``die_area_um2`` of both levels join the locked limits then. It
+       moves only for a reason from a report.
+     - the floorplan check of the placed slice in CI (utilization, outline
+       and least channel, ``check-floorplan-slice-t6``), run record r13;
+       the goals in the locked limits are still to come
+
+The reviewer's arithmetic of the plan's figures held: 7,724.6 um2 of slice
+SRAMs, a slice about 196.4 um wide at 53% with the estimated cells, a die
+about 470.8 x 245.16 um, 30 macros, the SLVT ceilings, the pin length on the
+shorter edge, the bump columns, and six zero keys in six distinct words
+with at most two per bank. The reviewer noted that 1,500 cells per tuple is
+low against the hash count. The first synthesis gave about 2,100, and the
+trial's smaller cell area set the outline narrower than the plan's.

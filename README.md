@@ -73,8 +73,10 @@ cls_top_eco, cls_slice_1350, cls_top_1350), the project's checks passed on
 the layouts of each release (14 of 14, three times), each release's
 layouts and netlists equalled runs/digests.txt, and
 `make handoff` builds its views in build/handoff_1350 with the slice and top
-abstracts and the pin plan equal to 1.0's. signoff/pending is empty. Later commits change
-documents and the Makefile's picture rule only.
+abstracts and the pin plan equal to 1.0's. signoff/pending holds no row of
+releases 1.0 to 2.0. Later commits change documents, the Makefile's picture
+rule and, for release 3.0, scripts whose output for 1.0, 1.1 and 2.0 is
+unchanged (their builds still equal runs/digests.txt).
 
 ![2.0 slice](doc/images/cls_slice_1350.png)
 
@@ -114,6 +116,41 @@ Open or thin, from the run records and the design review:
   unchecked by the deck.
 - SRAM timing and power rest on typical-only abstract views (estimates).
 
+### Release 3.0, in progress
+
+Release 3.0 is a derivative with the function and clock of 2.0 and six
+tuples in each slice (24 in all, 30 SRAMs), in outlines of its own. It has
+reached a fixed outline; its full pass, closure and sign-off are still to
+come, and it is not released. So far (run record r13, layouts of commit
+dbe7ea9):
+
+- the RTL patch `t6/rtl.patch` (TUPLES 6, STATUS revision 2) and the bench
+  patches `t6/tb.patch` and `t6/tests.patch`, applied after the 1.1 patches
+  to a copy in build/t6/src; `make t6-TARGET` runs any target for it;
+- first synthesis: 16,756 slice cells and 2,790 in the top;
+- the outline, from the trial layout at 53% utilization: slice
+  189.648 x 110.16 um (20,891.6 um2), die 457.326 x 245.16 um
+  (112,118.0 um2);
+- the trial of both levels through global routing on that outline: no
+  overflow, setup +49.1 ps in the slice and +75.3 ps in the top, hold
+  +15.0 ps and +8.3 ps (flow estimates), drop estimates 0.37% and 2.09%;
+- the sign-off configurations cls_slice_t6 and cls_top_t6 pass the lock
+  and design groups. Their bench group is open on a `tool:` row of
+  signoff/pending: sign-off builds the bench with Verilator, whose C++ for
+  the locked model at six tuples does not compile. `make t6-bench` stands
+  in: the patched bench's 34 runs (the twelve sign-off runs, the 1.1 runs
+  and the collision runs) on the simulator, all passing at six tuples;
+- at eight tuples the patched bench gives the locked bench's verdicts,
+  result counts, digests and figures on the same 34 runs
+  (`make t6-bench-compare`), and the model's self-test passes at six and
+  at eight tuples.
+
+![3.0 trial slice](doc/images/cls_slice_t6.png)
+
+The derivative's placed slice, 190 x 110 um: the rule banks of 1.0 in the
+east, Bloom SRAM 0 alone in the west column with the hash below it, SRAMs 1
+and 2 stacked across the Bloom channel.
+
 The tools, their versions and which one runs each step are in tools/.
 
 ## Using the repository
@@ -124,11 +161,13 @@ to a larger disk.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: sign-off's lock, design and bench groups on both levels of 1.0 (coverage and mutants on the top), on the 1.1 slice and on both 2.0 levels, the 1.0 and 2.0 slice flows through placement with their checks, equivalence of each placed slice with its RTL, the early sign-off of both levels of 1.0 and 2.0, the floorplan and scan target checks, the model's self-test, the collision runs, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL; ends with a count of passed and failed checks |
+| `make ci` | what CI runs: sign-off's lock, design and bench groups on both levels of 1.0 (coverage and mutants on the top), on the 1.1 slice, on both 2.0 levels and on both 3.0 levels, the 3.0 slice flow through placement with its floorplan, placement and scan checks and its equivalence with the RTL, the early sign-off of the 1.0 and 2.0 tops and of both 3.0 levels, the model's self-test, the collision runs, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL; ends with a count of passed and failed checks. The placed slices of 1.0 and 2.0 left CI with 3.0, since their inputs no longer change; `make signoff` rebuilds them and compares their digests |
 | `make slice`, `make top` | the 1.0 slice to GDS and views, the 1.0 top to GDS |
 | `make eco` | release 1.1: the patched sources, the ECO stage on the routed 1.0 slice with its GDS and views, and the 1.1 top |
 | `make signoff` | release 1.0 from the sources and the sign-off command on both levels, `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make grade-slice`, `make grade-top`, `make grade-TARGET` | release 2.0: both levels from the patched sources at 740 ps into build/cls_slice_1350 and build/cls_top_1350; any other target runs for the grade with the prefix |
+| `make t6-slice`, `make t6-global-route-top`, `make t6-TARGET` | release 3.0: both levels from the six-tuple sources into build/cls_slice_t6 and build/cls_top_t6; any other target runs for the derivative with the prefix |
+| `make t6-bench`, `make t6-bench-compare`, `make t6-model-selftest` | the patched bench's runs at six tuples, its runs at eight tuples compared with the locked bench, and the model's self-test at six tuples (`-8` at eight) |
 | `make checks`, `make checks-eco`, `make checks-1350` | the project's own checks on the final layouts and sign-off reports of 1.0, 1.1 and 2.0 |
 | `make endpoints-slice`, `make endpoints-top`, `make endpoints-flat` | failing setup endpoints of a stage (ENDPOINT_STAGE) or of the flat layouts, sorted into groups; with the grade prefix for 2.0 |
 | `make digests`, `make check-digests-1.0` (1.1, 2.0) | runs/digests.txt written from the build, or a release's layouts and netlists compared with it |
