@@ -119,6 +119,28 @@ t6-bench-compare-case: $(T6_EIGHT_FILES) $(T6_LOCKED)/bench.f
 	cat $(T6_COMPARE_CASE)/run.diff
 	grep -q '^> .*, 0 against the cases built' $(T6_COMPARE_CASE)/run.diff
 
+# The ring run on a copy of the derivative's RTL that posts a Bloom write of
+# any tuple, which the checks of tuples 6 and 7 must fail. Other broken
+# copies take T6_TUPLE_CASE_FILE, T6_TUPLE_CASE_EDIT (a sed script) and
+# T6_TUPLE_CASE_ERROR (a bench error it must give) on the command line.
+T6_TUPLE_CASE = $(T6_BENCH)/tuple_case
+T6_TUPLE_CASE_FILE = rtl/cls_slice_ctrl.sv
+T6_TUPLE_CASE_EDIT = s/ & (write_data\[11:8\] < 4'(TUPLES))//
+T6_TUPLE_CASE_ERROR = refused a write right after a write of .* to 0020
+T6_TUPLE_CASE_COPY = $(T6_TUPLE_CASE)/$(notdir $(T6_TUPLE_CASE_FILE))
+t6_ring_ARGS = +test=ring +seed=5
+cases: t6-tuple-checks-case
+.PHONY: t6-tuple-checks-case
+t6-tuple-checks-case: $(T6_BENCH_FILES)
+	mkdir -p $(T6_TUPLE_CASE)
+	sed "$(T6_TUPLE_CASE_EDIT)" $(T6_SRC)/$(T6_TUPLE_CASE_FILE) > $(T6_TUPLE_CASE_COPY)
+	if cmp -s $(T6_SRC)/$(T6_TUPLE_CASE_FILE) $(T6_TUPLE_CASE_COPY); then echo "the case left the RTL unchanged"; exit 1; fi
+	printf '%s\n' $(patsubst $(T6_SRC)/$(T6_TUPLE_CASE_FILE),$(T6_TUPLE_CASE_COPY),$(T6_BENCH_FILES)) > $(T6_TUPLE_CASE)/bench.f
+	-( $(call t6_run,$(T6_TUPLE_CASE)/bench.f,t6_ring,$(T6_TUPLE_CASE)/run.log) ) > /dev/null
+	grep -q '^BENCH FAIL' $(T6_TUPLE_CASE)/run.log
+	grep -m 3 '^BENCH ERROR' $(T6_TUPLE_CASE)/run.log | cut -c1-200
+	grep -q '^BENCH ERROR.*$(T6_TUPLE_CASE_ERROR)' $(T6_TUPLE_CASE)/run.log
+
 # model self-test at six and eight tuples
 t6_selftest = ( $(call simulate,$(1),model_selftest,$(2),--threads $(T6_BENCH_THREADS) --build-threads $(T6_BENCH_THREADS)) ) || exit 1; \
   grep -q '^model selftest: [0-9]* checks passed' $(2)
