@@ -223,6 +223,58 @@ the early sign-off of both levels passed its groups (``make
 t6-early-slice``, ``t6-early-top``: SIGNOFF PARTIAL, the best verdict of an
 early run).
 
+Bench at six tuples
+-------------------
+
+The bench patch (``t6/tb.patch``, with ``t6/tests.patch`` for the model's
+self-test) was written from the specification apart from the RTL patch. On
+the derivative's RTL at 740 ps, ``make t6-bench`` ran 34 runs on the
+simulator (the twelve sign-off runs of ``designs/cls_slice_t6.json``, the
+1.1 runs and the collision runs in both hash modes), and all passed, each
+with 17 cycles of latency and no spread, 2.000 cycles per lookup in the
+workload runs. The four-state run printed an enabled tuple in every slice
+(``slice 0 0, slice 1 3, slice 2 4 5, slice 3 5``), and the ring run checks
+the registers and commands of tuples 6 and 7 (ENABLE bits 7:6, Bloom writes
+to tuples 6 to 15, rule words tagged 6 or 7). Nine broken copies of the RTL
+failed those checks; ``make t6-tuple-checks-case`` keeps one.
+
+At eight tuples ``make t6-bench-compare`` ran the same 34 runs on the
+patched bench and on the locked one (the 1.1 sources) and found them equal
+in verdict, result count, results digest and every FIGURE line::
+
+   34 runs equal at eight tuples
+
+``make t6-bench-compare-case`` drops the check of each case's intended
+winner from a copy of the patched bench, and the comparison then fails on
+the count of results checked against the cases built (153 against 0). The
+model's self-test passed at six tuples (120 checks) and at eight (134, as
+the locked self-test).
+
+Sign-off's bench group could not run at six tuples. It builds the bench
+with Verilator, whose C++ for the locked model does not compile there::
+
+   ERROR bench        0 of 1 items passed, 39 s
+           error run: make exited with 2: Vbench_cls_model_pkg__03a__03aslice_scheduler__Vclpkg__0.cpp:305:18:
+           error: lvalue required as left operand of assignment
+
+The model's bit write ``state.read[lookup.start][i] = 1'b1`` into an
+associative-array element six bits wide becomes an assignment to the bounds
+test that guards it; at eight bits the test is left out and the build
+passes. The model is locked, so both t6 configurations carry a ``tool:``
+row in signoff/pending, ``signoff run --only lock,design,bench`` ends with
+lock and design passed and the bench OPEN, and ``make t6-bench`` stands in,
+in CI too.
+
+Two weaknesses came out of the bench work. At six tuples a lookup makes at
+most two spill entries, so the queue of four never turns an entry away and
+the queue-full cause of overflow is not exercised by one lookup; the
+overflow run fills the queue with two lookups two cycles apart. Under
+Verilator at 740 ps, ``test=eco_zero_keys`` (seed 21) fails on the locked
+bench as well, with a reset asserted at a clock edge, because the bench
+draws the first clock edge from 1000 + a random number below 833 ps
+whatever the period; sign-off's runs do not include it, and the simulator
+does not show it.
+
 Not run
 -------
 

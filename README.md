@@ -115,6 +115,14 @@ Open or thin, from the run records and the design review:
   levels without a judged marker; the windows that no draw reached are
   unchecked by the deck.
 - SRAM timing and power rest on typical-only abstract views (estimates).
+- Release 3.0: sign-off's bench group cannot build the locked model at six
+  tuples (a `tool:` row for each t6 level), so the derivative's bench
+  results come from the project's own runs on the simulator, and the
+  coverage, mutant and netlist runs of its whole sign-off will meet the
+  same fault; one lookup at six tuples makes at most two
+  spill entries, so the queue-full cause of overflow is reached only by
+  two lookups in a row; the drop figures of 3.0 are estimates scaled from
+  2.0, and its layouts have not been routed in detail.
 
 ### Release 3.0, in progress
 
