@@ -281,4 +281,6 @@ Not run
 Detailed routing, the full pass and any whole sign-off of the derivative
 are left to the next step, on the fixed outline. The drop figures are
 estimates by scaling, not an analysis of the derivative's grid. The
-router's congestion was read from its forecast, not from a map.
+router's congestion was read from its forecast and from its list of
+crowded places (``reports/5_1_routability.rpt``), which is empty on both
+levels as on 2.0; no picture of a congestion map was drawn.
