@@ -208,6 +208,9 @@ width is 189.63 um, rounded up to 189.648 um (439 x 0.432 um), and the die
 2 x 189.648 + 11.988 + 66.042 = 457.326 um wide and 245.16 um high. The
 trials at that width placed the slice at 52.3% and routed it globally at
 53.8% (specification, section Release 3.0, Outline of the derivative).
+On the placed top, ``scripts/check_channel.tcl`` measured 11.988 um
+between the west and east slices of both rows (limit 12 um) and a spine of
+24.84 um.
 The floorplan check of the placed slice holds it to that outline, to
 18 um channels, its pins on M5 on the south edge, the orientation of its
 columns and its layers, and fails on a narrower outline
