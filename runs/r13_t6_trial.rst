@@ -278,6 +278,21 @@ draws the first clock edge from 1000 + a random number below 833 ps
 whatever the period; sign-off's runs do not include it, and the simulator
 does not show it.
 
+Rebuilds
+--------
+
+From a clean clone of commit 741ca0d with 8 threads, ``make slice top eco
+grade-slice grade-top`` rebuilt the six layouts of releases 1.0, 1.1 and
+2.0 in 1,697 s, and ``make check-digests-1.0`` (1.1, 2.0) found each equal
+to runs/digests.txt, 6 of 6 files a release. The changes of shared scripts
+(the top floorplan reading the slice's size, the Makefile's script
+variables) therefore leave the earlier releases as they were. In the same
+clone the derivative's trial (``make t6-global-route-slice``, then
+``t6-global-route-top ABSTRACT_SOURCE=5_1_grt``, 59 s) gave placed and
+globally routed DEFs equal to those of this record, and ``make
+t6-power-sources-top SOURCES_STAGE=2_2_pdn`` left
+``signoff/cls_top_t6.toml`` unchanged.
+
 Not run
 -------
 
