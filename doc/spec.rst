@@ -1434,7 +1434,8 @@ tuple is its hash: the 2.0 slice synthesizes to 21,003 cells and the
 six-tuple slice to 16,756 (3,649 registers), about 2,100 cells a tuple. The
 top is unchanged at 2,790 cells (1,019 registers). The trial layout (run
 record r13) placed 17,632 slice cells and reached 20,298 after the clock
-tree and hold repair at global routing, and 4,318 in the top, taps apart.
+tree and hold repair at global routing and 21,153 routed, and 4,318 in the
+top at global routing, taps and fill apart.
 
 .. list-table:: Cell counts of the derivative (taps and fill apart)
    :header-rows: 1
@@ -1449,7 +1450,7 @@ tree and hold repair at global routing, and 4,318 in the top, taps apart.
      - about 22,500
      - 16,756
      - 20,298
-     - about 20,600
+     - about 21,200
    * - ``cls_top`` (own cells)
      - about 4,900
      - 2,790
@@ -1459,11 +1460,13 @@ tree and hold repair at global routing, and 4,318 in the top, taps apart.
      - about 95,000
      - 69,814
      - 85,510
-     - about 87,300
+     - about 89,700
 
-The corrected slice estimate scales the 2.0 slice's growth from synthesis to
-the routed layout (21,003 to 25,807 cells) to 16,756 synthesized cells.
-Nothing is added to reach a size. The die holds 30 macros: three 256x64 Bloom
+The corrected slice estimate is the trial slice as routed (21,153 cells),
+close to the 2.0 slice's growth from synthesis to the routed layout
+(21,003 to 25,807 cells) scaled to 16,756 synthesized cells (about
+20,600). The top's estimate is the routed 2.0 top, whose function is the
+same. Nothing is added to reach a size. The die holds 30 macros: three 256x64 Bloom
 SRAMs and four 256x128 rule banks in each slice, and the two 2048x39 action
 SRAMs of the top.
 

@@ -278,6 +278,21 @@ draws the first clock edge from 1000 + a random number below 833 ps
 whatever the period; sign-off's runs do not include it, and the simulator
 does not show it.
 
+Detailed route of the slice
+---------------------------
+
+With no overflow and setup met at global routing, the trial slice was also
+routed in detail and finished (``make t6-finish-slice``, 223 s), as a check
+of the outline before it is fixed, not as the full pass. The router ended
+with 0 violations and 0 antenna violations, the flow read +47.0 ps of setup
+and +15.5 ps of hold, the slice has 21,153 cells (taps and fill apart,
+2.2% SLVT), and its utilization is 54.07%, within the check's 1.5 points.
+Sign-off's slack and electrical groups on that layout::
+
+   PASS  electrical   13 of 13 items passed, 99 s
+   PASS  slack        42 of 42 items passed, 99 s
+   figures: period_ns=0.74 setup_slack_ns=0.048304 hold_slack_ns=0.0153
+
 Rebuilds
 --------
 
@@ -296,8 +311,8 @@ t6-power-sources-top SOURCES_STAGE=2_2_pdn`` left
 Not run
 -------
 
-Detailed routing, the full pass and any whole sign-off of the derivative
-are left to the next step, on the fixed outline. The drop figures are
+The top was not routed in detail, and the full pass and any whole
+sign-off of the derivative are left to the next step, on the fixed outline. The drop figures are
 estimates by scaling, not an analysis of the derivative's grid. The
 router's congestion was read from its forecast and from its list of
 crowded places (``reports/5_1_routability.rpt``), which is empty on both

@@ -28,3 +28,4 @@ r12,cls_slice,bc45c41,make signoff SIGNOFF_FLAGS=--release from a clean checkout
 r12,cls_top,bc45c41,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 1.0 1.1 and 2.0 all PASS,+52.0 sign-off (2.0),0,+7.3 sign-off (2.0),0,0 router; 0 DRC in 255 of 1275 windows (three seeds on r11's layout),4910 placed top cells,699,82.2 with the slices
 r13,cls_slice_t6,dbe7ea9,trial through global routing on the fixed outline 189.648 x 110.16 um,+49.1 estimate,0,+15.0 estimate,none reported,not routed,20298 at global routing (2980 taps apart),3418,53.75
 r13,cls_top_t6,dbe7ea9,trial through global routing on the views of the slice's global route,+75.3 estimate,0,+8.3 estimate at FF,none reported,not routed,4318 top cells at global routing,646,81.3 with the slices
+r13,cls_slice_t6,dbe7ea9,trial slice routed in detail and finished; sign-off slack and electrical only,+48.3 sign-off (+47.0 flow),0,+15.3 sign-off (+15.5 flow),0,0 router; deck not run,21153 routed (taps and fill apart),3485,54.07

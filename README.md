@@ -135,13 +135,17 @@ dbe7ea9):
 - the RTL patch `t6/rtl.patch` (TUPLES 6, STATUS revision 2) and the bench
   patches `t6/tb.patch` and `t6/tests.patch`, applied after the 1.1 patches
   to a copy in build/t6/src; `make t6-TARGET` runs any target for it;
-- first synthesis: 16,756 slice cells and 2,790 in the top;
+- first synthesis: 16,756 slice cells and 2,790 in the top, so the die is
+  expected at about 89,700 cells;
 - the outline, from the trial layout at 53% utilization: slice
   189.648 x 110.16 um (20,891.6 um2), die 457.326 x 245.16 um
   (112,118.0 um2);
 - the trial of both levels through global routing on that outline: no
   overflow, setup +49.1 ps in the slice and +75.3 ps in the top, hold
   +15.0 ps and +8.3 ps (flow estimates), drop estimates 0.37% and 2.09%;
+  the trial slice, routed in detail as a check of the outline, has no
+  router violation, 54.07% utilization and sign-off slack of +48.3 ps
+  (setup) and +15.3 ps (hold) with its electrical group passing;
 - the sign-off configurations cls_slice_t6 and cls_top_t6 pass the lock
   and design groups. Their bench group is open on a `tool:` row of
   signoff/pending: sign-off builds the bench with Verilator, whose C++ for
