@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed from the trial layout: 189.648 x 110.160 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20880
+max = 20900

@@ -73,3 +73,9 @@ max = 18
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline fixed from the trial layout: 457.326 x 245.160 um
+[[goal]]
+figure = "die_area_um2"
+min = 112105
+max = 112130
