@@ -360,3 +360,4 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/t6.mk
 include mk/t6_bench.mk
+include mk/congestion.mk

@@ -1,0 +1,21 @@
+# congestion map of each level at a stage, from the route guides of its
+# database: the guides and the gcell grid are written next to the database,
+# the picture and the summary as congestion_STAGE.png and .txt
+CONGESTION_STAGE ?= 5_1_grt
+
+# $(1) level folder, $(2) layout settings, $(3) global route script
+define congestion_map
+	$(call missing,$(1)/$(CONGESTION_STAGE).odb)
+	@mkdir -p $(1)/logs
+	@echo "$(CONGESTION_STAGE).guide"; $(2) GUIDES_DB=$(1)/$(CONGESTION_STAGE).odb GUIDES_FILE=$(1)/$(CONGESTION_STAGE).guide \
+	  GUIDES_GRID=$(1)/$(CONGESTION_STAGE).grid GLOBAL_ROUTE_TCL=$(3) \
+	  $(call layout,flow/route_guides.tcl,$(1)/logs/route_guides_$(CONGESTION_STAGE).log)
+	python3 flow/congestion_map.py $(1)/$(CONGESTION_STAGE).guide $(1)/$(CONGESTION_STAGE).grid \
+	  --png $(1)/congestion_$(CONGESTION_STAGE).png --summary $(1)/congestion_$(CONGESTION_STAGE).txt
+endef
+
+.PHONY: congestion-map-slice congestion-map-top
+congestion-map-slice:
+	$(call congestion_map,$(SLICE),$(SLICE_ENV),flow/slice/global_route.tcl)
+congestion-map-top:
+	$(call congestion_map,$(TOP),$(TOP_LAYOUT_ENV),flow/top/global_route.tcl)
