@@ -19,3 +19,15 @@ congestion-map-slice:
 	$(call congestion_map,$(SLICE),$(SLICE_ENV),flow/slice/global_route.tcl)
 congestion-map-top:
 	$(call congestion_map,$(TOP),$(TOP_LAYOUT_ENV),flow/top/global_route.tcl)
+
+# The derivative's maps at global routing in doc/images are generated
+# files, written by this target alone from flow/route_guides.tcl and
+# flow/congestion_map.py.
+ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
+.PHONY: congestion-images-t6
+congestion-images-t6:
+	$(MAKE) --no-print-directory t6-congestion-map-slice t6-congestion-map-top CONGESTION_STAGE=5_1_grt
+	cp $(T6_SLICE)/congestion_5_1_grt.png doc/images/cls_slice_t6_congestion.png
+	cp $(T6_TOP)/congestion_5_1_grt.png doc/images/cls_top_t6_congestion.png
+	@echo "generated doc/images/cls_slice_t6_congestion.png and doc/images/cls_top_t6_congestion.png"
+endif

@@ -182,6 +182,7 @@ to a larger disk.
 | `make t6-bench`, `make t6-bench-compare`, `make t6-model-selftest` | the patched bench's runs at six tuples, its runs at eight tuples compared with the locked bench, and the model's self-test at six tuples (`-8` at eight) |
 | `make checks`, `make checks-eco`, `make checks-1350` | the project's own checks on the final layouts and sign-off reports of 1.0, 1.1 and 2.0 |
 | `make endpoints-slice`, `make endpoints-top`, `make endpoints-flat` | failing setup endpoints of a stage (ENDPOINT_STAGE) or of the flat layouts, sorted into groups; with the grade prefix for 2.0 |
+| `make congestion-map-slice`, `make congestion-map-top`, `make congestion-images-t6` | a level's congestion map at a stage (CONGESTION_STAGE, global routing by default) from its route guides: a picture of the worse direction of each gcell and a summary of the worst gcells and areas and the shares over 80% and 100% by direction, in the level's folder; with the grade or t6 prefix for 2.0 and 3.0; the last writes both 3.0 maps into doc/images |
 | `make digests`, `make check-digests-1.0` (1.1, 2.0) | runs/digests.txt written from the build, or a release's layouts and netlists compared with it |
 | `make drc-draws` | the DRC deck with seeds 2 and 3 on the 1.1 slice and both 2.0 levels |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints, the pin plan check and the flat boundary excerpts, each view checked, in build/handoff for 1.0, build/handoff_eco for 1.1 and build/handoff_1350 for 2.0, where the slice and top LEF and the pin plan must equal 1.0's |
