@@ -31,3 +31,24 @@ congestion-images-t6:
 	cp $(T6_TOP)/congestion_5_1_grt.png doc/images/cls_top_t6_congestion.png
 	@echo "generated doc/images/cls_slice_t6_congestion.png and doc/images/cls_top_t6_congestion.png"
 endif
+
+# a guide file that is empty, and one with a guide on a layer that the
+# technology does not have
+CONGESTION_CASE = $(BUILD)/cases/congestion
+cases: congestion-case
+.PHONY: congestion-case
+congestion-case:
+	$(call missing,$(SLICE)/$(CONGESTION_STAGE).guide $(SLICE)/$(CONGESTION_STAGE).grid)
+	mkdir -p $(CONGESTION_CASE)
+	rm -f $(CONGESTION_CASE)/*.png
+	: > $(CONGESTION_CASE)/empty.guide
+	sed '0,/ M3$$/s/ M3$$/ M12/' $(SLICE)/$(CONGESTION_STAGE).guide > $(CONGESTION_CASE)/unknown_layer.guide
+	if cmp -s $(SLICE)/$(CONGESTION_STAGE).guide $(CONGESTION_CASE)/unknown_layer.guide; then echo "the case left the guides unchanged"; exit 1; fi
+	for guides in empty unknown_layer; do \
+	  $(call expect_failure,python3 flow/congestion_map.py $(CONGESTION_CASE)/$$guides.guide $(SLICE)/$(CONGESTION_STAGE).grid \
+	    --png $(CONGESTION_CASE)/$$guides.png --summary $(CONGESTION_CASE)/$$guides.txt 2> $(CONGESTION_CASE)/$$guides.log); \
+	  cat $(CONGESTION_CASE)/$$guides.log; \
+	  test ! -e $(CONGESTION_CASE)/$$guides.png || { echo "a map was drawn from $$guides.guide"; exit 1; }; \
+	done
+	grep -q '^FAIL .*empty.guide: no route guides' $(CONGESTION_CASE)/empty.log
+	grep -q '^FAIL .*unknown_layer.guide:[0-9]*: net .* has a guide on M12, which is no routing layer' $(CONGESTION_CASE)/unknown_layer.log
