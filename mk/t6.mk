@@ -2,22 +2,26 @@
 # The sources are the 1.1 copy in ECO_SRC with the derivative's patches
 # (t6/) applied on top: the RTL patch sets TUPLES to 6 and the slice's STATUS
 # revision to 2, the bench patches let the testbench and the model's
-# self-test run at six tuples. Both levels are built with the derivative's
-# constraints, floorplans and power grids, in folders of their own, with the
-# grade's layout settings. No stage reads a database of an earlier release.
+# self-test run at six tuples, and the model patch, applied last, turns the
+# model's two bit writes into its read mask into whole-word writes, which
+# sign-off's Verilator build compiles at six tuples. Both levels are built
+# with the derivative's constraints, floorplans and power grids, in folders
+# of their own, with the grade's layout settings. No stage reads a database
+# of an earlier release.
 T6 = $(BUILD)/t6
 T6_SRC = $(T6)/src
-T6_PATCHES = $(wildcard t6/rtl.patch t6/tb.patch t6/tests.patch)
+T6_MODEL_PATCH = t6/model.patch
+T6_PATCHES = $(wildcard t6/rtl.patch t6/tb.patch t6/tests.patch) $(T6_MODEL_PATCH)
 T6_RTL_FILES = $(RTL_FILES:%=$(T6_SRC)/%)
+
+# a copy of the 1.1 sources with patches; $(1) folder, $(2) patches in order
+t6_copy = rm -rf $(1) && mkdir -p $(dir $(1)) && cp -r $(ECO_SRC) $(1) && rm -f $(1)/patched && \
+  for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
 
 $(T6)/src.stamp: $(ECO_SRC)/patched $(ECO_SOURCES) $(ECO_PATCHES) $(T6_PATCHES) FORCE
 	$(call stamp,$(ECO_PATCHES) $(T6_PATCHES))
 $(T6_SRC)/patched: $(T6)/src.stamp
-	rm -rf $(T6_SRC)
-	mkdir -p $(T6)
-	cp -r $(ECO_SRC) $(T6_SRC)
-	rm -f $(T6_SRC)/patched
-	for patch in $(T6_PATCHES); do patch -s -p1 -d $(T6_SRC) < $$patch || exit 1; done
+	$(call t6_copy,$(T6_SRC),$(T6_PATCHES))
 	touch $@
 $(T6_RTL_FILES): $(T6_SRC)/patched ;
 
