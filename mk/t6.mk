@@ -65,14 +65,16 @@ level-power-slice level-power-top: level-power-%:
 	@grep '^power ' $(if $(filter slice,$*),$(SLICE),$(TOP))/logs/power_$(POWER_STAGE).log
 
 # CI: the sources of both levels, and the slice through placement with its
-# checks, its equivalence and the early sign-off of both levels. Sign-off's
-# bench group cannot build the locked model at six tuples (signoff/pending),
-# so the patched bench's runs on the simulator stand in, with the runs at
-# eight tuples against the locked bench and the model's self-test. Each run
-# keeps two threads busy, so four at a time fill CI's eight.
-CI_CHECKS += signoff-slice-t6 signoff-top-t6 bench-t6 bench-compare-t6 model-selftest-t6 flow-slice-t6 \
+# checks, its equivalence and the early sign-off of both levels. Beside
+# sign-off's bench group, which builds the rewritten model, the patched
+# bench's runs on the simulator stay: the locked model's runs at six tuples
+# against them, the runs at eight tuples against the locked bench, and the
+# model's self-test. Each run keeps two threads busy, so four at a time fill
+# CI's eight.
+CI_CHECKS += signoff-slice-t6 signoff-top-t6 bench-t6 model-compare-t6 bench-compare-t6 model-selftest-t6 flow-slice-t6 \
   placed-slice-t6-func placed-slice-t6-shift equivalence-slice-t6 early-slice-t6 early-top-t6 floorplan-slice-t6
 $(eval $(call counted_check,bench-t6,,t6-bench -j4))
+$(eval $(call counted_check,model-compare-t6,bench-t6,t6-model-compare -j4))
 $(eval $(call counted_check,bench-compare-t6,,t6-bench-compare -j4))
 $(eval $(call counted_check,model-selftest-t6,,t6-model-selftest t6-model-selftest-8))
 $(eval $(call counted_check,signoff-slice-t6,,ci-signoff-slice-t6))

@@ -1,6 +1,7 @@
 # release 3.0 bench
 T6_BENCH = $(BUILD)/t6_bench
 T6_BENCH_PATCHES = $(wildcard t6/tb.patch t6/tests.patch)
+T6_EIGHT_PATCHES = $(T6_BENCH_PATCHES) $(T6_MODEL_PATCH)
 
 # A run keeps a second thread busy beside the one it simulates on, so two
 # runs at a time (make -j2) hold four threads.
@@ -10,33 +11,43 @@ T6_EIGHT = $(T6_BENCH)/eight
 T6_EIGHT_SRC = $(T6_EIGHT)/src
 T6_LOCKED = $(T6_BENCH)/locked
 T6_COMPARE = $(T6_BENCH)/compare
+T6_LOCKED_MODEL = $(T6_BENCH)/locked_model
+T6_LOCKED_MODEL_SRC = $(T6_LOCKED_MODEL)/src
+T6_LOCKED_MODEL_PATCHES = $(filter-out $(T6_MODEL_PATCH),$(T6_PATCHES))
+T6_MODEL_COMPARE = $(T6_BENCH)/model_compare
 
 T6_BENCH_FILES = $(BENCH_FILES:%=$(T6_SRC)/%)
 T6_SELFTEST_FILES = $(SELFTEST_FILES:%=$(T6_SRC)/%)
 T6_EIGHT_FILES = $(BENCH_FILES:%=$(T6_EIGHT_SRC)/%)
 T6_EIGHT_SELFTEST_FILES = $(SELFTEST_FILES:%=$(T6_EIGHT_SRC)/%)
+T6_LOCKED_MODEL_FILES = $(BENCH_FILES:%=$(T6_LOCKED_MODEL_SRC)/%)
 
 $(sort $(filter-out $(T6_RTL_FILES),$(T6_BENCH_FILES) $(T6_SELFTEST_FILES))): $(T6_SRC)/patched ;
 
-# the 1.1 sources with the bench patches alone
-$(T6_EIGHT).stamp: $(ECO_SRC)/patched $(ECO_SOURCES) $(ECO_PATCHES) $(T6_BENCH_PATCHES) FORCE
-	$(call stamp,$(ECO_PATCHES) $(T6_BENCH_PATCHES))
+# the 1.1 sources at eight tuples with the bench and model patches
+$(T6_EIGHT).stamp: $(ECO_SRC)/patched $(ECO_SOURCES) $(ECO_PATCHES) $(T6_EIGHT_PATCHES) FORCE
+	$(call stamp,$(ECO_PATCHES) $(T6_EIGHT_PATCHES))
 $(T6_EIGHT_SRC)/patched: $(T6_EIGHT).stamp
-	rm -rf $(T6_EIGHT_SRC)
-	mkdir -p $(T6_EIGHT)
-	cp -r $(ECO_SRC) $(T6_EIGHT_SRC)
-	rm -f $(T6_EIGHT_SRC)/patched
-	for patch in $(T6_BENCH_PATCHES); do patch -s -p1 -d $(T6_EIGHT_SRC) < $$patch || exit 1; done
+	$(call t6_copy,$(T6_EIGHT_SRC),$(T6_EIGHT_PATCHES))
 	touch $@
 $(sort $(T6_EIGHT_FILES) $(T6_EIGHT_SELFTEST_FILES)): $(T6_EIGHT_SRC)/patched ;
+
+# the derivative's sources with the locked model, every patch but the model's
+$(T6_LOCKED_MODEL).stamp: $(ECO_SRC)/patched $(ECO_SOURCES) $(ECO_PATCHES) $(T6_LOCKED_MODEL_PATCHES) FORCE
+	$(call stamp,$(ECO_PATCHES) $(T6_LOCKED_MODEL_PATCHES))
+$(T6_LOCKED_MODEL_SRC)/patched: $(T6_LOCKED_MODEL).stamp
+	$(call t6_copy,$(T6_LOCKED_MODEL_SRC),$(T6_LOCKED_MODEL_PATCHES))
+	touch $@
+$(T6_LOCKED_MODEL_FILES): $(T6_LOCKED_MODEL_SRC)/patched ;
 
 # file lists
 $(T6_SIX)/bench.f: $(T6_BENCH_FILES)
 $(T6_EIGHT)/bench.f: $(T6_EIGHT_FILES)
 $(T6_LOCKED)/bench.f: $(ECO_BENCH_FILES)
+$(T6_LOCKED_MODEL)/bench.f: $(T6_LOCKED_MODEL_FILES)
 $(T6_SIX)/selftest.f: $(T6_SELFTEST_FILES)
 $(T6_EIGHT)/selftest.f: $(T6_EIGHT_SELFTEST_FILES)
-$(T6_SIX)/bench.f $(T6_EIGHT)/bench.f $(T6_LOCKED)/bench.f $(T6_SIX)/selftest.f $(T6_EIGHT)/selftest.f:
+$(T6_SIX)/bench.f $(T6_EIGHT)/bench.f $(T6_LOCKED)/bench.f $(T6_LOCKED_MODEL)/bench.f $(T6_SIX)/selftest.f $(T6_EIGHT)/selftest.f:
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
@@ -52,21 +63,30 @@ t6_signoff_args = $(call t6_design,design["bench"]["plusargs"][$(patsubst signof
 t6_run_args = $(strip $(if $(filter signoff%,$(1)),$(call t6_signoff_args,$(1)), \
   $(if $(filter %_mode,$(1)),$($(1:_mode=)_ARGS) +hash_mode=1,$($(1)_ARGS))) +period_ns=$(T6_PERIOD_NS))
 
-# Runs take the simulation macros and not verilate, because Verilator 5.046
-# writes C++ that does not compile for the locked model's bit writes into a
-# read mask of six bits. $(1) file list, $(2) run, $(3) log
+# Runs take the simulation macros and not verilate, because the model
+# comparison runs the locked model at six tuples, and Verilator 5.046 writes
+# C++ that does not compile for its bit writes into a read mask of six bits.
+# $(1) file list, $(2) run, $(3) log
 t6_run = $(call simulate_bench,$(1),$(3),$(call t6_run_args,$(2)),$(T6_BENCH_THREADS))
 
-.PHONY: t6-bench t6-bench-compare t6-bench-compare-case t6-model-selftest t6-model-selftest-8
+.PHONY: t6-bench t6-bench-compare t6-bench-compare-case t6-model-compare t6-model-compare-case t6-model-selftest \
+  t6-model-selftest-8
 t6-bench: $(T6_RUNS:%=t6-bench-run-%)
 	@$(call missing,$(T6_DESIGN))
 	@for run in $(T6_RUNS); do printf '%-26s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(T6_SIX)/$$run.log)"; done
 
 # six tuples, each line named by its run
-t6-bench-run-%: $(T6_SIX)/bench.f
+# A log that passed stays until the sources or the run's settings change, so
+# the model comparison reads the runs of t6-bench; one that did not pass is
+# run again next time.
+T6_SIX_LOGS = $(T6_RUNS:%=$(T6_SIX)/%.log)
+$(T6_SIX_LOGS:.log=.stamp): $(T6_SIX)/%.stamp: $(T6_SIX)/bench.f $(T6_BENCH_FILES) tools/simulation.mk tools/tools.mk FORCE
+	$(call stamp,$(call t6_run_args,$*) $(T6_BENCH_THREADS))
+$(T6_SIX_LOGS): $(T6_SIX)/%.log: $(T6_SIX)/%.stamp
 	@echo "$*: $(call t6_run_args,$*)"
-	@set -o pipefail; ( $(call t6_run,$<,$*,$(T6_SIX)/$*.log) ) | sed 's/^/$*: /'
-	@grep -q '^BENCH PASS' $(T6_SIX)/$*.log
+	@( $(call t6_run,$(T6_SIX)/bench.f,$*,$@) ) | sed 's/^/$*: /'; grep -q '^BENCH PASS' $@ || rm -f $<
+t6-bench-run-%: $(T6_SIX)/%.log
+	@grep -q '^BENCH PASS' $<
 
 # eight tuples, patched against locked
 # The lines compared of a log name each one that is missing.
@@ -80,27 +100,48 @@ t6_compare = $(call t6_compared,$(2)) > $(4)/$(1).patched 2> /dev/null; \
   ! grep -q '^no ' $(4)/$(1).patched $(4)/$(1).locked && diff $(4)/$(1).locked $(4)/$(1).patched > $(4)/$(1).diff
 
 # A run writes its row of the table whatever it finds, and the table fails
-# on a missing row or one that is not equal.
+# on a missing row or one that is not equal. Arguments as for t6_compare.
+t6_row = if $(call t6_compare,$(1),$(2),$(3),$(4)); then outcome=equal; else outcome=DIFFERENT; fi; \
+  locked=$$(grep -m 1 -oE '^BENCH (PASS|FAIL)' $(3) 2> /dev/null | cut -c7-); \
+  patched=$$(grep -m 1 -oE '^BENCH (PASS|FAIL)' $(2) 2> /dev/null | cut -c7-); \
+  results=$$(grep -m 1 -oE '^[0-9]+ results checked' $(2) 2> /dev/null | cut -d' ' -f1); \
+  figures=$$(grep -c '^FIGURE ' $(2) 2> /dev/null); \
+  printf '%-26s %-6s %-6s %-8s %-8s %s\n' $(1) "$${locked:-none}" "$${patched:-none}" "$${results:-none}" "$${figures:-0}" $$outcome \
+    > $(4)/$(1).row
+
+# $(1) folder of the rows, $(2) what differs
+t6_table = printf '%-26s %-6s %-6s %-8s %-8s %s\n' run locked patch results figures lines; \
+  for run in $(T6_RUNS); do cat $(1)/$$run.row 2> /dev/null || echo "$$run: no comparison"; done; \
+  for run in $(T6_RUNS); do grep -q ' equal$$' $(1)/$$run.row 2> /dev/null || { echo "$(2)"; exit 1; }; done
+
 t6-compare-run-%: $(T6_EIGHT)/bench.f $(T6_LOCKED)/bench.f
 	@mkdir -p $(T6_COMPARE)
 	@rm -f $(T6_COMPARE)/$*.row $(T6_COMPARE)/$*.diff
 	-@( $(call t6_run,$(T6_EIGHT)/bench.f,$*,$(T6_EIGHT)/$*.log) ) > /dev/null
 	-@( $(call t6_run,$(T6_LOCKED)/bench.f,$*,$(T6_LOCKED)/$*.log) ) > /dev/null
-	@if $(call t6_compare,$*,$(T6_EIGHT)/$*.log,$(T6_LOCKED)/$*.log,$(T6_COMPARE)); then outcome=equal; else outcome=DIFFERENT; fi; \
-	  locked=$$(grep -m 1 -oE '^BENCH (PASS|FAIL)' $(T6_LOCKED)/$*.log 2> /dev/null | cut -c7-); \
-	  patched=$$(grep -m 1 -oE '^BENCH (PASS|FAIL)' $(T6_EIGHT)/$*.log 2> /dev/null | cut -c7-); \
-	  results=$$(grep -m 1 -oE '^[0-9]+ results checked' $(T6_EIGHT)/$*.log 2> /dev/null | cut -d' ' -f1); \
-	  figures=$$(grep -c '^FIGURE ' $(T6_EIGHT)/$*.log 2> /dev/null); \
-	  printf '%-26s %-6s %-6s %-8s %-8s %s\n' $* "$${locked:-none}" "$${patched:-none}" "$${results:-none}" "$${figures:-0}" $$outcome \
-	    > $(T6_COMPARE)/$*.row
+	@$(call t6_row,$*,$(T6_EIGHT)/$*.log,$(T6_LOCKED)/$*.log,$(T6_COMPARE))
 
 t6-bench-compare: $(T6_RUNS:%=t6-compare-run-%)
 	@$(call missing,$(T6_DESIGN))
-	@printf '%-26s %-6s %-6s %-8s %-8s %s\n' run locked patch results figures lines
-	@for run in $(T6_RUNS); do cat $(T6_COMPARE)/$$run.row 2> /dev/null || echo "$$run: no comparison"; done
-	@for run in $(T6_RUNS); do grep -q ' equal$$' $(T6_COMPARE)/$$run.row 2> /dev/null || \
-	  { echo "the patched bench differs from the locked one at eight tuples"; exit 1; }; done
+	@$(call t6_table,$(T6_COMPARE),the patched bench differs from the locked one at eight tuples)
 	@echo "$(words $(T6_RUNS)) runs equal at eight tuples"
+
+# six tuples, the locked model against the rewritten one of t6/model.patch,
+# whose side is the runs of t6-bench; the two copies may differ in the model
+# alone
+t6-model-compare-run-%: $(T6_SIX)/%.log $(T6_LOCKED_MODEL)/bench.f
+	@mkdir -p $(T6_MODEL_COMPARE)
+	@rm -f $(T6_MODEL_COMPARE)/$*.row $(T6_MODEL_COMPARE)/$*.diff
+	-@( $(call t6_run,$(T6_LOCKED_MODEL)/bench.f,$*,$(T6_LOCKED_MODEL)/$*.log) ) > /dev/null
+	@$(call t6_row,$*,$(T6_SIX)/$*.log,$(T6_LOCKED_MODEL)/$*.log,$(T6_MODEL_COMPARE))
+
+t6-model-compare: $(T6_RUNS:%=t6-model-compare-run-%)
+	@$(call missing,$(T6_DESIGN))
+	@copies="$$(diff -rq $(T6_LOCKED_MODEL_SRC) $(T6_SRC))"; \
+	  test "$$copies" = "Files $(T6_LOCKED_MODEL_SRC)/model/cls_model_pkg.sv and $(T6_SRC)/model/cls_model_pkg.sv differ" || \
+	  { echo "the copies must differ in the model alone:"; echo "$$copies"; exit 1; }
+	@$(call t6_table,$(T6_MODEL_COMPARE),the rewritten model differs from the locked one at six tuples)
+	@echo "$(words $(T6_RUNS)) runs equal at six tuples, locked model against rewritten"
 
 # the patched bench at eight tuples without the check of the winners that
 # the cases were built for
@@ -118,6 +159,26 @@ t6-bench-compare-case: $(T6_EIGHT_FILES) $(T6_LOCKED)/bench.f
 	$(call expect_failure,$(call t6_compare,run,$(T6_COMPARE_CASE)/patched.log,$(T6_COMPARE_CASE)/locked.log,$(T6_COMPARE_CASE)))
 	cat $(T6_COMPARE_CASE)/run.diff
 	grep -q '^> .*, 0 against the cases built' $(T6_COMPARE_CASE)/run.diff
+
+# the comparison at six tuples against a rewritten model that sets the next
+# bit up for an own read
+T6_MODEL_CASE = $(T6_BENCH)/model_compare_case
+T6_MODEL_CASE_RUN = signoff1
+cases: t6-model-compare-case
+t6-model-compare-case: $(T6_BENCH_FILES) $(T6_LOCKED_MODEL)/bench.f
+	mkdir -p $(T6_MODEL_CASE)
+	rm -f $(T6_MODEL_CASE)/$(T6_MODEL_CASE_RUN).row $(T6_MODEL_CASE)/$(T6_MODEL_CASE_RUN).diff
+	sed "s/(TUPLES'(1) << i)/(TUPLES'(2) << i)/" $(T6_SRC)/model/cls_model_pkg.sv > $(T6_MODEL_CASE)/cls_model_pkg.sv
+	if cmp -s $(T6_SRC)/model/cls_model_pkg.sv $(T6_MODEL_CASE)/cls_model_pkg.sv; then echo "the case left the model unchanged"; exit 1; fi
+	printf '%s\n' $(patsubst $(T6_SRC)/model/cls_model_pkg.sv,$(T6_MODEL_CASE)/cls_model_pkg.sv,$(T6_BENCH_FILES)) > $(T6_MODEL_CASE)/bench.f
+	-( $(call t6_run,$(T6_MODEL_CASE)/bench.f,$(T6_MODEL_CASE_RUN),$(T6_MODEL_CASE)/rewritten.log) ) > /dev/null
+	-( $(call t6_run,$(T6_LOCKED_MODEL)/bench.f,$(T6_MODEL_CASE_RUN),$(T6_MODEL_CASE)/locked.log) ) > /dev/null
+	$(call t6_row,$(T6_MODEL_CASE_RUN),$(T6_MODEL_CASE)/rewritten.log,$(T6_MODEL_CASE)/locked.log,$(T6_MODEL_CASE))
+	grep -m 2 '^BENCH ERROR' $(T6_MODEL_CASE)/rewritten.log | cut -c1-200
+	cat $(T6_MODEL_CASE)/$(T6_MODEL_CASE_RUN).row
+	diff $(T6_MODEL_CASE)/$(T6_MODEL_CASE_RUN).locked $(T6_MODEL_CASE)/$(T6_MODEL_CASE_RUN).patched || true
+	grep -q ' DIFFERENT$$' $(T6_MODEL_CASE)/$(T6_MODEL_CASE_RUN).row
+	grep -q '^BENCH FAIL' $(T6_MODEL_CASE)/$(T6_MODEL_CASE_RUN).patched
 
 # The ring run on a copy of the derivative's RTL that posts a Bloom write of
 # any tuple, which the checks of tuples 6 and 7 must fail. Other broken
