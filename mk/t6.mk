@@ -88,7 +88,8 @@ $(eval $(call counted_check,early-top-t6,,t6-early-top))
 $(eval $(call counted_check,floorplan-slice-t6,flow-slice-t6,t6-floorplan-check-slice))
 
 # The design files name the patched copy under build/, which is made there
-# whatever build folder CI uses.
+# whatever build folder CI uses. Its model carries t6/model.patch, without
+# which sign-off's Verilator build of the bench fails at six tuples.
 .PHONY: ci-signoff-slice-t6 ci-signoff-top-t6
 ci-signoff-slice-t6 ci-signoff-top-t6: ci-signoff-%-t6:
 	$(MAKE) --no-print-directory t6-src BUILD=build
