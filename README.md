@@ -115,14 +115,15 @@ Open or thin, from the run records and the design review:
   levels without a judged marker; the windows that no draw reached are
   unchecked by the deck.
 - SRAM timing and power rest on typical-only abstract views (estimates).
-- Release 3.0: sign-off's bench group cannot build the locked model at six
-  tuples (a `tool:` row for each t6 level), so the derivative's bench
-  results come from the project's own runs on the simulator, and the
-  coverage, mutant and netlist runs of its whole sign-off will meet the
-  same fault; one lookup at six tuples makes at most two
-  spill entries, so the queue-full cause of overflow is reached only by
-  two lookups in a row; the drop figures of 3.0 are estimates scaled from
-  2.0, and its layouts have not been routed in detail.
+- Release 3.0: sign-off builds the derivative's bench with a rewritten
+  model (`t6/model.patch`), since its Verilator build does not compile the
+  locked model at six tuples; the locked model's results are kept by the
+  project's runs on the simulator, which compare the two. The coverage,
+  mutant and netlist groups of its sign-off have not run. One lookup at six
+  tuples makes at most two spill entries, so the queue-full cause of
+  overflow is reached only by two lookups in a row; the drop figures of 3.0
+  are estimates scaled from 2.0, and its layouts have not been routed in
+  detail.
 
 ### Release 3.0, in progress
 
@@ -130,11 +131,12 @@ Release 3.0 is a derivative with the function and clock of 2.0 and six
 tuples in each slice (24 in all, 30 SRAMs), in outlines of its own. It has
 reached a fixed outline; its full pass, closure and sign-off are still to
 come, and it is not released. So far (run record r13, layouts of commit
-dbe7ea9):
+dbe7ea9, and the model patch since):
 
-- the RTL patch `t6/rtl.patch` (TUPLES 6, STATUS revision 2) and the bench
-  patches `t6/tb.patch` and `t6/tests.patch`, applied after the 1.1 patches
-  to a copy in build/t6/src; `make t6-TARGET` runs any target for it;
+- the RTL patch `t6/rtl.patch` (TUPLES 6, STATUS revision 2), the bench
+  patches `t6/tb.patch` and `t6/tests.patch` and the model patch
+  `t6/model.patch`, applied in that order after the 1.1 patches to a copy in
+  build/t6/src; `make t6-TARGET` runs any target for it;
 - first synthesis: 16,756 slice cells and 2,790 in the top, so the die is
   expected at about 89,700 cells;
 - the outline, from the trial layout at 53% utilization: slice
@@ -146,16 +148,18 @@ dbe7ea9):
   the trial slice, routed in detail as a check of the outline, has no
   router violation, 54.07% utilization and sign-off slack of +48.3 ps
   (setup) and +15.3 ps (hold) with its electrical group passing;
-- the sign-off configurations cls_slice_t6 and cls_top_t6 pass the lock
-  and design groups. Their bench group is open on a `tool:` row of
-  signoff/pending: sign-off builds the bench with Verilator, whose C++ for
-  the locked model at six tuples does not compile. `make t6-bench` stands
-  in: the patched bench's 34 runs (the twelve sign-off runs, the 1.1 runs
-  and the collision runs) on the simulator, all passing at six tuples;
-- at eight tuples the patched bench gives the locked bench's verdicts,
-  result counts, digests and figures on the same 34 runs
-  (`make t6-bench-compare`), and the model's self-test passes at six and
-  at eight tuples.
+- the sign-off configurations cls_slice_t6 and cls_top_t6 pass the lock,
+  design and bench groups. Sign-off builds the bench with Verilator, whose
+  C++ for the locked model's bit writes into a six-bit read mask does not
+  compile, so the model patch writes the mask a whole word at a time;
+  `make t6-bench` runs the patched bench's 34 runs (the twelve sign-off
+  runs, the 1.1 runs and the collision runs) on the simulator, all passing
+  at six tuples, and `make t6-model-compare` finds the locked model's runs
+  equal to them;
+- at eight tuples the patched bench with the rewritten model gives the
+  locked bench's verdicts, result counts, digests and figures on the same
+  34 runs (`make t6-bench-compare`), and the model's self-test passes at
+  six and at eight tuples.
 
 ![3.0 trial slice](doc/images/cls_slice_t6.png)
 
@@ -179,7 +183,7 @@ to a larger disk.
 | `make signoff` | release 1.0 from the sources and the sign-off command on both levels, `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make grade-slice`, `make grade-top`, `make grade-TARGET` | release 2.0: both levels from the patched sources at 740 ps into build/cls_slice_1350 and build/cls_top_1350; any other target runs for the grade with the prefix |
 | `make t6-slice`, `make t6-global-route-top`, `make t6-TARGET` | release 3.0: both levels from the six-tuple sources into build/cls_slice_t6 and build/cls_top_t6; any other target runs for the derivative with the prefix |
-| `make t6-bench`, `make t6-bench-compare`, `make t6-model-selftest` | the patched bench's runs at six tuples, its runs at eight tuples compared with the locked bench, and the model's self-test at six tuples (`-8` at eight) |
+| `make t6-bench`, `make t6-model-compare`, `make t6-bench-compare`, `make t6-model-selftest` | the patched bench's runs at six tuples, the same runs with the locked model compared with them, its runs at eight tuples compared with the locked bench, and the model's self-test at six tuples (`-8` at eight) |
 | `make checks`, `make checks-eco`, `make checks-1350` | the project's own checks on the final layouts and sign-off reports of 1.0, 1.1 and 2.0 |
 | `make endpoints-slice`, `make endpoints-top`, `make endpoints-flat` | failing setup endpoints of a stage (ENDPOINT_STAGE) or of the flat layouts, sorted into groups; with the grade prefix for 2.0 |
 | `make digests`, `make check-digests-1.0` (1.1, 2.0) | runs/digests.txt written from the build, or a release's layouts and netlists compared with it |
