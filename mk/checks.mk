@@ -339,9 +339,10 @@ latency-case:
 # Release 1.0 is built and signed off first, since the 1.1 slice starts from
 # its routed slice and the 1.1 top is its top. Then the ECO is built, each
 # level of 1.1 is signed off, and the project's checks run on the 1.1
-# layouts as they ran on 1.0's. Release 2.0 is built last from the patched
+# layouts as they ran on 1.0's. Release 2.0 is built from the patched
 # sources, reading no database of the others, and signed off and checked
-# the same way. Each release's layouts and netlists must equal those that
+# the same way, and release 3.0 last from the same sources with the
+# derivative's patches. Each release's layouts and netlists must equal those that
 # runs/digests.txt records. One whole sign-off run at a time.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
 # the figures. Without it, the record check compares against that file.
@@ -367,6 +368,13 @@ signoff:
 	signoff run signoff/cls_top_1350.toml --out $(SIGNOFF_DIR)/cls_top_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks-1350
 	$(MAKE) --no-print-directory group-slack-1350
+	$(MAKE) --no-print-directory t6-slice
+	$(MAKE) --no-print-directory t6-top
+	$(MAKE) --no-print-directory check-digests-3.0
+	signoff run signoff/cls_slice_t6.toml --out $(SIGNOFF_DIR)/cls_slice_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cls_top_t6.toml --out $(SIGNOFF_DIR)/cls_top_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks-t6
+	$(MAKE) --no-print-directory group-slack-t6
 
 ir-case:
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)

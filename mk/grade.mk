@@ -103,10 +103,10 @@ doc/images/cls_slice_1350.png: $(GRADE_SLICE)/image.stamp
 endif
 
 # more draws of the DRC deck's windows, a run of its own for each seed:
-# the grade's new layouts, and the 1.1 slice, whose ECO cells were checked
-# on the default draw alone
+# the layouts of 2.0 and 3.0, and the 1.1 slice, whose ECO cells were
+# checked on the default draw alone
 DRC_SEEDS ?= 2 3
-DRC_DRAW_CONFIGS ?= cls_slice_eco cls_slice_1350 cls_top_1350
+DRC_DRAW_CONFIGS ?= cls_slice_eco cls_slice_1350 cls_top_1350 cls_slice_t6 cls_top_t6
 drc_seed = $(lastword $(subst -, ,$(1)))
 .PHONY: drc-draws
 drc-draws: $(foreach config,$(DRC_DRAW_CONFIGS),$(DRC_SEEDS:%=drc-draw-$(config)-%))
@@ -122,8 +122,9 @@ DIGESTS = runs/digests.txt
 DIGEST_LEVELS_1.0 = cls_slice cls_top
 DIGEST_LEVELS_1.1 = cls_slice_eco cls_top_eco
 DIGEST_LEVELS_2.0 = cls_slice_1350 cls_top_1350
+DIGEST_LEVELS_3.0 = cls_slice_t6 cls_top_t6
 digest_files = $(foreach level,$(DIGEST_LEVELS_$(1)),$(level)/6_final.def $(level)/6_final.v $(level)/6_final.gds)
-DIGEST_RELEASES = 1.0 1.1 2.0
+DIGEST_RELEASES = 1.0 1.1 2.0 3.0
 .PHONY: digests $(DIGEST_RELEASES:%=check-digests-%) digest-case
 digests:
 	{ echo "# SHA-256 of the final layouts and netlists, the GDS dates read as zero;"; \

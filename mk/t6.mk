@@ -49,6 +49,12 @@ T6_LEVELS = SLICE=$(T6_SLICE) TOP=$(T6_TOP) RTL_FILES="$(T6_RTL_FILES)" \
 ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
 t6-%: $(T6_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(T6_LEVELS) $*
+
+# project checks on the derivative's layouts, with its sign-off runs'
+# reports and parasitics
+.PHONY: checks-t6 group-slack-t6
+checks-t6: t6-checks
+group-slack-t6: t6-group-slack-slice
 endif
 
 # power of each level at a stage, which the drop estimates of a trial layout
@@ -95,8 +101,8 @@ ci-signoff-slice-t6 ci-signoff-top-t6: ci-signoff-%-t6:
 	$(MAKE) --no-print-directory t6-src BUILD=build
 	signoff run signoff/cls_$*_t6.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_t6 -j $(NUM_THREADS)
 
-# picture of the placed slice of the trial; in the derivative's own runs of
-# make the slice's picture rule names the stamp
+# pictures of the placed slice of the trial and of the routed top; in the
+# derivative's own runs of make the levels' picture rules name the stamps
 ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
 .PHONY: image-slice-t6
 image-slice-t6: doc/images/cls_slice_t6.png
@@ -104,6 +110,14 @@ $(T6_SLICE)/placed_image.stamp: $(T6_SLICE)/3_3_detail_place.odb flow/image.py F
 	$(call stamp,$(SLICE_SETTINGS))
 doc/images/cls_slice_t6.png: $(T6_SLICE)/placed_image.stamp
 	$(call picture,$(T6_SLICE)/3_3_detail_place.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(T6_SLICE)/logs/image.log)
+
+# picture of the routed top of the derivative
+.PHONY: image-top-t6
+image-top-t6: doc/images/cls_top_t6.png
+$(T6_TOP)/image.stamp: $(T6_TOP)/6_final.odb flow/image.py FORCE
+	$(call stamp,$(TOP_SETTINGS))
+doc/images/cls_top_t6.png: $(T6_TOP)/image.stamp
+	$(call picture,$(T6_TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(T6_SLICE)/cls_slice.lef,$@,$(T6_TOP)/logs/image.log)
 endif
 
 # the floorplan check on the placed slice against a narrower outline and a
