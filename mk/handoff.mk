@@ -65,23 +65,29 @@ $(HANDOFF_SDC:%=sdc-%): sdc-%:
 	! grep -E 'Error|not found' $(HANDOFF_CHECKS)/sta_$*.log
 
 # pin plan
-# doc/pin_plan.rst is generated from the abstracts. pin-plan rewrites it,
-# and pin-plan-check fails where the committed file differs from what the
-# current abstracts give.
+# doc/pin_plan.rst is generated from the abstracts, one part for release 1.0,
+# whose pins 1.1 and 2.0 keep, and one for each release with pins of its own
+# (PIN_PLAN_PART). pin-plan rewrites the part of the current levels, and
+# pin-plan-check fails where the committed part differs from what their
+# abstracts give. The other parts are left as they are.
+PIN_PLAN_PART ?= 1.0
+PIN_PLAN_TARGET ?= pin-plan
 PIN_PLAN_LEFS = $(TOP)/cls_top.lef $(SLICE)/cls_slice.lef
-pin_plan_check = python3 scripts/pin_plan.py $(1) $(2).rst && diff -u doc/pin_plan.rst $(2).rst > $(2).diff
+pin_plan_check = python3 scripts/pin_plan.py --part $(PIN_PLAN_PART) $(1) $(2).rst && \
+  python3 scripts/pin_plan.py --part $(PIN_PLAN_PART) --extract doc/pin_plan.rst $(2).committed.rst && \
+  diff -u $(2).committed.rst $(2).rst > $(2).diff
 
 .PHONY: pin-plan pin-plan-check
 pin-plan: abstract-top
 	$(call missing,$(PIN_PLAN_LEFS))
-	python3 scripts/pin_plan.py $(PIN_PLAN_LEFS) doc/pin_plan.rst
+	python3 scripts/pin_plan.py --part $(PIN_PLAN_PART) --into doc/pin_plan.rst $(PIN_PLAN_LEFS)
 pin-plan-check: abstract-top
 	$(call missing,$(PIN_PLAN_LEFS))
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(call pin_plan_check,$(PIN_PLAN_LEFS),$(HANDOFF_CHECKS)/pin_plan) || \
-	  { echo "doc/pin_plan.rst differs from the abstracts (make pin-plan rewrites it)"; head -30 $(HANDOFF_CHECKS)/pin_plan.diff; exit 1; }
-	cp doc/pin_plan.rst $(HANDOFF)/pin_plan.rst
-	@echo "doc/pin_plan.rst matches $(PIN_PLAN_LEFS)"
+	  { echo "doc/pin_plan.rst differs from the abstracts (make $(PIN_PLAN_TARGET) rewrites it)"; head -30 $(HANDOFF_CHECKS)/pin_plan.diff; exit 1; }
+	cp $(HANDOFF_CHECKS)/pin_plan.committed.rst $(HANDOFF)/pin_plan.rst
+	@echo "part $(PIN_PLAN_PART) of doc/pin_plan.rst matches $(PIN_PLAN_LEFS)"
 
 # worst flat path through each slice boundary
 # FLAT_EXCERPTS=runs with FLAT_RUN naming the layouts writes the excerpts
@@ -114,10 +120,11 @@ HANDOFF_CASE = $(BUILD)/handoff_case
 .PHONY: handoff-cases pin-plan-case views-case abstract-case supply-pin-case sdc-case boundaries-case
 handoff-cases: pin-plan-case views-case abstract-case supply-pin-case sdc-case boundaries-case
 
+PIN_PLAN_CASE_MOVE ?= 0.216
 pin-plan-case: abstract-top
 	$(call missing,$(PIN_PLAN_LEFS))
 	@mkdir -p $(HANDOFF_CASE)
-	tclsh tests/cases/pin_plan/move_pin.tcl $(SLICE)/cls_slice.lef 'key_data[5]' 0.216 $(HANDOFF_CASE)/cls_slice.lef
+	tclsh tests/cases/pin_plan/move_pin.tcl $(SLICE)/cls_slice.lef 'key_data[5]' $(PIN_PLAN_CASE_MOVE) $(HANDOFF_CASE)/cls_slice.lef
 	$(call expect_failure,$(call pin_plan_check,$(TOP)/cls_top.lef $(HANDOFF_CASE)/cls_slice.lef,$(HANDOFF_CASE)/pin_plan))
 	grep -E '^[-+] ' $(HANDOFF_CASE)/pin_plan.diff | head -6
 

@@ -40,7 +40,8 @@ T6_LEVELS = SLICE=$(T6_SLICE) TOP=$(T6_TOP) RTL_FILES="$(T6_RTL_FILES)" \
   SLEW_PARASITICS_SLICE=$(SIGNOFF_DIR)/cls_slice_t6/parasitics SLEW_PARASITICS_TOP=$(SIGNOFF_DIR)/cls_top_t6/parasitics \
   TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL) TOOL_HOOKS="$(GRADE_TOOL_HOOKS)" \
   SLICE_OUTLINE="$(T6_SLICE_OUTLINE)" TOP_OUTLINE="$(T6_TOP_OUTLINE)" \
-  CHECKS_DIR=$(BUILD)/checks_t6 CORE_PERIOD_NS=0.740 HANDOFF=$(BUILD)/handoff_t6
+  CHECKS_DIR=$(BUILD)/checks_t6 CORE_PERIOD_NS=0.740 HANDOFF=$(BUILD)/handoff_t6 \
+  PIN_PLAN_PART=3.0 PIN_PLAN_TARGET=t6-pin-plan
 
 ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
 t6-%: $(T6_SRC)/patched FORCE
@@ -113,3 +114,17 @@ t6-outline-case:
 	grep '^FAIL' $(T6_OUTLINE_CASE)/check.log | cut -c1-120
 	grep -q 'FAIL outline 189.648 x 110.160 um is not the fixed 189.216 x 110.160 um' $(T6_OUTLINE_CASE)/check.log
 	grep -q 'FAIL macro channel at x = .* is 18.002 um wide, under 18.5 um' $(T6_OUTLINE_CASE)/check.log
+
+# the pin plan check of 3.0 on a slice abstract with one pin moved off its
+# bus pitch, which must show in the part's diff. The move is four M5 tracks,
+# since the part's pitches count tracks and a pin off the grid stops the
+# generator before any diff.
+T6_PIN_PLAN_CASE = $(BUILD)/cases/t6_pin_plan
+ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
+.PHONY: t6-pin-plan-case
+handoff-cases: t6-pin-plan-case
+t6-pin-plan-case: $(T6_SRC)/patched
+	rm -rf $(T6_PIN_PLAN_CASE)
+	$(MAKE) --no-print-directory $(T6_LEVELS) HANDOFF_CASE=$(T6_PIN_PLAN_CASE) PIN_PLAN_CASE_MOVE=0.192 pin-plan-case
+	grep -q '^+   \* - ``key_data\[0:4\]``' $(T6_PIN_PLAN_CASE)/pin_plan.diff
+endif

@@ -188,7 +188,7 @@ to a larger disk.
 | `make bench-collision` | the rule collision runs of the testbench |
 | `make bench-eco`, `make bench-collision-eco` | the 1.1 runs and the collision runs with the hash mode set, on the patched sources |
 | `make eco-tests-on-1.0` | the 1.1 directed runs on the 1.0 RTL, where they must fail |
-| `make pin-plan` | doc/pin_plan.rst rewritten from the abstracts |
+| `make pin-plan`, `make t6-pin-plan` | the part of doc/pin_plan.rst for 1.0 (which 1.1 and 2.0 keep) or for 3.0 rewritten from the abstracts, the other part left as it is |
 | `make cases`, `make handoff-cases` | each own check failing on its bad inputs in tests/cases |
 
 The test command is `make ci`; `.ci/run` calls it on a clean checkout.
