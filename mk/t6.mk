@@ -40,12 +40,63 @@ T6_LEVELS = SLICE=$(T6_SLICE) TOP=$(T6_TOP) RTL_FILES="$(T6_RTL_FILES)" \
   SLEW_PARASITICS_SLICE=$(SIGNOFF_DIR)/cls_slice_t6/parasitics SLEW_PARASITICS_TOP=$(SIGNOFF_DIR)/cls_top_t6/parasitics \
   TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL) TOOL_HOOKS="$(GRADE_TOOL_HOOKS)" \
   SLICE_OUTLINE="$(T6_SLICE_OUTLINE)" TOP_OUTLINE="$(T6_TOP_OUTLINE)" \
-  CHECKS_DIR=$(BUILD)/checks_t6 CORE_PERIOD_NS=0.740 HANDOFF=$(BUILD)/handoff_t6 \
+  CHECKS_DIR=$(BUILD)/checks_t6 CORE_PERIOD_NS=0.740 HANDOFF=$(T6_HANDOFF) \
   PIN_PLAN_PART=3.0 PIN_PLAN_TARGET=t6-pin-plan
 
 ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
 t6-%: $(T6_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(T6_LEVELS) $*
+endif
+
+# hand-off of 3.0
+# The derivative has outlines and pins of its own, so its views are checked
+# on their own, not against 1.0's. The parts of the 1.0 hand-off run for its
+# levels, with the pin plan's part of 3.0. The parasitics of each corner come
+# from the sign-off runs, which must have read the layouts handed off; the
+# flow's own extraction, of one corner, goes with the views as for 1.0,
+# since the constraints and the flat excerpts are checked with it.
+T6_HANDOFF = $(BUILD)/handoff_t6
+T6_PART = Irwell-CLS release 3.0, 24-tuple part (cls_slice_t6/cls_top_t6)
+T6_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)
+T6_CORNERS = SS TT FF
+t6_signoff = $(SIGNOFF_DIR)/cls_$(1)_t6
+t6_parasitics = $(T6_CORNERS:%=$(call t6_signoff,$(1))/parasitics/%.spef)
+T6_BUDGETS = $(T6_HANDOFF)/cls_slice_t6.port_budgets.txt
+T6_README = "$(T6_PART)" "" \
+  "Written by make t6-handoff at commit $(T6_COMMIT). Modules, ports and pins keep" \
+  "the names of release 1.0, so the views name the levels cls_top and cls_slice." "" \
+  "cls_top.gds, cls_slice.gds                 layouts, the top's with its slices" \
+  "cls_top.lef, cls_slice.lef                 abstracts" \
+  "cls_top_{SS,TT,FF}.lib, cls_slice_*.lib    timing models, one corner a file" \
+  "cls_top.v, cls_slice.v                     netlists" \
+  "cls_top_{SS,TT,FF}.spef, cls_slice_*.spef  sign-off's parasitics of each corner" \
+  "cls_top.spef, cls_slice.spef               the flow's parasitics, with which the" \
+  "                                           constraints and excerpts were checked" \
+  "cls_top_t6.*.sdc, cls_slice_t6.*.sdc       stand-alone constraints, func and shift" \
+  "cls_slice_t6.port_budgets.txt              the slice's port budgets" \
+  "pin_plan.rst                               the pin plan's section of release 3.0" \
+  "flat_boundaries_{func,shift}.txt           worst flat path through each boundary" \
+  "checks/                                    logs of the checks of each view"
+
+ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
+.PHONY: t6-handoff
+t6-handoff: $(T6_SRC)/patched
+	$(call missing,$(call t6_parasitics,slice) $(call t6_parasitics,top) \
+	  $(call t6_signoff,slice)/report.json $(call t6_signoff,top)/report.json $(T6_SLICE)/6_final.def $(T6_TOP)/6_final.def)
+	@mkdir -p $(T6_HANDOFF)/checks
+	python3 scripts/check_parasitics.py cls_slice $(call t6_signoff,slice)/report.json $(T6_SLICE)/6_final.def \
+	  $(call t6_parasitics,slice) > $(T6_HANDOFF)/checks/parasitics_slice.txt || { cat $(T6_HANDOFF)/checks/parasitics_slice.txt; exit 1; }
+	python3 scripts/check_parasitics.py cls_top $(call t6_signoff,top)/report.json $(T6_TOP)/6_final.def \
+	  $(call t6_parasitics,top) > $(T6_HANDOFF)/checks/parasitics_top.txt || { cat $(T6_HANDOFF)/checks/parasitics_top.txt; exit 1; }
+	cat $(T6_HANDOFF)/checks/parasitics_slice.txt $(T6_HANDOFF)/checks/parasitics_top.txt
+	for corner in $(T6_CORNERS); do \
+	  cp $(call t6_signoff,slice)/parasitics/$$corner.spef $(T6_HANDOFF)/cls_slice_$$corner.spef && \
+	  cp $(call t6_signoff,top)/parasitics/$$corner.spef $(T6_HANDOFF)/cls_top_$$corner.spef || exit 1; done
+	python3 scripts/port_budgets.py "$(T6_PART)" $(T6_BUDGETS) constraints/cls_slice_t6.func.sdc constraints/cls_slice_t6.shift.sdc
+	tail -n +6 $(T6_BUDGETS)
+	$(MAKE) --no-print-directory $(T6_LEVELS) FLAT_RUN="$(T6_PART), layouts of commit $(T6_COMMIT)" $(HANDOFF_PARTS)
+	printf '%s\n' $(T6_README) > $(T6_HANDOFF)/README
+	@ls -l $(T6_HANDOFF)
 endif
 
 # power of each level at a stage, which the drop estimates of a trial layout
@@ -127,4 +178,27 @@ t6-pin-plan-case: $(T6_SRC)/patched
 	rm -rf $(T6_PIN_PLAN_CASE)
 	$(MAKE) --no-print-directory $(T6_LEVELS) HANDOFF_CASE=$(T6_PIN_PLAN_CASE) PIN_PLAN_CASE_MOVE=0.192 pin-plan-case
 	grep -q '^+   \* - ``key_data\[0:4\]``' $(T6_PIN_PLAN_CASE)/pin_plan.diff
+endif
+
+# the hand-off's own checks on bad inputs: the slice's sign-off parasitics
+# offered as the top's, and a slice budget on a port group that the
+# constraints never set
+T6_HANDOFF_CASE = $(BUILD)/cases/t6_handoff
+ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
+.PHONY: t6-handoff-case
+handoff-cases: t6-handoff-case
+t6-handoff-case:
+	$(call missing,$(call t6_parasitics,slice) $(call t6_signoff,slice)/report.json $(T6_TOP)/6_final.def)
+	rm -rf $(T6_HANDOFF_CASE)
+	mkdir -p $(T6_HANDOFF_CASE)
+	$(call expect_failure,python3 scripts/check_parasitics.py cls_top $(call t6_signoff,slice)/report.json $(T6_TOP)/6_final.def \
+	  $(call t6_parasitics,slice) > $(T6_HANDOFF_CASE)/parasitics.txt)
+	cat $(T6_HANDOFF_CASE)/parasitics.txt
+	grep -q 'FAIL .*SS.spef holds no nets of cls_top (it names cls_slice)' $(T6_HANDOFF_CASE)/parasitics.txt
+	grep -q 'FAIL the sign-off run of .* did not read $(T6_TOP)/6_final.def' $(T6_HANDOFF_CASE)/parasitics.txt
+	sed 's/-max 340 $$core_outputs/-max 340 $$result_ports/' constraints/cls_slice_t6.func.sdc > $(T6_HANDOFF_CASE)/unknown_group.func.sdc
+	$(call expect_failure,python3 scripts/port_budgets.py case $(T6_HANDOFF_CASE)/budgets.txt $(T6_HANDOFF_CASE)/unknown_group.func.sdc \
+	  2> $(T6_HANDOFF_CASE)/budgets.log)
+	cat $(T6_HANDOFF_CASE)/budgets.log
+	grep -q 'a port delay that cannot be read: set_output_delay .* $$result_ports' $(T6_HANDOFF_CASE)/budgets.log
 endif

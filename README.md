@@ -185,6 +185,7 @@ to a larger disk.
 | `make digests`, `make check-digests-1.0` (1.1, 2.0) | runs/digests.txt written from the build, or a release's layouts and netlists compared with it |
 | `make drc-draws` | the DRC deck with seeds 2 and 3 on the 1.1 slice and both 2.0 levels |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints, the pin plan check and the flat boundary excerpts, each view checked, in build/handoff for 1.0, build/handoff_eco for 1.1 and build/handoff_1350 for 2.0, where the slice and top LEF and the pin plan must equal 1.0's |
+| `make t6-handoff` | release 3.0: the views of `make handoff` for both levels, with the pin plan's part of 3.0, the sign-off parasitics of each corner (from runs that read the layouts handed off) and the slice port budgets, each checked, in build/handoff_t6 with a README that names the part |
 | `make bench-collision` | the rule collision runs of the testbench |
 | `make bench-eco`, `make bench-collision-eco` | the 1.1 runs and the collision runs with the hash mode set, on the patched sources |
 | `make eco-tests-on-1.0` | the 1.1 directed runs on the 1.0 RTL, where they must fail |
