@@ -390,3 +390,260 @@ tops (runs r09 and r11), the flat slack from their flat boundary excerpts.
 The parser's and the packet editor's clocks are balanced to the new mean
 arrival, as for 1.0. Power and drop rest on the SRAM figures of the
 requirements, scaled for the grade, and are estimates.
+
+Release 3.0: the 24-tuple part
+==============================
+
+Release 3.0 is a smaller part with six tuples in each slice, 24 in all, and
+the function, clock and latency of release 2.0 (Irwell-CLS specification,
+section Release 3.0: the 24-tuple derivative). Its configurations are
+``cls_slice_t6`` and ``cls_top_t6``. Modules, ports and pin names are those
+of release 1.0, since a line card carries one part or the other, so its
+views name the levels ``cls_top`` and ``cls_slice`` as the earlier releases
+do. It is not a drop-in for them, because its outlines, pin positions,
+supply pins and bumps are its own.
+
+Outlines
+--------
+
+.. list-table:: Outlines of the 24-tuple part, from its abstracts
+   :header-rows: 1
+
+   * - Level
+     - Release 3.0
+     - Releases 1.0 to 2.0
+   * - ``cls_slice``
+     - 189.648 x 110.16 um
+     - 215.136 x 110.16 um
+   * - ``cls_top`` (die)
+     - 457.326 x 245.16 um
+     - 508.302 x 245.16 um
+
+The slice keeps the height of 1.0 and is 25.5 um narrower. The die is two
+slice widths, the 11.988 um channel between the west and east slices and the
+66.042 um east column wide, and two slice heights and the 24.84 um spine
+high. The slices stand in the four corners as in 1.0, the north pair at R0
+and the south pair at MX, and the two action SRAMs stand in the east column,
+centred on the spine. The die holds 30 SRAMs, three 256x64 Bloom SRAMs and
+four 256x128 rule banks in each slice and the two 2048x39 action SRAMs of
+the top.
+
+Pins
+----
+
+The top keeps the port sides and layers of 1.0. The key and result pins
+stay at their positions along the west and east edges. The ring, clock and
+reset pins on the south edge and the scan pins on the north edge stay in
+the channel between the west and east slices, which lies 25.488 um further
+west than in 1.0, and move west with it.
+
+The slice keeps the pin order of 1.0 on its south edge, on M5, at a pitch
+of 14 tracks for the key pins, 20 for the ring, clock, reset and scan pins
+and 16 for the result pins (1.0 has 16, 24 and 20), so that its pins run
+from 4.812 to 184.812 um. The positions of all pins of both levels are
+given in the Irwell-CLS pin plan, section Release 3.0: the 24-tuple part,
+which ``make t6-handoff`` checks against the abstracts.
+
+Supply pins and bumps
+---------------------
+
+The top's supply pins are its M8 and M9 straps, with short shapes on M2 and
+M1 where the rails meet the outline, as in 1.0. The mesh keeps the pitch of
+1.0, each rail every 5 um on both layers, so the narrower die has 91 VDD and
+92 VSS straps on M9, where 1.0 has 101 and 102. A slice's supply pins are
+its M5 straps.
+
+Each rail is fed from 45 bumps in five rows of nine, 50 um apart in both
+directions, with one feed point on the M9 strap under each bump. Each row
+sits on an M8 strap of its own rail. The VDD points lie from x = 33.75 to
+433.75 um and from y = 6.23 to 206.23 um, the VSS points from x = 11.25 to
+411.25 um and from y = 3.93 to 203.93 um. The sign-off configuration of
+``cls_top_t6`` lists each point. The static drop budget is split as in 2.0,
+2.4% of the supply in the top and 0.6% in a slice, 3% in all, and the
+release run's sign-off of both levels gives the drop of each against its
+share.
+
+Timing and port budgets
+-----------------------
+
+Timing is that of release 2.0. ``core_clk`` runs at 740 ps, the ring at
+200 MHz and scan shift at 100 MHz. The top's port budgets are 375 ps into
+the key pins, 415 ps out of the result pins into 10 fF and 2.0 ns on the
+ring pins, each counted from the mean clock arrival at the top's
+registers. The parser's and the packet editor's clocks are balanced to the
+mean arrival of the release run's routed top, which ``make
+t6-clock-arrival-top`` reports.
+
+The slice has budgets of its own, one set for all four placed contexts,
+derived in the Irwell-CLS specification, section Release 3.0, Budgets and
+power of the derivative. They are those of the slice's constraints and
+sign-off configuration, and the hand-off lists them from the constraints.
+
+.. list-table:: Slice port budgets, outside the slice
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Release 3.0
+     - Release 2.0
+   * - ``key_valid``, ``key_data``, ``scan_in[0]`` to ``scan_in[2]``
+       (``func``)
+     - 390 ps in
+     - 375 ps in
+   * - ``result_valid``, ``result_data`` (``func``)
+     - 340 ps out
+     - 290 ps out
+   * - ring ports and ``scan_in[3]`` (``func``)
+     - 3000 ps in and out
+     - 3000 ps in and out
+   * - every timed port (``shift``)
+     - 3000 ps in and out
+     - 3000 ps in and out
+
+The flat slack through the top's key and result pins and through every
+slice boundary is that of the flat boundary excerpts of the release run,
+which ``make t6-handoff`` writes with the views.
+
+Software
+--------
+
+Slice STATUS bits 15:12 carry the revision, which tells the parts apart
+(Irwell-CLS interface, section Slice registers).
+
+.. list-table:: Slice STATUS revision
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``TUPLES``
+     - Tuples a driver writes
+   * - 0
+     - 1.0
+     - 8
+     - 0 to 7
+   * - 1
+     - 1.1 and 2.0
+     - 8
+     - 0 to 7
+   * - 2
+     - 3.0, the 24-tuple part
+     - 6
+     - 0 to 5
+
+A driver reads the revision of each slice and takes ``TUPLES`` from it
+before it stores a rule or writes a mask, an enable or a Bloom word, and
+writes no tuple at or above ``TUPLES``. On the 24-tuple part the registers
+and commands of tuples 6 and 7 behave as the specification states for a
+tuple at or above ``TUPLES``.
+
+.. list-table:: Registers and commands of tuples 6 and 7 on the 24-tuple part
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Effect
+   * - MASK 6 and MASK 7 (0x0130 to 0x0136, 0x0138 to 0x013E), write
+     - ignored, nothing is posted and busy stays low
+   * - MASK 6 and MASK 7, read
+     - 0
+   * - ENABLE, write of bits 7:6
+     - ignored, bits 5:0 are posted as usual
+   * - ENABLE, read
+     - bits 5:0 as written, bits 15:6 read 0
+   * - BLOOM_WRITE with tuple 6 to 15
+     - dropped, nothing is posted and no Bloom SRAM changes
+   * - RULE_WRITE of a word tagged 6 or 7
+     - posted and written as any rule word. The word never matches, and a
+       candidate of another tuple that reads it sets overflow if the word's
+       contested flag is set.
+
+A driver written for eight tuples that skips the revision stores rules in
+tuples 6 and 7 without a refusal, and their packets then return a
+lower-priority rule with hit set and overflow clear. The tuple count is not
+probed through ENABLE, which would enable tuples whose masks and tables are
+not yet written. The placement rule and the contested flag are those of
+2.0. With the hash mode set, the zero masked keys of the six tuples of a
+slice fall on six different words, at most two in a bank.
+
+Hand-off views
+--------------
+
+``make t6-handoff`` writes the views of both levels into
+``build/handoff_t6`` and checks each of them as for 1.0. A README there
+names the part on its first line. It stops with "missing input" where a
+view's source, the sign-off parasitics among them, is not there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - release 3.0 against 2.0
+   * - ``cls_top.gds``, ``cls_slice.gds``
+     - new layouts in the outlines of the 24-tuple part
+   * - ``cls_top.lef``, ``cls_slice.lef``, ``pin_plan.rst``
+     - new outlines, pin positions and supply pins. The pin plan is its
+       section of release 3.0, checked against the abstracts.
+   * - ``cls_top_{SS,TT,FF}.lib``, ``cls_slice_{SS,TT,FF}.lib``
+     - new, written from the 3.0 layouts with the 740 ps constraints. Pins
+       and arcs are those of 1.0.
+   * - ``cls_top.v``, ``cls_slice.v``
+     - new
+   * - ``cls_top_{SS,TT,FF}.spef``, ``cls_slice_{SS,TT,FF}.spef``
+     - added, the parasitics of each corner from the sign-off run of each
+       level, which must have read the layout handed off
+   * - ``cls_top.spef``, ``cls_slice.spef``
+     - new, the flow's extraction, with which the stand-alone constraints
+       and the flat excerpts are checked
+   * - ``cls_{top,slice}_t6.{func,shift}.sdc``
+     - stand-alone constraints at 740 ps with the slice budgets of 3.0
+   * - ``cls_slice_t6.port_budgets.txt``
+     - added, the slice port budgets as the constraints set them
+   * - ``flat_boundaries_{func,shift}.txt``
+     - new, from the 3.0 layouts
+
+Sign-off extracts each level once, with the kit's one set of extraction
+rules, and writes that extraction under the name of each corner. The three
+SPEF files of a level therefore hold the same parasitics, and the corners
+differ in their timing models.
+
+What differs from release 2.0
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 3.0
+   * - tuples in a slice and in the die
+     - 8 and 32
+     - 6 and 24
+   * - SRAMs in a slice and in the die
+     - 8 and 34
+     - 7 and 30
+   * - outline of the slice and of the die
+     - 215.136 x 110.16 and 508.302 x 245.16 um
+     - 189.648 x 110.16 and 457.326 x 245.16 um
+   * - slice pin pitch, keys, middle and results
+     - 16, 24 and 20 tracks
+     - 14, 20 and 16 tracks
+   * - slice pins
+     - 4.812 to 209.292 um
+     - 4.812 to 184.812 um
+   * - slice budgets outside, keys and results
+     - 375 and 290 ps
+     - 390 and 340 ps
+   * - M9 supply straps of the top, VDD and VSS
+     - 101 and 102
+     - 91 and 92
+   * - bumps for each rail
+     - 50
+     - 45
+   * - slice STATUS revision
+     - 1
+     - 2
+
+The function, the core clock of 740 ps, one lookup every two cycles, the
+latency of 17 cycles, the register map, the top's port budgets, the ring
+and scan shift are those of 2.0.
