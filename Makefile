@@ -239,17 +239,19 @@ $(TOP)/scan_swap.stamp: $(TOP)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/librari
 $(TOP)/2_3_scan_swap.odb: $(TOP)/scan_swap.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/scan_swap.tcl,$(TOP)/logs/2_3_scan_swap.log))
 
-$(TOP)/place.stamp: $(TOP)/2_3_scan_swap.odb flow/top/place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
+# Placement and its repairs time the paths through the slices on the slice's
+# views, so these stages follow the views' content as well.
+$(TOP)/place.stamp: $(TOP)/2_3_scan_swap.odb $(TOP_VIEWS) flow/top/place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/3_1_place.odb: $(TOP)/place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/3_1_place.log))
 
-$(TOP)/scan_stitch.stamp: $(TOP)/3_1_place.odb flow/top/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/scan_stitch.stamp: $(TOP)/3_1_place.odb $(TOP_VIEWS) flow/top/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/3_2_scan_stitch.odb: $(TOP)/scan_stitch.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/scan_stitch.tcl,$(TOP)/logs/3_2_scan_stitch.log))
 
-$(TOP)/detail_place.stamp: $(TOP)/3_2_scan_stitch.odb flow/slice/detail_place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/detail_place.stamp: $(TOP)/3_2_scan_stitch.odb $(TOP_VIEWS) flow/slice/detail_place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/3_3_detail_place.odb: $(TOP)/detail_place.stamp
 	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/slice/detail_place.tcl,$(TOP)/logs/3_3_detail_place.log))
