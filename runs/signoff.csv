@@ -50,6 +50,23 @@ cls_slice_eco,setup_slack_ns,0.060777
 cls_slice_eco,synth_cells,20987
 cls_slice_eco,timed_endpoints,19084
 cls_slice_eco,wire_length_um,372881
+cls_slice_t6,bench_cycles_per_lookup,2
+cls_slice_t6,bench_latency_cycles,17
+cls_slice_t6,bench_latency_spread_cycles,0
+cls_slice_t6,bench_write_completion_cycles,128
+cls_slice_t6,cell_area_um2,3484.58
+cls_slice_t6,core_area_um2,20891.6
+cls_slice_t6,die_area_um2,20891.6
+cls_slice_t6,excepted_endpoints,6312
+cls_slice_t6,exceptions,14
+cls_slice_t6,hold_slack_ns,0.0153
+cls_slice_t6,max_delays_ns,2.12
+cls_slice_t6,period_ns,0.74
+cls_slice_t6,power_mw,40.2112
+cls_slice_t6,setup_slack_ns,0.048304
+cls_slice_t6,synth_cells,16755
+cls_slice_t6,timed_endpoints,16430
+cls_slice_t6,wire_length_um,242575
 cls_top,bench_cycles_per_lookup,2
 cls_top,bench_latency_cycles,17
 cls_top,bench_latency_spread_cycles,0
@@ -102,3 +119,21 @@ cls_top_eco,setup_slack_ns,0.072699
 cls_top_eco,synth_cells,2816
 cls_top_eco,timed_endpoints,5556
 cls_top_eco,wire_length_um,122949
+cls_top_t6,bench_cycles_per_lookup,2
+cls_top_t6,bench_latency_cycles,17
+cls_top_t6,bench_latency_spread_cycles,0
+cls_top_t6,bench_write_completion_cycles,128
+cls_top_t6,cell_area_um2,679.166
+cls_top_t6,core_area_um2,112118
+cls_top_t6,die_area_um2,112118
+cls_top_t6,excepted_endpoints,936
+cls_top_t6,exceptions,14
+cls_top_t6,hold_slack_ns,0.009827
+cls_top_t6,lookups_per_us,675.676
+cls_top_t6,max_delays_ns,2.12
+cls_top_t6,period_ns,0.74
+cls_top_t6,power_mw,175.553
+cls_top_t6,setup_slack_ns,0.038882
+cls_top_t6,synth_cells,2784
+cls_top_t6,timed_endpoints,5556
+cls_top_t6,wire_length_um,114220
