@@ -21,12 +21,14 @@ CI_BUILD ?= $(BUILD)/ci
 CI_THREADS ?= 8
 # The top's bench draws mutants over every module, the slices' included, and
 # coverage counts from the RTL freeze on; the slice is tested where it stands.
-# The placed slices of 1.0 and 2.0 left CI with release 3.0, since their
-# inputs no longer change; make signoff rebuilds them and checks their
-# digests.
+# The placed slices of 1.0 and 2.0, the early sign-off of their tops and
+# the collision runs on the 1.0 RTL left CI with release 3.0, since their
+# inputs no longer change and CI has 20 minutes; make signoff rebuilds and
+# signs off those levels and checks their digests, and make bench-collision
+# still runs the collision runs.
 CI_SIGNOFF_GROUPS_top ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_GROUPS_slice ?= lock,design,bench
-CI_CHECKS = signoff-top signoff-slice early-top model-selftest bench-collision \
+CI_CHECKS = signoff-top signoff-slice model-selftest \
   signoff-slice-eco bench-eco eco-tests-on-1.0
 
 # commands that come with the machine image, for CI to look for
@@ -336,18 +338,25 @@ latency-case:
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/failed.log 17)
 
 # sign-off of every level from the sources
-# Release 1.0 is built and signed off first, since the 1.1 slice starts from
-# its routed slice and the 1.1 top is its top. Then the ECO is built, each
-# level of 1.1 is signed off, and the project's checks run on the 1.1
-# layouts as they ran on 1.0's. Release 2.0 is built from the patched
-# sources, reading no database of the others, and signed off and checked
-# the same way, and release 3.0 last from the same sources with the
-# derivative's patches. Each release's layouts and netlists must equal those that
-# runs/digests.txt records. One whole sign-off run at a time.
+# Release 3.0 reads no database of the others and comes first, so that the
+# newest layouts are judged early. Release 1.0 follows, since the 1.1 slice
+# starts from its routed slice and the 1.1 top is its top. Then the ECO is
+# built, each level of 1.1 is signed off, and the project's checks run on
+# the 1.1 layouts as they ran on 1.0's. Release 2.0 is built last from the
+# patched sources, reading no database of the others, and signed off and
+# checked the same way. Each release's layouts and netlists must equal those
+# that runs/digests.txt records. One whole sign-off run at a time.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
 # the figures. Without it, the record check compares against that file.
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory t6-slice
+	$(MAKE) --no-print-directory t6-top
+	$(MAKE) --no-print-directory check-digests-3.0
+	signoff run signoff/cls_slice_t6.toml --out $(SIGNOFF_DIR)/cls_slice_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cls_top_t6.toml --out $(SIGNOFF_DIR)/cls_top_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks-t6
+	$(MAKE) --no-print-directory group-slack-t6
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory top
 	$(MAKE) --no-print-directory check-digests-1.0
@@ -368,13 +377,6 @@ signoff:
 	signoff run signoff/cls_top_1350.toml --out $(SIGNOFF_DIR)/cls_top_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks-1350
 	$(MAKE) --no-print-directory group-slack-1350
-	$(MAKE) --no-print-directory t6-slice
-	$(MAKE) --no-print-directory t6-top
-	$(MAKE) --no-print-directory check-digests-3.0
-	signoff run signoff/cls_slice_t6.toml --out $(SIGNOFF_DIR)/cls_slice_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/cls_top_t6.toml --out $(SIGNOFF_DIR)/cls_top_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks-t6
-	$(MAKE) --no-print-directory group-slack-t6
 
 ir-case:
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)

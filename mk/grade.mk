@@ -54,9 +54,10 @@ endpoints-flat:
 	  $(call layout,scripts/flat_timing.tcl,$(TOP)/logs/endpoints_flat.log) || true
 	grep -E '^(flat|endpoint)' $(TOP)/logs/endpoints_flat.log
 
-# CI: the sources of both grade levels and the early sign-off of its top;
-# the grade slice's placement checks are run by make, not by CI
-CI_CHECKS += signoff-slice-1350 signoff-top-1350 early-top-1350
+# CI: the sign-off of the sources of both grade levels; the grade slice's
+# placement checks and the early sign-off of its top are run by make, not by
+# CI
+CI_CHECKS += signoff-slice-1350 signoff-top-1350
 $(eval $(call counted_check,signoff-slice-1350,,ci-signoff-slice-1350))
 $(eval $(call counted_check,signoff-top-1350,,ci-signoff-top-1350))
 $(eval $(call counted_check,flow-slice-1350,,grade-detail-place-slice))
