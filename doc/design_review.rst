@@ -654,9 +654,11 @@ numbered here from 1 as in the other tables.
        it gives the locked bench's verdicts, check counts and figures with
        the same seeds. It joins the lock before the derivative is signed
        off.
-     - ``make t6-bench`` (every run at six tuples) and
-       ``make t6-bench-compare`` (the runs at eight tuples against the
-       locked bench), run record r13
+     - the sign-off command's bench, coverage, mutant and netlist groups
+       of ``cls_slice_t6`` and ``cls_top_t6``, which run the patched bench
+       at six tuples (run record r14), ``make t6-bench`` (34 runs at six
+       tuples) and ``make t6-bench-compare`` (the same runs at eight
+       tuples against the locked bench), both in CI
    * - 2
      - Tests that assume eight tuples. The 1.1 zero-key test expects two
        candidates in every bank and gets {2, 2, 1, 1}. The full-table test
@@ -670,7 +672,8 @@ numbered here from 1 as in the other tables.
        t < ``TUPLES`` with t mod 4 = b.
      - the same runs, the four-state run's line of enabled tuples in
        every slice, and the model's self-test at six and eight tuples
-       (``make t6-model-selftest``, ``make t6-model-selftest-8``)
+       (``make t6-model-selftest``, ``make t6-model-selftest-8``), all in
+       CI
    * - 3
      - Telling the parts apart. Probing the tuple count through ENABLE
        enables every tuple while masks and tables are unknown, against the
@@ -683,7 +686,10 @@ numbered here from 1 as in the other tables.
        and Irwell-CLS interface lists each revision with its tuple count.
        No ENABLE probe.
      - ``test=eco_registers`` and the other register runs at six tuples,
-       which expect revision 2 (``make t6-bench``)
+       which expect revision 2 (``make t6-bench`` and the sign-off bench
+       group of both t6 levels); the integration notes, section Release
+       3.0: the 24-tuple part, tell a driver to read the revision before it
+       stores a rule
    * - 4
      - Outline after sign-off. The plan fixed the outline after the first
        sign-off, so both levels could pass with no outline goal and the
@@ -694,9 +700,10 @@ numbered here from 1 as in the other tables.
        slice, 457.326 x 245.16 um for the die), and goals on
        ``die_area_um2`` of both levels join the locked limits then. It
        moves only for a reason from a report.
-     - the floorplan check of the placed slice in CI (utilization, outline
-       and least channel, ``check-floorplan-slice-t6``), run record r13;
-       the goals in the locked limits are still to come
+     - the goals on ``die_area_um2`` in the locked limits of both t6
+       levels, which their sign-off runs pass (run record r14), and the
+       floorplan check of the placed slice in CI (utilization, outline and
+       least channel, ``check-floorplan-slice-t6``)
 
 The reviewer's arithmetic of the plan's figures held: 7,724.6 um2 of slice
 SRAMs, a slice about 196.4 um wide at 53% with the estimated cells, a die

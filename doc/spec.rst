@@ -1330,8 +1330,8 @@ Sources and patches
 -------------------
 
 The derivative's sources are those of release 1.1, the locked RTL, model and
-testbench with the 1.1 patches, with two patches of its own applied after
-them to a copy. Both live in the folder ``t6``:
+testbench with the 1.1 patches, with three patches of its own applied after
+them to a copy, in this order. All live in the folder ``t6``:
 
 * the RTL patch (``t6/rtl.patch``) sets ``TUPLES`` in ``cls_pkg`` to 6 and
   the revision in the slice's STATUS register to 2. Nothing else changes.
@@ -1340,8 +1340,19 @@ them to a copy. Both live in the folder ``t6``:
 * the bench patch (``t6/tb.patch``, and ``t6/tests.patch`` for the model's
   self-test) lets the testbench run at six tuples (section Testbench at six
   tuples). It is written from this section apart from the RTL patch.
+* the model patch (``t6/model.patch``) rewrites the two bit writes of the
+  scheduler's read flags (``state.read[lookup.start][i] = 1'b1`` and
+  ``state.read[entry.start][entry.candidate] = 1'b1``) as an OR of a one-hot
+  word of ``TUPLES`` bits into the whole flag word. Nothing else changes.
 
-The model takes the tuple count from the package and is not patched.
+The model takes the tuple count from the package. The model patch is there
+because Verilator 5.046, which builds the sign-off command's bench,
+writes C++ that does not compile for a bit write into an associative-array
+element six bits wide. The rewrite changes no result: on the simulator the
+34 runs of ``make t6-bench`` give the same verdicts, result counts, results
+digests and ``FIGURE`` lines with the locked model and with the rewritten
+one (``make t6-model-compare``), and at eight tuples the patched bench with
+the rewritten model still equals the locked bench on every run.
 
 Function at six tuples
 ----------------------
@@ -1421,8 +1432,9 @@ every bank. The bench patch therefore:
 
 At eight tuples the patched bench gives the locked bench's verdicts, check
 counts and figures with the same seeds: ``make t6-bench-compare`` runs the
-sign-off runs and the 1.1 runs on both and compares their verdicts, their
-result counts and digests and their ``FIGURE`` lines. The model's self-test
+sign-off runs, the 1.1 runs and the collision runs on both, the patched side
+with the rewritten model, and compares their verdicts, their result counts
+and digests and their ``FIGURE`` lines. The model's self-test
 runs at six and at eight tuples.
 
 Sizing of the derivative
