@@ -30,3 +30,4 @@ Records
    r11_grade_closed
    r12_release_2_0
    r13_t6_trial
+   r14_t6_signoff
