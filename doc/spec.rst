@@ -1451,28 +1451,32 @@ top at global routing, taps and fill apart.
 
 .. list-table:: Cell counts of the derivative (taps and fill apart)
    :header-rows: 1
-   :widths: 22 20 20 20 18
+   :widths: 20 16 16 16 16 16
 
    * - Level
      - Plan's estimate
      - Synthesized
      - Trial, global routing
      - Corrected estimate
+     - Routed (r14)
    * - ``cls_slice``
      - about 22,500
      - 16,756
      - 20,298
      - about 21,200
+     - 21,153
    * - ``cls_top`` (own cells)
      - about 4,900
      - 2,790
      - 4,318
      - about 4,900
+     - 4,724
    * - die (4 slices and top)
      - about 95,000
      - 69,814
      - 85,510
      - about 89,700
+     - 89,336
 
 The corrected slice estimate is the trial slice as routed (21,153 cells),
 close to the 2.0 slice's growth from synthesis to the routed layout
@@ -1609,7 +1613,8 @@ rail in five rows. The M5 straps of both levels take the offset that keeps
 every strap pair off the edges of the macros and their halos. The trial's
 drop estimates scale the signed-off drops of 2.0 by the power per area of
 each level at global routing (run record r13): 0.37% in the slice and 2.09%
-in the top, 2.46% in all.
+in the top, 2.46% in all. The sign-off runs of the routed levels (run
+record r14) read 0.46% in the slice and 2.19% in the top, 2.64% in all.
 
 Verification and sign-off
 =========================
