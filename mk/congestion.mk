@@ -37,7 +37,7 @@ endif
 CONGESTION_CASE = $(BUILD)/cases/congestion
 cases: congestion-case
 .PHONY: congestion-case
-congestion-case:
+congestion-case: congestion-map-slice
 	$(call missing,$(SLICE)/$(CONGESTION_STAGE).guide $(SLICE)/$(CONGESTION_STAGE).grid)
 	mkdir -p $(CONGESTION_CASE)
 	rm -f $(CONGESTION_CASE)/*.png
