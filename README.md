@@ -134,9 +134,9 @@ Open or thin, from the run records and the design review:
   period, and fails under Verilator at 740 ps on the locked bench as well;
   it is not a sign-off run, and passes on the simulator.
 - The DRC deck samples a fifth of each die's windows per run. Three draws
-  (the default and seeds 2 and 3) ran on the 1.1 slice, on both 2.0 levels
-  and on the 3.0 slice without a judged marker; the windows that no draw
-  reached are unchecked by the deck.
+  (the default and seeds 2 and 3) ran on the 1.1 slice and on both levels
+  of 2.0 and 3.0 without a judged marker; the windows that no draw reached
+  are unchecked by the deck.
 - SRAM timing and power rest on typical-only abstract views, so the slack
   of SRAM paths, the power and the drop figures are estimates.
 - The sign-off command extracts each level once and writes that file under
