@@ -31,3 +31,4 @@ Records
    r12_release_2_0
    r13_t6_trial
    r14_t6_signoff
+   r15_release_3_0

@@ -31,3 +31,5 @@ r13,cls_top_t6,dbe7ea9,trial through global routing on the views of the slice's 
 r13,cls_slice_t6,dbe7ea9,trial slice routed in detail and finished; sign-off slack and electrical only,+48.3 sign-off (+47.0 flow),0,+15.3 sign-off (+15.5 flow),0,0 router; deck not run,21153 routed (taps and fill apart),3485,54.07
 r14,cls_slice_t6,0eeed9e,3.0 whole sign-off with --record,+48.3 sign-off,0,+15.3 sign-off,0,0 router; 0 DRC in 46 of 228 windows (three seeds),21153 placed,3485,54.07
 r14,cls_top_t6,0eeed9e,3.0 whole sign-off with --record; first run on a top placed with the trial's views replaced,+38.9 sign-off (first run +37.8),0,+9.8 sign-off,0,0 router; 0 DRC in 230 of 1150 windows,4724 placed top cells,679,81.3 with the slices
+r15,cls_slice_t6,a8f9cd4,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 3.0 1.0 1.1 and 2.0 all PASS,+48.3 sign-off (3.0),0,+15.3 sign-off (3.0),0,0 router; 0 DRC in 46 of 228 windows (three seeds on r14's layout),21153 placed,3485,54.07
+r15,cls_top_t6,a8f9cd4,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 3.0 1.0 1.1 and 2.0 all PASS,+38.9 sign-off (3.0),0,+9.8 sign-off (3.0),0,0 router; 0 DRC in 230 of 1150 windows (three seeds on r14's layout),4724 placed top cells,679,81.3 with the slices

@@ -36,9 +36,10 @@ column.
 The release 1.1 column comes from run record r09: one `make signoff
 SIGNOFF_FLAGS=--release` from an empty build of commit 1c81278. The release
 2.0 column comes from run record r12, the same command from an empty build
-of commit bc45c41. The release 3.0 column comes from run record r14, the
-whole sign-off runs and the project's checks on the 3.0 layouts of commit
-0eeed9e (runs/digests.txt). Slack is the sign-off command's own, on the
+of commit bc45c41. The release 3.0 column comes from run record r15, the
+same command from an empty build of commit a8f9cd4, which built and signed
+off all eight configurations and rebuilt the 3.0 layouts of run r14 (commit
+0eeed9e) byte for byte. Slack is the sign-off command's own, on the
 extracted layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, in both modes. SRAM paths use the kit's typical-only macro views with
 a 10% derate, and SRAM power is the requirements' per-macro figure (scaled by
@@ -46,7 +47,7 @@ a 10% derate, and SRAM power is the requirements' per-macro figure (scaled by
 
 | target (from the requirements and each release's plan) | release 1.1 | release 2.0 | release 3.0 | source |
 |---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS on cls_slice_eco (30 checks) and cls_top_eco (31 checks) under the release bars; 1.0's two levels pass on the same build | SIGNOFF PASS on cls_slice_1350 (30 checks) and cls_top_1350 (31 checks) under the release bars; 1.0 and 1.1 pass on the same build | SIGNOFF PASS on cls_slice_t6 (28 checks) and cls_top_t6 (29 checks), whole runs with --record | make signoff, signoff run |
+| sign-off of every level | SIGNOFF PASS on cls_slice_eco (30 checks) and cls_top_eco (31 checks) under the release bars; 1.0's two levels pass on the same build | SIGNOFF PASS on cls_slice_1350 (30 checks) and cls_top_1350 (31 checks) under the release bars; 1.0 and 1.1 pass on the same build | SIGNOFF PASS on cls_slice_t6 (29 checks) and cls_top_t6 (30 checks) under the release bars; 1.0, 1.1 and 2.0 pass on the same build | make signoff, signoff run |
 | how the layouts were made | ECO on the routed 1.0 slice: 108 cells added, 0 moved, removed or resized | both levels rebuilt in the 1.0 outlines, pins and pin order frozen against 1.0 | both levels built new in outlines of their own, fixed from a trial (r13) | [frozen] and goals of each level |
 | core clock at SS with OCV (833 ps, 740 ps) | setup +60.8 ps (slice), +72.7 ps (top) | setup +30.5 ps (slice), +52.0 ps (top) | setup +48.3 ps (slice), +38.9 ps (top) | sign-off of each level |
 | hold at FF | +10.8 ps (slice), +10.1 ps (top) | +9.7 ps (slice), +7.3 ps (top) | +15.3 ps (slice), +9.8 ps (top) | sign-off of each level |
@@ -78,12 +79,18 @@ configurations of 1.0, 1.1 and 2.0, passed the project's checks on each
 release and rebuilt each release's layouts to runs/digests.txt. `make
 handoff` builds the views of the three releases.
 
-Release 3.0, the 24-tuple part, is the layouts of commit 0eeed9e. Both levels
-went through the whole flow on the outline fixed in r13, passed whole
-sign-off runs and the project's 14 checks (run r14), and `make t6-handoff`
-builds its views in build/handoff_t6. Its release run, one `make signoff
-SIGNOFF_FLAGS=--release` over all eight configurations, has not yet been
-recorded, so 3.0 is not released.
+Release 3.0, the 24-tuple part, is the layouts of commit 0eeed9e (run
+r14): both levels through the whole flow on the outline fixed in r13, with
+no ECO stage needed. One `make signoff SIGNOFF_FLAGS=--release` from an
+empty build of commit a8f9cd4 (run r15, 207 minutes) gave SIGNOFF PASS
+under the release bars on all eight configurations (cls_slice_t6,
+cls_top_t6, cls_slice, cls_top, cls_slice_eco, cls_top_eco, cls_slice_1350,
+cls_top_1350), the project's checks passed on the layouts of each release
+(14 of 14, four times), and each release's layouts and netlists equalled
+runs/digests.txt. `make t6-handoff` builds the views of the 24-tuple part
+in build/handoff_t6. Later commits change documents, the wording of the
+project's own pending rows and the congestion map's case, none of which
+changes what the release run builds or judges.
 
 The derivative's sources are the 1.1 copy with three patches of its own in
 t6/: `t6/rtl.patch` (TUPLES 6, STATUS revision 2), the bench patches
