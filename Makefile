@@ -45,6 +45,10 @@ TOP_FLOORPLAN_TCL ?= flow/top/floorplan.tcl
 TOP_PDN_TCL ?= flow/top/pdn.tcl
 PDN_INPUTS ?=
 
+# the database that global placement starts from: the scan swap's, or in
+# release 2.1 the spare stage's (mk/spare.mk)
+PLACE_SOURCE ?= 2_3_scan_swap
+
 # content stamps
 # A stamp holds the hash of its inputs and settings, and is rewritten only when
 # that hash changes, so a stage reruns when the content of what it reads
@@ -107,10 +111,10 @@ $(SLICE)/scan_swap.stamp: $(SLICE)/2_2_pdn.odb flow/slice/scan_swap.tcl flow/lib
 $(SLICE)/2_3_scan_swap.odb: $(SLICE)/scan_swap.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/scan_swap.tcl,$(SLICE)/logs/2_3_scan_swap.log))
 
-$(SLICE)/place.stamp: $(SLICE)/2_3_scan_swap.odb flow/slice/place.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
+$(SLICE)/place.stamp: $(SLICE)/$(PLACE_SOURCE).odb flow/slice/place.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE)/3_1_place.odb: $(SLICE)/place.stamp
-	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(call layout,flow/slice/place.tcl,$(SLICE)/logs/3_1_place.log))
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) PLACE_SOURCE=$(PLACE_SOURCE) $(call layout,flow/slice/place.tcl,$(SLICE)/logs/3_1_place.log))
 
 $(SLICE)/scan_stitch.stamp: $(SLICE)/3_1_place.odb flow/slice/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(SLICE_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(SLICE_SETTINGS))
@@ -241,10 +245,10 @@ $(TOP)/2_3_scan_swap.odb: $(TOP)/scan_swap.stamp
 
 # Placement and its repairs time the paths through the slices on the slice's
 # views, so these stages follow the views' content as well.
-$(TOP)/place.stamp: $(TOP)/2_3_scan_swap.odb $(TOP_VIEWS) flow/top/place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
+$(TOP)/place.stamp: $(TOP)/$(PLACE_SOURCE).odb $(TOP_VIEWS) flow/top/place.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP)/3_1_place.odb: $(TOP)/place.stamp
-	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/3_1_place.log))
+	@echo "$(notdir $@)"; $(call timed,$(TOP_LAYOUT_ENV) PLACE_SOURCE=$(PLACE_SOURCE) $(call layout,flow/top/place.tcl,$(TOP)/logs/3_1_place.log))
 
 $(TOP)/scan_stitch.stamp: $(TOP)/3_1_place.odb $(TOP_VIEWS) flow/top/scan_stitch.tcl flow/scan_chains.tcl flow/libraries.tcl $(TOP_SDC) tools/tools.mk $(TOOL_HOOKS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
@@ -363,3 +367,4 @@ include mk/grade.mk
 include mk/t6.mk
 include mk/t6_bench.mk
 include mk/congestion.mk
+include mk/spare.mk

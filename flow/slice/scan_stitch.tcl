@@ -48,12 +48,13 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 write_chains $results/scan_chains.txt $chains $clocks
 
-# ties and buffers that drove the old constant outputs and now drive nothing
+# ties and buffers that drove the old constant outputs and now drive nothing;
+# dont_touch cells (the spares of release 2.1) stay
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set used 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

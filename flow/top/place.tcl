@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set results $::env(RESULTS_DIR)
-read_db $results/2_3_scan_swap.odb
+# the scan swap's database, or the spare stage's in release 2.1
+read_db $results/$::env(PLACE_SOURCE).odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TIMING_SETTINGS_TCL)
