@@ -543,7 +543,7 @@ def drivers(layout, macros, net):
             if direction(layout, macros, inst, pin) == "OUTPUT"]
 
 
-# 1. groups and their mix
+# groups and their mix
 
 def spare_groups(layout):
     groups = {}
@@ -601,7 +601,7 @@ def check_groups(groups, unparsed, spare_map):
     return ("FAIL" if problems else "PASS"), summary, problems
 
 
-# 2. ties and open outputs
+# ties and open outputs
 
 def check_ties(layout, macros, model, groups):
     problems = []
@@ -649,7 +649,7 @@ def check_ties(layout, macros, model, groups):
     return ("FAIL" if problems else "PASS"), summary, problems
 
 
-# 3. clocks and chains
+# clocks and chains
 
 def clock_root(layout, macros, model, net):
     """Port that a clock net traces back to, through buffers, inverters and clock gates, and the cells passed."""
@@ -742,9 +742,9 @@ def check_clocks(layout, macros, model, groups, spare_map, chains, chains_note):
     return ("FAIL" if problems else "PASS"), summary, problems
 
 
-# 4. distance
+# distance
 
-# Corners step this far (DBU) off each obstacle, so that a path may run along
+# corners step this far (DBU) off each obstacle, so that a path may run along
 # an edge but never through two obstacles that touch.
 CORNER_OFFSET = 0.5
 
@@ -836,7 +836,7 @@ class Paths:
         group, (gx, gy) = min(self.group_points, key=lambda item: math.hypot(item[1][0] - x, item[1][1] - y))
         if not blocked(x, y, gx, gy, self.obstacles):
             return math.hypot(gx - x, gy - y), group
-        # Every path leaves the point straight for a group or a corner, so the
+        # every path leaves the point straight for a group or a corner, so the
         # first of these in order of length that the point sees is the
         # shortest path.
         candidates = [(math.hypot(gx - x, gy - y), group, (gx, gy)) for group, (gx, gy) in self.group_points]
@@ -847,6 +847,13 @@ class Paths:
             if not blocked(x, y, tx, ty, self.obstacles):
                 return length, group
         return None, None
+
+
+def where(x, y, start, units):
+    text = f"({x / units:.3f}, {y / units:.3f})"
+    if start != (x, y):
+        text += f" over a macro or halo, measured from ({start[0] / units:.3f}, {start[1] / units:.3f})"
+    return text
 
 
 def check_distance(layout, macros, model, groups, radius_um, global_placement):
@@ -891,7 +898,7 @@ def check_distance(layout, macros, model, groups, radius_um, global_placement):
         checked += 1
         start = (x, y)
         if inside(x, y, obstacles):
-            # Global placement leaves some cells over macros and halos, and
+            # global placement leaves some cells over macros and halos, and
             # legalization moves each to the nearest free sites, so such a
             # cell is measured from the nearest free point.
             if not global_placement:
@@ -906,23 +913,23 @@ def check_distance(layout, macros, model, groups, radius_um, global_placement):
         if group is None:
             problems.append(f"{name} at ({x / units:.3f}, {y / units:.3f}) has no path to a group")
             continue
-        straight = math.hypot(centres[group][0] - x, centres[group][1] - y)
-        entry = (length, name, group, straight, x, y)
+        straight = math.hypot(centres[group][0] - start[0], centres[group][1] - start[1])
+        entry = (length, name, group, straight, x, y, start)
         if worst is None or length > worst[0]:
             worst = entry
         if length > radius:
             over.append(entry)
-    for length, name, group, straight, x, y in sorted(over, reverse=True):
-        problems.append(f"{name} at ({x / units:.3f}, {y / units:.3f}): {group} {straight / units:.3f} um "
+    for length, name, group, straight, x, y, start in sorted(over, reverse=True):
+        problems.append(f"{name} at {where(x, y, start, units)}: {group} {straight / units:.3f} um "
                         f"straight, {length / units:.3f} um round the obstacles")
     if worst is None:
         problems.append("no standard cell measured")
         return "FAIL", "distance: not measured", problems
-    length, name, group, straight, x, y = worst
+    length, name, group, straight, x, y, start = worst
     moved_text = f" ({len(moved)} over a macro or halo, up to {max(moved) / units:.3f} um)" if moved else ""
     summary = (f"distance: {checked} cells{moved_text}, {len(over)} beyond {radius_um:g} um "
                f"round {len(obstacles)} obstacles from {len(centres)} groups; worst {name} at "
-               f"({x / units:.3f}, {y / units:.3f}) to {group}, {straight / units:.3f} um straight, "
+               f"{where(x, y, start, units)} to {group}, {straight / units:.3f} um straight, "
                f"{length / units:.3f} um path")
     return ("FAIL" if problems else "PASS"), summary, problems
 
