@@ -296,7 +296,9 @@ foreach entry [lsort -real -decreasing -index 1 [lsort -integer -index 0 $shares
 
 # legal sites
 # A group fills the rows nearest its point, at most half of it in one row,
-# each row's share abutted in the free span closest to the point.
+# each row's share abutted in the free span closest to the point. Rows and
+# spans more than 3 um off the point are not used, so that a group at the
+# edge of a narrow strip stacks up in it rather than spill past a macro.
 set rows {}
 foreach row [$block getRows] {
   lassign [box_um [$row getBBox]] x0 y0 x1 y1
@@ -391,7 +393,7 @@ foreach point $chosen {
     }
   }
   set half [expr {([llength $cells] + 1) / 2}]
-  set reach [expr {$radius / 2.0}]
+  set reach 3.0
   set row_order {}
   set r 0
   foreach entry $rows {
@@ -470,6 +472,19 @@ foreach point $chosen {
       }
     }
   }
+  set xs {}
+  set ys {}
+  foreach run $runs {
+    lassign $run r x part
+    lappend ys [lindex $rows $r 2] [lindex $rows $r 4]
+    lappend xs $x [expr {$x + [tcl::mathop::+ {*}[lmap entry $part {width_of [lindex $entry 1]}]]}]
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {[inside $obstacles $centre_x $centre_y]} {
+    error "spares: the centre of group $tag lies in a macro or halo"
+  }
+
   # dont_touch only once connected, as odb refuses connections to it
   dict for {kind net} $nets {
     $net setDoNotTouch 1
