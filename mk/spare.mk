@@ -44,4 +44,50 @@ ifneq ($(abspath $(SLICE)),$(abspath $(SPARE_SLICE)))
 spare-%: $(ECO_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(SPARE_LEVELS) $*
 
+# project checks on the layouts of 2.1, the spare checks among them
+.PHONY: checks-spare group-slack-spare
+checks-spare: spare-checks
+group-slack-spare: spare-group-slack-slice
+
+else
+
+CHECKS += spares-slice spares-top
+$(eval $(call counted_check,spares-slice,,spare-check-slice))
+$(eval $(call counted_check,spares-top,,spare-check-top))
+
 endif
+
+# CI: the sources of both levels, and the slice through placement with its
+# spare check, its checks and its equivalence. 2.1 is built from exactly
+# 2.0's sources, so its sign-off of the sources stands in for 2.0's, which
+# left CI with 2.1.
+CI_CHECKS += signoff-slice-spare signoff-top-spare flow-slice-spare spares-slice-placed \
+  placed-slice-spare-func placed-slice-spare-shift equivalence-slice-spare floorplan-slice-spare
+$(eval $(call counted_check,signoff-slice-spare,,ci-signoff-slice-spare))
+$(eval $(call counted_check,signoff-top-spare,,ci-signoff-top-spare))
+$(eval $(call counted_check,flow-slice-spare,,spare-detail-place-slice))
+$(eval $(call counted_check,spares-slice-placed,flow-slice-spare,spare-check-slice SPARE_CHECK_STAGE=3_3_detail_place))
+$(eval $(call counted_check,placed-slice-spare-func,flow-slice-spare,spare-placed-slice-func))
+$(eval $(call counted_check,placed-slice-spare-shift,flow-slice-spare,spare-placed-slice-shift))
+$(eval $(call counted_check,equivalence-slice-spare,flow-slice-spare,spare-equivalence-slice))
+$(eval $(call counted_check,floorplan-slice-spare,flow-slice-spare,spare-floorplan-check-slice))
+
+# The design files name the patched copy under build/, which is made there
+# whatever build folder CI uses.
+.PHONY: ci-signoff-slice-spare ci-signoff-top-spare
+ci-signoff-slice-spare ci-signoff-top-spare: ci-signoff-%-spare:
+	$(MAKE) --no-print-directory eco-src BUILD=build
+	signoff run signoff/cls_$*_spare.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_spare -j $(NUM_THREADS)
+
+# a spare flop's D taken off its tie cell onto a register's output on the
+# routed slice: the new path must be timed at SS and FF, which no exception
+# of 2.1's constraints may hide
+.PHONY: spares-eco-case spare-eco-case
+spares-eco-case:
+	$(call missing,$(SLICE)/6_final.odb)
+	$(SLICE_ENV) $(SLICE_CORNERS) CASE_DB=$(SLICE)/6_final.odb CASE_SPARE=spare_g00_dff_0 \
+	  $(call layout,scripts/spare_eco_case.tcl,$(SLICE)/logs/spare_eco_case.log)
+	grep -E '^(timed|FAIL|spare ECO case)|moved to| is on ' $(SLICE)/logs/spare_eco_case.log
+cases: spare-eco-case
+spare-eco-case:
+	$(MAKE) --no-print-directory $(SPARE_LEVELS) spares-eco-case
