@@ -368,3 +368,4 @@ include mk/t6.mk
 include mk/t6_bench.mk
 include mk/congestion.mk
 include mk/spare.mk
+include mk/spare_checks.mk

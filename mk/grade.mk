@@ -54,10 +54,9 @@ endpoints-flat:
 	  $(call layout,scripts/flat_timing.tcl,$(TOP)/logs/endpoints_flat.log) || true
 	grep -E '^(flat|endpoint)' $(TOP)/logs/endpoints_flat.log
 
-# CI: the sign-off of the sources of both grade levels; the grade slice's
-# placement checks and the early sign-off of its top are run by make, not by
-# CI
-CI_CHECKS += signoff-slice-1350 signoff-top-1350
+# CI: none of its own. The sign-off of 2.1's sources, which are exactly the
+# grade's, stands in for the grade's (mk/spare.mk); the grade slice's
+# placement checks and the early sign-off of its top are run by make.
 $(eval $(call counted_check,signoff-slice-1350,,ci-signoff-slice-1350))
 $(eval $(call counted_check,signoff-top-1350,,ci-signoff-top-1350))
 $(eval $(call counted_check,flow-slice-1350,,grade-detail-place-slice))

@@ -129,8 +129,11 @@ level-power-slice level-power-top: level-power-%:
 # against them, the runs at eight tuples against the locked bench, and the
 # model's self-test. Each run keeps two threads busy, so four at a time fill
 # CI's eight.
+# The early sign-off of both levels left CI with release 2.1, since its
+# inputs no longer change and CI has 20 minutes; make t6-early-slice and
+# make t6-early-top still run it.
 CI_CHECKS += signoff-slice-t6 signoff-top-t6 bench-t6 model-compare-t6 bench-compare-t6 model-selftest-t6 flow-slice-t6 \
-  placed-slice-t6-func placed-slice-t6-shift equivalence-slice-t6 early-slice-t6 early-top-t6 floorplan-slice-t6
+  placed-slice-t6-func placed-slice-t6-shift equivalence-slice-t6 floorplan-slice-t6
 $(eval $(call counted_check,bench-t6,,t6-bench -j4))
 $(eval $(call counted_check,model-compare-t6,bench-t6,t6-model-compare -j4))
 $(eval $(call counted_check,bench-compare-t6,,t6-bench-compare -j4))
