@@ -91,3 +91,28 @@ spares-eco-case:
 cases: spare-eco-case
 spare-eco-case:
 	$(MAKE) --no-print-directory $(SPARE_LEVELS) spares-eco-case
+
+# pictures of the routed levels with the spares drawn in red, and the
+# congestion maps at global routing; the files in doc/images are generated
+# by these targets alone
+ifneq ($(abspath $(SLICE)),$(abspath $(SPARE_SLICE)))
+.PHONY: image-slice-spare image-top-spare congestion-images-spare
+image-slice-spare: doc/images/cls_slice_spare.png
+image-top-spare: doc/images/cls_top_spare.png
+spare_cells = awk '!/^\#/ { gsub(",", "\n", $$5); print $$5 }' $(1) > $(2)
+$(SPARE_SLICE)/image.stamp: $(SPARE_SLICE)/6_final.odb $(SPARE_SLICE)/spare_map.txt flow/image.py FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+doc/images/cls_slice_spare.png: $(SPARE_SLICE)/image.stamp
+	$(call spare_cells,$(SPARE_SLICE)/spare_map.txt,$(SPARE_SLICE)/spare_cells.txt)
+	$(call picture,$(SPARE_SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(SPARE_SLICE)/logs/image.log,$(SPARE_SLICE)/spare_cells.txt)
+$(SPARE_TOP)/image.stamp: $(SPARE_TOP)/6_final.odb $(SPARE_TOP)/spare_map.txt flow/image.py FORCE
+	$(call stamp,$(TOP_SETTINGS))
+doc/images/cls_top_spare.png: $(SPARE_TOP)/image.stamp
+	$(call spare_cells,$(SPARE_TOP)/spare_map.txt,$(SPARE_TOP)/spare_cells.txt)
+	$(call picture,$(SPARE_TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(SPARE_SLICE)/cls_slice.lef,$@,$(SPARE_TOP)/logs/image.log,$(SPARE_TOP)/spare_cells.txt)
+congestion-images-spare:
+	$(MAKE) --no-print-directory spare-congestion-map-slice spare-congestion-map-top CONGESTION_STAGE=5_1_grt
+	cp $(SPARE_SLICE)/congestion_5_1_grt.png doc/images/cls_slice_spare_congestion.png
+	cp $(SPARE_TOP)/congestion_5_1_grt.png doc/images/cls_top_spare_congestion.png
+	@echo "generated doc/images/cls_slice_spare_congestion.png and doc/images/cls_top_spare_congestion.png"
+endif
