@@ -123,11 +123,16 @@ DIGEST_LEVELS_1.0 = cls_slice cls_top
 DIGEST_LEVELS_1.1 = cls_slice_eco cls_top_eco
 DIGEST_LEVELS_2.0 = cls_slice_1350 cls_top_1350
 DIGEST_LEVELS_3.0 = cls_slice_t6 cls_top_t6
-digest_files = $(foreach level,$(DIGEST_LEVELS_$(1)),$(level)/6_final.def $(level)/6_final.v $(level)/6_final.gds)
-DIGEST_RELEASES = 1.0 1.1 2.0 3.0
+DIGEST_LEVELS_2.1 = cls_slice_spare cls_top_spare
+# A metal-only ECO of 2.1 starts from its routed databases, so theirs are
+# recorded too.
+DIGEST_DATABASES = 2.1
+digest_files = $(foreach level,$(DIGEST_LEVELS_$(1)),$(level)/6_final.def $(level)/6_final.v $(level)/6_final.gds \
+  $(if $(filter $(1),$(DIGEST_DATABASES)),$(level)/6_final.odb))
+DIGEST_RELEASES = 1.0 1.1 2.0 3.0 2.1
 .PHONY: digests $(DIGEST_RELEASES:%=check-digests-%) digest-case
 digests:
-	{ echo "# SHA-256 of the final layouts and netlists, the GDS dates read as zero;"; \
+	{ echo "# SHA-256 of the final layouts and netlists, and of the databases of $(DIGEST_DATABASES), the GDS dates read as zero;"; \
 	  echo "# written by make digests (scripts/layout_digests.py) from the layouts of commit $$(git rev-parse --short HEAD)"; \
 	  ( cd $(BUILD) && python3 $(CURDIR)/scripts/layout_digests.py $(foreach release,$(DIGEST_RELEASES),$(call digest_files,$(release))) ); } \
 	  > $(DIGESTS).next && mv $(DIGESTS).next $(DIGESTS)
