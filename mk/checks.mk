@@ -342,10 +342,11 @@ latency-case:
 # newest layouts are judged early. Release 1.0 follows, since the 1.1 slice
 # starts from its routed slice and the 1.1 top is its top. Then the ECO is
 # built, each level of 1.1 is signed off, and the project's checks run on
-# the 1.1 layouts as they ran on 1.0's. Release 2.0 is built last from the
+# the 1.1 layouts as they ran on 1.0's. Release 2.0 is built from the
 # patched sources, reading no database of the others, and signed off and
-# checked the same way. Each release's layouts and netlists must equal those
-# that runs/digests.txt records. One whole sign-off run at a time.
+# checked the same way. Release 2.1 comes last, since its frozen check
+# compares with the routed 2.0 levels. Each release's layouts and netlists
+# must equal those that runs/digests.txt records. One whole sign-off run at a time.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
 # the figures. Without it, the record check compares against that file.
 .PHONY: signoff
@@ -377,6 +378,13 @@ signoff:
 	signoff run signoff/cls_top_1350.toml --out $(SIGNOFF_DIR)/cls_top_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks-1350
 	$(MAKE) --no-print-directory group-slack-1350
+	$(MAKE) --no-print-directory spare-slice
+	$(MAKE) --no-print-directory spare-top
+	$(MAKE) --no-print-directory check-digests-2.1
+	signoff run signoff/cls_slice_spare.toml --out $(SIGNOFF_DIR)/cls_slice_spare -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cls_top_spare.toml --out $(SIGNOFF_DIR)/cls_top_spare -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks-spare
+	$(MAKE) --no-print-directory group-slack-spare
 
 ir-case:
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)

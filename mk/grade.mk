@@ -103,10 +103,10 @@ doc/images/cls_slice_1350.png: $(GRADE_SLICE)/image.stamp
 endif
 
 # more draws of the DRC deck's windows, a run of its own for each seed:
-# the layouts of 2.0 and 3.0, and the 1.1 slice, whose ECO cells were
+# the layouts of 2.0, 3.0 and 2.1, and the 1.1 slice, whose ECO cells were
 # checked on the default draw alone
 DRC_SEEDS ?= 2 3
-DRC_DRAW_CONFIGS ?= cls_slice_eco cls_slice_1350 cls_top_1350 cls_slice_t6 cls_top_t6
+DRC_DRAW_CONFIGS ?= cls_slice_eco cls_slice_1350 cls_top_1350 cls_slice_t6 cls_top_t6 cls_slice_spare cls_top_spare
 drc_seed = $(lastword $(subst -, ,$(1)))
 .PHONY: drc-draws
 drc-draws: $(foreach config,$(DRC_DRAW_CONFIGS),$(DRC_SEEDS:%=drc-draw-$(config)-%))
