@@ -36,8 +36,31 @@ report_parasitic_annotation -report_unannotated > $annotation
 set channel [open $annotation]
 set text [read $channel]
 close $channel
-if {[regexp -all -line {^Found 0 unannotated drivers} $text] != 1 || [regexp -line {^Found [1-9]} $text]} {
-  lappend failures "nets without parasitics, see $annotation"
+# Outputs on no net (the open outputs of 2.1's spare cells) are listed as
+# unannotated drivers too, but carry no wire to annotate.
+if {![regexp -line {^Found ([0-9]+) unannotated drivers} $text -> listed]} {
+  lappend failures "no count of unannotated drivers in $annotation"
+} else {
+  set unannotated 0
+  set open_outputs 0
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open_outputs
+    } else {
+      incr unannotated
+    }
+  }
+  if {$unannotated + $open_outputs != $listed} {
+    lappend failures "read $unannotated + $open_outputs of $listed unannotated drivers in $annotation"
+  } elseif {$unannotated} {
+    lappend failures "nets without parasitics, see $annotation"
+  }
+  if {$open_outputs} {
+    puts "$open_outputs outputs on no net left out of the annotation count"
+  }
 }
 
 # clock tree pins

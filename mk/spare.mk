@@ -116,3 +116,20 @@ congestion-images-spare:
 	cp $(SPARE_TOP)/congestion_5_1_grt.png doc/images/cls_top_spare_congestion.png
 	@echo "generated doc/images/cls_slice_spare_congestion.png and doc/images/cls_top_spare_congestion.png"
 endif
+
+# the clock slew check on the 2.1 slice with one net's parasitics taken out:
+# the open spare outputs are left out of its annotation count, a net without
+# parasitics is not
+SLEW_ANNOTATION_CASE = $(BUILD)/cases/slew_annotation
+.PHONY: spares-slew-annotation-case spare-slew-annotation-case
+spares-slew-annotation-case:
+	$(call missing,$(SLICE)/6_final.odb $(SLEW_PARASITICS_SLICE)/SS.spef)
+	mkdir -p $(SLEW_ANNOTATION_CASE)
+	awk '/^\*D_NET/ && !done { skip = 1; done = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(SLEW_PARASITICS_SLICE)/SS.spef > $(SLEW_ANNOTATION_CASE)/SS.spef
+	$(call expect_failure,$(call slew_session,$(SLICE_ENV),$(call corner_libs,SS) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib),$(SLICE_SDC),$(SLICE)/6_final.odb,$(SLEW_ANNOTATION_CASE)/SS.spef,func,SS,$(SLEW_ANNOTATION_CASE)/func_SS))
+	grep -E '^FAIL|outputs on no net' $(SLEW_ANNOTATION_CASE)/func_SS.log
+	grep -q 'FAIL func SS: nets without parasitics' $(SLEW_ANNOTATION_CASE)/func_SS.log
+cases: spare-slew-annotation-case
+spare-slew-annotation-case:
+	$(MAKE) --no-print-directory $(SPARE_LEVELS) spares-slew-annotation-case
