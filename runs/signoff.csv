@@ -50,6 +50,23 @@ cls_slice_eco,setup_slack_ns,0.060777
 cls_slice_eco,synth_cells,20987
 cls_slice_eco,timed_endpoints,19084
 cls_slice_eco,wire_length_um,372881
+cls_slice_spare,bench_cycles_per_lookup,2
+cls_slice_spare,bench_latency_cycles,17
+cls_slice_spare,bench_latency_spread_cycles,0
+cls_slice_spare,bench_write_completion_cycles,128
+cls_slice_spare,cell_area_um2,4322.24
+cls_slice_spare,core_area_um2,23699.4
+cls_slice_spare,die_area_um2,23699.4
+cls_slice_spare,excepted_endpoints,7064
+cls_slice_spare,exceptions,14
+cls_slice_spare,hold_slack_ns,0.011626
+cls_slice_spare,max_delays_ns,2.12
+cls_slice_spare,period_ns,0.74
+cls_slice_spare,power_mw,45.6929
+cls_slice_spare,setup_slack_ns,0.032102
+cls_slice_spare,synth_cells,20995
+cls_slice_spare,timed_endpoints,19086
+cls_slice_spare,wire_length_um,339813
 cls_slice_t6,bench_cycles_per_lookup,2
 cls_slice_t6,bench_latency_cycles,17
 cls_slice_t6,bench_latency_spread_cycles,0
@@ -119,6 +136,24 @@ cls_top_eco,setup_slack_ns,0.072699
 cls_top_eco,synth_cells,2816
 cls_top_eco,timed_endpoints,5556
 cls_top_eco,wire_length_um,122949
+cls_top_spare,bench_cycles_per_lookup,2
+cls_top_spare,bench_latency_cycles,17
+cls_top_spare,bench_latency_spread_cycles,0
+cls_top_spare,bench_write_completion_cycles,128
+cls_top_spare,cell_area_um2,729.525
+cls_top_spare,core_area_um2,124615
+cls_top_spare,die_area_um2,124615
+cls_top_spare,excepted_endpoints,936
+cls_top_spare,exceptions,14
+cls_top_spare,hold_slack_ns,0.009999
+cls_top_spare,lookups_per_us,675.676
+cls_top_spare,max_delays_ns,2.12
+cls_top_spare,period_ns,0.74
+cls_top_spare,power_mw,197.656
+cls_top_spare,setup_slack_ns,0.041606
+cls_top_spare,synth_cells,2784
+cls_top_spare,timed_endpoints,5556
+cls_top_spare,wire_length_um,123619
 cls_top_t6,bench_cycles_per_lookup,2
 cls_top_t6,bench_latency_cycles,17
 cls_top_t6,bench_latency_spread_cycles,0
