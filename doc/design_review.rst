@@ -712,3 +712,93 @@ shorter edge, the bump columns, and six zero keys in six distinct words
 with at most two per bank. The reviewer noted that 1,500 cells per tuple is
 low against the hash count. The first synthesis gave about 2,100, and the
 trial's smaller cell area set the outline narrower than the plan's.
+
+Review of the spare cells
+=========================
+
+Release 2.1 is release 2.0 with groups of spare cells in both levels
+(Irwell-CLS specification, section Release 2.1: spare cells in the base of
+the 1.35 GHz grade). One reviewer, with the requirements and the plan of
+the spares, looked at the constraints, the distance rule, the checks that
+CI can run, the requirements' rule on cells and the sources. The five cases
+below are rows 31 to 35 of the plan's review, numbered here from 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - 1
+     - An exception for the tied spare flop pins, listed by name in the
+       shared 2.0 constraints, matches nothing before the spares exist, so
+       the flow fails. An ECO that connects a spare flop's ``D`` to logic
+       keeps the instance name, so the exception would still cover the pin
+       and the new path would go untimed.
+     - serious
+     - Any such exception stands in 2.1's own constraint files, read only
+       from the spare stage on, and selects pins whose net a tie cell
+       drives, never by name. The runs showed that none is needed: timing
+       treats a tied ``D`` as a constant, and sign-off's checks of
+       constrained endpoints, exceptions and the SDC pass, so 2.1's files
+       hold none.
+     - 2.0 and 2.1 through placement in CI with the constraint check of
+       the placed slice (``check-placed-slice-spare-func``, ``-shift``);
+       the sign-off runs of both 2.1 levels (run record r16); ``make
+       cases``, case ``spare-eco-case``, which moves one spare flop's
+       ``D`` of the routed slice to a register's output and sees the path
+       timed at SS (setup) and FF (hold)
+   * - 2
+     - The distance rule, measured straight, reaches through the macro
+       wall. A hash-area group covers a cell 20.7 um away across the first
+       Bloom column, but macros block M1 to M4, so the route goes round the
+       column's end, about 105 um.
+     - moderate
+     - The spare stage and the spare check measure the shortest path
+       through the standard-cell area with macros and halos as obstacles,
+       the stage on a 1 um raster and the check exactly, round the
+       obstacles' corners.
+     - the spare check on both final layouts (``make checks-spare``), which
+       lists the worst cell and its path length: 22.7 um in the slice and
+       46.4 um in the top (run record r16)
+   * - 3
+     - The spare check cannot run in CI as planned: CI runs the flow
+       through placement of the slice only, and spares created after
+       global placement would not be there, so the check would fail on
+       every landing.
+     - moderate
+     - The groups and their tie cells are created after the scan swap and
+       before global placement as fixed instances at their points. CI
+       checks the placed slice, and the top is checked on its final
+       layout.
+     - CI's spare check on the placed 2.1 slice (``check-spares-slice-placed``),
+       and ``make cases``, case ``spare-cases``, with one group taken out
+       and with one spare output on a logic net, each failing for its own
+       reason
+   * - 4
+     - The requirements say that every cell serves the function, and the
+       spare outputs are unconnected, about 1,640 cells in the die (1,782
+       as built).
+     - serious as read literally
+     - Not taken out. The rule forbids cells without a purpose and cells
+       added to reach a size. The spares have one stated purpose, the
+       metal-only ECO that a released base needs, and the next ECO uses
+       them. They are counted apart from the function's cells, and no size
+       target counts them.
+     - the specification's section Release 2.1, subsection The spares and
+       the function's cells; the README's cell counts, given as the
+       function's cells plus the spares
+   * - 5
+     - 2.1 was defined from the 1.1 RTL, so a grade patch of 2.0, had one
+       landed, would be dropped and equivalence would pass against the
+       wrong sources.
+     - minor
+     - 2.1 builds from exactly 2.0's sources and is proved against them.
+       2.0 landed no RTL patch of its own, so those are the patched 1.1
+       copy.
+     - equivalence of both 2.1 levels with 2.0's sources in their sign-off
+       runs (groups equiv and rtl, run record r16) and of the placed slice
+       in CI (``check-equivalence-slice-spare``)

@@ -1616,6 +1616,275 @@ each level at global routing (run record r13): 0.37% in the slice and 2.09%
 in the top, 2.46% in all. The sign-off runs of the routed levels (run
 record r14) read 0.46% in the slice and 2.19% in the top, 2.64% in all.
 
+Release 2.1: spare cells in the base of the 1.35 GHz grade
+==========================================================
+
+Release 2.1 is release 2.0 with groups of spare cells in both levels, so
+that a fault found after a chip's base layers are made can be mended by a
+change of metal alone. Its function, clocks, outlines, ports, pins, pin
+order and supply pins are those of 2.0, so 2.1 is a drop-in replacement for
+2.0 as 2.0 is for 1.0. The spares have a single purpose, the metal-only ECO.
+They are counted apart from the function's cells, and no size target counts
+them. Releases 1.0, 1.1, 2.0 and 3.0 stay as they are and rebuild to their
+digests.
+
+The sign-off configurations are ``cls_slice_spare`` and ``cls_top_spare``.
+Any target of the Makefile runs for 2.1 as ``spare-TARGET`` (``make
+spare-slice``, ``make spare-global-route-top``), in
+``build/cls_slice_spare`` and ``build/cls_top_spare``. Both levels are built
+from exactly 2.0's sources (the patched 1.1 copy, with no patch of 2.0's
+own), with 2.0's constraints under 2.1's names, 2.0's floorplans, grids,
+trees and closure settings at 740 ps, and one stage more. Equivalence and
+the bench compare with those sources.
+
+Spare groups
+------------
+
+A group is a generic mix for the small fixes that follow a tape-out, not a
+set chosen for a known fix. Every cell is LVT, the flavour of the design's
+flops and clock buffers, and none is SLVT.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - tie-high
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - tie-low
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - tie-high
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - tie-low
+   * - ``AND2x2_ASAP7_75t_L``
+     - 1
+     - tie-high
+   * - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - tie-low
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - tie-high
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - tie-low
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - tie-low
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - tie-high
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - D to tie-low, ``CLK`` to the group's clock
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - the group's own tie cells
+
+The flops are the plain type that synthesis gives every register before the
+scan swap. Each group holds 18 cells of 2.27 um2 in all. Every input is
+held by the group's own tie cells, and every output is left open.
+Instances are named ``spare_gNN_KIND_K`` (``spare_g03_nand2_1``), with the
+tie cells ``spare_gNN_tiehi`` and ``spare_gNN_tielo`` and their nets
+``spare_gNN_hi`` and ``spare_gNN_lo``.
+
+Placement of the groups
+-----------------------
+
+Every standard cell must lie within 25 um of a group in the slice and
+within 50 um in the top. The distance is the shortest path through the
+standard-cell area, with the macros and their halos as obstacles, because
+the macros block M1 to M4 and a route round the end of a column is several
+times the straight distance (a cell 21.6 um from a group across the first
+Bloom column is 105 um from it round the column's end).
+
+The spare stage runs after the scan swap and before global placement. It
+finds the core, the macros, their halos and the reserved channel mouths by
+query, rasterizes the standard-cell area in 1 um squares and measures paths
+round the obstacles on that raster. Candidate points stand on a 4 um grid
+over the area where a group may stand (outside the mouths). The uncovered
+square that the fewest candidates reach, usually a dead end or a corner, is
+taken first, and of the candidates that reach it the one that covers the
+most of what is still uncovered, each square weighted by the inverse of the
+number of candidates that reach it, gets a group. This repeats until every
+square lies within the rule less 2 um, which leaves room for the raster and
+for a group's cells lying beside its point. A plain greedy cover, largest
+gain first, took 26 groups in the slice and 16 in the top, since it left
+small pieces at the ends of narrow strips that each took a group.
+
+A group's cells fill the rows nearest its point, at most half of the group
+in one row and no row or span more than 3 um away, so that a group in a
+narrow strip (such as the 2 um of rows east of the top's east action SRAM)
+stacks up in it. The cells are fixed, the gates and tie cells and the tie
+nets are ``dont_touch``, and the stage writes a spare map beside the
+database (``spare_map.txt``: group, point, clock, cells).
+
+.. list-table:: Spare groups of release 2.1
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level
+     - Groups
+     - ``core_clk``
+     - ``ring_clk``
+     - Cells
+     - Area (um2)
+     - Worst distance (um)
+   * - ``cls_slice``
+     - 21
+     - 11
+     - 10
+     - 378
+     - 47.8
+     - 22.7
+   * - ``cls_top``
+     - 15
+     - 13
+     - 2
+     - 270
+     - 34.1
+     - 46.4
+   * - die
+     - 99
+     - 57
+     - 42
+     - 1,782
+     - 225.3
+     -
+
+The worst distance is the spare check's, from the centre of a routed cell
+to the centre of the nearest group's cells. The plan's estimate was about
+20 groups in a slice and 13 or 14 in the top. The top takes 15 because its
+standard-cell area is three strips (the spine, the channel between the
+slices and the east column) whose ends each need a group within reach.
+
+Clock domains and scan
+----------------------
+
+The flops of a group take one clock. Each level has groups of both domains
+in proportion to its flops, and a group takes the domain of the logic
+around its point. The stage learns where that logic will stand from a
+trial global placement without the spares, which it then undoes. The slice
+has 2,268 ``core_clk`` and 1,993 ``ring_clk`` flops, so 10 of its 21
+groups are on ``ring_clk``, and the top, with 916 and 103, has 2 of 15.
+The ``ring_clk`` groups are the points with the highest share of
+``ring_clk`` flops within the rule's distance.
+
+A spare flop's ``CLK`` is on its domain's clock port net when the group is
+made. The flops are left free for the tree builder, which hangs them on the
+domain's tree and balances the tree with their load, so the slice's trees
+have 42 sinks more and the top's 30. Spare flops are on no scan chain: the
+scan stitch takes only scan flops, so the chains keep the lengths of 2.0.
+A spare that an ECO uses is tested by that ECO's test.
+
+Area, timing and power
+----------------------
+
+Global placement places the logic round the fixed groups, so closure is
+redone on 2.1's own layouts. The table compares the routed levels of 2.1
+with those of 2.0, from the sign-off runs of run record r16 and of run
+record r11.
+
+.. list-table:: Cost of the spares against release 2.0
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.0
+     - 2.1
+     - Difference
+   * - slice cells, taps and fill apart
+     - 25,807
+     - 25,819 + 378 spares
+     - +390
+   * - top cells, taps and fill apart
+     - 4,910
+     - 5,059 + 270 spares
+     - +419
+   * - die cells
+     - 108,138
+     - 108,335 + 1,782 spares
+     - +1,979
+   * - slice cell area
+     - 4,229.7 um2
+     - 4,322.2 um2
+     - +92.5 um2
+   * - slice utilization
+     - 53.83%
+     - 54.22%
+     - +0.39 points
+   * - clock sinks (slice, top)
+     - 
+     - +42, +30
+     - 
+   * - slice power at TT
+     - 45.37 mW
+     - 45.69 mW
+     - +0.32 mW, of which clock +0.29 mW
+   * - top's own power at TT (its total less four slices)
+     - 14.61 mW
+     - 14.88 mW
+     - +0.27 mW, of which clock +0.25 mW
+
+Almost all of the added power is the spare flops' clock pins on the trees.
+The spares' leakage is lost in the run-to-run spread of the rest (slice
+leakage 1.093 mW in 2.0 and 1.089 mW in 2.1). The slice's utilization
+stays within the 53% target's 1.5 points. Besides the spares' own 47.8 um2,
+its cell area grew by 45 um2 in the tree and repair round the fixed groups.
+
+Metal-only ECO with the spares
+------------------------------
+
+The routed databases, DEFs and GDS of 2.1 are the start of every later
+metal-only ECO, so their digests are recorded and each rebuilds byte for
+byte from a clean checkout. An ECO script finds spares by query from the
+spare map or from the instance names, takes the nearest group of the
+needed cell and clock domain, and may reconnect only signal pins of spare
+cells and of the logic's cells: a spare input moves from its tie net to a
+logic net, a spare output drives a logic net, and a logic pin moves to a
+spare's output. It must not move, add, remove or resize a cell, so the base
+layers stay as they are (the [frozen] keep ``base_layers`` holds an ECO to
+that). Before it reconnects a tie net or a spare gate, the script clears
+their ``dont_touch``. A spare flop is already on its domain's clock tree,
+so an ECO that needs a register takes one from a group of the right domain
+and changes no clock wiring. Once a spare flop's ``D`` is on a logic net,
+the path is timed like any other (make cases, case ``spare-eco-case``).
+
+The spares and the function's cells
+-----------------------------------
+
+The requirements say that every cell serves the function. The rule forbids
+cells without a purpose and cells added to reach a size. The spares have
+one stated purpose, the metal-only ECO that a released base needs, and the
+next ECO uses them. They are counted apart: cell counts of 2.1 are given as
+the function's cells plus the spares, at each level and in the die.
+
+Constraints and checks of the spares
+------------------------------------
+
+A spare flop's ``D`` is driven by a tie cell, so timing treats it as a
+constant and times no path to it, and sign-off's checks of constrained
+endpoints, exceptions and the SDC pass without an exception (run record
+r16). 2.1's constraint files therefore hold no exception for the spares. A
+pin that an ECO moves to logic is timed at once, with nothing to take out
+of the constraints.
+
+The project's spare check holds each level to this plan: the groups of the
+layout equal the map's, each with exactly the mix above and no SLVT cell,
+every spare input on its own group's tie cells, every output open, every
+spare flop's clock traced to its domain's port and none on a chain, and the
+distance rule by the shortest path round macros and halos. CI runs it on
+the placed 2.1 slice, and ``make checks-spare`` on the final layouts of
+both levels. It fails on a slice with one group taken out and on one with a
+spare output on a logic net (``make cases``).
+
 Verification and sign-off
 =========================
 
