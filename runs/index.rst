@@ -32,3 +32,4 @@ Records
    r13_t6_trial
    r14_t6_signoff
    r15_release_3_0
+   r16_spare_signoff

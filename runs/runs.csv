@@ -33,3 +33,6 @@ r14,cls_slice_t6,0eeed9e,3.0 whole sign-off with --record,+48.3 sign-off,0,+15.3
 r14,cls_top_t6,0eeed9e,3.0 whole sign-off with --record; first run on a top placed with the trial's views replaced,+38.9 sign-off (first run +37.8),0,+9.8 sign-off,0,0 router; 0 DRC in 230 of 1150 windows,4724 placed top cells,679,81.3 with the slices
 r15,cls_slice_t6,a8f9cd4,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 3.0 1.0 1.1 and 2.0 all PASS,+48.3 sign-off (3.0),0,+15.3 sign-off (3.0),0,0 router; 0 DRC in 46 of 228 windows (three seeds on r14's layout),21153 placed,3485,54.07
 r15,cls_top_t6,a8f9cd4,make signoff SIGNOFF_FLAGS=--release from a clean checkout: 3.0 1.0 1.1 and 2.0 all PASS,+38.9 sign-off (3.0),0,+9.8 sign-off (3.0),0,0 router; 0 DRC in 230 of 1150 windows (three seeds on r14's layout),4724 placed top cells,679,81.3 with the slices
+r16,cls_slice_spare,ef366a3,first 2.1 slice (square grid of 22 groups) through whole sign-off; the spare check found the groups off their points,+38.0 sign-off,0,+11.7 sign-off,0,0 router,26104 placed,,
+r16,cls_slice_spare,39cd3de,2.1 whole sign-off with --record (21 groups),+32.1 sign-off (-22.8 flow at global route; 2.0 +2.9),0,+11.6 sign-off,778 before reroute passes; 0 after,0 router; 0 DRC in 53 of 264 windows,26197 placed (25819 + 378 spares),4322,54.22
+r16,cls_top_spare,39cd3de,2.1 whole sign-off with --record (15 groups),+41.6 sign-off (+15.0 flow at global route; 2.0 +42.1),0,+10.0 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices
