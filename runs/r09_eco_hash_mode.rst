@@ -205,3 +205,61 @@ What failed on the way
 Not checked: the DRC deck ran on its default draw of windows only (53 of the
 slice's 264, 255 of the top's 1,275), not on the extra seeds of run r08. The
 mode register's own faults are not covered by scan.
+
+Targets of release 1.1
+----------------------
+
+The README's table of targets carried this column until release 2.1 took
+its place there. The figures are those of the release run of commit 1c81278
+described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - target
+     - release 1.1
+   * - sign-off of every level
+     - SIGNOFF PASS on cls_slice_eco (30 checks) and cls_top_eco (31 checks) under the release bars; 1.0's two levels pass on the same build
+   * - how the layouts were made
+     - ECO on the routed 1.0 slice: 108 cells added, 0 moved, removed or resized
+   * - core clock at SS with OCV (833 ps, 740 ps)
+     - setup +60.8 ps (slice), +72.7 ps (top)
+   * - hold at FF
+     - +10.8 ps (slice), +10.1 ps (top)
+   * - flat timing across both levels, func and shift, SS and FF
+     - setup +55.9 ps at SS, hold +10.2 ps at FF
+   * - key input delay 375 ps, result output delay 415 ps
+     - flat slack +93.1 ps (keys), +75.6 ps (results)
+   * - slice port budgets, one set for all four placements
+     - keys 375 ps, results 290 ps outside
+   * - clock-path slew at most 80 ps, every tree pin, SS, TT, FF
+     - worst 57.6 ps (slice), 47.7 ps (top)
+   * - one lookup every two cycles; 675 lookups per microsecond for 2.0 and 3.0
+     - 2.000 cycles per lookup (600.2 per microsecond)
+   * - latency at most 18 cycles, the same for every lookup
+     - 17 cycles, spread 0, on RTL and routed netlists
+   * - outline
+     - 1.0's, unchanged (ECO)
+   * - utilization 53% in the slices (check within 1.5 points)
+     - 54.1%
+   * - static IR drop 3% per rail (1.1: 2.2% top, 0.8% slice; 2.0 and 3.0: 2.4%, 0.6%)
+     - 1.95% top, 0.46% slice, 2.41% together
+   * - SLVT at most 28% of cells (2.0 and 3.0: of each level's cells)
+     - 3.4% of the die
+   * - channels between slices at most 12 um
+     - 11.988 um
+   * - slices M1 to M5, top up to M7, power M8 and M9
+     - held
+   * - placed cells and SRAMs (about 110,000 and 34; 3.0 about 89,700 and 30)
+     - 110,124 cells and 34 SRAMs
+   * - scan shift through every chain
+     - four chains at each level, 256 bits each
+   * - no unknown control output after reset (four-state)
+     - 0 on the routed netlists
+   * - mutants, 85% of 30 and 70% of 20
+     - slice 29 of 30, top 30 of 30; control 20 of 20
+   * - coverage, 90% of lines and branches
+     - 100% on both levels
+   * - no lookup misclassified without overflow (rule collisions)
+     - contested flag; 37.16% of 1,024 random keys per slice to the slow path in mode 1

@@ -19,6 +19,7 @@ result. A 16-bit register ring on its own 200 MHz clock loads the tables.
 | 1.1 | 1.0 with the hash mode, an ECO on the routed 1.0 slice | 32 | 1.2 GHz | as 1.0 | 34 |
 | 2.0 | the 1.35 GHz grade of 1.1, a drop-in for 1.0 | 32 | 1.35 GHz (740 ps) | as 1.0 | 34 |
 | 3.0 | the 24-tuple part: the function and clock of 2.0 in outlines of its own | 24 (6 a slice) | 1.35 GHz (740 ps) | 457.326 x 245.16 um | 30 |
+| 2.1 | the base with spares of the 1.35 GHz grade: 2.0 with groups of spare cells for metal-only ECOs, a drop-in for 2.0 | 32 | 1.35 GHz (740 ps) | as 1.0 | 34 |
 
 The hash mode of 1.1 has each tuple XOR a fixed offset into its hash, so that
 the zero masked keys of a slice's tuples no longer meet in one word. Software
@@ -31,44 +32,52 @@ The routed top of release 3.0, 457 x 245 um: the four slices (green) in the
 corners, the spine between the rows, and the two action SRAMs in the east
 column.
 
+![routed 2.1 slice](doc/images/cls_slice_spare.png)
+
+The routed slice of release 2.1, 215 x 110 um: the SRAM wall (green) along
+the north edge, the cells in grey, and the 21 spare groups in red, each
+within 25 um of every cell along the shortest path round the SRAMs.
+
 ## Targets and results
 
-The release 1.1 column comes from run record r09: one `make signoff
-SIGNOFF_FLAGS=--release` from an empty build of commit 1c81278. The release
-2.0 column comes from run record r12, the same command from an empty build
-of commit bc45c41. The release 3.0 column comes from run record r15, the
+The release 1.1 column has moved to run record r09, which took it from one
+`make signoff SIGNOFF_FLAGS=--release` from an empty build of commit
+1c81278. The release 2.0 column comes from run record r12, the same command
+from an empty build of commit bc45c41. The release 3.0 column comes from run record r15, the
 same command from an empty build of commit a8f9cd4, which built and signed
 off all eight configurations and rebuilt the 3.0 layouts of run r14 (commit
-0eeed9e) byte for byte. Slack is the sign-off command's own, on the
+0eeed9e) byte for byte. The release 2.1 column comes from run record r16,
+whole sign-off runs with `--record` of the layouts of commit 39cd3de, and
+its checks and flat excerpts. Slack is the sign-off command's own, on the
 extracted layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, in both modes. SRAM paths use the kit's typical-only macro views with
 a 10% derate, and SRAM power is the requirements' per-macro figure (scaled by
 1.125 for 2.0 and 3.0), so those figures are estimates.
 
-| target (from the requirements and each release's plan) | release 1.1 | release 2.0 | release 3.0 | source |
+| target (from the requirements and each release's plan) | release 2.0 | release 3.0 | release 2.1 | source |
 |---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS on cls_slice_eco (30 checks) and cls_top_eco (31 checks) under the release bars; 1.0's two levels pass on the same build | SIGNOFF PASS on cls_slice_1350 (30 checks) and cls_top_1350 (31 checks) under the release bars; 1.0 and 1.1 pass on the same build | SIGNOFF PASS on cls_slice_t6 (29 checks) and cls_top_t6 (30 checks) under the release bars; 1.0, 1.1 and 2.0 pass on the same build | make signoff, signoff run |
-| how the layouts were made | ECO on the routed 1.0 slice: 108 cells added, 0 moved, removed or resized | both levels rebuilt in the 1.0 outlines, pins and pin order frozen against 1.0 | both levels built new in outlines of their own, fixed from a trial (r13) | [frozen] and goals of each level |
-| core clock at SS with OCV (833 ps, 740 ps) | setup +60.8 ps (slice), +72.7 ps (top) | setup +30.5 ps (slice), +52.0 ps (top) | setup +48.3 ps (slice), +38.9 ps (top) | sign-off of each level |
-| hold at FF | +10.8 ps (slice), +10.1 ps (top) | +9.7 ps (slice), +7.3 ps (top) | +15.3 ps (slice), +9.8 ps (top) | sign-off of each level |
-| flat timing across both levels, func and shift, SS and FF | setup +55.9 ps at SS, hold +10.2 ps at FF | setup +26.2 ps at SS, hold +10.4 ps at FF | setup +32.2 ps at SS, hold +9.7 ps at FF | make checks-eco, checks-1350, checks-t6 |
-| key input delay 375 ps, result output delay 415 ps | flat slack +93.1 ps (keys), +75.6 ps (results) | flat slack +47.5 ps (keys), +52.7 ps (results) | flat slack +54.7 ps (keys), +32.2 ps (results) | flat boundary excerpts r09, r11, r14 |
-| slice port budgets, one set for all four placements | keys 375 ps, results 290 ps outside | keys 375 ps, results 290 ps outside | keys 390 ps, results 340 ps outside | constraints of each slice |
-| clock-path slew at most 80 ps, every tree pin, SS, TT, FF | worst 57.6 ps (slice), 47.7 ps (top) | worst 62.4 ps (slice), 56.0 ps (top) | worst 51.9 ps (slice), 49.7 ps (top) | make checks-eco, checks-1350, checks-t6 |
-| one lookup every two cycles; 675 lookups per microsecond for 2.0 and 3.0 | 2.000 cycles per lookup (600.2 per microsecond) | 2.000 cycles per lookup, 675.7 per microsecond | 2.000 cycles per lookup, 675.7 per microsecond | bench, test=workload; goals of each top |
-| latency at most 18 cycles, the same for every lookup | 17 cycles, spread 0, on RTL and routed netlists | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | bench; make checks-1350, checks-t6 |
-| outline | 1.0's, unchanged (ECO) | 1.0's, compared byte for byte | slice 189.648 x 110.16 um, die 457.326 x 245.16 um, as locked | goals and [frozen] of each level, make handoff, make t6-handoff |
-| utilization 53% in the slices (check within 1.5 points) | 54.1% | 53.8% | 54.07% | make checks-eco, checks-1350, checks-t6 |
-| static IR drop 3% per rail (1.1: 2.2% top, 0.8% slice; 2.0 and 3.0: 2.4%, 0.6%) | 1.95% top, 0.46% slice, 2.41% together | 2.16% top, 0.38% slice, 2.54% together | 2.19% top, 0.46% slice, 2.64% together | sign-off ir, check ir-total |
-| SLVT at most 28% of cells (2.0 and 3.0: of each level's cells) | 3.4% of the die | 4.0% of the slice, 3.3% of the top, 4.0% of the die | 0.5% of the slice, 2.1% of the top, 0.6% of the die | check slvt-share |
+| sign-off of every level | SIGNOFF PASS on cls_slice_1350 (30 checks) and cls_top_1350 (31 checks) under the release bars; 1.0 and 1.1 pass on the same build | SIGNOFF PASS on cls_slice_t6 (29 checks) and cls_top_t6 (30 checks) under the release bars; 1.0, 1.1 and 2.0 pass on the same build | SIGNOFF PASS on cls_slice_spare (29 checks) and cls_top_spare (30 checks) in whole runs | make signoff, signoff run |
+| how the layouts were made | both levels rebuilt in the 1.0 outlines, pins and pin order frozen against 1.0 | both levels built new in outlines of their own, fixed from a trial (r13) | both levels rebuilt from 2.0's sources with spare groups fixed before placement; ports, pins, pin order and outline frozen against 2.0 | [frozen] and goals of each level |
+| core clock at SS with OCV (833 ps, 740 ps) | setup +30.5 ps (slice), +52.0 ps (top) | setup +48.3 ps (slice), +38.9 ps (top) | setup +32.1 ps (slice), +41.6 ps (top) | sign-off of each level |
+| hold at FF | +9.7 ps (slice), +7.3 ps (top) | +15.3 ps (slice), +9.8 ps (top) | +11.6 ps (slice), +10.0 ps (top) | sign-off of each level |
+| flat timing across both levels, func and shift, SS and FF | setup +26.2 ps at SS, hold +10.4 ps at FF | setup +32.2 ps at SS, hold +9.7 ps at FF | setup +33.9 ps at SS, hold +10.6 ps at FF | make checks-1350, checks-t6, checks-spare, checks-spare |
+| key input delay 375 ps, result output delay 415 ps | flat slack +47.5 ps (keys), +52.7 ps (results) | flat slack +54.7 ps (keys), +32.2 ps (results) | flat slack +41.9 ps (keys), +41.8 ps (results) | flat boundary excerpts r11, r14, r16 |
+| slice port budgets, one set for all four placements | keys 375 ps, results 290 ps outside | keys 390 ps, results 340 ps outside | keys 375 ps, results 290 ps outside (2.0's) | constraints of each slice |
+| clock-path slew at most 80 ps, every tree pin, SS, TT, FF | worst 62.4 ps (slice), 56.0 ps (top) | worst 51.9 ps (slice), 49.7 ps (top) | worst 68.4 ps (slice), 63.2 ps (top), spare flops included | make checks-1350, checks-t6, checks-spare, checks-spare |
+| one lookup every two cycles; 675 lookups per microsecond for 2.0 and 3.0 | 2.000 cycles per lookup, 675.7 per microsecond | 2.000 cycles per lookup, 675.7 per microsecond | 2.000 cycles per lookup, 675.7 per microsecond | bench, test=workload; goals of each top |
+| latency at most 18 cycles, the same for every lookup | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | bench; make checks-1350, checks-t6, checks-spare |
+| outline | 1.0's, compared byte for byte | slice 189.648 x 110.16 um, die 457.326 x 245.16 um, as locked | 2.0's (1.0's), held by [frozen] against the routed 2.0 levels | goals and [frozen] of each level, make handoff, make t6-handoff |
+| utilization 53% in the slices (check within 1.5 points) | 53.8% | 54.07% | 54.22% | make checks-1350, checks-t6, checks-spare, checks-spare |
+| static IR drop 3% per rail (1.1: 2.2% top, 0.8% slice; 2.0 and 3.0: 2.4%, 0.6%) | 2.16% top, 0.38% slice, 2.54% together | 2.19% top, 0.46% slice, 2.64% together | 2.18% top, 0.38% slice, 2.56% together | sign-off ir, check ir-total |
+| SLVT at most 28% of cells (2.0 and 3.0: of each level's cells) | 4.0% of the slice, 3.3% of the top, 4.0% of the die | 0.5% of the slice, 2.1% of the top, 0.6% of the die | 2.1% of the slice, 1.5% of the top, 2.1% of the die | check slvt-share |
 | channels between slices at most 12 um | 11.988 um | 11.988 um | 11.988 um | check channel-width |
 | slices M1 to M5, top up to M7, power M8 and M9 | held | held | held | routing and floorplan checks |
-| placed cells and SRAMs (about 110,000 and 34; 3.0 about 89,700 and 30) | 110,124 cells and 34 SRAMs | 108,138 cells (4 x 25,807 + 4,910) and 34 SRAMs | 89,336 cells (4 x 21,153 + 4,724) and 30 SRAMs | sign-off and check slvt-share |
-| scan shift through every chain | four chains at each level, 256 bits each | four chains at each level, 256 bits each | four chains at each level, 256 bits each | check scan-shift |
-| no unknown control output after reset (four-state) | 0 on the routed netlists | 0 on the routed netlists | 0 on the routed netlists, a tuple enabled in every slice | check four-state, sign-off gatesim |
-| mutants, 85% of 30 and 70% of 20 | slice 29 of 30, top 30 of 30; control 20 of 20 | slice 29 of 30, top 30 of 30; control 20 of 20 | slice 28 of 30, top 29 of 30; control 20 of 20 | sign-off mutants |
+| placed cells and SRAMs (about 110,000 and 34; 3.0 about 89,700 and 30) | 108,138 cells (4 x 25,807 + 4,910) and 34 SRAMs | 89,336 cells (4 x 21,153 + 4,724) and 30 SRAMs | 108,335 function cells (4 x 25,819 + 5,059) and 1,782 spares (4 x 378 + 270), 110,117 in all, and 34 SRAMs | sign-off and check slvt-share |
+| scan shift through every chain | four chains at each level, 256 bits each | four chains at each level, 256 bits each | four chains at each level, 256 bits each, no spare flop on a chain | check scan-shift |
+| no unknown control output after reset (four-state) | 0 on the routed netlists | 0 on the routed netlists, a tuple enabled in every slice | 0 on the routed netlists | check four-state, sign-off gatesim |
+| mutants, 85% of 30 and 70% of 20 | slice 29 of 30, top 30 of 30; control 20 of 20 | slice 28 of 30, top 29 of 30; control 20 of 20 | slice 29 of 30, top 30 of 30; control 20 of 20 | sign-off mutants |
 | coverage, 90% of lines and branches | 100% on both levels | 100% on both levels | 100% on both levels | sign-off coverage |
-| no lookup misclassified without overflow (rule collisions) | contested flag; 37.16% of 1,024 random keys per slice to the slow path in mode 1 | the RTL of 1.1; the collision runs were not repeated | the RTL of 1.1 at six tuples; the collision runs pass in both modes | make bench-collision-eco, make t6-bench |
+| no lookup misclassified without overflow (rule collisions) | the RTL of 1.1; the collision runs were not repeated | the RTL of 1.1 at six tuples; the collision runs pass in both modes | the RTL of 1.1, as 2.0 | make bench-collision-eco, make t6-bench |
 
 ## Status
 
@@ -103,6 +112,20 @@ model (`make t6-model-compare`), and the patched bench equals the locked one
 at eight tuples (`make t6-bench-compare`). signoff/pending holds no row of
 the sign-off command's own checks.
 
+Release 2.1, the base with spares of the 1.35 GHz grade, is the layouts of
+commit 39cd3de (run r16): release 2.0 rebuilt from exactly 2.0's sources
+with 21 spare groups in the slice and 15 in the top (18 cells each, fixed
+after the scan swap and before global placement), and no ECO stage needed.
+Both levels gave SIGNOFF PASS in whole runs with `--record` (29 and 30
+checks), the project's checks passed 16 of 16 (`make checks-spare`, with the
+spare check of both levels), and the layouts and routed databases are in
+runs/digests.txt, from which a metal-only ECO starts. The slice's hold at FF
+is +11.6 ps, above the 10 ps that 2.0 missed. The spares cost 1,782 cells
+(225 um2) in the die, 198 clock sinks (42 a slice, 30 in the top) and about
+1.6 mW at TT, most of it the
+spare flops' clock pins (specification, section Release 2.1). The release
+run of all ten configurations from an empty build is run record r17.
+
 Releases 1.0 and 1.1 still build as released: rtl/, model/, tb/, the
 constraints and flow scripts of 1.0 and the patches in eco/ are unchanged.
 The grade and the 24-tuple part add their own constraints, design files,
@@ -113,7 +136,13 @@ Open or thin, from the run records and the design review:
 
 - Hold margins under 10 ps: the 2.0 slice's +9.7 ps, 0.3 ps under the
   10 ps that the slice keeps for flat timing (flat hold reads +10.4 ps), the
-  2.0 top's +7.3 ps, and in 3.0 the top's +9.8 ps and flat +9.7 ps.
+  2.0 top's +7.3 ps, and in 3.0 the top's +9.8 ps and flat +9.7 ps. In 2.1
+  the slice has +11.6 ps, the top +10.0 ps (9.999 ps) and flat +10.6 ps.
+- The spares of 2.1 are 15 groups in the top, one more than the plan's 13
+  or 14, since each end of the top's three strips of cells needs a group
+  within reach. The distance rule is checked from each cell's centre to the
+  centre of a group's cells. Spare flops are on no chain, so a spare that an
+  ECO uses is covered only by that ECO's own test.
 - A slice stores about 647 of 1,024 random rules, and the rest reach the slow
   path, which the requirements' one read per filter hit leaves no room to
   change.
@@ -159,23 +188,26 @@ to a larger disk.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: sign-off's lock, design and bench groups on both levels of 1.0 (coverage and mutants on the top), on the 1.1 slice, on both 2.0 levels and on both 3.0 levels, the 3.0 slice flow through placement with its floorplan, placement and scan checks and its equivalence with the RTL, the early sign-off of both 3.0 levels, the model's self-test at both tuple counts, the 3.0 bench's runs and both comparisons of them, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL; ends with a count of passed and failed checks. The placed slices of 1.0 and 2.0, the early sign-off of their tops and the 1.0 collision runs left CI with 3.0, since their inputs no longer change and CI has 20 minutes; `make signoff` rebuilds and signs off those levels and compares their digests |
+| `make ci` | what CI runs: sign-off's lock, design and bench groups on both levels of 1.0 (coverage and mutants on the top), on the 1.1 slice, on both 2.0 levels and on both 3.0 levels, the 3.0 slice and the 2.1 slice through placement with their floorplan, placement and scan checks and their equivalence with the RTL, the spare check of the placed 2.1 slice, the model's self-test at both tuple counts, the 3.0 bench's runs and both comparisons of them, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL; ends with a count of passed and failed checks. The placed slices of 1.0 and 2.0, the early sign-off of their tops and the 1.0 collision runs left CI with 3.0, and with 2.1 the early sign-off of both 3.0 levels and the sign-off of 2.0's sources, which 2.1's sign-off of the same sources stands in for, since CI has 20 minutes; `make signoff` rebuilds and signs off every level and compares their digests |
 | `make slice`, `make top` | the 1.0 slice to GDS and views, the 1.0 top to GDS |
 | `make eco` | release 1.1: the patched sources, the ECO stage on the routed 1.0 slice with its GDS and views, and the 1.1 top |
-| `make signoff` | release 3.0 from the sources and the sign-off command on both levels with `make checks-t6`, then release 1.0 with `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | release 3.0 from the sources and the sign-off command on both levels with `make checks-t6`, then release 1.0 with `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`, then the 2.1 levels, their sign-off and `make checks-spare`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
 | `make grade-slice`, `make grade-top`, `make grade-TARGET` | release 2.0: both levels from the patched sources at 740 ps into build/cls_slice_1350 and build/cls_top_1350; any other target runs for the grade with the prefix |
+| `make spare-slice`, `make spare-top`, `make spare-TARGET` | release 2.1: both levels from 2.0's sources with the spare stage, into build/cls_slice_spare and build/cls_top_spare, each with its spare map; any other target runs for 2.1 with the prefix |
+| `make spare-check-slice`, `make spare-check-top` | the spare check of a 2.1 level (SPARE_CHECK_STAGE, the final layout by default): groups and their mix against the map, inputs on their own tie cells, outputs open, flops on their domain's clock and on no chain, and the distance rule round macros and halos |
 | `make t6-slice`, `make t6-top`, `make t6-TARGET` | release 3.0: the slice to GDS and views and the top to GDS from the six-tuple sources, in build/cls_slice_t6 and build/cls_top_t6; any other target runs for the derivative with the prefix |
 | `make t6-bench`, `make t6-model-compare`, `make t6-bench-compare`, `make t6-model-selftest` | the patched bench's runs at six tuples, the same runs with the locked model compared with them, its runs at eight tuples compared with the locked bench, and the model's self-test at six tuples (`-8` at eight) |
-| `make checks`, `make checks-eco`, `make checks-1350`, `make checks-t6` | the project's own checks on the final layouts and sign-off reports of 1.0, 1.1, 2.0 and 3.0 |
+| `make checks`, `make checks-eco`, `make checks-1350`, `make checks-t6`, `make checks-spare` | the project's own checks on the final layouts and sign-off reports of 1.0, 1.1, 2.0, 3.0 and 2.1 (2.1's with the spare checks of both levels) |
 | `make endpoints-slice`, `make endpoints-top`, `make endpoints-flat` | failing setup endpoints of a stage (ENDPOINT_STAGE) or of the flat layouts, sorted into groups; with the grade prefix for 2.0 |
-| `make congestion-map-slice`, `make congestion-map-top`, `make congestion-images-t6` | a level's congestion map at a stage (CONGESTION_STAGE, global routing by default) from its route guides: a picture of the worse direction of each gcell and a summary of the worst gcells and areas and the shares over 80% and 100% by direction, in the level's folder; with the grade or t6 prefix for 2.0 and 3.0; the last writes both 3.0 maps into doc/images |
-| `make digests`, `make check-digests-1.0` (1.1, 2.0, 3.0) | runs/digests.txt written from the build, or a release's layouts and netlists compared with it |
-| `make drc-draws` | the DRC deck with seeds 2 and 3 on the 1.1 slice and on both levels of 2.0 and 3.0 |
+| `make congestion-map-slice`, `make congestion-map-top`, `make congestion-images-t6`, `make congestion-images-spare` | a level's congestion map at a stage (CONGESTION_STAGE, global routing by default) from its route guides: a picture of the worse direction of each gcell and a summary of the worst gcells and areas and the shares over 80% and 100% by direction, in the level's folder; with the grade, t6 or spare prefix for 2.0, 3.0 and 2.1; the last two write both maps of 3.0 or 2.1 into doc/images |
+| `make digests`, `make check-digests-1.0` (1.1, 2.0, 3.0, 2.1) | runs/digests.txt written from the build, or a release's layouts and netlists (and 2.1's routed databases) compared with it |
+| `make drc-draws` | the DRC deck with seeds 2 and 3 on the 1.1 slice and on both levels of 2.0, 3.0 and 2.1 |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints, the pin plan check and the flat boundary excerpts, each view checked, in build/handoff for 1.0, build/handoff_eco for 1.1 and build/handoff_1350 for 2.0, where the slice and top LEF and the pin plan must equal 1.0's |
 | `make t6-handoff` | release 3.0: the views of `make handoff` for both levels, with the pin plan's part of 3.0, the sign-off parasitics of each corner (from runs that read the layouts handed off) and the slice port budgets, each checked, in build/handoff_t6 with a README that names the part |
 | `make bench-collision` | the rule collision runs of the testbench |
 | `make bench-eco`, `make bench-collision-eco` | the 1.1 runs and the collision runs with the hash mode set, on the patched sources |
 | `make eco-tests-on-1.0` | the 1.1 directed runs on the 1.0 RTL, where they must fail |
+| `make image-slice-spare`, `make image-top-spare` | pictures of the routed 2.1 levels with the spare groups in red, in doc/images |
 | `make pin-plan`, `make t6-pin-plan` | the part of doc/pin_plan.rst for 1.0 (which 1.1 and 2.0 keep) or for 3.0 rewritten from the abstracts, the other part left as it is |
 | `make cases`, `make handoff-cases` | each own check failing on its bad inputs in tests/cases |
 
