@@ -121,9 +121,8 @@ checks), the project's checks passed 16 of 16 (`make checks-spare`, with the
 spare check of both levels), and the layouts and routed databases are in
 runs/digests.txt, from which a metal-only ECO starts. The slice's hold at FF
 is +11.6 ps, above the 10 ps that 2.0 missed. The spares cost 1,782 cells
-(225 um2) in the die, 198 clock sinks (42 a slice, 30 in the top) and about
-1.6 mW at TT, most of it the
-spare flops' clock pins (specification, section Release 2.1). The release
+(225 um2) in the die, 198 clock sinks (42 a slice, 30 in the top) and
+about 1.6 mW at TT, most of it the spare flops' clock pins (specification, section Release 2.1). The release
 run of all ten configurations from an empty build is run record r17.
 
 Releases 1.0 and 1.1 still build as released: rtl/, model/, tb/, the
