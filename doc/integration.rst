@@ -391,6 +391,201 @@ The parser's and the packet editor's clocks are balanced to the new mean
 arrival, as for 1.0. Power and drop rest on the SRAM figures of the
 requirements, scaled for the grade, and are estimates.
 
+Release 2.1: spare cells in the base of the 1.35 GHz grade
+==========================================================
+
+Release 2.1 is release 2.0 built again from exactly 2.0's sources,
+constraints and layout settings, with groups of spare cells in both levels,
+so that a later fix can be made in the metal layers alone. Its
+configurations are ``cls_slice_spare`` and ``cls_top_spare``. It is a
+drop-in for release 2.0. The outlines, ports, pins, pin order and supply
+pins are those of 2.0, and so are the bumps, the port budgets, the clocks,
+the latency and the register map. ``make handoff-spare`` writes its views
+into ``build/handoff_spare`` after it has checked that the slice and top
+abstracts and the pin plan equal those handed off for 2.0. A README there
+names the release on its first line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - release 2.1 against 2.0
+   * - ``cls_top.lef``, ``cls_slice.lef``, ``pin_plan.rst``
+     - unchanged. ``make handoff-spare`` checks that they equal 2.0's, the
+       M8 and M9 supply pins of the top included.
+   * - ``cls_top.gds``, ``cls_slice.gds``
+     - new layouts with the spare groups, inside the 2.0 outlines and with
+       the macros in the 2.0 places
+   * - ``cls_top_{SS,TT,FF}.lib``, ``cls_slice_{SS,TT,FF}.lib``
+     - new, written from the 2.1 layouts. Pins and arcs are those of 2.0.
+   * - ``cls_top.v``, ``cls_slice.v``
+     - new, with the spare cells
+   * - ``cls_top_{SS,TT,FF}.spef``, ``cls_slice_{SS,TT,FF}.spef``
+     - added, the parasitics of each corner from the sign-off run of each
+       level, as for 3.0
+   * - ``cls_top.spef``, ``cls_slice.spef``
+     - new, the flow's extraction
+   * - ``cls_{top,slice}_spare.{func,shift}.sdc``
+     - stand-alone constraints. The constraint files of 2.1 are those of
+       2.0 under 2.1's names.
+   * - ``cls_slice_spare.port_budgets.txt``
+     - added, the slice port budgets of 2.0 as the constraints set them
+   * - ``cls_top.spare_map.txt``, ``cls_slice.spare_map.txt``
+     - added, the spare map of each level, checked against its final
+       layout
+
+Inside the levels
+-----------------
+
+Each spare group adds 18 cells, two of them flops, which are clock sinks.
+Placement, the clock trees and repair ran again round the groups, so the
+clock arrival, power and slack of 2.1 are its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - spare groups, in a slice / in the top
+     - none
+     - 21 / 15
+   * - spare cells, in a slice / in the top
+     - none
+     - 378 / 270
+   * - spare flops on ``core_clk`` / ``ring_clk``, in a slice
+     - none
+     - 22 / 20
+   * - spare flops on ``core_clk`` / ``ring_clk``, in the top
+     - none
+     - 26 / 4
+   * - cells of the routed slice / top
+     - 25,807 / 4,910
+     - 26,197 / 5,329
+   * - mean ``core_clk`` arrival at the top's registers, SS / FF
+     - 0.423 / 0.248 ns
+     - 0.434 / 0.263 ns
+   * - mean ``ring_clk`` arrival at the top's registers, SS / FF
+     - 0.436 / 0.261 ns
+     - 0.418 / 0.248 ns
+   * - ``core_clk`` arrival at the four slices' clock pins, SS
+     - 0.192 to 0.200 ns
+     - 0.199 to 0.207 ns
+   * - ``ring_clk`` arrival at the four slices' clock pins, SS
+     - 0.204 to 0.215 ns
+     - 0.191 to 0.201 ns
+   * - flat setup slack at SS through the top's key / result pins
+     - +47.5 / +52.7 ps
+     - +41.9 / +41.8 ps
+   * - flat hold slack at FF through the top's key / result pins
+     - +16.9 / +26.9 ps
+     - +24.9 / +38.8 ps
+   * - power of a slice at TT (workload), of which clock
+     - 45.37 mW, 1.56 mW
+     - 45.69 mW, 1.85 mW
+   * - power of the top with its slices at TT (workload)
+     - 196.1 mW
+     - 197.7 mW
+   * - static drop, top / slice / together
+     - 2.16% / 0.38% / 2.54%
+     - 2.18% / 0.38% / 2.56%
+
+The spare counts come from the spare maps. The cell counts, power and drop
+are the figures ``placed_cells``, ``power_mw``, ``clock_power_mw`` and
+``ir_drop_pct`` of the sign-off runs of the 2.1 layouts, against those of
+the sign-off runs of the 2.0 layouts. The arrivals were timed on the flow's
+extraction by ``make spare-clock-arrival-top`` on the routed 2.1 top, and by
+the same target on the 2.0 top (``make grade-clock-arrival-top``).
+Sign-off's mean arrivals differ from them by 4 ps at most. The flat slack
+comes from the flat boundary excerpts of the two hand-offs.
+
+The registers on both sides of every slice port see the same clock to
+within 9 ps at SS and at FF (2.0: 12 and 14 ps). The parser's and the
+packet editor's clocks are balanced to the mean arrival of 2.1, since the
+top's port budgets count from it.
+
+Metal-only ECOs
+---------------
+
+Every standard cell lies within 25 um of a spare group in the slice, and
+within 50 um in the top, along the shortest path round the macros and their
+halos. A group holds 18 cells of the LVT library, named
+``spare_gNN_KIND_K``, where ``NN`` is the group, ``KIND`` the kind below
+and ``K`` counts from 0 within the kind. The tie cells are
+``spare_gNN_tiehi`` and ``spare_gNN_tielo``.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+   * - ``inv``
+     - ``INVx2``
+     - 2
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+   * - ``and2``
+     - ``AND2x2``
+     - 1
+   * - ``or2``
+     - ``OR2x2``
+     - 1
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+   * - ``xnor2``
+     - ``XNOR2x1``
+     - 1
+   * - ``dff``
+     - ``DFFHQNx1``
+     - 2
+
+Every input of a spare is tied to its own group's tie-high or tie-low cell,
+through the net ``spare_gNN_hi`` or ``spare_gNN_lo``, and every output is
+open. The spare flops have no scan pins and are on no scan chain. Their
+clock pins are on the clock tree of their group's domain.
+
+The spare map of each level lists one group a line, with its name, its grid
+point in um in the level's own coordinates, its clock domain and its cells.
+An ECO with the spares follows these rules.
+
+1. A cell is taken from the nearest group that still has one of the kind
+   free, measured along the shortest path round the macros and halos, not
+   in a straight line. A flop is taken from the nearest group of its own
+   clock domain.
+2. Only signal pins are reconnected. No cell moves or changes type, supply
+   and clock pins are left as they are, and inputs that the fix does not
+   use stay on their tie net.
+3. The tie nets and every spare except the flops are dont_touch. The ECO
+   clears dont_touch on the tie net and on the spare before it reconnects
+   either.
+4. A spare flop is already on its domain's clock tree, so it needs no clock
+   edit. It is not scanned.
+5. A tied spare has no timed path. Once a flop's D is moved to logic, the
+   new path is timed at once, at SS for setup and at FF for hold, because
+   no exception of 2.1's constraints covers the spares. ``make
+   spare-eco-case``, run by ``make cases``, makes such an edit on the routed
+   slice and checks that both paths appear.
+6. The base layers must not change. Only metal and via layers are edited.
+
 Release 3.0: the 24-tuple part
 ==============================
 
