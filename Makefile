@@ -369,3 +369,4 @@ include mk/t6_bench.mk
 include mk/congestion.mk
 include mk/spare.mk
 include mk/spare_checks.mk
+include mk/spare_handoff.mk

@@ -323,8 +323,8 @@ channel-case:
 # hand-off views of the routed design
 # Views, stand-alone constraints, the pin plan check and the flat excerpts,
 # all in build/handoff (mk/handoff.mk), then those of release 1.1 in
-# build/handoff_eco (mk/eco.mk). Any view that cannot be written or fails its
-# check stops the target.
+# build/handoff_eco (mk/eco.mk), then those of 2.0 and 2.1. Any view that
+# cannot be written or fails its check stops the target.
 HANDOFF_PARTS = handoff-views handoff-sdc pin-plan-check flat-excerpts
 .PHONY: handoff handoff-1.0
 handoff-1.0: $(HANDOFF_PARTS)
@@ -332,6 +332,7 @@ handoff-1.0: $(HANDOFF_PARTS)
 handoff: handoff-1.0
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory handoff-1350
+	$(MAKE) --no-print-directory handoff-spare
 
 latency-case:
 	$(call expect_failure,scripts/check_latency.sh tests/cases/latency/spread.log 17)
