@@ -201,7 +201,7 @@ to a larger disk.
 | `make congestion-map-slice`, `make congestion-map-top`, `make congestion-images-t6`, `make congestion-images-spare` | a level's congestion map at a stage (CONGESTION_STAGE, global routing by default) from its route guides: a picture of the worse direction of each gcell and a summary of the worst gcells and areas and the shares over 80% and 100% by direction, in the level's folder; with the grade, t6 or spare prefix for 2.0, 3.0 and 2.1; the last two write both maps of 3.0 or 2.1 into doc/images |
 | `make digests`, `make check-digests-1.0` (1.1, 2.0, 3.0, 2.1) | runs/digests.txt written from the build, or a release's layouts and netlists (and 2.1's routed databases) compared with it |
 | `make drc-draws` | the DRC deck with seeds 2 and 3 on the 1.1 slice and on both levels of 2.0, 3.0 and 2.1 |
-| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints, the pin plan check and the flat boundary excerpts, each view checked, in build/handoff for 1.0, build/handoff_eco for 1.1 and build/handoff_1350 for 2.0, where the slice and top LEF and the pin plan must equal 1.0's |
+| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints, the pin plan check and the flat boundary excerpts, each view checked, in build/handoff for 1.0, build/handoff_eco for 1.1, build/handoff_1350 for 2.0, where the slice and top LEF and the pin plan must equal 1.0's, and build/handoff_spare for 2.1 (`make handoff-spare`), where they must equal 2.0's, with the sign-off parasitics of each corner, the slice port budgets and the spare maps |
 | `make t6-handoff` | release 3.0: the views of `make handoff` for both levels, with the pin plan's part of 3.0, the sign-off parasitics of each corner (from runs that read the layouts handed off) and the slice port budgets, each checked, in build/handoff_t6 with a README that names the part |
 | `make bench-collision` | the rule collision runs of the testbench |
 | `make bench-eco`, `make bench-collision-eco` | the 1.1 runs and the collision runs with the hash mode set, on the patched sources |
