@@ -133,3 +133,29 @@ spares-slew-annotation-case:
 cases: spare-slew-annotation-case
 spare-slew-annotation-case:
 	$(MAKE) --no-print-directory $(SPARE_LEVELS) spares-slew-annotation-case
+
+# The spare maps in doc/spare_maps, which the integration notes and ECO
+# scripts read, are generated files: make spare-maps copies them from the
+# spare stage's output, and spare-maps-check fails where a level's map in
+# the build differs from the committed one.
+SPARE_MAPS = doc/spare_maps
+.PHONY: spare-maps spare-map-check-slice spare-map-check-top
+spare-maps:
+	$(call missing,$(SPARE_SLICE)/spare_map.txt $(SPARE_TOP)/spare_map.txt)
+	cp $(SPARE_SLICE)/spare_map.txt $(SPARE_MAPS)/cls_slice_spare.txt
+	cp $(SPARE_TOP)/spare_map.txt $(SPARE_MAPS)/cls_top_spare.txt
+spare-map-check-slice spare-map-check-top: spare-map-check-%:
+	$(call missing,$(BUILD)/cls_$*_spare/spare_map.txt)
+	diff -u $(SPARE_MAPS)/cls_$*_spare.txt $(BUILD)/cls_$*_spare/spare_map.txt
+	@echo "the spare map of cls_$*_spare equals $(SPARE_MAPS)/cls_$*_spare.txt"
+
+CI_CHECKS += spare-map-slice
+$(eval $(call counted_check,spare-map-slice,flow-slice-spare,spare-map-check-slice))
+cases: spare-map-case
+.PHONY: spare-map-case
+spare-map-case:
+	$(call missing,$(SPARE_SLICE)/spare_map.txt)
+	mkdir -p $(BUILD)/cases/spare_map/cls_slice_spare
+	sed '0,/^spare_g00 /s//spare_g99 /' $(SPARE_SLICE)/spare_map.txt > $(BUILD)/cases/spare_map/cls_slice_spare/spare_map.txt
+	$(call expect_failure,$(MAKE) --no-print-directory spare-map-check-slice BUILD=$(BUILD)/cases/spare_map > $(BUILD)/cases/spare_map/check.log 2>&1)
+	grep -m 2 '^[-+]spare_g' $(BUILD)/cases/spare_map/check.log | cut -c1-60
