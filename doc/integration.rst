@@ -563,8 +563,9 @@ through the net ``spare_gNN_hi`` or ``spare_gNN_lo``, and every output is
 open. The spare flops have no scan pins and are on no scan chain. Their
 clock pins are on the clock tree of their group's domain.
 
-The spare map of each level lists one group a line, with its name, its grid
-point in um in the level's own coordinates, its clock domain and its cells.
+The spare map of each level (``doc/spare_maps``, and in the hand-off) lists
+one group a line, with its name, its grid point in um in the level's own
+coordinates, its clock domain and its cells.
 An ECO with the spares follows these rules.
 
 1. A cell is taken from the nearest group that still has one of the kind

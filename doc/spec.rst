@@ -1724,7 +1724,9 @@ in one row and no row or span more than 3 um away, so that a group in a
 narrow strip (such as the 2 um of rows east of the top's east action SRAM)
 stacks up in it. The cells are fixed, the gates and tie cells and the tie
 nets are ``dont_touch``, and the stage writes a spare map beside the
-database (``spare_map.txt``: group, point, clock, cells).
+database (``spare_map.txt``: group, point, clock, cells). The maps of the
+released layouts are kept in ``doc/spare_maps``, and CI compares the placed
+slice's map with its copy there.
 
 .. list-table:: Spare groups of release 2.1
    :header-rows: 1
