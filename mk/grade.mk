@@ -111,6 +111,7 @@ drc_seed = $(lastword $(subst -, ,$(1)))
 .PHONY: drc-draws
 drc-draws: $(foreach config,$(DRC_DRAW_CONFIGS),$(DRC_SEEDS:%=drc-draw-$(config)-%))
 drc-draw-%:
+	mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$(patsubst %-$(call drc_seed,$*),%,$*).toml --only drc --seed $(call drc_seed,$*) \
 	  --out $(SIGNOFF_DIR)/drc_$(subst -,_,$*) -j $(NUM_THREADS) > $(SIGNOFF_DIR)/drc_$(subst -,_,$*).log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)|note: the deck|markers' $(SIGNOFF_DIR)/drc_$(subst -,_,$*).log; exit $$status
