@@ -346,44 +346,62 @@ latency-case:
 # the 1.1 layouts as they ran on 1.0's. Release 2.0 is built from the
 # patched sources, reading no database of the others, and signed off and
 # checked the same way. Release 2.1 comes last, since its frozen check
-# compares with the routed 2.0 levels. Each release's layouts and netlists
-# must equal those that runs/digests.txt records. One whole sign-off run at a time.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moved
-# the figures. Without it, the record check compares against that file.
-.PHONY: signoff
+# compares with the routed 2.0 levels; it builds them itself where 2.0 has
+# not come before it. Each release's layouts and netlists must equal those
+# that runs/digests.txt records. One whole sign-off run at a time.
+# SIGNOFF_RELEASES names the releases and their order (all five by
+# default); a run of fewer, such as "2.1 2.0", signs off only those.
+# SIGNOFF_THREADS sets the sign-off command's threads, NUM_THREADS the
+# layouts'. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
+# that moved the figures. Without it, the record check compares against
+# that file.
+SIGNOFF_RELEASES ?= 3.0 1.0 1.1 2.0 2.1
+SIGNOFF_THREADS ?= $(NUM_THREADS)
+signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+.PHONY: signoff signoff-release-3.0 signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 signoff-release-2.1
 signoff:
+	@for release in $(SIGNOFF_RELEASES); do \
+	  $(MAKE) --no-print-directory signoff-release-$$release || exit 1; done
+signoff-release-3.0:
 	$(MAKE) --no-print-directory t6-slice
 	$(MAKE) --no-print-directory t6-top
 	$(MAKE) --no-print-directory check-digests-3.0
-	signoff run signoff/cls_slice_t6.toml --out $(SIGNOFF_DIR)/cls_slice_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/cls_top_t6.toml --out $(SIGNOFF_DIR)/cls_top_t6 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(call signoff_level,cls_slice_t6)
+	$(call signoff_level,cls_top_t6)
 	$(MAKE) --no-print-directory checks-t6
 	$(MAKE) --no-print-directory group-slack-t6
+signoff-release-1.0:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory top
 	$(MAKE) --no-print-directory check-digests-1.0
-	signoff run signoff/cls_slice.toml --out $(SIGNOFF_DIR)/cls_slice -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/cls_top.toml --out $(SIGNOFF_DIR)/cls_top -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(call signoff_level,cls_slice)
+	$(call signoff_level,cls_top)
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory group-slack-slice
+signoff-release-1.1:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory check-digests-1.1
-	signoff run signoff/cls_slice_eco.toml --out $(SIGNOFF_DIR)/cls_slice_eco -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/cls_top_eco.toml --out $(SIGNOFF_DIR)/cls_top_eco -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(call signoff_level,cls_slice_eco)
+	$(call signoff_level,cls_top_eco)
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory group-slack-eco
+signoff-release-2.0:
 	$(MAKE) --no-print-directory grade-slice
 	$(MAKE) --no-print-directory grade-top
 	$(MAKE) --no-print-directory check-digests-2.0
-	signoff run signoff/cls_slice_1350.toml --out $(SIGNOFF_DIR)/cls_slice_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/cls_top_1350.toml --out $(SIGNOFF_DIR)/cls_top_1350 -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(call signoff_level,cls_slice_1350)
+	$(call signoff_level,cls_top_1350)
 	$(MAKE) --no-print-directory checks-1350
 	$(MAKE) --no-print-directory group-slack-1350
+signoff-release-2.1:
+	$(MAKE) --no-print-directory grade-slice
+	$(MAKE) --no-print-directory grade-top
+	$(MAKE) --no-print-directory check-digests-2.0
 	$(MAKE) --no-print-directory spare-slice
 	$(MAKE) --no-print-directory spare-top
 	$(MAKE) --no-print-directory check-digests-2.1
-	signoff run signoff/cls_slice_spare.toml --out $(SIGNOFF_DIR)/cls_slice_spare -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/cls_top_spare.toml --out $(SIGNOFF_DIR)/cls_top_spare -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(call signoff_level,cls_slice_spare)
+	$(call signoff_level,cls_top_spare)
 	$(MAKE) --no-print-directory checks-spare
 	$(MAKE) --no-print-directory group-slack-spare
 

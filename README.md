@@ -190,7 +190,7 @@ to a larger disk.
 | `make ci` | what CI runs: sign-off's lock, design and bench groups on both levels of 1.0 (coverage and mutants on the top), on the 1.1 slice, on both 2.0 levels and on both 3.0 levels, the 3.0 slice and the 2.1 slice through placement with their floorplan, placement and scan checks and their equivalence with the RTL, the spare check of the placed 2.1 slice and its spare map against doc/spare_maps, the model's self-test at both tuple counts, the 3.0 bench's runs and both comparisons of them, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL; ends with a count of passed and failed checks. The placed slices of 1.0 and 2.0, the early sign-off of their tops and the 1.0 collision runs left CI with 3.0, and with 2.1 the early sign-off of both 3.0 levels and the sign-off of 2.0's sources, which 2.1's sign-off of the same sources stands in for, since CI has 20 minutes; `make signoff` rebuilds and signs off every level and compares their digests |
 | `make slice`, `make top` | the 1.0 slice to GDS and views, the 1.0 top to GDS |
 | `make eco` | release 1.1: the patched sources, the ECO stage on the routed 1.0 slice with its GDS and views, and the 1.1 top |
-| `make signoff` | release 3.0 from the sources and the sign-off command on both levels with `make checks-t6`, then release 1.0 with `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`, then the 2.1 levels, their sign-off and `make checks-spare`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars |
+| `make signoff` | release 3.0 from the sources and the sign-off command on both levels with `make checks-t6`, then release 1.0 with `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`, then the 2.1 levels, their sign-off and `make checks-spare`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars; `SIGNOFF_RELEASES` names the releases and their order (all five by default; `make signoff-release-2.1` and the like run one), `SIGNOFF_THREADS` the sign-off command's threads |
 | `make grade-slice`, `make grade-top`, `make grade-TARGET` | release 2.0: both levels from the patched sources at 740 ps into build/cls_slice_1350 and build/cls_top_1350; any other target runs for the grade with the prefix |
 | `make spare-slice`, `make spare-top`, `make spare-TARGET` | release 2.1: both levels from 2.0's sources with the spare stage, into build/cls_slice_spare and build/cls_top_spare, each with its spare map; any other target runs for 2.1 with the prefix |
 | `make spare-check-slice`, `make spare-check-top` | the spare check of a 2.1 level (SPARE_CHECK_STAGE, the final layout by default): groups and their mix against the map, inputs on their own tie cells, outputs open, flops on their domain's clock and on no chain, and the distance rule round macros and halos |
