@@ -1,7 +1,8 @@
 # hand-off of 2.1
 # 2.1 is a drop-in for 2.0, so its abstracts and pin plan are compared with
-# those handed off for 2.0 (make handoff-1350 writes them) before the rest is
-# written. The other parts of the 1.0 hand-off then run for the 2.1 levels,
+# 2.0's, which are the abstracts of the 2.0 build that make handoff-1350
+# hands off, before the rest is written. Reading them from the 2.0 build
+# lets the 2.1 hand-off build without the 1.0 and 2.0 hand-offs. The other parts of the 1.0 hand-off then run for the 2.1 levels,
 # with sign-off's parasitics of each corner. The spare maps of both levels
 # are copied once the spare checks have passed on the final layouts, so that
 # they describe the layouts handed off.
@@ -37,20 +38,25 @@ SPARE_README = "$(SPARE_PART)" "" \
 # which holds every pin's name, layer and shapes and the supply pins, the
 # top's M9 straps among them.
 spare_same_view = cmp -s $(1) $(2) || { echo "FAIL $(2) differs from $(1) of release 2.0"; exit 1; }
+SPARE_REFERENCE_SLICE = $(GRADE_SLICE)/cls_slice.lef
+SPARE_REFERENCE_TOP = $(GRADE_TOP)/cls_top.lef
+SPARE_REFERENCE_PLAN = $(SPARE_HANDOFF)/checks/pin_plan_2.0.rst
 
 ifneq ($(abspath $(SLICE)),$(abspath $(SPARE_SLICE)))
 .PHONY: handoff-spare
 handoff-spare: $(ECO_SRC)/patched
-	$(call missing,$(HANDOFF_1350)/cls_slice.lef $(HANDOFF_1350)/cls_top.lef $(HANDOFF_1350)/checks/pin_plan.rst \
+	$(MAKE) --no-print-directory grade-abstract-top
+	$(call missing,$(SPARE_REFERENCE_SLICE) $(SPARE_REFERENCE_TOP) \
 	  $(call spare_parasitics,slice) $(call spare_parasitics,top) \
 	  $(call spare_signoff,slice)/report.json $(call spare_signoff,top)/report.json \
 	  $(SPARE_SLICE)/6_final.def $(SPARE_TOP)/6_final.def $(SPARE_SLICE)/spare_map.txt $(SPARE_TOP)/spare_map.txt)
 
 	$(MAKE) --no-print-directory $(SPARE_LEVELS) handoff-views
 	python3 scripts/pin_plan.py $(SPARE_HANDOFF)/cls_top.lef $(SPARE_HANDOFF)/cls_slice.lef $(SPARE_HANDOFF)/checks/pin_plan.rst
-	$(call spare_same_view,$(HANDOFF_1350)/cls_slice.lef,$(SPARE_HANDOFF)/cls_slice.lef)
-	$(call spare_same_view,$(HANDOFF_1350)/cls_top.lef,$(SPARE_HANDOFF)/cls_top.lef)
-	$(call spare_same_view,$(HANDOFF_1350)/checks/pin_plan.rst,$(SPARE_HANDOFF)/checks/pin_plan.rst)
+	python3 scripts/pin_plan.py $(SPARE_REFERENCE_TOP) $(SPARE_REFERENCE_SLICE) $(SPARE_REFERENCE_PLAN)
+	$(call spare_same_view,$(SPARE_REFERENCE_SLICE),$(SPARE_HANDOFF)/cls_slice.lef)
+	$(call spare_same_view,$(SPARE_REFERENCE_TOP),$(SPARE_HANDOFF)/cls_top.lef)
+	$(call spare_same_view,$(SPARE_REFERENCE_PLAN),$(SPARE_HANDOFF)/checks/pin_plan.rst)
 	@echo "cls_slice.lef, cls_top.lef and the pin plan of 2.1 equal those of 2.0"
 
 	python3 scripts/check_parasitics.py cls_slice $(call spare_signoff,slice)/report.json $(SPARE_SLICE)/6_final.def \
@@ -83,15 +89,15 @@ SPARE_HANDOFF_CASE = $(BUILD)/cases/spare_handoff
 .PHONY: spare-handoff-case
 cases: spare-handoff-case
 spare-handoff-case:
-	$(call missing,$(SPARE_SLICE)/cls_slice.lef $(SPARE_TOP)/cls_top.lef $(HANDOFF_1350)/cls_slice.lef $(HANDOFF_1350)/cls_top.lef)
+	$(call missing,$(SPARE_SLICE)/cls_slice.lef $(SPARE_TOP)/cls_top.lef $(SPARE_REFERENCE_SLICE) $(SPARE_REFERENCE_TOP))
 	rm -rf $(SPARE_HANDOFF_CASE)
 	mkdir -p $(SPARE_HANDOFF_CASE)
 	tclsh tests/cases/pin_plan/move_pin.tcl $(SPARE_SLICE)/cls_slice.lef 'key_data[5]' 0.216 $(SPARE_HANDOFF_CASE)/cls_slice.lef
 	tclsh tests/cases/pin_plan/move_pin.tcl $(SPARE_TOP)/cls_top.lef VDD 0.1 $(SPARE_HANDOFF_CASE)/cls_top.lef
-	$(call expect_failure,( $(call spare_same_view,$(HANDOFF_1350)/cls_slice.lef,$(SPARE_HANDOFF_CASE)/cls_slice.lef) ) \
+	$(call expect_failure,( $(call spare_same_view,$(SPARE_REFERENCE_SLICE),$(SPARE_HANDOFF_CASE)/cls_slice.lef) ) \
 	  > $(SPARE_HANDOFF_CASE)/slice.log)
-	$(call expect_failure,( $(call spare_same_view,$(HANDOFF_1350)/cls_top.lef,$(SPARE_HANDOFF_CASE)/cls_top.lef) ) \
+	$(call expect_failure,( $(call spare_same_view,$(SPARE_REFERENCE_TOP),$(SPARE_HANDOFF_CASE)/cls_top.lef) ) \
 	  > $(SPARE_HANDOFF_CASE)/top.log)
 	cat $(SPARE_HANDOFF_CASE)/slice.log $(SPARE_HANDOFF_CASE)/top.log
-	grep -q '^FAIL $(SPARE_HANDOFF_CASE)/cls_slice.lef differs from $(HANDOFF_1350)/cls_slice.lef of release 2.0' $(SPARE_HANDOFF_CASE)/slice.log
-	grep -q '^FAIL $(SPARE_HANDOFF_CASE)/cls_top.lef differs from $(HANDOFF_1350)/cls_top.lef of release 2.0' $(SPARE_HANDOFF_CASE)/top.log
+	grep -q '^FAIL $(SPARE_HANDOFF_CASE)/cls_slice.lef differs from $(SPARE_REFERENCE_SLICE) of release 2.0' $(SPARE_HANDOFF_CASE)/slice.log
+	grep -q '^FAIL $(SPARE_HANDOFF_CASE)/cls_top.lef differs from $(SPARE_REFERENCE_TOP) of release 2.0' $(SPARE_HANDOFF_CASE)/top.log
