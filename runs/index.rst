@@ -33,3 +33,4 @@ Records
    r14_t6_signoff
    r15_release_3_0
    r16_spare_signoff
+   r17_release_run_stopped

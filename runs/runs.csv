@@ -36,3 +36,7 @@ r15,cls_top_t6,a8f9cd4,make signoff SIGNOFF_FLAGS=--release from a clean checkou
 r16,cls_slice_spare,ef366a3,first 2.1 slice (square grid of 22 groups) through whole sign-off; the spare check found the groups off their points,+38.0 sign-off,0,+11.7 sign-off,0,0 router,26104 placed,,
 r16,cls_slice_spare,39cd3de,2.1 whole sign-off with --record (21 groups),+32.1 sign-off (-22.8 flow at global route; 2.0 +2.9),0,+11.6 sign-off,778 before reroute passes; 0 after,0 router; 0 DRC in 53 of 264 windows,26197 placed (25819 + 378 spares),4322,54.22
 r16,cls_top_spare,39cd3de,2.1 whole sign-off with --record (15 groups),+41.6 sign-off (+15.0 flow at global route; 2.0 +42.1),0,+10.0 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices
+r17,cls_slice_t6,5d82669,make signoff SIGNOFF_FLAGS=--release from a clean checkout stopped after five configurations: 3.0 and 1.0 and the 1.1 slice PASS,+48.3 sign-off (3.0),0,+15.3 sign-off (3.0),0,0 router; DRC as r15,21153 placed,3485,54.07
+r17,cls_top_t6,5d82669,make signoff SIGNOFF_FLAGS=--release from a clean checkout stopped after five configurations: 3.0 and 1.0 and the 1.1 slice PASS,+38.9 sign-off (3.0),0,+9.8 sign-off (3.0),0,0 router; DRC as r15,4724 placed top cells,679,81.3 with the slices
+r17,cls_slice_spare,5d82669,DRC draws with seeds 2 and 3 on the 2.1 slice (r16's layout rebuilt to its digests),+32.1 sign-off (r16),0,+11.6 sign-off (r16),0,0 router; 0 DRC in 53 of 264 windows for each seed,26197 placed (25819 + 378 spares),4322,54.22
+r17,cls_top_spare,5d82669,DRC draws with seeds 2 and 3 on the 2.1 top (r16's layout rebuilt to its digests),+41.6 sign-off (r16),0,+10.0 sign-off (r16),0,0 router; 0 DRC in 255 of 1275 windows for each seed,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices
