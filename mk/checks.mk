@@ -346,8 +346,10 @@ latency-case:
 # the 1.1 layouts as they ran on 1.0's. Release 2.0 is built from the
 # patched sources, reading no database of the others, and signed off and
 # checked the same way. Release 2.1 comes last, since its frozen check
-# compares with the routed 2.0 levels; it builds them itself where 2.0 has
-# not come before it. Each release's layouts and netlists must equal those
+# compares with the routed 2.0 levels. The frozen checks of 1.1 and 2.0
+# compare with the routed 1.0 levels, and 2.1's with 2.0's, so each release
+# builds those levels (and compares them with their digests) where their
+# release has not come before it. Each release's layouts and netlists must equal those
 # that runs/digests.txt records. One whole sign-off run at a time.
 # SIGNOFF_RELEASES names the releases and their order (all five by
 # default); a run of fewer, such as "2.1 2.0", signs off only those.
@@ -379,6 +381,9 @@ signoff-release-1.0:
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory group-slack-slice
 signoff-release-1.1:
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory check-digests-1.0
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory check-digests-1.1
 	$(call signoff_level,cls_slice_eco)
@@ -386,6 +391,9 @@ signoff-release-1.1:
 	$(MAKE) --no-print-directory checks-eco
 	$(MAKE) --no-print-directory group-slack-eco
 signoff-release-2.0:
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory check-digests-1.0
 	$(MAKE) --no-print-directory grade-slice
 	$(MAKE) --no-print-directory grade-top
 	$(MAKE) --no-print-directory check-digests-2.0
