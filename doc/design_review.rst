@@ -747,7 +747,7 @@ below are rows 31 to 35 of the plan's review, numbered here from 1.
        hold none.
      - 2.0 and 2.1 through placement in CI with the constraint check of
        the placed slice (``check-placed-slice-spare-func``, ``-shift``);
-       the sign-off runs of both 2.1 levels (run record r16); ``make
+       the sign-off runs of both 2.1 levels (run records r16 and r18); ``make
        cases``, case ``spare-eco-case``, which moves one spare flop's
        ``D`` of the routed slice to a register's output and sees the path
        timed at SS (setup) and FF (hold)
@@ -763,7 +763,7 @@ below are rows 31 to 35 of the plan's review, numbered here from 1.
        obstacles' corners.
      - the spare check on both final layouts (``make checks-spare``), which
        lists the worst cell and its path length: 22.7 um in the slice and
-       46.4 um in the top (run record r16)
+       46.4 um in the top (run records r16 and r18)
    * - 3
      - The spare check cannot run in CI as planned: CI runs the flow
        through placement of the slice only, and spares created after
@@ -800,5 +800,5 @@ below are rows 31 to 35 of the plan's review, numbered here from 1.
        2.0 landed no RTL patch of its own, so those are the patched 1.1
        copy.
      - equivalence of both 2.1 levels with 2.0's sources in their sign-off
-       runs (groups equiv and rtl, run record r16) and of the placed slice
+       runs (groups equiv and rtl, run records r16 and r18) and of the placed slice
        in CI (``check-equivalence-slice-spare``)

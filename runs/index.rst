@@ -34,3 +34,4 @@ Records
    r15_release_3_0
    r16_spare_signoff
    r17_release_run_stopped
+   r18_release_2_1

@@ -40,3 +40,5 @@ r17,cls_slice_t6,5d82669,make signoff SIGNOFF_FLAGS=--release from a clean check
 r17,cls_top_t6,5d82669,make signoff SIGNOFF_FLAGS=--release from a clean checkout stopped after five configurations: 3.0 and 1.0 and the 1.1 slice PASS,+38.9 sign-off (3.0),0,+9.8 sign-off (3.0),0,0 router; DRC as r15,4724 placed top cells,679,81.3 with the slices
 r17,cls_slice_spare,5d82669,DRC draws with seeds 2 and 3 on the 2.1 slice (r16's layout rebuilt to its digests),+32.1 sign-off (r16),0,+11.6 sign-off (r16),0,0 router; 0 DRC in 53 of 264 windows for each seed,26197 placed (25819 + 378 spares),4322,54.22
 r17,cls_top_spare,5d82669,DRC draws with seeds 2 and 3 on the 2.1 top (r16's layout rebuilt to its digests),+41.6 sign-off (r16),0,+10.0 sign-off (r16),0,0 router; 0 DRC in 255 of 1275 windows for each seed,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices
+r18,cls_slice_spare,967709f,make signoff SIGNOFF_FLAGS=--release with SIGNOFF_RELEASES 2.1 then 2.0 from a clean checkout: 2.1 PASS and its digests equal,+32.1 sign-off,0,+11.6 sign-off,0,0 router; 0 DRC in 53 of 264 windows,26197 placed (25819 + 378 spares),4322,54.22
+r18,cls_top_spare,967709f,make signoff SIGNOFF_FLAGS=--release with SIGNOFF_RELEASES 2.1 then 2.0 from a clean checkout: 2.1 PASS and its digests equal,+41.6 sign-off,0,+10.0 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices

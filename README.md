@@ -48,7 +48,10 @@ same command from an empty build of commit a8f9cd4, which built and signed
 off all eight configurations and rebuilt the 3.0 layouts of run r14 (commit
 0eeed9e) byte for byte. The release 2.1 column comes from run record r16,
 whole sign-off runs with `--record` of the layouts of commit 39cd3de, and
-its checks and flat excerpts. Slack is the sign-off command's own, on the
+its checks and flat excerpts; run record r18, `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.1 2.0"` from an empty build of
+commit 967709f, rebuilt those layouts byte for byte and repeated the
+figures under the release bars. Slack is the sign-off command's own, on the
 extracted layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, in both modes. SRAM paths use the kit's typical-only macro views with
 a 10% derate, and SRAM power is the requirements' per-macro figure (scaled by
@@ -122,8 +125,32 @@ spare check of both levels), and the layouts and routed databases are in
 runs/digests.txt, from which a metal-only ECO starts. The slice's hold at FF
 is +11.6 ps, above the 10 ps that 2.0 missed. The spares cost 1,782 cells
 (225 um2) in the die, 198 clock sinks (42 a slice, 30 in the top) and
-about 1.6 mW at TT, most of it the spare flops' clock pins (specification, section Release 2.1). The release
-run of all ten configurations from an empty build is run record r17.
+about 1.6 mW at TT, most of it the spare flops' clock pins (specification, section Release 2.1).
+
+Release 2.1 was released by run r18: one `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.1 2.0"` from an empty build of
+commit 967709f (8 threads for the layouts, 14 for the sign-off command)
+built the 2.0 and 2.1 levels, found both equal to runs/digests.txt (2.1's
+routed databases included), and gave SIGNOFF PASS under the release bars
+on cls_slice_spare and cls_top_spare, with the project's checks passing
+16 of 16 (`make checks-spare`), in 76 minutes. Its 2.0 sign-off then
+stopped, since 2.0's frozen check compares with the routed 1.0 levels,
+which that run had not built; after the fix (commit 3664af3) the same
+build continued with `SIGNOFF_RELEASES="2.0"`, built 1.0 to its digests
+and began 2.0's sign-off, which was running when this was written. A run of all ten configurations (run r17, commit 5d82669)
+was stopped after five: it rebuilt 3.0, 1.0 and 1.1 to their digests and
+gave SIGNOFF PASS on both 3.0 levels, both 1.0 levels and the 1.1 slice,
+with the project's checks on 3.0 and 1.0 (14 of 14 each), but at its rates
+2.0 and 2.1 would have ended too late to record. Each release was last
+signed off in these runs:
+
+| release | configurations | last signed off under the release bars |
+|---|---|---|
+| 1.0 | cls_slice, cls_top | run r17 (commit 5d82669) |
+| 1.1 | cls_slice_eco, cls_top_eco | slice run r17; top run r15 (commit a8f9cd4), whose layout r17 rebuilt to its digests |
+| 2.0 | cls_slice_1350, cls_top_1350 | run r15 (commit a8f9cd4); run r18 rebuilt its layouts to their digests |
+| 3.0 | cls_slice_t6, cls_top_t6 | run r17 |
+| 2.1 | cls_slice_spare, cls_top_spare | run r18 (commit 967709f) |
 
 Releases 1.0 and 1.1 still build as released: rtl/, model/, tb/, the
 constraints and flow scripts of 1.0 and the patches in eco/ are unchanged.
@@ -170,8 +197,15 @@ Open or thin, from the run records and the design review:
   it is not a sign-off run, and passes on the simulator.
 - The DRC deck samples a fifth of each die's windows per run. Three draws
   (the default and seeds 2 and 3) ran on the 1.1 slice and on both levels
-  of 2.0 and 3.0 without a judged marker; the windows that no draw reached
-  are unchecked by the deck.
+  of 2.0, 3.0 and 2.1 (run r17) without a judged marker; the windows that
+  no draw reached are unchecked by the deck.
+- No single run signed off all ten configurations: run r17 stopped after
+  five, and run r18 signed off 2.1 from an empty build and 2.0 in a second
+  command on the same build, so the 1.1 top's last sign-off is run r15's.
+- CI's dry run of commit 2a372cb passed 26 of 26 but took 28.2 minutes at
+  the lowest priority beside a release run (run r17), over CI's 20; a dry
+  run of commit c283d64 had taken 17.5 minutes. No dry run on an idle
+  machine has measured it since the spare map comparison joined CI.
 - SRAM timing and power rest on typical-only abstract views, so the slack
   of SRAM paths, the power and the drop figures are estimates.
 - The sign-off command extracts each level once and writes that file under
