@@ -29,8 +29,15 @@ on the layouts that this run had built from empty::
 
    digests: 6 of 6 files as recorded                (1.0)
    digests: 6 of 6 files as recorded                (2.0)
-   (the sign-off of cls_slice_1350 and cls_top_1350 was running when this
-   record was written)
+   SIGNOFF PASS cls_slice_1350: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cls_top_1350: 31 passed; not applicable: antenna, rebuilt, faults
+   14 passed, 0 failed                               (make checks-1350)
+
+The second command took 79 minutes. 2.0's figures repeated those of runs
+r11, r12 and r15: slice +30.5 ps setup and +9.7 ps hold, top +52.0 and
++7.3 ps, static drop 0.376% and 2.163%, 675.68 lookups per microsecond;
+``make group-slack-1350`` gave core_clk +30.5 and +9.7 ps, ring_clk +957.9
+and +12.8 ps, the crossings' bound +540.3 ps and the raw resets +729.4 ps.
 
 So 2.1 was released from an empty build in one command; 2.0 was signed off
 in the same build by a second command after the fix, and not from an empty

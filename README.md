@@ -134,10 +134,11 @@ built the 2.0 and 2.1 levels, found both equal to runs/digests.txt (2.1's
 routed databases included), and gave SIGNOFF PASS under the release bars
 on cls_slice_spare and cls_top_spare, with the project's checks passing
 16 of 16 (`make checks-spare`), in 76 minutes. Its 2.0 sign-off then
-stopped, since 2.0's frozen check compares with the routed 1.0 levels,
-which that run had not built; after the fix (commit 3664af3) the same
-build continued with `SIGNOFF_RELEASES="2.0"`, built 1.0 to its digests
-and began 2.0's sign-off, which was running when this was written. A run of all ten configurations (run r17, commit 5d82669)
+failed at once and was stopped, since 2.0's frozen check compares with the
+routed 1.0 levels, which that run had not built; after the fix (commit
+3664af3) the same build continued with `SIGNOFF_RELEASES="2.0"`, built 1.0
+to its digests and gave SIGNOFF PASS on cls_slice_1350 and cls_top_1350,
+with `make checks-1350` 14 of 14 (79 minutes). A run of all ten configurations (run r17, commit 5d82669)
 was stopped after five: it rebuilt 3.0, 1.0 and 1.1 to their digests and
 gave SIGNOFF PASS on both 3.0 levels, both 1.0 levels and the 1.1 slice,
 with the project's checks on 3.0 and 1.0 (14 of 14 each), but at its rates
@@ -148,7 +149,7 @@ signed off in these runs:
 |---|---|---|
 | 1.0 | cls_slice, cls_top | run r17 (commit 5d82669) |
 | 1.1 | cls_slice_eco, cls_top_eco | slice run r17; top run r15 (commit a8f9cd4), whose layout r17 rebuilt to its digests |
-| 2.0 | cls_slice_1350, cls_top_1350 | run r15 (commit a8f9cd4); run r18 rebuilt its layouts to their digests |
+| 2.0 | cls_slice_1350, cls_top_1350 | run r18's second command (commit 3664af3), on the layouts that its first command built from empty at 967709f |
 | 3.0 | cls_slice_t6, cls_top_t6 | run r17 |
 | 2.1 | cls_slice_spare, cls_top_spare | run r18 (commit 967709f) |
 
