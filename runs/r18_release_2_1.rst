@@ -77,3 +77,13 @@ so that it no longer needs the 1.0 and 2.0 hand-offs first (commit
 equal those of 2.0". ``make spare-handoff-case`` still sees the
 comparison fail on a slice abstract with one pin moved and on a top
 abstract with its VDD pin moved.
+
+CI
+--
+
+After both commands had ended, a dry run of ``.ci/run`` on a clean clone
+of commit e9178e5, with an empty HOME, the machine's tools and
+``CI_THREADS=6``, on an otherwise idle machine, passed 26 of 26 checks in
+19.0 minutes (1,142 s). Its longest check was the 1.0 top's sign-off
+groups with coverage and mutants, 454 s (636 s beside the release run of
+r17). The commits after e9178e5 change only run records and the README.

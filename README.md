@@ -203,10 +203,10 @@ Open or thin, from the run records and the design review:
 - No single run signed off all ten configurations: run r17 stopped after
   five, and run r18 signed off 2.1 from an empty build and 2.0 in a second
   command on the same build, so the 1.1 top's last sign-off is run r15's.
-- CI's dry run of commit 2a372cb passed 26 of 26 but took 28.2 minutes at
-  the lowest priority beside a release run (run r17), over CI's 20; a dry
-  run of commit c283d64 had taken 17.5 minutes. No dry run on an idle
-  machine has measured it since the spare map comparison joined CI.
+- CI is close to its 20 minutes: a dry run of commit e9178e5 on an idle
+  machine passed 26 of 26 in 19.0 minutes (run r18), 454 s of it the 1.0
+  top's sign-off groups with coverage and mutants; beside a release run
+  the same checks took 28.2 minutes (run r17).
 - SRAM timing and power rest on typical-only abstract views, so the slack
   of SRAM paths, the power and the drop figures are estimates.
 - The sign-off command extracts each level once and writes that file under
