@@ -370,3 +370,4 @@ include mk/congestion.mk
 include mk/spare.mk
 include mk/spare_checks.mk
 include mk/spare_handoff.mk
+include mk/divert_src.mk
