@@ -371,3 +371,4 @@ include mk/spare.mk
 include mk/spare_checks.mk
 include mk/spare_handoff.mk
 include mk/divert_src.mk
+include mk/divert_bench.mk

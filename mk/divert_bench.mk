@@ -1,0 +1,100 @@
+# release 2.2 bench
+# Sign-off's runs of both 2.2 design files and a few more change-over runs,
+# on the patched copy in $(DIVERT_SRC) at the 2.2 clock.
+DIVERT_BENCH_DIR = $(DIVERT)/bench
+DIVERT_CASE_DIR = $(DIVERT)/cases
+DIVERT_PERIOD_NS = 0.74
+DIVERT_DESIGNS = designs/cls_slice_divert.json designs/cls_top_divert.json
+
+# the slice's runs, then the top's that the slice does not have
+divert_plusargs = python3 -c 'import json; \
+  lists = [json.load(open(name))["bench"]["plusargs"] for name in "$(DIVERT_DESIGNS)".split()]; \
+  runs = lists[0] + [run for run in lists[1] if run not in lists[0]]; print(runs$(1))'
+DIVERT_SIGNOFF_COUNT := $(shell $(call divert_plusargs,.__len__()) 2> /dev/null)
+DIVERT_SIGNOFF_RUNS = $(if $(DIVERT_SIGNOFF_COUNT),$(addprefix signoff,$(shell seq $(DIVERT_SIGNOFF_COUNT))))
+divert_signoff_args = $(shell $(call divert_plusargs,[$(patsubst signoff%,%,$(1)) - 1]))
+
+# the new runs as the design files list them, and more seeds of the change-overs
+divert_directed_ARGS = +test=divert_directed +seed=41 +hash_mode=1 +verilator+rand+reset+2 +verilator+seed+41
+divert_change_ARGS = +test=divert_change +seed=42 +hash_mode=1
+divert_reset_ARGS = +test=divert_reset +seed=43 +hash_mode=1
+divert_change_mode0_ARGS = +test=divert_change +seed=52
+divert_reset_mode0_ARGS = +test=divert_reset +seed=53
+divert_reset_again_ARGS = +test=divert_reset +seed=54 +hash_mode=1
+DIVERT_NEW_RUNS = divert_directed divert_change divert_reset
+DIVERT_EXTRA_RUNS = divert_change_mode0 divert_reset_mode0 divert_reset_again
+DIVERT_RUNS = $(DIVERT_SIGNOFF_RUNS) $(DIVERT_EXTRA_RUNS)
+divert_run_args = $(or $($(1)_ARGS),$(call divert_signoff_args,$(1))) +period_ns=$(DIVERT_PERIOD_NS)
+
+.PHONY: divert-bench divert-sim divert-cases divert-no-write-case divert-hold-case divert-tests-on-2.1
+
+$(DIVERT_BENCH_DIR)/obj/cls_tb: $(DIVERT_BENCH_FILES)
+	$(call verilate,cls_tb,$(DIVERT_BENCH_DIR)/obj,$^)
+
+divert-bench: $(DIVERT_RUNS:%=divert-bench-run-%)
+	@test "$(words $(DIVERT_SIGNOFF_RUNS))" -gt 12 || { echo "no runs of the 2.2 design files beyond 2.1's"; exit 1; }
+	@for run in $(DIVERT_RUNS); do printf '%-22s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(DIVERT_BENCH_DIR)/$$run.log)"; done
+
+divert-bench-run-%: $(DIVERT_BENCH_DIR)/obj/cls_tb
+	@echo "$*: $(call divert_run_args,$*)"
+	@$< $(call divert_run_args,$*) > $(DIVERT_BENCH_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|BENCH|divert:)' $(DIVERT_BENCH_DIR)/$*.log | cut -c1-200 | sed 's/^/$*: /'; exit $$status
+	@grep -q '^BENCH PASS' $(DIVERT_BENCH_DIR)/$*.log
+
+# the same runs on the simulator, two threads each
+DIVERT_SIM_THREADS ?= 2
+$(DIVERT_BENCH_DIR)/bench.f: $(DIVERT_BENCH_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+divert-sim: $(DIVERT_RUNS:%=divert-sim-run-%)
+divert-sim-run-%: $(DIVERT_BENCH_DIR)/bench.f
+	@echo "$*: $(call divert_run_args,$*)"
+	@$(call simulate_bench,$<,$(DIVERT_BENCH_DIR)/sim_$*.log,$(call divert_run_args,$*),$(DIVERT_SIM_THREADS))
+	@grep -q '^BENCH PASS' $(DIVERT_BENCH_DIR)/sim_$*.log
+
+# failing runs
+cases: divert-cases
+divert-cases: divert-no-write-case divert-hold-case divert-tests-on-2.1
+
+# The change-overs without the DIVERT writes leave misclassified results
+# without overflow in the span, the first part of the check.
+divert-no-write-case: $(DIVERT_BENCH_DIR)/obj/cls_tb
+	@mkdir -p $(DIVERT_CASE_DIR)
+	$(call expect_failure,$< $(call divert_run_args,divert_change) +no_divert > $(DIVERT_CASE_DIR)/no_write.log 2>&1)
+	grep -m 3 '^BENCH ERROR' $(DIVERT_CASE_DIR)/no_write.log | cut -c1-200
+	grep -q '^BENCH ERROR.*in the DIVERT span of slice [0-3], without overflow' $(DIVERT_CASE_DIR)/no_write.log
+	! grep -q '^BENCH ERROR.*\(DIVERT of slice\|after c1 of the DIVERT clear\)' $(DIVERT_CASE_DIR)/no_write.log
+
+# A synchronizer that holds the bit once set gives overflow after the clear
+# bound, the second part of the check.
+DIVERT_HOLD_CASE = $(DIVERT_CASE_DIR)/sync_hold
+DIVERT_HOLD_CTRL = $(DIVERT_HOLD_CASE)/src/rtl/cls_slice_ctrl.sv
+divert-hold-case: $(DIVERT_BENCH_FILES)
+	rm -rf $(DIVERT_HOLD_CASE)/src
+	mkdir -p $(DIVERT_HOLD_CASE)/src/rtl
+	cp $(DIVERT_SRC)/rtl/cls_slice_ctrl.sv $(DIVERT_HOLD_CASE)/src/rtl
+	patch -s -p1 -d $(DIVERT_HOLD_CASE)/src < tests/cases/divert/sync_hold.patch
+	if cmp -s $(DIVERT_SRC)/rtl/cls_slice_ctrl.sv $(DIVERT_HOLD_CTRL); then echo "the case left the RTL unchanged"; exit 1; fi
+	$(call verilate,cls_tb,$(DIVERT_HOLD_CASE)/obj,$(patsubst $(DIVERT_SRC)/rtl/cls_slice_ctrl.sv,$(DIVERT_HOLD_CTRL),$(DIVERT_BENCH_FILES)))
+	$(call expect_failure,$(DIVERT_HOLD_CASE)/obj/cls_tb $(call divert_run_args,divert_change) > $(DIVERT_HOLD_CASE)/run.log 2>&1)
+	grep -m 3 '^BENCH ERROR' $(DIVERT_HOLD_CASE)/run.log | cut -c1-200
+	grep -q '^BENCH ERROR.*overflow seen [0-9]* core edges after c1 of the DIVERT clear write of slice [0-3]' $(DIVERT_HOLD_CASE)/run.log
+	! grep -q '^BENCH ERROR.*\(DIVERT of slice\|in the DIVERT span\)' $(DIVERT_HOLD_CASE)/run.log
+
+# The new runs on the 2.1 RTL (the 1.1-patched sources) with the 2.2 bench,
+# which expects revision 1 there, so that they fail on DIVERT and not on STATUS.
+DIVERT_ON_21 = $(DIVERT_CASE_DIR)/on_2.1
+$(DIVERT_ON_21)/obj/cls_tb: $(ECO_RTL_FILES) $(filter-out $(DIVERT_RTL_FILES),$(DIVERT_BENCH_FILES))
+	$(call verilate,cls_tb,$(DIVERT_ON_21)/obj,$^)
+divert-tests-on-2.1: $(DIVERT_NEW_RUNS:%=divert-fails-%)
+divert-fails-%: $(DIVERT_ON_21)/obj/cls_tb
+	$(call expect_failure,$< $(call divert_run_args,$*) +revision=1 > $(DIVERT_ON_21)/$*.log 2>&1)
+	grep -m 2 '^BENCH ERROR' $(DIVERT_ON_21)/$*.log | cut -c1-200
+	grep -q '^BENCH ERROR.*\(slice [0-3] DIVERT reads 0000 after a write of\|DIVERT of slice [0-3]: the result\)' $(DIVERT_ON_21)/$*.log
+	! grep -q '^BENCH ERROR.*STATUS reads' $(DIVERT_ON_21)/$*.log
+
+# CI: the runs eight at a time, then the failing runs with their two
+# builds side by side on four threads each
+CI_CHECKS += bench-divert divert-cases
+$(eval $(call counted_check,bench-divert,,divert-bench -j8))
+$(eval $(call counted_check,divert-cases,,divert-cases -j2 NUM_THREADS=4))
