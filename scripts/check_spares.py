@@ -2,6 +2,7 @@
 import argparse
 import heapq
 import math
+import os
 import re
 import sys
 from collections import Counter
@@ -603,50 +604,291 @@ def check_groups(groups, unparsed, spare_map):
 
 # ties and open outputs
 
-def check_ties(layout, macros, model, groups):
+def tie_nets_of(model, cells, problems):
+    tie_nets = {}
+    for name, (kind, master) in cells.items():
+        pin = TIE_PINS.get(cell_parts(master)[0])
+        if pin:
+            net = model["pin_net"].get((name, pin))
+            if net is None:
+                problems.append((name, f"{name}/{pin} drives no net"))
+            else:
+                tie_nets[net] = name
+    return tie_nets
+
+
+def tie_problem(layout, macros, model, group, tie_nets, name, pin):
+    """What keeps an input from its group's own tie cell, or None."""
+    net = model["pin_net"].get((name, pin))
+    if net is None:
+        return f"{name}/{pin} is open"
+    driving = drivers(layout, macros, net)
+    if net not in tie_nets or len(driving) != 1:
+        source = " ".join(f"{inst}/{pin}" for inst, pin in driving) or "nothing"
+        return f"{name}/{pin} is on {net}, driven by {source}, not by a tie cell of {group}"
+    return None
+
+
+def load_problem(layout, model, name, pin):
+    """The loads on an output that must be open, or None."""
+    net = model["pin_net"].get((name, pin))
+    if net is not None and len(layout["nets"][net]) > 1:
+        loads = [f"{inst}/{load}" for inst, load in layout["nets"][net] if (inst, load) != (name, pin)]
+        return f"{name}/{pin} drives net {net} ({len(loads)} pins: {' '.join(loads[:3])})"
+    return None
+
+
+def check_ties(layout, macros, model, groups, used=None):
+    """With used (the patch's cells) these are left to check_patch, and
+    every other spare off the rules is named first."""
     problems = []
-    inputs = outputs = 0
-    pin_net = model["pin_net"]
+    inputs = outputs = unused = 0
     for group, cells in sorted(groups.items()):
-        tie_nets = {}
-        for name, (kind, master) in cells.items():
-            pin = TIE_PINS.get(cell_parts(master)[0])
-            if pin:
-                net = pin_net.get((name, pin))
-                if net is None:
-                    problems.append(f"{name}/{pin} drives no net")
-                else:
-                    tie_nets[net] = name
+        tie_nets = tie_nets_of(model, cells, problems)
         for net, tie in sorted(tie_nets.items()):
             strangers = [f"{inst}/{pin}" for inst, pin in layout["nets"][net]
                          if inst not in cells]
             if strangers:
-                problems.append(f"tie net {net} of {tie} reaches {len(strangers)} pins outside {group}: "
-                                f"{' '.join(strangers[:3])}")
+                problems.append((None, f"tie net {net} of {tie} reaches {len(strangers)} pins outside {group}: "
+                                       f"{' '.join(strangers[:3])}"))
         for name, (kind, master) in sorted(cells.items()):
-            if cell_parts(master)[0] in TIE_PINS:
+            if cell_parts(master)[0] in TIE_PINS or (used is not None and name in used):
                 continue
+            unused += 1
             for pin, lef_pin in sorted(macros[master]["pins"].items()):
                 if lef_pin["use"] in ("POWER", "GROUND", "CLOCK"):
                     continue
-                net = pin_net.get((name, pin))
                 if lef_pin["direction"] == "INPUT":
                     inputs += 1
-                    driving = drivers(layout, macros, net) if net else []
-                    if net is None:
-                        problems.append(f"{name}/{pin} is open")
-                    elif net not in tie_nets or len(driving) != 1:
-                        source = " ".join(f"{inst}/{pin}" for inst, pin in driving) or "nothing"
-                        problems.append(f"{name}/{pin} is on {net}, driven by {source}, not by a tie cell of {group}")
+                    problem = tie_problem(layout, macros, model, group, tie_nets, name, pin)
                 elif lef_pin["direction"] == "OUTPUT":
                     outputs += 1
-                    if net is not None and len(layout["nets"][net]) > 1:
-                        loads = [f"{inst}/{load}" for inst, load in layout["nets"][net] if (inst, load) != (name, pin)]
-                        problems.append(f"{name}/{pin} drives net {net} ({len(loads)} pins: {' '.join(loads[:3])})")
+                    problem = load_problem(layout, model, name, pin)
                 else:
-                    problems.append(f"{name}/{pin} has no input or output direction in the LEF")
-    summary = f"ties: {inputs} spare inputs checked for their own group's tie cells and {outputs} outputs for loads"
+                    problem = f"{name}/{pin} has no input or output direction in the LEF"
+                if problem:
+                    problems.append((name, problem))
+    if used is None:
+        summary = f"ties: {inputs} spare inputs checked for their own group's tie cells and {outputs} outputs for loads"
+        return ("FAIL" if problems else "PASS"), summary, [problem for _, problem in problems]
+    strays = sorted({name for name, _ in problems if name})
+    named = [f"{name} is off the 2.1 rules and not in the patch" for name in strays]
+    summary = (f"ties: {inputs} inputs of the {unused} spares outside the patch checked for their own group's "
+               f"tie cells and {outputs} outputs for loads, {len(strays)} off the rules")
+    return ("FAIL" if problems else "PASS"), summary, named + [problem for _, problem in problems]
+
+
+# patch of a metal-only ECO
+
+# Inputs of each kind as the spare stage ties them. A pin that the patch
+# leaves tied must keep this level, because the patch's logic counts on it.
+SPARE_TIES = {"inv": "TIEHIx1", "buf": "TIELOx1", "nand2": "TIEHIx1", "nor2": "TIELOx1", "and2": "TIEHIx1",
+              "or2": "TIELOx1", "aoi22": "TIEHIx1", "oai22": "TIELOx1", "xor2": "TIELOx1", "xnor2": "TIEHIx1",
+              "dff": "TIELOx1"}
+PATCH_PIN = re.compile(r"^([A-Za-z0-9]+)=(\S+)$")
+PATCH_ROLE = re.compile(r"^[A-Za-z0-9_]+$")
+
+
+def plain(name):
+    """A DEF name without its escapes, as the patch writes it."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_patch(path):
+    spares = {}
+    cuts = {}
+    roles = set()
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            where = f"{path}:{number}"
+            if fields[0] == "spare" and len(fields) >= 4 and PATCH_ROLE.match(fields[2]):
+                name, role = fields[1], fields[2]
+                if name in spares or role in roles:
+                    raise InputError(f"{where}: {name} or its role {role} again")
+                pins = {}
+                for field in fields[3:]:
+                    match = PATCH_PIN.match(field)
+                    if not match or match.group(1) in pins:
+                        raise InputError(f"{where}: cannot read {field}")
+                    pins[match.group(1)] = match.group(2)
+                spares[name] = {"role": role, "pins": pins}
+                roles.add(role)
+            elif fields[0] == "cut" and len(fields) == 3 and "/" in fields[1].strip("/"):
+                if fields[1] in cuts:
+                    raise InputError(f"{where}: {fields[1]} cut again")
+                cuts[fields[1]] = fields[2]
+            else:
+                raise InputError(f"{where}: cannot read: {line.strip()[:80]}")
+    if not spares:
+        raise InputError(f"{path}: no spare line")
+    return spares, cuts
+
+
+def check_used_pin(layout, macros, model, name, pin, lef_pin, wanted):
+    net = model["pin_net"].get((name, pin))
+    if net is None:
+        return f"{name}/{pin} is open, the patch gives {wanted}"
+    if plain(net) != wanted:
+        return f"{name}/{pin} is on {plain(net)}, the patch gives {wanted}"
+    driving = drivers(layout, macros, net)
+    if lef_pin["direction"] == "OUTPUT":
+        if driving != [(name, pin)]:
+            others = " ".join(f"{inst}/{other}" for inst, other in driving if (inst, other) != (name, pin))
+            return f"{name}/{pin}: {wanted} has other drivers ({others})"
+        if len(layout["nets"][net]) < 2:
+            return f"{name}/{pin} drives {wanted}, which has no load"
+    elif lef_pin["direction"] == "INPUT":
+        if len(driving) != 1:
+            return f"{name}/{pin} is on {wanted}, which has {len(driving)} drivers"
+    else:
+        return f"{name}/{pin} has no input or output direction in the LEF"
+    return None
+
+
+def check_used_spare(layout, macros, model, group, cells, name, entry):
+    problems = []
+    kind, master = cells[name]
+    if cell_parts(master)[0] in TIE_PINS:
+        return [f"{name} is a tie cell, which the other spares of {group} still need"]
+    tie_nets = tie_nets_of(model, cells, [])
+    lef_pins = macros[master]["pins"]
+    for pin in entry["pins"]:
+        if pin not in lef_pins:
+            problems.append(f"{name} ({master}) has no pin {pin}")
+        elif lef_pins[pin]["use"] in ("POWER", "GROUND", "CLOCK"):
+            problems.append(f"{name}/{pin} is a {lef_pins[pin]['use'].lower()} pin, which the patch may not move")
+    for pin, lef_pin in sorted(lef_pins.items()):
+        if lef_pin["use"] in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if pin in entry["pins"]:
+            problem = check_used_pin(layout, macros, model, name, pin, lef_pin, entry["pins"][pin])
+        elif lef_pin["direction"] == "INPUT":
+            problem = tie_problem(layout, macros, model, group, tie_nets, name, pin)
+            if problem:
+                problem += ", and the patch does not name the pin"
+            else:
+                tie = cell_parts(layout["components"][tie_nets[model["pin_net"][(name, pin)]]]["master"])[0]
+                if tie != SPARE_TIES[kind]:
+                    problem = (f"{name}/{pin} is on its group's {tie}, where 2.1 ties {kind} inputs "
+                               f"to {SPARE_TIES[kind]}")
+        elif lef_pin["direction"] == "OUTPUT":
+            problem = load_problem(layout, model, name, pin)
+            if problem:
+                problem += ", and the patch does not name the pin"
+        else:
+            problem = f"{name}/{pin} has no input or output direction in the LEF"
+        if problem:
+            problems.append(problem)
+    return problems
+
+
+def check_cut(layout, macros, model, spare_cells, escaped, inst_pin, wanted):
+    inst, pin = inst_pin.rsplit("/", 1)
+    name = inst if inst in layout["components"] else escaped.get(inst)
+    if name is None:
+        return f"cut {inst_pin}: no such instance in the layout"
+    if name in spare_cells:
+        return f"cut {inst_pin}: a spare, which the patch changes with a spare line"
+    master = layout["components"][name]["master"]
+    lef_pin = macros[master]["pins"].get(pin)
+    if lef_pin is None or lef_pin["direction"] != "INPUT":
+        return f"cut {inst_pin}: {master} has no input {pin}"
+    net = model["pin_net"].get((name, pin))
+    if net is None or plain(net) != wanted:
+        return f"cut {inst_pin} is on {plain(net) if net else 'no net'}, the patch gives {wanted}"
+    if len(drivers(layout, macros, net)) != 1:
+        return f"cut {inst_pin} is on {wanted}, which has {len(drivers(layout, macros, net))} drivers"
+    return None
+
+
+def check_patch(layout, macros, model, groups, spare_map, patch, patch_path):
+    spares, cuts = patch
+    problems = []
+    if spare_map is None:
+        problems.append("the map could not be read, so no patch cell is known as a spare")
+    map_group = {cell: group for group, entry in (spare_map or {}).items() for cell in entry["cells"]}
+    pins = 0
+    used_groups = set()
+    for name, entry in spares.items():
+        group = map_group.get(name)
+        if group is None:
+            problems.append(f"{name} ({entry['role']}) is no spare of the map")
+        elif name not in groups.get(group, {}):
+            problems.append(f"{name} ({entry['role']}) is in the map and not in the layout")
+        else:
+            used_groups.add(group)
+            pins += len(entry["pins"])
+            problems += check_used_spare(layout, macros, model, group, groups[group], name, entry)
+    spare_cells = {name for cells in groups.values() for name in cells}
+    escaped = {plain(name): name for name in layout["components"] if "\\" in name}
+    for inst_pin, wanted in cuts.items():
+        problem = check_cut(layout, macros, model, spare_cells, escaped, inst_pin, wanted)
+        if problem:
+            problems.append(problem)
+    summary = (f"patch: {len(spares)} spares of {patch_path} in {len(used_groups)} groups, {pins} named pins "
+               f"and {len(cuts)} cut pins checked against the patch's nets")
     return ("FAIL" if problems else "PASS"), summary, problems
+
+
+def logic_cells(entry):
+    return [cell for cell in entry["cells"] if not re.search(r"_tie(hi|lo)$", cell)]
+
+
+def usage(spare_map, spares):
+    """Lines of spares used per domain and per group, of the logic cells (the tie cells left out)."""
+    counts = {}
+    for group, entry in spare_map.items():
+        cells = logic_cells(entry)
+        counts[group] = (sum(cell in spares for cell in cells), len(cells))
+    flops = sum("_dff_" in name for name in spares)
+    domains = []
+    for domain in DOMAINS:
+        mine = [counts[group] for group in spare_map if spare_map[group]["clock"] == domain]
+        domains.append(f"{domain} {sum(used for used, _ in mine)} of {sum(total for _, total in mine)}")
+    domains = ", ".join(domains)
+    lines = [f"spares used: {sum(used for used, _ in counts.values())} of {sum(total for _, total in counts.values())} "
+             f"logic cells ({flops} flops), {domains}"]
+    lines += [f"    {group} {spare_map[group]['clock']} {used}/{total}" for group, (used, total) in counts.items()]
+    return lines
+
+
+def write_map(path, map_path, spare_map, spares, level, patch_path):
+    roles = {name: entry["role"] for name, entry in spares.items()}
+    base = None
+    body = []
+    with open(map_path) as source:
+        for line in source:
+            match = MAP_SUMMARY.match(line.strip())
+            if match:
+                base = match.group(1)
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                cells = [f"{cell}={roles[cell]}" if cell in roles else cell for cell in fields[4].split(",")]
+                body.append(" ".join(fields[:4] + [",".join(cells)]))
+    groups = list(spare_map.items())
+    used = sum(len(roles.keys() & set(logic_cells(entry))) for _, entry in groups)
+    total = sum(len(logic_cells(entry)) for _, entry in groups)
+    lines = [f"# Spare map of {level}: {len(groups)} groups, "
+             f"{sum(entry['clock'] == 'core_clk' for _, entry in groups)} on core_clk and "
+             f"{sum(entry['clock'] == 'ring_clk' for _, entry in groups)} on ring_clk, "
+             f"{sum(len(entry['cells']) for _, entry in groups)} cells.",
+             f"# Generated by scripts/check_spares.py --write-map from the spare map of {base} and the gate-level "
+             f"patch {patch_path}, once the layout has passed the check; do not edit.",
+             f"# Groups and cells are those of {base}. A cell that the patch uses is written CELL=ROLE, with its role "
+             f"in the patch.",
+             f"# The patch uses {used} of the {total} logic cells (tie cells not counted) and leaves {total - used}.",
+             "# group clock used left"]
+    for group, entry in groups:
+        cells = logic_cells(entry)
+        count = sum(cell in roles for cell in cells)
+        lines.append(f"#   {group} {entry['clock']} {count} {len(cells) - count}")
+    lines.append("# group x_um y_um clock cells (instance names; the first two are the group's tie-high and "
+                 "tie-low cells)")
+    with open(path, "w") as target:
+        target.write("\n".join(lines + body) + "\n")
 
 
 # clocks and chains
@@ -953,9 +1195,15 @@ def main():
     parser.add_argument("--global", dest="global_placement", action="store_true",
                         help="the DEF is a global placement: cells over macros and halos are "
                              "measured from the nearest free point")
+    parser.add_argument("--patch", help="gate-level patch of a metal-only ECO that uses these spares")
+    parser.add_argument("--write-map", help="with --patch: the map with the patch's cells marked, "
+                                            "written only when the check passes")
+    parser.add_argument("--level", help="with --write-map: the level that the written map names")
     options = parser.parse_args()
+    if options.write_map and not (options.patch and options.level):
+        parser.error("--write-map needs --patch and --level")
 
-    items = ("groups", "ties", "clocks", "distance")
+    items = ("groups", "ties") + (("patch",) if options.patch else ()) + ("clocks", "distance")
     try:
         macros = {}
         for path in options.lef:
@@ -980,6 +1228,13 @@ def main():
             chains = read_chains(options.chains)
         except (OSError, InputError) as error:
             chains_note = f"the chain file could not be read: {error}"
+    patch = patch_note = None
+    if options.patch:
+        try:
+            patch = read_patch(options.patch)
+        except (OSError, InputError) as error:
+            patch_note = f"patch: {error}"
+    used = set(patch[0]) if patch else set()
 
     print(f"{layout['design']}: {len(layout['components'])} components, {len(layout['nets'])} nets, "
           f"{len(model['obstacles'])} macros, blocks and hard blockages")
@@ -988,9 +1243,25 @@ def main():
                         model["unplaced"]) and passed
     groups, unparsed = spare_groups(layout)
     passed = report(*check_groups(groups, unparsed, spare_map)) and passed
-    passed = report(*check_ties(layout, macros, model, groups)) and passed
+    passed = report(*check_ties(layout, macros, model, groups, used if options.patch else None)) and passed
+    if patch:
+        passed = report(*check_patch(layout, macros, model, groups, spare_map, patch, options.patch)) and passed
+    elif options.patch:
+        passed = report("FAIL", patch_note, []) and passed
     passed = report(*check_clocks(layout, macros, model, groups, spare_map, chains, chains_note)) and passed
     passed = report(*check_distance(layout, macros, model, groups, options.radius, options.global_placement)) and passed
+    if patch and spare_map:
+        print("\n".join(usage(spare_map, used)))
+
+    if options.write_map:
+        if passed:
+            write_map(options.write_map, options.map_file, spare_map, patch[0], options.level, options.patch)
+            print(f"map written: {options.write_map}")
+        else:
+            # a map from an earlier, passing run would no longer hold
+            if os.path.exists(options.write_map):
+                os.remove(options.write_map)
+            print(f"map not written: the check failed ({options.write_map})")
     return 0 if passed else 1
 
 
