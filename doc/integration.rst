@@ -587,6 +587,130 @@ An ECO with the spares follows these rules.
    slice and checks that both paths appear.
 6. The base layers must not change. Only metal and via layers are edited.
 
+Release 2.2: the divert bit
+===========================
+
+Release 2.2 is release 2.1 with one register more in each slice, DIVERT,
+which sends every packet to the slow path while software changes a slice's
+hash mode, masks or tables (Irwell-CLS specification, section Release 2.2:
+the divert bit). It is made as a metal-only ECO on the routed 2.1 slice
+with 2.1's spares, and it is a drop-in for release 2.1. Its configurations
+are ``cls_slice_divert`` and ``cls_top_divert``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - release 2.2 against 2.1
+   * - slice registers
+     - DIVERT added at address 0x0004. Address 0x0003 stays unused.
+   * - slice STATUS revision (bits 15:12)
+     - 3, where 2.1 reads 1
+   * - masks of the slice
+     - M1, M2, M3, V1 and V2 changed. The base layers, M4 and M5 are
+       those of 2.1.
+   * - the top's own layout
+     - unchanged, 2.1's byte for byte. The top's GDS merges the 2.2 slice.
+   * - ``cls_top.lef``, ``cls_slice.lef``, pin plan
+     - unchanged. The slice abstract equals 2.1's.
+   * - pins, supply pins, bumps, clocks, port budgets, latency and rate
+     - unchanged
+
+The DIVERT logic is built from spare flops and gates, which are on no scan
+chain, so the chains are those of 2.1 and the scan test does not cover its
+faults. They are left to functional test: DIVERT written and read back as
+0 and as 1, the revision read, and a lookup with overflow while DIVERT is
+set and without it once DIVERT is clear. A scan test must treat the
+captures of bits 0 and 13 of each slice node's output register and of the
+slice's overflow bit as unknown, and both resets must be asserted together
+after it, which clears DIVERT.
+
+Software
+--------
+
+A driver reads the revision of each slice and uses DIVERT only on a slice
+that reads 3. DIVERT reads 0 from power-up, so a driver of 2.1 that never
+writes it runs unchanged, with the behaviour of 2.1.
+
+For a hash mode change, a mask change or a rewrite of a slice's tables, the
+driver sets DIVERT and reads it back, disables the tuples and waits for
+that ENABLE write to end, makes the change, enables the tuples, waits for
+that write to end and then clears DIVERT (Irwell-CLS interface, section
+Divert). While DIVERT is set, every packet leaves with overflow and the
+overflow counter counts it. A core reset alone and a ring reset alone keep
+DIVERT, and both together clear it. After a reset in the middle of a
+change-over, the driver follows the order after that reset and writes
+ENABLE again before it clears DIVERT.
+
+Load of the slow path
+---------------------
+
+While DIVERT is set in any slice, every lookup of the classifier leaves
+with overflow, so the slow path takes the whole lookup rate, 675.68 lookups
+per microsecond at one lookup every two cycles of 740 ps, for the length of
+the change-over. That length follows from the ring frames that the
+change-over needs.
+
+A frame takes four ``ring_clk`` cycles of 5 ns (three words and the idle
+word after them), 20 ns. A posted write (ENABLE, BLOOM_WRITE, RULE_WRITE)
+keeps the node busy from ``ring_clk`` edge E0 + 1 to E0 + 6, where E0 is
+the edge that samples its data word, as long as no lookup reads the SRAM
+it writes, which holds while the slice's tuples are disabled. A later
+write to the node is refused until then (Irwell-CLS interface, section
+Write handshake). The next frame to the node therefore starts at E0 + 7,
+and a posted write takes nine cycles, 45 ns. A Bloom word is four
+STAGE writes and a BLOOM_WRITE (125 ns), and a rule word is eight STAGE
+writes and a RULE_WRITE (205 ns). Every change-over has the frames of the
+steps around the change: DIVERT set and read back, ENABLE, a STATUS read,
+ENABLE, a STATUS read and DIVERT cleared.
+
+The length runs from the edge at which the write that sets DIVERT executes
+to the edge at which the write that clears it executes. The synchronizer
+moves each end by at most a few core cycles, one or two lookups.
+
+.. list-table:: Length of a change-over of one slice, frames back to back
+   :header-rows: 1
+   :widths: 40 16 12 14 18
+
+   * - change-over
+     - frames (posted)
+     - ring cycles
+     - length
+     - lookups to the slow path
+   * - hash mode only: CONFIG written and read back
+     - 9 (2)
+     - 42
+     - 210 ns
+     - about 142
+   * - masks of one tuple: 7 MASK writes
+     - 14 (2)
+     - 62
+     - 310 ns
+     - about 210
+   * - full rewrite of one slice: 1,024 Bloom words and 1,024 rule words
+     - 14,343 (2,050)
+     - 67,618
+     - 338.1 us
+     - about 228,400
+
+These are the shortest lengths that the ring allows. A hash mode change of
+a loaded slice needs the full rewrite and adds the two CONFIG frames to it
+(40 ns). A mask change usually brings new Bloom and rule words for its
+tuple: its 128 Bloom words take 16 us, and each rule word 205 ns. While
+other tuples of the slice stay enabled, a table write can wait up to 256
+``core_clk`` cycles for a free cycle, and a posted write can then keep the
+node busy for up to about 250 ns. The actions of the new rules are written
+to the top node on the same ring and are not counted above. Each takes four
+frames, 105 ns, so the actions of 1,024 words add up to 107.5 us, less
+where their frames use the cycles in which the slice's node is busy.
+
+A driver that waits for each reply before its next frame adds a ring round
+trip for each reply, at least 40 ``ring_clk`` cycles (200 ns) on a line
+card of eight classifiers. The four reads of a hash mode change alone then
+make it about 1.0 us long, about 680 lookups. A full rewrite that waits for
+the reply of each of its 2,048 table writes is about 0.41 ms longer.
+
 Release 3.0: the 24-tuple part
 ==============================
 

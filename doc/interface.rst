@@ -514,7 +514,8 @@ run still has its third word replaced. A write to an unknown address or to a
 read-only register is done, not refused, and changes nothing. Software
 writes no unknown address all the same, because a later release can assign
 it. Address 0x0002 was unknown in release 1.0 and is CONFIG in release 1.1,
-where a write there with tuples enabled breaks the hash mode rule. A frame
+where a write there with tuples enabled breaks the hash mode rule. Address
+0x0004 is DIVERT in release 2.2, and 0x0003 stays unknown. A frame
 that leaves ``ring_out`` with done clear was addressed beyond this classifier.
 Software retries a refused write, and can read STATUS to see why it was
 refused.
@@ -546,6 +547,14 @@ Slice registers
      - release 1.1. [0] hash mode, 0 after a core reset and kept by a ring
        reset. Other bits read 0 and writes to them are ignored. A write
        changes the mode at once, without a handshake.
+   * - 0x0004
+     - DIVERT
+     - RW
+     - release 2.2. [0] divert, every result of the slice carries overflow
+       while it is set (section Divert). Kept by a core reset alone and by
+       a ring reset alone, cleared while both are asserted. Other bits read
+       0 and writes to them are ignored. A write takes effect at once,
+       without a handshake.
    * - 0x0010 to 0x0017
      - STAGE0 to STAGE7
      - RW
@@ -580,13 +589,17 @@ Slice registers
      - 8
      - 0 to 7
    * - 1
-     - 1.1 and 2.0
+     - 1.1, 2.0 and 2.1
      - 8
      - 0 to 7
    * - 2
      - 3.0, the 24-tuple derivative
      - 6
      - 0 to 5
+   * - 3
+     - 2.2
+     - 8
+     - 0 to 7
 
 A driver reads the revision of each slice before it writes masks, enables
 or tables, and writes no tuple at or above the part's ``TUPLES``. On the
@@ -643,7 +656,8 @@ The core reset clears CONFIG together with the tuple enables, and a ring
 reset alone keeps it, so lookups go on in their mode through a ring reset.
 After a core reset software writes CONFIG, reads it back and then writes
 ENABLE. The tables are kept, and only a table update that the reset
-interrupted is repeated.
+interrupted is repeated. DIVERT is kept by either reset alone and cleared
+only while both are asserted, as at power-up.
 
 Software tests STATUS by its bits 0 and 1, never as a whole word, because a
 slice's STATUS of release 1.1 carries the revision in bits 15:12. Release 1.0
@@ -692,6 +706,111 @@ A posted write has ended once a later write to the same node is not refused,
 or a read of the node's STATUS returns bit 0 clear. It has then executed,
 unless a reset came between and dropped it (section Resets).
 
+Divert
+------
+
+Release 2.2. While bit 0 of a slice's DIVERT is set, every result that the
+slice gives carries overflow, so every result at the east port has overflow
+set, every packet goes to the slow path and the overflow counter counts it.
+Hit, index and action are those that the lookup finds, and the latency and
+the rate do not change. DIVERT reads 0 from power-up, so software that never
+writes it sees the behaviour of release 2.1.
+
+Software keeps DIVERT set for as long as any tuple of the slice is disabled
+for a hash mode change, a mask change or a rewrite of its tables. A
+change-over of one slice takes these steps:
+
+#. Write DIVERT with bit 0 set.
+#. Read DIVERT. When bit 0 reads 0, the write was refused, and software
+   starts again from step 1.
+#. Write ENABLE with the bits of the tuples to be changed clear, every bit
+   for a hash mode change. A refused ENABLE is sent again.
+#. Read STATUS until bit 0 is clear. The ENABLE write has then ended and
+   the tuples are drained.
+#. Change the hash mode, the masks or the tables by the rules of the
+   Irwell-CLS specification, section Table updates, reading CONFIG back
+   after a mode change.
+#. Write ENABLE with the tuples' bits set. A refused ENABLE is sent again.
+#. Read STATUS until bit 0 is clear, after the ENABLE frame has come back
+   done and not refused. The write has then ended, and every lookup that
+   sampled a disabled tuple has left the slice.
+#. Write DIVERT with bit 0 clear, and read it back.
+
+A reset between steps 1 and 8 is handled as follows. In every case DIVERT
+is cleared only after an ENABLE written after the last reset has ended.
+
+.. list-table:: A reset in the middle of a change-over
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Software
+   * - ``core_rst_n`` alone
+     - DIVERT and the tables are kept, and CONFIG and the enables of every
+       slice are cleared, so the tuples are disabled and drained. Software
+       returns to step 1 if the reset came before step 2 showed DIVERT
+       set. Otherwise it writes CONFIG with the mode of the tables being
+       written and reads it back, repeats the table update that the reset
+       interrupted, finishes step 5 and goes on from step 6.
+   * - ``ring_rst_n`` alone
+     - DIVERT, CONFIG, the enables and the tables are kept. A frame can be
+       dropped, and a posted write may or may not have executed. Software
+       returns to step 1 if the reset came before step 2 showed DIVERT
+       set. Otherwise it repeats the step that the reset interrupted (step
+       3 or 6 with the STATUS reads after it, or the table update in step
+       5) and goes on from there. A reset after step 6 has begun takes it
+       back to step 6.
+   * - both
+     - DIVERT is cleared with CONFIG and the enables, as at power-up.
+       Software starts again from step 1, and in step 5 writes CONFIG as
+       after a core reset and repeats the interrupted table update.
+
+A core reset disables the tuples of every slice, and a slice whose DIVERT
+is clear then gives no match and no overflow until its ENABLE is written
+again, as in release 2.1.
+
+The edges below count from W, the ``ring_clk`` edge at which a DIVERT
+write executes, which is the edge at which the slice's node samples the
+idle word after the frame's data word. C1 is the first ``core_clk`` edge
+after W and Cn the n-th. A result carries the old value of DIVERT, the new
+one or either, by the edge at which its register captures it. After a
+write of 1 the new value is overflow set. After a write of 0, overflow is
+set only by the slice's scheduler, a contested word or another slice. A
+result of the top is at the east port, with ``result_valid``, in the cycle
+after its capture edge.
+
+.. list-table:: Results after a DIVERT write
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Result and register
+     - Old value
+     - Either
+     - New value
+   * - slice ``result_data[21]``, output register of the slice
+     - C2 and earlier
+     - C3, C4
+     - C5 and later
+   * - top ``result_data[0]``, result register, DIVERT of NW or SW
+     - C6 and earlier
+     - C7, C8
+     - C9 and later
+   * - top ``result_data[0]``, result register, DIVERT of NE or SE
+     - C5 and earlier
+     - C6, C7
+     - C8 and later
+
+Without delays the new value appears at C3 in the slice and at C7 (NW, SW)
+and C6 (NE, SE) at the top. The derivation is in the Irwell-CLS
+specification, section Release 2.2, Bounds. With the steps above the bounds
+leave a wide margin. The first lookup that samples a tuple disabled in step
+3 is captured in the slice at C42 or later, counted from the W of step 1.
+The last lookup that samples it disabled before step 6 takes effect is
+captured at least 44 core cycles before the W of step 8, as long as no
+reset came between. Every lookup that saw a disabled tuple therefore
+leaves with overflow, and every result captured in the slice at C5 or later
+after the W of step 8 leaves without the diverted overflow.
+
 Counters
 --------
 
@@ -730,8 +849,8 @@ Requests that meet
      - Frames are handled in ring order. While the handshake of a posted write
        keeps the node busy, a later write to the node is refused and changes
        nothing, and a later read is executed. Reads, and writes of STAGE,
-       ACTION_STAGE, MASK and CONFIG, start no handshake, so they can follow
-       each other one idle word apart.
+       ACTION_STAGE, MASK, CONFIG and DIVERT, start no handshake, so they
+       can follow each other one idle word apart.
    * - A ring access to a node whose core is in reset
      - A write is refused in the same way, and a read is executed. A posted
        write that the core has not executed when its reset takes effect is
@@ -758,12 +877,24 @@ Requests that meet
        clear, which meets the rule. The testbench asserts the rule. A change
        that breaks it gives results of that slice that are not specified.
    * - A hash mode change-over and traffic
-     - Release 1.1. The slice's tuples are disabled for the whole
-       change-over, so its rules give no match and no overflow. A packet
-       whose best rule is in that slice gets a lower match from another
-       slice or a miss with overflow clear. Software moves that traffic to
-       rules in other slices before the change-over, or accepts those
-       results while it lasts.
+     - Releases 1.1, 2.0 and 2.1. The slice's tuples are disabled for the
+       whole change-over, so its rules give no match and no overflow. A
+       packet whose best rule is in that slice gets a lower match from
+       another slice or a miss with overflow clear. Software moves that
+       traffic to rules in other slices before the change-over, or accepts
+       those results while it lasts. A mask change does the same to the
+       packets of its tuple.
+
+       Release 2.2. Software sets DIVERT for the change-over (section
+       Divert), so every packet leaves with overflow for as long as the
+       tuples are disabled, and the slow path classifies it. The slow
+       path then takes every lookup of the classifier for the length of
+       the change-over. Software that does not set DIVERT gets the results
+       of release 2.1.
+   * - A DIVERT write and lookups
+     - Release 2.2. Each result carries the old or the new value by the
+       edge at which it is captured (section Divert). Each slice switches
+       at its own time.
    * - An ENABLE write and lookups
      - A lookup uses the enables it samples in its s0. The bounds of the
        first row apply to the change, and each slice switches at its own
@@ -809,9 +940,10 @@ rises after the fourth edge after the input rises (section Release).
      - the parse state, output valid, request and busy of the nodes
    * - Keeps
      - masks, staging words, the ENABLE read value, snapshot registers, SRAM
-       contents, all other ring state
+       contents, all other ring state, in release 2.2 DIVERT
      - lookups, tuple enables, counters, masks, staging words, snapshot
-       registers, SRAM contents, and in release 1.1 the hash mode (CONFIG)
+       registers, SRAM contents, in release 1.1 the hash mode (CONFIG),
+       and in release 2.2 DIVERT
    * - During the reset
      - keys are ignored and ``result_valid`` is low. Each node refuses every
        write and executes every read while its ring view of the core reset
@@ -822,6 +954,7 @@ rises after the fourth edge after the input rises (section Release).
      - may or may not execute, but writes the whole word or nothing
 
 Both resets together do both, and a posted write not yet executed is dropped.
+In release 2.2 they also clear DIVERT, which neither reset clears alone.
 At power-up both resets are asserted together. The tuple enables are then
 clear, so lookups give a result with hit, overflow, action and index at
 zero until software loads the tables and enables tuples. The ENABLE read value

@@ -969,7 +969,9 @@ To change the hash mode of a slice (release 1.1):
 
 While the tuples are disabled the slice reports no match and no overflow, as
 during a mask change, so packets whose best rule is in that slice get a lower
-match from another slice or a miss. A ring reset during the change-over keeps
+match from another slice or a miss. In release 2.2 software sets DIVERT for the
+change-over, so that these packets leave with overflow instead (section
+Release 2.2: the divert bit). A ring reset during the change-over keeps
 CONFIG but can drop a frame, which the read-back and the rules for table
 updates above cover. A core reset clears CONFIG and the enables and keeps the
 tables. After a core reset, during the change-over or at any other time,
@@ -1886,6 +1888,246 @@ distance rule by the shortest path round macros and halos. CI runs it on
 the placed 2.1 slice, and ``make checks-spare`` on the final layouts of
 both levels. It fails on a slice with one group taken out and on one with a
 spare output on a logic net (``make cases``).
+
+Release 2.2: the divert bit
+===========================
+
+Release 2.2 is release 2.1 with one register more in each slice, DIVERT,
+which sends every packet to the slow path while software changes a slice's
+hash mode, masks or tables. It is made as a metal-only ECO on the routed 2.1
+slice, with 2.1's spare cells. Apart from the register and the STATUS
+revision, the function is that of 2.1, and so are the clocks, the latency,
+the outlines, the ports, pins and pin order, the supply pins and the top.
+Releases 1.0, 1.1, 2.0, 2.1 and 3.0 stay as they are.
+
+The sources are those of 2.0 and 2.1 (the locked RTL with the 1.1 patches)
+with ``divert/rtl.patch`` applied after them. ``make divert-src`` writes
+the patched copy into ``build/divert/src``. The patch adds the register, its
+synchronizer and the OR into the overflow bit, and sets the revision to 3.
+The sign-off configurations are ``cls_slice_divert`` and ``cls_top_divert``,
+with the limits of 2.1.
+
+The fault
+---------
+
+In releases 1.1, 2.0 and 2.1 a change of the hash mode needs every tuple of
+the slice disabled and drained, and a mask change needs its tuple disabled
+and drained (section Table updates). A disabled tuple reads no Bloom word
+and makes no candidate, so its rules give neither a match nor an overflow.
+A packet whose best rule is in that tuple leaves with a lower-priority match
+from another tuple or slice, or with a miss, and with overflow clear. It is
+misclassified and nothing tells the packet engine. When the rule that is
+skipped is a deny rule, its packets pass. A full rewrite of one slice keeps
+the tuples disabled for about 0.34 ms (Irwell-CLS integration notes,
+section Release 2.2: the divert bit).
+
+Register
+--------
+
+.. list-table:: DIVERT
+   :header-rows: 1
+   :widths: 16 16 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0004
+     - DIVERT
+     - RW
+     - [0] divert. Other bits read 0 and writes to them are ignored.
+       Cleared only while both resets are asserted.
+
+DIVERT is a ring-domain register beside CONFIG. A write executes in the ring
+cycle after its data word, like a CONFIG write, without a handshake, so it
+never makes the node busy and another frame can follow it one idle word
+later. Like every write, it is refused while the node is busy or its core is
+in reset, so software reads DIVERT back after writing it. Address 0x0003
+stays unused and reads 0, since the testbench of 1.1 and 2.0 writes random
+data there and expects 0. On 2.1 address 0x0004 is unknown, so a write there
+changes nothing and a read returns 0.
+
+DIVERT is kept through a core reset alone and through a ring reset alone.
+It is cleared only while both resets are asserted, as at power-up. A core
+reset in the middle of a change-over clears the enables and CONFIG and
+keeps the tables, and software's after-reset order then writes ENABLE again.
+If DIVERT were cleared with the enables, that ENABLE could enable a slice
+whose tables are half written, and its packets would leave without
+overflow. The register has no reset pin. It is cleared synchronously, at a
+``ring_clk`` edge at which the slice's ring-domain views of both resets
+are asserted. Both views come from synchronizers of one design on
+``ring_clk``, so whenever both raw resets are low at the same time with
+``ring_clk`` running, both views are asserted together at one edge at
+least, and DIVERT is cleared.
+
+STATUS bits 15:12 read 3 in every slice of 2.2. Revision 0 is release 1.0,
+1 is releases 1.1, 2.0 and 2.1, and 2 is release 3.0. A driver uses DIVERT
+only on a slice that reads revision 3.
+
+Synchronizer and overflow
+-------------------------
+
+The bit reaches the core through a two-flop synchronizer on ``core_clk``.
+The output of the second flop is ORed into the overflow bit of the slice's
+output register, beside the scheduler's overflow and the contested misses
+of the four banks. The output register loads only for a valid lookup, at
+the end of s10, so while the synchronized bit is 1 every result that the
+slice gives with its valid carries overflow. Hit, priority, bank and row
+are not changed. The result is captured in the same cycle as in 2.1, so the
+latency stays at 17 cycles for every lookup, with no spread, and one lookup
+is taken every two cycles.
+
+The top is unchanged. Its resolve already ORs the overflow bits of the
+valid slice results, so while DIVERT is set in any slice every packet
+leaves with overflow and goes to the slow path, and the overflow counter
+counts it. A hit still reads its action, because overflow does not suppress
+a hit. Software that never writes DIVERT sees the behaviour of 2.1, since
+DIVERT reads 0 from power-up and only a write sets it.
+
+Bounds
+------
+
+W is the ``ring_clk`` edge at which the DIVERT write executes, the edge at
+which the slice's node samples the idle word after the frame's data word.
+C1 is the first ``core_clk`` edge after W and Cn the n-th, so Cn lies at
+most n x 740 ps after W. The steps are:
+
+#. The DIVERT flop takes the new value at W.
+#. The first synchronizer flop takes it at C1 when the path has settled
+   before C1. A sample at C1 too close after W resolves to either value,
+   and C2 takes the new one. The constraints bound the path, like every
+   path from ``ring_clk`` to ``core_clk``, to 1,380 ps (section Release
+   2.0, Crossing bounds). A path that uses most of that bound can miss C2
+   as well, and C3, more than two core periods after W, takes it.
+#. The second flop follows one edge later, at C2, C3 or C4.
+#. The output register takes the second flop's output at its capture edge,
+   the end of s10. A capture at C2 or earlier sees the old value, one at C5
+   or later the new value, and one at C3 or C4 either.
+
+A result of a west slice (NW, SW) reaches the top's result register 4
+edges after the slice's output register, and one of an east slice (NE, SE)
+3 edges after. The top's result register therefore shows the new value of
+a west slice from C9 and the old one up to C6, and of an east slice from C8
+and up to C5, and the result is at the east port in the cycle after that
+edge. C5 lies at most 3.7 ns after W and C9 at most 6.7 ns, both within two
+``ring_clk`` cycles. In a simulation without delays the first flop takes
+the value at C1, so the slice shows it from C3 and the top from C7 (west)
+and C6 (east). Irwell-CLS interface, section Divert, gives the bounds as a
+table for the testbench.
+
+The change-over leaves a wide margin around these bounds. When DIVERT is
+set, any later write to the same node executes at least four ``ring_clk``
+edges after W (three words and an idle word), so the ENABLE write that
+disables the tuples raises its request 20 ns after W at the earliest. The
+first core edge after that is C28 at the earliest. Counting that edge as
+the first, the core's synchronizer holds the request from the second edge
+at the earliest, the enables change at the fourth, and the first lookup
+that samples a disabled tuple does so at the fifth, at the end of its s0.
+That lookup's output register captures ten edges later, at C42 at the
+earliest, which is 37 core cycles after C5. This holds even when ENABLE
+follows DIVERT one idle word later, without the read-back, which is there
+because the DIVERT write can be refused.
+
+When DIVERT is cleared, the last lookup that samples a disabled tuple does
+so at the edge X at which the enabling ENABLE executes, and its output
+register captures at X + 10, 7.4 ns later. The core raises its acknowledge
+at X. The node sees it at the second ``ring_clk`` edge after X at the
+earliest, drops its request at the third, and its busy falls at the fifth
+at the earliest, after the core has seen the request fall and dropped its
+acknowledge. Every write to a busy node is refused, so the DIVERT write
+that clears the bit has its header taken at the sixth edge after X at the
+earliest and executes at the ninth, more than 40 ns after X. The last
+lookup that saw a disabled tuple is therefore captured more than 32 ns (44
+core cycles) before W of the clear.
+
+The argument for the clear rests on the ENABLE keeping the node busy until
+it has executed. A core reset can drop that ENABLE, and a ring reset ends
+the busy whether it has executed or not, so after a reset in the middle of
+a change-over software writes ENABLE again and clears DIVERT only after that
+write has ended (Irwell-CLS interface, section Divert).
+
+Metal-only build
+----------------
+
+The slice starts from the routed 2.1 slice database, checked against its
+recorded digest, and uses 2.1's spares only. A ``ring_clk`` spare flop near
+the ring node holds DIVERT, with spare gates for the address decode, the
+write, the clear and the read-back into bits 0 and 13 of the node's output
+register (DIVERT and the revision). The two flops of one ``core_clk`` group
+beside the output register form the synchronizer, so the crossing is the
+wire from the node to the pick, and a spare gate joins the overflow bit.
+The decode takes terms that the 2.1 netlist already forms from the node's
+address register.
+
+Only wiring changes. Spare inputs move from their tie nets to logic nets,
+spare outputs drive new nets, and the data inputs of three registers (bits
+0 and 13 of the node's output register and the overflow bit of the output
+register) move to spare outputs. No cell moves, and none is added, removed
+or resized. The new branches are routed on M2 and M3, and the slice's
+layers that change are M1 to M3 with V1 and V2. The base layers, M4, M5 and
+the pins are those of 2.1, so the slice's abstract equals 2.1's.
+
+The top's own layout is 2.1's byte for byte, with its DEF, netlist and
+parasitics. Its GDS merges the 2.2 slice in the four places, so the masks of
+the die differ from 2.1's only in M1 to M3, V1 and V2 inside the slices.
+
+Timing
+------
+
+Timing is that of 2.1, and the constraints of 2.1 are used under 2.2's
+names.
+
+.. list-table:: Timing of release 2.2 (as 2.1)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - ``core_clk``
+     - 740 ps at SS, 5% OCV, 25 ps setup uncertainty
+   * - hold
+     - at FF, 8 ps uncertainty
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz)
+   * - scan shift (``shift`` mode)
+     - 10 ns (100 MHz) on both clocks
+   * - top key inputs
+     - 375 ps input delay
+   * - top result outputs
+     - 415 ps output delay into 10 fF
+   * - slice ports
+     - the budgets of 2.0 (section Release 2.0, Slice port budgets)
+   * - crossings
+     - 740 ps into the ring domain, 1,380 ps into the core domain
+   * - slice hold at FF in its own sign-off
+     - at least +10 ps
+
+The ECO adds paths in each domain. In the ring domain the decode feeds the
+DIVERT flop and DIVERT feeds the node's output register, within the 5.0 ns
+cycle. The crossing to the first synchronizer flop is held to the 1,380 ps
+bound. The path between the two flops and the path from the second through
+the OR into the overflow bit are timed at 740 ps like any core path. The
+slack of the path between the two flops is the time left to resolve a
+metastable first sample, which is why the two flops stand in one group.
+
+Test
+----
+
+DIVERT, its synchronizer and its gates are spares, and spare flops are on
+no scan chain (section Clock domains and scan). The chains of 2.2 are those
+of 2.1 and 2.0, and the scan shift check is unchanged. The faults of the
+DIVERT logic are therefore left to functional test through the ring:
+DIVERT read back as 0 and as 1, the revision, and a lookup whose overflow
+is set while DIVERT is 1 and clear while it is 0, with the tuples disabled
+so that nothing else sets it. A DIVERT stuck at 1 sends every packet to the
+slow path, and one stuck at 0 gives the behaviour of 2.1.
+
+In the ``shift`` mode ``ring_clk`` runs and the decode inputs carry scan
+data, so DIVERT and its synchronizer hold unknown values after a scan test
+and feed three scanned flops (bits 0 and 13 of the node's output register
+and the overflow bit). A scan test must treat the captures of those three
+flops as unknown, and both resets must be asserted together after it, which
+clears DIVERT.
 
 Verification and sign-off
 =========================
