@@ -25,8 +25,10 @@ CI_THREADS ?= 8
 # the collision runs on the 1.0 RTL left CI with release 3.0, since their
 # inputs no longer change and CI has 20 minutes; make signoff rebuilds and
 # signs off those levels and checks their digests, and make bench-collision
-# still runs the collision runs.
-CI_SIGNOFF_GROUPS_top ?= lock,design,bench,coverage,mutants
+# still runs the collision runs. Coverage and mutants of the 1.0 top left
+# CI with release 2.2, since the 1.0 sources no longer change and the 2.2
+# bench took their time; make signoff runs them on every release.
+CI_SIGNOFF_GROUPS_top ?= lock,design,bench
 CI_SIGNOFF_GROUPS_slice ?= lock,design,bench
 CI_CHECKS = signoff-top signoff-slice model-selftest \
   signoff-slice-eco bench-eco eco-tests-on-1.0
@@ -349,7 +351,9 @@ latency-case:
 # compares with the routed 2.0 levels. The frozen checks of 1.1 and 2.0
 # compare with the routed 1.0 levels, and 2.1's with 2.0's, so each release
 # builds those levels (and compares them with their digests) where their
-# release has not come before it. Each release's layouts and netlists must equal those
+# release has not come before it. Release 2.2 starts from the routed 2.1
+# slice and keeps the 2.1 top, so it builds 2.1 first, and its frozen
+# checks compare with 2.1's levels. Each release's layouts and netlists must equal those
 # that runs/digests.txt records. One whole sign-off run at a time.
 # SIGNOFF_RELEASES names the releases and their order (all five by
 # default); a run of fewer, such as "2.1 2.0", signs off only those.
@@ -360,7 +364,8 @@ latency-case:
 SIGNOFF_RELEASES ?= 3.0 1.0 1.1 2.0 2.1
 SIGNOFF_THREADS ?= $(NUM_THREADS)
 signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-.PHONY: signoff signoff-release-3.0 signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 signoff-release-2.1
+.PHONY: signoff signoff-release-3.0 signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 signoff-release-2.1 \
+  signoff-release-2.2
 signoff:
 	@for release in $(SIGNOFF_RELEASES); do \
 	  $(MAKE) --no-print-directory signoff-release-$$release || exit 1; done
@@ -412,6 +417,16 @@ signoff-release-2.1:
 	$(call signoff_level,cls_top_spare)
 	$(MAKE) --no-print-directory checks-spare
 	$(MAKE) --no-print-directory group-slack-spare
+
+signoff-release-2.2:
+	$(MAKE) --no-print-directory spare-slice
+	$(MAKE) --no-print-directory spare-top
+	$(MAKE) --no-print-directory check-digests-2.1
+	$(MAKE) --no-print-directory divert
+	$(MAKE) --no-print-directory check-digests-2.2
+	$(call signoff_level,cls_slice_divert)
+	$(call signoff_level,cls_top_divert)
+	$(MAKE) --no-print-directory checks-divert
 
 ir-case:
 	$(call expect_failure,python3 scripts/check_ir_total.py 3.0 tests/cases/ir/top_high.json tests/cases/ir/top_high.json)

@@ -125,12 +125,13 @@ DIGEST_LEVELS_1.1 = cls_slice_eco cls_top_eco
 DIGEST_LEVELS_2.0 = cls_slice_1350 cls_top_1350
 DIGEST_LEVELS_3.0 = cls_slice_t6 cls_top_t6
 DIGEST_LEVELS_2.1 = cls_slice_spare cls_top_spare
+DIGEST_LEVELS_2.2 = cls_slice_divert cls_top_divert
 # A metal-only ECO of 2.1 starts from its routed databases, so theirs are
-# recorded too.
-DIGEST_DATABASES = 2.1
+# recorded too, and those of 2.2, from which a later ECO would start.
+DIGEST_DATABASES = 2.1 2.2
 digest_files = $(foreach level,$(DIGEST_LEVELS_$(1)),$(level)/6_final.def $(level)/6_final.v $(level)/6_final.gds \
   $(if $(filter $(1),$(DIGEST_DATABASES)),$(level)/6_final.odb))
-DIGEST_RELEASES = 1.0 1.1 2.0 3.0 2.1
+DIGEST_RELEASES = 1.0 1.1 2.0 3.0 2.1 2.2
 .PHONY: digests $(DIGEST_RELEASES:%=check-digests-%) digest-case
 digests:
 	{ echo "# SHA-256 of the final layouts and netlists, and of the databases of $(DIGEST_DATABASES), the GDS dates read as zero;"; \

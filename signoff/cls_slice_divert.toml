@@ -83,7 +83,7 @@ reason = "four-phase request and acknowledge, each through a two-flop synchroniz
 scheme = "synchroniser"
 from = ["spare_g06_dff_0"]
 to = ["spare_g07_dff_0"]
-reason = "DIVERT, a ring_clk register, reaches the core through the two flops of its synchroniser, spare_g07_dff_0 and spare_g07_dff_1"
+reason = "DIVERT, a ring_clk register, reaches the core through the two flops of its synchroniser, spare_g07_dff_0 and then spare_g07_dff_1, with a hold buffer between them"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,171 @@
+# release 2.2, the divert bit as a metal-only ECO on the 2.1 base
+# The slice starts from the routed 2.1 slice database, checked against its
+# digest, and changes only wiring: divert/spares.eco names the spares and
+# nets, and the ECO stage routes only the new branches while every other wire
+# stays as 2.1 drew it. The top's own layout is 2.1's; its GDS takes the 2.2
+# slice in its four places.
+DIVERT_SLICE = $(BUILD)/cls_slice_divert
+DIVERT_TOP = $(BUILD)/cls_top_divert
+DIVERT_PATCH = divert/spares.eco
+DIVERT_SLICE_DIRS = RESULTS_DIR=$(DIVERT_SLICE) REPORTS_DIR=$(DIVERT_SLICE)/reports \
+  SDC_FILE=constraints/cls_slice_divert.func.sdc TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL)
+DIVERT_LEFS = $(TECH_LEF) $(SC_LEF) $(SLICE_MACROS:%=$(LEF_DIR)/%.lef)
+DIVERT_SLICE_VIEWS = $(DIVERT_SLICE)/cls_slice.lef $(DIVERT_SLICE)/cls_slice_SS.lib $(DIVERT_SLICE)/cls_slice_TT.lib \
+  $(DIVERT_SLICE)/cls_slice_FF.lib
+DIVERT_TOP_LAYOUT = 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.txt
+DIVERT_INPUTS = flow/libraries.tcl flow/slice/divert_timing.tcl constraints/cls_slice_divert.func.sdc tools/tools.mk $(GRADE_TOOL_HOOKS)
+
+# 2.2 levels for the checks and the hand-off, which make runs again with
+# SLICE and TOP set to them
+DIVERT_LEVELS = SLICE=$(DIVERT_SLICE) TOP=$(DIVERT_TOP) RTL_FILES="$(DIVERT_RTL_FILES)" \
+  SLICE_CONSTRAINTS=cls_slice_divert TOP_CONSTRAINTS=cls_top_divert SLICE_CONFIG=cls_slice_divert TOP_CONFIG=cls_top_divert \
+  SIMULATION=$(BUILD)/simulation_divert SIMULATION_PKG=$(DIVERT_SRC)/rtl/cls_pkg.sv \
+  SIMULATION_MODEL=$(DIVERT_SRC)/model/cls_model_pkg.sv SIMULATION_TB=$(DIVERT_SRC)/tb/cls_tb.sv \
+  IR_REPORTS="$(SIGNOFF_DIR)/cls_slice_divert/report.json $(SIGNOFF_DIR)/cls_top_divert/report.json" \
+  SLEW_PARASITICS_SLICE=$(SIGNOFF_DIR)/cls_slice_divert/parasitics SLEW_PARASITICS_TOP=$(SIGNOFF_DIR)/cls_top_divert/parasitics \
+  TIMING_SETTINGS_TCL=$(GRADE_TIMING_SETTINGS_TCL) TOOL_HOOKS="$(GRADE_TOOL_HOOKS)" \
+  CHECKS_DIR=$(BUILD)/checks_divert CORE_PERIOD_NS=0.740 HANDOFF=$(BUILD)/handoff_divert
+
+ifneq ($(abspath $(SLICE)),$(abspath $(DIVERT_SLICE)))
+
+.PHONY: divert divert-slice divert-top divert-start
+divert: divert-slice divert-top
+divert-slice: $(DIVERT_SLICE)/1_synth.v $(DIVERT_SLICE)/6_final.gds $(DIVERT_SLICE_VIEWS) $(DIVERT_SLICE)/scan_chains.txt
+divert-top: $(DIVERT_TOP_LAYOUT:%=$(DIVERT_TOP)/%) $(DIVERT_TOP)/6_final.gds
+
+# slice synthesis of the 2.2 sources, the reference for equivalence
+$(DIVERT_SLICE)/synth.stamp: $(DIVERT_SRC)/patched $(DIVERT_RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_slice_divert.func.sdc FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(DIVERT_SLICE_DIRS))
+$(DIVERT_SLICE)/1_synth.v: $(DIVERT_SLICE)/synth.stamp
+	@mkdir -p $(DIVERT_SLICE)/reports $(DIVERT_SLICE)/logs
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_SYNTH) $(DIVERT_SLICE_DIRS) SYNTH_BLACKBOXES="" RTL_FILES="$(DIVERT_RTL_FILES)" \
+	  $(call synthesize,$(DIVERT_SLICE)/logs/1_synth.log))
+
+# the start: the routed 2.1 slice, as recorded
+divert-start:
+	cd $(BUILD) && python3 $(CURDIR)/scripts/layout_digests.py --check $(CURDIR)/$(DIGESTS) \
+	  cls_slice_spare/6_final.odb cls_slice_spare/6_final.def
+
+# connectivity: spare pins off their tie cells onto logic nets, cut sinks onto
+# the spares' outputs; the wiring is still 2.1's
+$(DIVERT_SLICE)/connect.stamp: $(SPARE_SLICE)/6_final.odb $(DIVERT_PATCH) flow/slice/divert_connect.tcl $(DIVERT_INPUTS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS) $(DIVERT_SLICE_DIRS))
+$(DIVERT_SLICE)/eco_connect.def: $(DIVERT_SLICE)/connect.stamp
+	@$(MAKE) --no-print-directory divert-start
+	@mkdir -p $(DIVERT_SLICE)/reports $(DIVERT_SLICE)/logs
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(DIVERT_SLICE_DIRS) ECO_START_DB=$(SPARE_SLICE)/6_final.odb \
+	  ECO_PATCH=$(DIVERT_PATCH) $(call layout,flow/slice/divert_connect.tcl,$(DIVERT_SLICE)/logs/6_1_connect.log))
+	grep -E '^(patch|join|cut|divert|FAIL)' $(DIVERT_SLICE)/logs/6_1_connect.log
+$(DIVERT_SLICE)/eco_joins.txt $(DIVERT_SLICE)/eco_prune.txt $(DIVERT_SLICE)/eco_pin_order.txt: $(DIVERT_SLICE)/eco_connect.def
+
+# the stubs that served only a moved pin go
+$(DIVERT_SLICE)/eco_held.def: $(DIVERT_SLICE)/eco_connect.def scripts/eco_wires.py
+	@echo "$(notdir $@)"; python3 scripts/eco_wires.py prune --def $< --lef $(DIVERT_LEFS) --nets $(DIVERT_SLICE)/eco_prune.txt \
+	  --out $@ > $(DIVERT_SLICE)/logs/6_2_prune.log 2>&1 || { tail -20 $(DIVERT_SLICE)/logs/6_2_prune.log; exit 1; }
+	grep -E 'FAIL|layers' $(DIVERT_SLICE)/logs/6_2_prune.log | head -40
+
+# The branches are routed on M2 and M3 in a scratch DEF in which every held
+# wire is special wiring. Where the router finds no access to a join pin
+# among the held wiring, the net joins at its next kept pin and the routing
+# runs again.
+DIVERT_ROUTE_ATTEMPTS = 6
+$(DIVERT_SLICE)/route.stamp: $(DIVERT_SLICE)/eco_held.def $(DIVERT_SLICE)/eco_joins.txt flow/slice/divert_route.tcl scripts/eco_joins.py \
+  scripts/eco_wires.py FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(DIVERT_ROUTE_ATTEMPTS))
+$(DIVERT_SLICE)/eco_branches.def: $(DIVERT_SLICE)/route.stamp
+	@echo "$(notdir $@)"; rm -f $(DIVERT_SLICE)/eco_avoid.txt; \
+	for attempt in $$(seq $(DIVERT_ROUTE_ATTEMPTS)); do \
+	  python3 scripts/eco_joins.py $(DIVERT_SLICE)/eco_joins.txt $(DIVERT_SLICE)/eco_avoid.txt $(DIVERT_SLICE)/eco_route.txt || exit 1; \
+	  python3 scripts/eco_wires.py scratch --def $(DIVERT_SLICE)/eco_held.def --lef $(DIVERT_LEFS) --route $(DIVERT_SLICE)/eco_route.txt \
+	    --out $(DIVERT_SLICE)/eco_scratch.def > $(DIVERT_SLICE)/logs/6_3_scratch.log 2>&1 || { tail -20 $(DIVERT_SLICE)/logs/6_3_scratch.log; exit 1; }; \
+	  log=$(DIVERT_SLICE)/logs/6_4_route_$$attempt.log; \
+	  if $(SLICE_ENV) $(DIVERT_SLICE_DIRS) ECO_SCRATCH_DEF=$(DIVERT_SLICE)/eco_scratch.def ECO_ROUTE=$(DIVERT_SLICE)/eco_route.txt \
+	    ECO_LEFS="$(DIVERT_LEFS)" $(ROUTER) -threads $(NUM_THREADS) -no_splash -exit flow/slice/divert_route.tcl > $$log 2>&1; then \
+	    grep -E '^(route|FAIL)' $$log; \
+	    if python3 scripts/eco_markers.py --def $(DIVERT_SLICE)/eco_branches.def --route $(DIVERT_SLICE)/eco_route.txt \
+	      --held $(DIVERT_SLICE)/eco_held.def --joins $(DIVERT_SLICE)/eco_joins.txt \
+	      --report $(DIVERT_SLICE)/reports/eco_route_drc.rpt > $(DIVERT_SLICE)/reports/eco_markers.txt; then \
+	      cat $(DIVERT_SLICE)/reports/eco_markers.txt; exit 0; fi; \
+	    cat $(DIVERT_SLICE)/reports/eco_markers.txt; \
+	    blocked=$$(awk '/^AVOID/ { print $$2 }' $(DIVERT_SLICE)/reports/eco_markers.txt); \
+	  else \
+	    blocked=$$(grep -oE 'No access point for [^ ]+' $$log | awk '{ print $$5 }' | sort -u); \
+	  fi; \
+	  test -n "$$blocked" || { tail -20 $$log; exit 1; }; \
+	  echo "attempt $$attempt: joins elsewhere than $$blocked"; echo "$$blocked" >> $(DIVERT_SLICE)/eco_avoid.txt; \
+	done; echo "FAIL no routing after $(DIVERT_ROUTE_ATTEMPTS) attempts"; exit 1
+
+# the branches spliced into the held wiring
+$(DIVERT_SLICE)/eco_routed.def: $(DIVERT_SLICE)/eco_branches.def $(DIVERT_SLICE)/eco_held.def scripts/eco_wires.py
+	@echo "$(notdir $@)"; python3 scripts/eco_wires.py splice --def $(DIVERT_SLICE)/eco_held.def --routed $< \
+	  --route $(DIVERT_SLICE)/eco_route.txt --before $(SPARE_SLICE)/6_final.def --nets $(DIVERT_SLICE)/eco_prune.txt \
+	  --lef $(DIVERT_LEFS) --out $@ \
+	  > $(DIVERT_SLICE)/logs/6_5_splice.log 2>&1 || { tail -20 $(DIVERT_SLICE)/logs/6_5_splice.log; exit 1; }
+	cat $(DIVERT_SLICE)/logs/6_5_splice.log
+
+# database, netlist, parasitics and timing of the 2.2 slice
+$(DIVERT_SLICE)/finish.stamp: $(DIVERT_SLICE)/eco_routed.def flow/slice/divert_finish.tcl scripts/def_pin_order.py $(DIVERT_INPUTS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(SLICE_CORNERS) $(DIVERT_SLICE_DIRS))
+$(DIVERT_SLICE)/6_final.odb: $(DIVERT_SLICE)/finish.stamp
+	python3 scripts/def_pin_order.py $(DIVERT_SLICE)/eco_pin_order.txt $(DIVERT_SLICE)/eco_routed.def $(DIVERT_SLICE)/eco_ordered.def
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(DIVERT_SLICE_DIRS) ECO_ROUTED_DEF=$(DIVERT_SLICE)/eco_ordered.def \
+	  ECO_LEFS="$(DIVERT_LEFS)" $(call layout,flow/slice/divert_finish.tcl,$(DIVERT_SLICE)/logs/6_6_finish.log))
+	grep -E '^(divert|finish|FAIL)' $(DIVERT_SLICE)/logs/6_6_finish.log
+$(DIVERT_SLICE)/6_final.def $(DIVERT_SLICE)/6_final.v $(DIVERT_SLICE)/6_final.spef: $(DIVERT_SLICE)/6_final.odb
+$(DIVERT_SLICE)/6_final.gds: $(DIVERT_SLICE)/6_final.odb
+	@echo "$(notdir $@)"; $(call timed,$(call stream,$(DIVERT_SLICE)/6_final.def,$(SLICE_MACROS:%=$(LEF_DIR)/%.lef),$@,$(DIVERT_SLICE)/logs/6_final_gds.log))
+
+# The spares are on no chain, so the chains are those of 2.1.
+$(DIVERT_SLICE)/scan_chains.txt: $(SPARE_SLICE)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# slice abstract and timing views, one corner per session
+$(DIVERT_SLICE)/abstract.stamp: $(DIVERT_SLICE)/6_final.odb flow/slice/abstract.tcl $(DIVERT_INPUTS) FORCE
+	$(call stamp,$(SLICE_SETTINGS) $(DIVERT_SLICE_DIRS) 6_final)
+$(DIVERT_SLICE)/cls_slice_%.lib: $(DIVERT_SLICE)/abstract.stamp
+	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(DIVERT_SLICE_DIRS) ABSTRACT_SOURCE=6_final CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*) $(SLICE_MACROS:%=$(LIB_DIR)/%.lib)" \
+	  $(call layout,flow/slice/abstract.tcl,$(DIVERT_SLICE)/logs/abstract_$*.log))
+$(DIVERT_SLICE)/cls_slice.lef: $(DIVERT_SLICE)/cls_slice_SS.lib
+
+# top: 2.1's layout, copied; its GDS takes the 2.2 slice
+$(DIVERT_TOP)/layout.stamp: $(DIVERT_TOP_LAYOUT:%=$(SPARE_TOP)/%) FORCE
+	$(call stamp,$(SPARE_TOP))
+$(DIVERT_TOP_LAYOUT:%=$(DIVERT_TOP)/%): $(DIVERT_TOP)/%: $(DIVERT_TOP)/layout.stamp
+	cp $(SPARE_TOP)/$* $@
+$(DIVERT_TOP)/6_final.gds: $(DIVERT_TOP)/6_final.def $(DIVERT_SLICE)/6_final.gds $(DIVERT_SLICE)/cls_slice.lef
+	@mkdir -p $(DIVERT_TOP)/logs
+	@echo "$(notdir $@)"; $(call timed,$(call stream,$(DIVERT_TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(DIVERT_SLICE)/cls_slice.lef,$@,$(DIVERT_TOP)/logs/6_final_gds.log,$(DIVERT_SLICE)/6_final.gds))
+
+divert-%: $(DIVERT_SRC)/patched FORCE
+	@$(MAKE) --no-print-directory $(DIVERT_LEVELS) $*
+
+.PHONY: checks-divert
+checks-divert: divert-checks
+
+else
+
+# the checks of 2.1 on the 2.2 layouts, with the spare check of both levels
+# against the patch, the mask list and the digests
+CHECKS += spares-divert-slice spares-divert-top mask-list-slice mask-list-die digests-divert
+$(eval $(call counted_check,spares-divert-slice,,divert-spare-check))
+$(eval $(call counted_check,spares-divert-top,,divert-spare-check-top))
+$(eval $(call counted_check,mask-list-slice,,mask-list-slice))
+$(eval $(call counted_check,mask-list-die,,mask-list-die))
+$(eval $(call counted_check,digests-divert,,check-digests-2.2))
+
+endif
+
+# CI: the sign-off of the 2.2 sources on both levels. The ECO stage starts
+# from the routed 2.1 slice, which CI does not build; make signoff builds it.
+CI_CHECKS += signoff-slice-divert signoff-top-divert
+$(eval $(call counted_check,signoff-slice-divert,,ci-signoff-slice-divert))
+$(eval $(call counted_check,signoff-top-divert,,ci-signoff-top-divert))
+
+# The design files name the patched copy under build/, which is made there
+# whatever build folder CI uses.
+.PHONY: ci-signoff-slice-divert ci-signoff-top-divert
+ci-signoff-slice-divert ci-signoff-top-divert: ci-signoff-%-divert:
+	$(MAKE) --no-print-directory divert-src BUILD=build
+	signoff run signoff/cls_$*_divert.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_divert -j $(NUM_THREADS)
