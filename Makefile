@@ -371,4 +371,8 @@ include mk/spare.mk
 include mk/spare_checks.mk
 include mk/spare_handoff.mk
 include mk/divert_src.mk
+include mk/divert_masks.mk
 include mk/divert_bench.mk
+include mk/divert.mk
+include mk/divert_spares.mk
+include mk/divert_handoff.mk
