@@ -148,12 +148,13 @@ else
 
 # the checks of 2.1 on the 2.2 layouts, with the spare check of both levels
 # against the patch, the mask list and the digests
-CHECKS += spares-divert-slice spares-divert-top mask-list-slice mask-list-die digests-divert
+CHECKS += spares-divert-slice spares-divert-top mask-list-slice mask-list-die digests-divert top-as-2.1
 $(eval $(call counted_check,spares-divert-slice,,divert-spare-check))
 $(eval $(call counted_check,spares-divert-top,,divert-spare-check-top))
 $(eval $(call counted_check,mask-list-slice,,mask-list-slice))
 $(eval $(call counted_check,mask-list-die,,mask-list-die))
 $(eval $(call counted_check,digests-divert,,check-digests-2.2))
+$(eval $(call counted_check,top-as-2.1,,divert-top-check))
 
 endif
 
@@ -169,3 +170,58 @@ $(eval $(call counted_check,signoff-top-divert,,ci-signoff-top-divert))
 ci-signoff-slice-divert ci-signoff-top-divert: ci-signoff-%-divert:
 	$(MAKE) --no-print-directory divert-src BUILD=build
 	signoff run signoff/cls_$*_divert.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_divert -j $(NUM_THREADS)
+
+# the ECO stage's own checks on bad inputs: a router marker on a branch, a
+# join with no candidate left, a port list that differs from the DEF's, and
+# a pruned net left in two parts that is not listed open
+DIVERT_ECO_CASES = $(BUILD)/cases/divert_eco
+.PHONY: divert-eco-cases
+cases: divert-eco-cases
+divert-eco-cases:
+	$(call missing,$(DIVERT_SLICE)/eco_branches.def $(DIVERT_SLICE)/eco_held.def $(DIVERT_SLICE)/eco_route.txt \
+	  $(DIVERT_SLICE)/eco_joins.txt $(DIVERT_SLICE)/eco_pin_order.txt $(DIVERT_SLICE)/eco_connect.def)
+	rm -rf $(DIVERT_ECO_CASES)
+	mkdir -p $(DIVERT_ECO_CASES)
+	python3 -c 'import re, sys; \
+	  net = "divert_overflow"; text = open("$(DIVERT_SLICE)/eco_branches.def").read(); \
+	  block = re.search(r"\n\s*- " + net + r" .*?;", text, re.S).group(0); \
+	  point = re.search(r"\( (\d+) (\d+) \)", block.split("ROUTED")[1]); \
+	  layer = block.split("ROUTED")[1].split()[0]; x, y = int(point.group(1)) / 1000, int(point.group(2)) / 1000; \
+	  print("violation type: Short\n\tsrcs: net:" + net + " net:_00001_\n\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" % (x, y, x + 0.01, y + 0.01, layer))' \
+	  > $(DIVERT_ECO_CASES)/markers.rpt
+	$(call expect_failure,python3 scripts/eco_markers.py --def $(DIVERT_SLICE)/eco_branches.def --route $(DIVERT_SLICE)/eco_route.txt \
+	  --held $(DIVERT_SLICE)/eco_held.def --joins $(DIVERT_SLICE)/eco_joins.txt --report $(DIVERT_ECO_CASES)/markers.rpt \
+	  > $(DIVERT_ECO_CASES)/markers.log)
+	grep -q '^FAIL Short on' $(DIVERT_ECO_CASES)/markers.log
+	awk '$$0 ~ / -- / { for (i = 1; i <= NF; i++) if (found) print $$i; else if ($$i == "--") found = 1; exit }' \
+	  $(DIVERT_SLICE)/eco_joins.txt > $(DIVERT_ECO_CASES)/avoid.txt
+	$(call expect_failure,python3 scripts/eco_joins.py $(DIVERT_SLICE)/eco_joins.txt $(DIVERT_ECO_CASES)/avoid.txt \
+	  $(DIVERT_ECO_CASES)/route.txt > $(DIVERT_ECO_CASES)/joins.log 2>&1)
+	grep -q 'FAIL .*no candidate join pin is left' $(DIVERT_ECO_CASES)/joins.log
+	sed '$$d' $(DIVERT_SLICE)/eco_pin_order.txt > $(DIVERT_ECO_CASES)/pin_order.txt
+	$(call expect_failure,python3 scripts/def_pin_order.py $(DIVERT_ECO_CASES)/pin_order.txt $(DIVERT_SLICE)/eco_held.def \
+	  $(DIVERT_ECO_CASES)/ordered.def > $(DIVERT_ECO_CASES)/pin_order.log 2>&1)
+	grep -q 'FAIL the ports of' $(DIVERT_ECO_CASES)/pin_order.log
+	echo _05803_ > $(DIVERT_ECO_CASES)/prune.txt
+	$(call expect_failure,python3 scripts/eco_wires.py prune --def $(DIVERT_SLICE)/eco_connect.def --lef $(DIVERT_LEFS) \
+	  --nets $(DIVERT_ECO_CASES)/prune.txt --out $(DIVERT_ECO_CASES)/pruned.def > $(DIVERT_ECO_CASES)/prune.log 2>&1)
+	grep -h '^FAIL' $(DIVERT_ECO_CASES)/*.log | cut -c1-160
+
+# The top of 2.2 is 2.1's layout, file by file; only its GDS differs, by the
+# slices in it.
+DIVERT_TOP_SAME = 6_final.def 6_final.odb 6_final.v 1_synth.v scan_chains.txt
+.PHONY: divert-top-check divert-top-case
+divert-top-check:
+	$(call missing,$(DIVERT_TOP_SAME:%=$(DIVERT_TOP)/%) $(DIVERT_TOP_SAME:%=$(SPARE_TOP)/%))
+	for file in $(DIVERT_TOP_SAME); do cmp $(SPARE_TOP)/$$file $(DIVERT_TOP)/$$file || \
+	  { echo "FAIL $(DIVERT_TOP)/$$file differs from 2.1's"; exit 1; }; done
+	@echo "the 2.2 top's $(DIVERT_TOP_SAME) equal 2.1's"
+cases: divert-top-case
+divert-top-case:
+	$(call missing,$(DIVERT_TOP)/6_final.def)
+	mkdir -p $(BUILD)/cases/divert_top/cls_top_divert
+	cp $(DIVERT_TOP_SAME:%=$(DIVERT_TOP)/%) $(BUILD)/cases/divert_top/cls_top_divert/
+	sed -i '0,/PLACED ( \([0-9]*\) /s//PLACED ( 1\1 /' $(BUILD)/cases/divert_top/cls_top_divert/6_final.def
+	$(call expect_failure,$(MAKE) --no-print-directory divert-top-check DIVERT_TOP=$(BUILD)/cases/divert_top/cls_top_divert \
+	  > $(BUILD)/cases/divert_top/check.log 2>&1)
+	grep '^FAIL' $(BUILD)/cases/divert_top/check.log
