@@ -79,10 +79,7 @@
       "+test=reset_frame +seed=10",
       "+test=four_state +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=full_table +seed=12",
-      "+test=eco_directed +seed=27",
-      "+test=divert_directed +seed=41 +hash_mode=1 +verilator+rand+reset+2 +verilator+seed+41",
-      "+test=divert_change +seed=42 +hash_mode=1",
-      "+test=divert_reset +seed=43 +hash_mode=1"
+      "+test=divert +seed=27 +hash_mode=1 +verilator+rand+reset+2 +verilator+seed+41"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_nw"

@@ -76,13 +76,10 @@
       "+test=tuple_mask +seed=6 +hash_mode=1",
       "+test=reset_traffic +seed=7 +hash_mode=1",
       "+test=reset_write +seed=8",
-      "+test=reset_snapshot +seed=9",
       "+test=reset_frame +seed=10",
       "+test=four_state +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=full_table +seed=12",
-      "+test=divert_directed +seed=41 +hash_mode=1 +verilator+rand+reset+2 +verilator+seed+41",
-      "+test=divert_change +seed=42 +hash_mode=1",
-      "+test=divert_reset +seed=43 +hash_mode=1"
+      "+test=divert +lead=reset_snapshot +seed=9 +hash_mode=1 +verilator+rand+reset+2 +verilator+seed+41"
     ],
     "timescale": "1ns/1ps"
   },

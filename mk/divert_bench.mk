@@ -1,38 +1,51 @@
 # release 2.2 bench
-# Sign-off's runs of both 2.2 design files and a few more change-over runs,
-# on the patched copy in $(DIVERT_SRC) at the 2.2 clock.
+# Sign-off's runs of both 2.2 design files, the runs that their divert runs
+# combine, and a few more change-over runs, on the patched copy in
+# $(DIVERT_SRC) at the 2.2 clock.
 DIVERT_BENCH_DIR = $(DIVERT)/bench
 DIVERT_CASE_DIR = $(DIVERT)/cases
 DIVERT_PERIOD_NS = 0.74
 DIVERT_DESIGNS = designs/cls_slice_divert.json designs/cls_top_divert.json
 
 # the slice's runs, then the top's that the slice does not have
-divert_plusargs = python3 -c 'import json; \
+divert_runs = import json; \
   lists = [json.load(open(name))["bench"]["plusargs"] for name in "$(DIVERT_DESIGNS)".split()]; \
-  runs = lists[0] + [run for run in lists[1] if run not in lists[0]]; print(runs$(1))'
+  runs = lists[0] + [run for run in lists[1] if run not in lists[0]]
+divert_plusargs = python3 -c '$(divert_runs); print(runs$(1))'
 DIVERT_SIGNOFF_COUNT := $(shell $(call divert_plusargs,.__len__()) 2> /dev/null)
 DIVERT_SIGNOFF_RUNS = $(if $(DIVERT_SIGNOFF_COUNT),$(addprefix signoff,$(shell seq $(DIVERT_SIGNOFF_COUNT))))
 divert_signoff_args = $(shell $(call divert_plusargs,[$(patsubst signoff%,%,$(1)) - 1]))
 
-# the new runs as the design files list them, and more seeds of the change-overs
+# Each design file has one divert run, a 1.1 or 2.0 run followed by the
+# three new tests in one simulation, to stay within sign-off's twelve runs.
+DIVERT_COMBINED_RUNS := $(shell python3 -c '$(divert_runs); \
+  print(" ".join("signoff%d" % (number + 1) for number in range(len(runs)) if runs[number].split()[0] == "+test=divert"))' 2> /dev/null)
+divert_listed = python3 -c 'import json, sys; \
+  missing = [name for name in sys.argv[1:] if not any(run.split()[0] == "+test=divert" for run in json.load(open(name))["bench"]["plusargs"])]; \
+  sys.stdout.write("".join("%s lists no divert run\n" % name for name in missing)); sys.exit(len(missing) > 0)'
+
+# the new tests and the leads of the divert runs alone, as the design files
+# listed them before, and more seeds of the change-overs
 divert_directed_ARGS = +test=divert_directed +seed=41 +hash_mode=1 +verilator+rand+reset+2 +verilator+seed+41
 divert_change_ARGS = +test=divert_change +seed=42 +hash_mode=1
 divert_reset_ARGS = +test=divert_reset +seed=43 +hash_mode=1
+lead_eco_directed_ARGS = +test=eco_directed +seed=27
+lead_reset_snapshot_ARGS = +test=reset_snapshot +seed=9
 divert_change_mode0_ARGS = +test=divert_change +seed=52
 divert_reset_mode0_ARGS = +test=divert_reset +seed=53
 divert_reset_again_ARGS = +test=divert_reset +seed=54 +hash_mode=1
 DIVERT_NEW_RUNS = divert_directed divert_change divert_reset
-DIVERT_EXTRA_RUNS = divert_change_mode0 divert_reset_mode0 divert_reset_again
+DIVERT_EXTRA_RUNS = $(DIVERT_NEW_RUNS) lead_eco_directed lead_reset_snapshot divert_change_mode0 divert_reset_mode0 divert_reset_again
 DIVERT_RUNS = $(DIVERT_SIGNOFF_RUNS) $(DIVERT_EXTRA_RUNS)
 divert_run_args = $(or $($(1)_ARGS),$(call divert_signoff_args,$(1))) +period_ns=$(DIVERT_PERIOD_NS)
 
-.PHONY: divert-bench divert-sim divert-cases divert-no-write-case divert-hold-case divert-tests-on-2.1
+.PHONY: divert-bench divert-sim divert-cases divert-no-write-case divert-hold-case divert-tests-on-2.1 divert-listed-case
 
 $(DIVERT_BENCH_DIR)/obj/cls_tb: $(DIVERT_BENCH_FILES)
 	$(call verilate,cls_tb,$(DIVERT_BENCH_DIR)/obj,$^)
 
 divert-bench: $(DIVERT_RUNS:%=divert-bench-run-%)
-	@test "$(words $(DIVERT_SIGNOFF_RUNS))" -gt 12 || { echo "no runs of the 2.2 design files beyond 2.1's"; exit 1; }
+	@$(divert_listed) $(DIVERT_DESIGNS)
 	@for run in $(DIVERT_RUNS); do printf '%-22s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(DIVERT_BENCH_DIR)/$$run.log)"; done
 
 divert-bench-run-%: $(DIVERT_BENCH_DIR)/obj/cls_tb
@@ -54,7 +67,16 @@ divert-sim-run-%: $(DIVERT_BENCH_DIR)/bench.f
 
 # failing runs
 cases: divert-cases
-divert-cases: divert-no-write-case divert-hold-case divert-tests-on-2.1
+divert-cases: divert-no-write-case divert-hold-case divert-tests-on-2.1 divert-listed-case
+
+# a design file whose divert run was dropped
+divert-listed-case:
+	@mkdir -p $(DIVERT_CASE_DIR)
+	python3 -c 'import json; design = json.load(open("designs/cls_slice_divert.json")); \
+	  design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if run.split()[0] != "+test=divert"]; \
+	  print(json.dumps(design))' > $(DIVERT_CASE_DIR)/no_divert_run.json
+	$(call expect_failure,$(divert_listed) $(DIVERT_CASE_DIR)/no_divert_run.json)
+	$(divert_listed) $(DIVERT_CASE_DIR)/no_divert_run.json | grep -q 'no_divert_run.json lists no divert run'
 
 # The change-overs without the DIVERT writes leave misclassified results
 # without overflow in the span, the first part of the check.
@@ -81,17 +103,21 @@ divert-hold-case: $(DIVERT_BENCH_FILES)
 	grep -q '^BENCH ERROR.*overflow seen [0-9]* core edges after c1 of the DIVERT clear write of slice [0-3]' $(DIVERT_HOLD_CASE)/run.log
 	! grep -q '^BENCH ERROR.*\(DIVERT of slice\|in the DIVERT span\)' $(DIVERT_HOLD_CASE)/run.log
 
-# The new runs on the 2.1 RTL (the 1.1-patched sources) with the 2.2 bench,
-# which expects revision 1 there, so that they fail on DIVERT and not on STATUS.
+# The new runs and the divert runs on the 2.1 RTL (the 1.1-patched sources)
+# with the 2.2 bench, which expects revision 1 there, so that they fail on
+# DIVERT and not on STATUS. The lead of a divert run must pass there.
 DIVERT_ON_21 = $(DIVERT_CASE_DIR)/on_2.1
 $(DIVERT_ON_21)/obj/cls_tb: $(ECO_RTL_FILES) $(filter-out $(DIVERT_RTL_FILES),$(DIVERT_BENCH_FILES))
 	$(call verilate,cls_tb,$(DIVERT_ON_21)/obj,$^)
-divert-tests-on-2.1: $(DIVERT_NEW_RUNS:%=divert-fails-%)
+divert-tests-on-2.1: $(DIVERT_NEW_RUNS:%=divert-fails-%) $(DIVERT_COMBINED_RUNS:%=divert-fails-%)
+	@test -n "$(DIVERT_COMBINED_RUNS)" || { echo "no divert run in the design files"; exit 1; }
 divert-fails-%: $(DIVERT_ON_21)/obj/cls_tb
+	@echo "$*: $(call divert_run_args,$*) +revision=1"
 	$(call expect_failure,$< $(call divert_run_args,$*) +revision=1 > $(DIVERT_ON_21)/$*.log 2>&1)
 	grep -m 2 '^BENCH ERROR' $(DIVERT_ON_21)/$*.log | cut -c1-200
 	grep -q '^BENCH ERROR.*\(slice [0-3] DIVERT reads 0000 after a write of\|DIVERT of slice [0-3]: the result\)' $(DIVERT_ON_21)/$*.log
 	! grep -q '^BENCH ERROR.*STATUS reads' $(DIVERT_ON_21)/$*.log
+	$(if $(filter $*,$(DIVERT_COMBINED_RUNS)),grep '^divert: part divert_directed .* 0 errors before it' $(DIVERT_ON_21)/$*.log)
 
 # CI: the runs eight at a time, then the failing runs with their two
 # builds side by side on four threads each
