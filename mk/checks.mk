@@ -355,20 +355,22 @@ latency-case:
 # slice and keeps the 2.1 top, so it builds 2.1 first, and its frozen
 # checks compare with 2.1's levels. Each release's layouts and netlists must equal those
 # that runs/digests.txt records. One whole sign-off run at a time.
-# SIGNOFF_RELEASES names the releases and their order (all five by
-# default); a run of fewer, such as "2.1 2.0", signs off only those.
+# SIGNOFF_RELEASES names the releases and their order (all six by
+# default); a run of fewer, such as "2.2 2.1 2.0", signs off only those. A
+# release that fails does not stop the next, and the run fails at the end.
 # SIGNOFF_THREADS sets the sign-off command's threads, NUM_THREADS the
 # layouts'. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change
 # that moved the figures. Without it, the record check compares against
 # that file.
-SIGNOFF_RELEASES ?= 3.0 1.0 1.1 2.0 2.1
+SIGNOFF_RELEASES ?= 3.0 1.0 1.1 2.0 2.1 2.2
 SIGNOFF_THREADS ?= $(NUM_THREADS)
 signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 .PHONY: signoff signoff-release-3.0 signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 signoff-release-2.1 \
   signoff-release-2.2
 signoff:
-	@for release in $(SIGNOFF_RELEASES); do \
-	  $(MAKE) --no-print-directory signoff-release-$$release || exit 1; done
+	@failed=""; for release in $(SIGNOFF_RELEASES); do \
+	  $(MAKE) --no-print-directory signoff-release-$$release || failed="$$failed $$release"; done; \
+	  if [ -n "$$failed" ]; then echo "FAIL releases:$$failed"; exit 1; fi; echo "releases $(SIGNOFF_RELEASES) signed off"
 signoff-release-3.0:
 	$(MAKE) --no-print-directory t6-slice
 	$(MAKE) --no-print-directory t6-top

@@ -56,7 +56,8 @@ $(DIVERT_SLICE)/eco_connect.def: $(DIVERT_SLICE)/connect.stamp
 	@echo "$(notdir $@)"; $(call timed,$(SLICE_ENV) $(SLICE_CORNERS) $(DIVERT_SLICE_DIRS) ECO_START_DB=$(SPARE_SLICE)/6_final.odb \
 	  ECO_PATCH=$(DIVERT_PATCH) $(call layout,flow/slice/divert_connect.tcl,$(DIVERT_SLICE)/logs/6_1_connect.log))
 	grep -E '^(patch|join|cut|divert|FAIL)' $(DIVERT_SLICE)/logs/6_1_connect.log
-$(DIVERT_SLICE)/eco_joins.txt $(DIVERT_SLICE)/eco_prune.txt $(DIVERT_SLICE)/eco_pin_order.txt: $(DIVERT_SLICE)/eco_connect.def
+$(DIVERT_SLICE)/eco_joins.txt $(DIVERT_SLICE)/eco_prune.txt $(DIVERT_SLICE)/eco_pin_order.txt $(DIVERT_SLICE)/eco_removed.txt: \
+  $(DIVERT_SLICE)/eco_connect.def
 
 # the stubs that served only a moved pin go
 $(DIVERT_SLICE)/eco_held.def: $(DIVERT_SLICE)/eco_connect.def scripts/eco_wires.py
@@ -95,10 +96,12 @@ $(DIVERT_SLICE)/eco_branches.def: $(DIVERT_SLICE)/route.stamp
 	  echo "attempt $$attempt: joins elsewhere than $$blocked"; echo "$$blocked" >> $(DIVERT_SLICE)/eco_avoid.txt; \
 	done; echo "FAIL no routing after $(DIVERT_ROUTE_ATTEMPTS) attempts"; exit 1
 
-# the branches spliced into the held wiring
+# the branches spliced into the held wiring; the nets that went whole count
+# as touched
 $(DIVERT_SLICE)/eco_routed.def: $(DIVERT_SLICE)/eco_branches.def $(DIVERT_SLICE)/eco_held.def scripts/eco_wires.py
+	cat $(DIVERT_SLICE)/eco_prune.txt $(DIVERT_SLICE)/eco_removed.txt > $(DIVERT_SLICE)/eco_touched.txt
 	@echo "$(notdir $@)"; python3 scripts/eco_wires.py splice --def $(DIVERT_SLICE)/eco_held.def --routed $< \
-	  --route $(DIVERT_SLICE)/eco_route.txt --before $(SPARE_SLICE)/6_final.def --nets $(DIVERT_SLICE)/eco_prune.txt \
+	  --route $(DIVERT_SLICE)/eco_route.txt --before $(SPARE_SLICE)/6_final.def --nets $(DIVERT_SLICE)/eco_touched.txt \
 	  --lef $(DIVERT_LEFS) --out $@ \
 	  > $(DIVERT_SLICE)/logs/6_5_splice.log 2>&1 || { tail -20 $(DIVERT_SLICE)/logs/6_5_splice.log; exit 1; }
 	cat $(DIVERT_SLICE)/logs/6_5_splice.log

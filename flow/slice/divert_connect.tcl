@@ -197,6 +197,23 @@ dict for {name iterms} $gained {
 }
 close $route
 
+# A net left with its driver alone goes, wiring and all, and the driver's
+# output is left open like a spare's.
+set removed [open $results/eco_removed.txt w]
+foreach name [dict keys $lost] {
+  set net [$block findNet $name]
+  if {[dict exists $gained $name] || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set driver [lindex [$net getITerms] 0]
+  puts "cut: $name keeps only [pin_name $driver], which is left open"
+  $driver disconnect
+  odb::dbNet_destroy $net
+  set lost [dict remove $lost $name]
+  puts $removed $name
+}
+close $removed
+
 # nets that lost a pin lose the wiring that served only that pin; those that
 # also gained one are open until their branch is routed
 set prune [open $results/eco_prune.txt w]
