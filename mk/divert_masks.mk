@@ -78,3 +78,29 @@ masks-cover-case:
 	grep -q '^FAIL 2 of 2 changed windows were checked by no draw' $(MASKS_CASE)/m2_cover.txt
 	grep -q '^window 92 column 4 row 4 (M2): checked by drc_cls_slice_spare_2' $(MASKS_CASE)/m2_back_cover.txt
 	grep -q '^FAIL 1 of 2 changed windows were checked by no draw: 93(5,4)' $(MASKS_CASE)/m2_back_cover.txt
+
+# The command's draws never took window 42 in 40 seeds, so the kit's own deck
+# also runs on every changed window of the 2.2 slice, clipped with a margin
+# out of the 2.1 and the 2.2 layout, and no rule may have more markers after
+# the change than before.
+WINDOW_DRC_JOBS ?= 4
+WINDOW_DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+.PHONY: drc-windows-slice drc-windows-case
+drc-windows-slice:
+	$(call missing,$(MASKS_SLICE)/changed_windows.tsv $(MASKS_BASE_SLICE)/6_final.gds $(MASKS_SLICE)/6_final.gds)
+	$(MASK_PYTHON) scripts/window_drc_diff.py $(MASKS_SLICE)/changed_windows.tsv $(MASKS_BASE_SLICE)/6_final.gds \
+	  $(MASKS_SLICE)/6_final.gds --deck $(WINDOW_DRC_DECK) --out $(MASKS_SLICE)/window_drc --jobs $(WINDOW_DRC_JOBS) \
+	  > $(MASKS_SLICE)/window_drc.txt; status=$$?; cat $(MASKS_SLICE)/window_drc.txt; exit $$status
+
+# a 2.2 slice with a 10 nm wide M2 shape in window 42
+cases: drc-windows-case
+drc-windows-case:
+	$(call missing,$(MASKS_SLICE)/changed_windows.tsv $(MASKS_SLICE)/6_final.gds)
+	mkdir -p $(BUILD)/cases/window_drc
+	$(MASK_PYTHON) -c 'import klayout.db as db; layout = db.Layout(); layout.read("$(MASKS_SLICE)/6_final.gds"); \
+	  top = layout.top_cell(); layer = layout.layer(20, 0); \
+	  top.shapes(layer).insert(db.DBox(200.0, 12.0, 200.01, 13.0)); layout.write("$(BUILD)/cases/window_drc/narrow_m2.gds")'
+	$(call expect_failure,$(MASK_PYTHON) scripts/window_drc_diff.py $(MASKS_SLICE)/changed_windows.tsv $(MASKS_SLICE)/6_final.gds \
+	  $(BUILD)/cases/window_drc/narrow_m2.gds --deck $(WINDOW_DRC_DECK) --out $(BUILD)/cases/window_drc --windows 42 \
+	  > $(BUILD)/cases/window_drc/check.log)
+	grep '^FAIL' $(BUILD)/cases/window_drc/check.log

@@ -33,6 +33,23 @@ cls_slice_1350,setup_slack_ns,0.030515
 cls_slice_1350,synth_cells,20995
 cls_slice_1350,timed_endpoints,19086
 cls_slice_1350,wire_length_um,342765
+cls_slice_divert,bench_cycles_per_lookup,2
+cls_slice_divert,bench_latency_cycles,17
+cls_slice_divert,bench_latency_spread_cycles,0
+cls_slice_divert,bench_write_completion_cycles,128
+cls_slice_divert,cell_area_um2,4322.24
+cls_slice_divert,core_area_um2,23699.4
+cls_slice_divert,die_area_um2,23699.4
+cls_slice_divert,excepted_endpoints,7068
+cls_slice_divert,exceptions,14
+cls_slice_divert,hold_slack_ns,0.011628
+cls_slice_divert,max_delays_ns,2.12
+cls_slice_divert,period_ns,0.74
+cls_slice_divert,power_mw,45.6939
+cls_slice_divert,setup_slack_ns,0.032003
+cls_slice_divert,synth_cells,20917
+cls_slice_divert,timed_endpoints,19092
+cls_slice_divert,wire_length_um,340513
 cls_slice_eco,bench_cycles_per_lookup,2
 cls_slice_eco,bench_latency_cycles,17
 cls_slice_eco,bench_latency_spread_cycles,0
