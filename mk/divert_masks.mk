@@ -80,16 +80,19 @@ masks-cover-case:
 	grep -q '^FAIL 1 of 2 changed windows were checked by no draw: 93(5,4)' $(MASKS_CASE)/m2_back_cover.txt
 
 # The command's draws never took window 42 in 40 seeds, so the kit's own deck
-# also runs on every changed window of the 2.2 slice, clipped with a margin
-# out of the 2.1 and the 2.2 layout, and no rule may have more markers after
-# the change than before.
-WINDOW_DRC_JOBS ?= 4
+# also runs on the changed windows of the 2.2 slice (DRC_WINDOWS, all by
+# default), each clipped with a margin out of the 2.1 and the 2.2 layout,
+# and no rule may have more markers in a window after the change than
+# before.
+WINDOW_DRC_JOBS ?= 3
+DRC_WINDOWS ?=
 WINDOW_DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
 .PHONY: drc-windows-slice drc-windows-case
 drc-windows-slice:
 	$(call missing,$(MASKS_SLICE)/changed_windows.tsv $(MASKS_BASE_SLICE)/6_final.gds $(MASKS_SLICE)/6_final.gds)
 	$(MASK_PYTHON) scripts/window_drc_diff.py $(MASKS_SLICE)/changed_windows.tsv $(MASKS_BASE_SLICE)/6_final.gds \
 	  $(MASKS_SLICE)/6_final.gds --deck $(WINDOW_DRC_DECK) --out $(MASKS_SLICE)/window_drc --jobs $(WINDOW_DRC_JOBS) \
+	  $(if $(DRC_WINDOWS),--windows $(DRC_WINDOWS)) \
 	  > $(MASKS_SLICE)/window_drc.txt; status=$$?; cat $(MASKS_SLICE)/window_drc.txt; exit $$status
 
 # a 2.2 slice with a 10 nm wide M2 shape in window 42

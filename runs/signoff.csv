@@ -136,6 +136,24 @@ cls_top_1350,setup_slack_ns,0.051989
 cls_top_1350,synth_cells,2784
 cls_top_1350,timed_endpoints,5556
 cls_top_1350,wire_length_um,122127
+cls_top_divert,bench_cycles_per_lookup,2
+cls_top_divert,bench_latency_cycles,17
+cls_top_divert,bench_latency_spread_cycles,0
+cls_top_divert,bench_write_completion_cycles,128
+cls_top_divert,cell_area_um2,729.525
+cls_top_divert,core_area_um2,124615
+cls_top_divert,die_area_um2,124615
+cls_top_divert,excepted_endpoints,936
+cls_top_divert,exceptions,14
+cls_top_divert,hold_slack_ns,0.009999
+cls_top_divert,lookups_per_us,675.676
+cls_top_divert,max_delays_ns,2.12
+cls_top_divert,period_ns,0.74
+cls_top_divert,power_mw,197.66
+cls_top_divert,setup_slack_ns,0.041616
+cls_top_divert,synth_cells,2784
+cls_top_divert,timed_endpoints,5556
+cls_top_divert,wire_length_um,123619
 cls_top_eco,bench_cycles_per_lookup,2
 cls_top_eco,bench_latency_cycles,17
 cls_top_eco,bench_latency_spread_cycles,0

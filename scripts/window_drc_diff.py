@@ -4,9 +4,10 @@ before and after.
 
 Each window from mask_compare.py's table is clipped, with a margin, out of
 the layout before the change and out of the layout after it, and the
-platform's deck runs on both clips. Markers in the margin's outer part are
-left out, since the clip cuts shapes there. A window fails when any rule
-has more markers after the change than before; the deck's stock markers
+platform's deck runs on both clips. A window counts the markers that meet
+it grown by 1 um, so that the margin's outer part, where the clip cuts
+shapes, is left out. A window fails when any rule has more
+markers there after the change than before; the deck's stock markers
 (those that stock blocks break too) then count as well, since they are
 compared and not judged.
 
@@ -122,12 +123,14 @@ def main():
             gds = os.path.abspath(os.path.join(args.out, f'window{index}_{name}.gds'))
             report = os.path.abspath(os.path.join(args.out, f'window{index}_{name}.lyrdb'))
             log = os.path.join(args.out, f'window{index}_{name}.log')
+            if os.path.exists(report):
+                os.remove(report)
             clip(path, clip_box, gds)
             with open(log, 'w') as output:
                 status = subprocess.call([args.klayout, '-b', '-r', args.deck, '-rd', f'in_gds={gds}',
                                           '-rd', f'report_file={report}'], stdout=output, stderr=subprocess.STDOUT)
             if status != 0 or not os.path.exists(report):
-                return index, f"FAIL the deck stopped on window {index} {name}, see {log}", True
+                return index, f'FAIL the deck stopped on window {index} {name}, see {log}', True
             counts[name] = markers(report, kept)
         worse = {rule: (counts['before'][rule], counts['after'][rule])
                  for rule in set(counts['before']) | set(counts['after'])
@@ -143,6 +146,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for index, line, bad in sorted(pool.map(check, chosen)):
             print(line)
+            sys.stdout.flush()
             if bad:
                 failed.append(index)
     if failed:
