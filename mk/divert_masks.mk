@@ -9,7 +9,10 @@ MASKS_BASE_TOP = $(BUILD)/cls_top_spare
 MASKS_SLICE = $(BUILD)/cls_slice_divert
 MASKS_TOP = $(BUILD)/cls_top_divert
 MASK_LAYERS = M1 V1 M2 V2 M3
-DIVERT_DRC_SEEDS ?= 2 3
+# Seeds of the DRC deck's draws whose windows, read from the start of each
+# draw of seeds 4 to 99, take together all 27 windows that the ECO changed;
+# window 42 came only in seed 69's (run record r19).
+DIVERT_DRC_SEEDS ?= 44 69 21 10 22
 MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -34,7 +37,7 @@ mask-list-slice mask-list-die:
 
 drc-cover-slice:
 	$(call missing,$(MASKS_SLICE)/changed_windows.tsv)
-	$(call drc_cover,$(MASKS_SLICE)/changed_windows.tsv,$(DIVERT_DRC_SEEDS:%=$(SIGNOFF_DIR)/drc_cls_slice_divert_%))
+	$(call drc_cover,$(MASKS_SLICE)/changed_windows.tsv,$(SIGNOFF_DIR)/cls_slice_divert $(DIVERT_DRC_SEEDS:%=$(SIGNOFF_DIR)/drc_cls_slice_divert_%))
 drc-cover-die:
 	$(call missing,$(MASKS_TOP)/changed_windows.tsv)
 	$(call drc_cover,$(MASKS_TOP)/changed_windows.tsv,$(DIVERT_DRC_SEEDS:%=$(SIGNOFF_DIR)/drc_cls_top_divert_%))
@@ -79,8 +82,8 @@ masks-cover-case:
 	grep -q '^window 92 column 4 row 4 (M2): checked by drc_cls_slice_spare_2' $(MASKS_CASE)/m2_back_cover.txt
 	grep -q '^FAIL 1 of 2 changed windows were checked by no draw: 93(5,4)' $(MASKS_CASE)/m2_back_cover.txt
 
-# The command's draws never took window 42 in 40 seeds, so the kit's own deck
-# also runs on the changed windows of the 2.2 slice (DRC_WINDOWS, all by
+# The command's draws took window 42 in one seed of 4 to 99, so the kit's
+# own deck also runs on the changed windows of the 2.2 slice (DRC_WINDOWS, all by
 # default), each clipped with a margin out of the 2.1 and the 2.2 layout,
 # and no rule may have more markers in a window after the change than
 # before.
