@@ -802,3 +802,83 @@ below are rows 31 to 35 of the plan's review, numbered here from 1.
      - equivalence of both 2.1 levels with 2.0's sources in their sign-off
        runs (groups equiv and rtl, run records r16 and r18) and of the placed slice
        in CI (``check-equivalence-slice-spare``)
+
+Review of the divert bit
+========================
+
+Release 2.2 adds DIVERT to each slice as a metal-only change of the routed
+2.1 slice (Irwell-CLS specification, section Release 2.2: the divert bit).
+The review of its plan looked at the register's address, its resets, the
+wiring that the change may touch, the DRC deck's sampling and the
+change-over check. The five cases below are rows 36 to 40 of the plan's
+review, numbered here from 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - 1
+     - DIVERT at 0x0003 would meet the 1.1 and 2.0 bench, whose ring test
+       writes random data there in every slice and expects 0 back.
+     - serious
+     - DIVERT is at 0x0004, which no run of the locked bench writes, and
+       0x0003 still reads 0.
+     - the 2.0 bench's ring run (``+test=ring``) passing unchanged on the
+       2.2 sources in the sign-off bench group of both 2.2 levels (run
+       record r19) and in ``make divert-bench``; the directed part of
+       ``+test=divert``, which reads 0x0003 as 0 and holds DIVERT at 0x0004
+   * - 2
+     - A core reset alone in the middle of a change-over cleared DIVERT
+       with CONFIG and the enables, and the after-reset order then
+       re-enabled a half-written slice whose results missed without
+       overflow.
+     - moderate
+     - DIVERT is kept through either reset alone and cleared only while
+       both are asserted. After a reset in a change-over, software repeats
+       the after-reset order and ENABLE before it clears DIVERT.
+     - the runs ``divert_reset`` (seeds 43, 53, 54 in ``make
+       divert-bench``) and the reset part of the sign-off run
+       ``+test=divert``, with a core reset alone and a ring reset alone at
+       random points of a change-over, every result equal to the model or
+       carrying overflow
+   * - 3
+     - Routing a touched net again whole changes V3 to M5, since nets such
+       as the address decode reach their loads on M4 and M5.
+     - moderate
+     - A touched net keeps its 2.1 wiring held, and only the added branch
+       is routed, on M2 and M3, from a kept pin of the net; only the stub
+       that served a moved pin is taken off. The stage prints each touched
+       net's layers before and after.
+     - the slice's frozen check with V3 to M5 held (run record r19); the
+       mask list of the slice and of the die (``make mask-list-slice``,
+       ``mask-list-die``: M2, V1, V2 and M3 changed, V3 and above equal);
+       ``make cases``, case ``masks-case``, whose copy with an M4 shape
+       changed fails the comparison. The case changes a shape; no case
+       routes a net with an M4 segment again.
+   * - 4
+     - The DRC deck checks a fifth of a level's windows per draw, and the
+       change lies in 26 windows of the slice, so most of it could pass
+       checked only by the router's rules.
+     - moderate
+     - The mask comparison lists the changed windows, and the slice is
+       drawn with further seeds chosen so that their draws take the
+       changed windows. The command's draws took window 42 in none of 40
+       seeds, so the kit's deck also runs on each changed window, before
+       and after the change.
+     - run record r19's table of the changed windows and the draw that
+       checked each (``make drc-cover-slice``), and ``make
+       drc-windows-slice`` on all 26 windows
+   * - 5
+     - The check "equals the model or carries overflow" passes an RTL whose
+       synchronised DIVERT never falls.
+     - minor
+     - The check is two-sided: from the bound after the clear, every
+       result equals the model exactly.
+     - the change-over runs, and ``make cases``, case ``divert-hold-case``,
+       an RTL that holds the synchronised bit, which fails on the bound
+       after the clear

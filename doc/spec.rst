@@ -2055,9 +2055,12 @@ the ring node holds DIVERT, with spare gates for the address decode, the
 write, the clear and the read-back into bits 0 and 13 of the node's output
 register (DIVERT and the revision). The two flops of one ``core_clk`` group
 beside the output register form the synchronizer, so the crossing is the
-wire from the node to the pick, and a spare gate joins the overflow bit.
-The decode takes terms that the 2.1 netlist already forms from the node's
-address register.
+wire from the node to the pick, and a spare NAND2 takes the place of the
+inverter that fed the overflow bit, whose output is left open. Spare
+buffers drive DIVERT's long branches, one half way along the crossing and
+one between the synchronizer's stages, which are on one leaf of the tree
+and would otherwise keep less than 10 ps of hold. The decode takes terms
+that the 2.1 netlist already forms from the node's address register.
 
 Only wiring changes. Spare inputs move from their tie nets to logic nets,
 spare outputs drive new nets, and the data inputs of three registers (bits
