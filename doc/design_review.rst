@@ -862,17 +862,18 @@ review, numbered here from 1.
        routes a net with an M4 segment again.
    * - 4
      - The DRC deck checks a fifth of a level's windows per draw, and the
-       change lies in 26 windows of the slice, so most of it could pass
+       change lies in 27 windows of the slice, so most of it could pass
        checked only by the router's rules.
      - moderate
      - The mask comparison lists the changed windows, and the slice is
        drawn with further seeds chosen so that their draws take the
-       changed windows. The command's draws took window 42 in none of 40
-       seeds, so the kit's deck also runs on each changed window, before
+       changed windows. The command's draws took window 42 in one of 69
+       seeds, so the kit's deck can also run on a changed window, before
        and after the change.
-     - run record r19's table of the changed windows and the draw that
-       checked each (``make drc-cover-slice``), and ``make
-       drc-windows-slice`` on all 26 windows
+     - run record r19's table of the 27 changed windows and the draw that
+       checked each (``make drc-cover-slice``: the sign-off run's draw and
+       seeds 44, 69, 21 and 10), and ``make drc-windows-slice`` on
+       window 42
    * - 5
      - The check "equals the model or carries overflow" passes an RTL whose
        synchronised DIVERT never falls.

@@ -35,3 +35,4 @@ Records
    r16_spare_signoff
    r17_release_run_stopped
    r18_release_2_1
+   r19_divert_eco

@@ -44,3 +44,5 @@ r18,cls_slice_spare,967709f,make signoff SIGNOFF_FLAGS=--release with SIGNOFF_RE
 r18,cls_top_spare,967709f,make signoff SIGNOFF_FLAGS=--release with SIGNOFF_RELEASES 2.1 then 2.0 from a clean checkout: 2.1 PASS and its digests equal,+41.6 sign-off,0,+10.0 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices
 r18,cls_slice_1350,3664af3,second command on r18's build with SIGNOFF_RELEASES 2.0: 1.0 and 2.0 at their digests and 2.0 PASS,+30.5 sign-off,0,+9.7 sign-off,0,0 router; 0 DRC in 53 of 264 windows,25807 placed,4230,53.8
 r18,cls_top_1350,3664af3,second command on r18's build with SIGNOFF_RELEASES 2.0: 1.0 and 2.0 at their digests and 2.0 PASS,+52.0 sign-off,0,+7.3 sign-off,0,0 router; 0 DRC in 255 of 1275 windows,4910 placed top cells,699,82.2 with the slices
+r19,cls_slice_divert,f0e7ff7,ECO stage on the routed 2.1 slice (metal only) and whole sign-off with --record: PASS,+32.0 sign-off,0,+11.6 sign-off,0,0 router markers on the branches; 0 DRC in the default draw and seeds 44 69 21 10,26197 placed (25819 + 378 spares of which 22 used),4322,54.22
+r19,cls_top_divert,f0e7ff7,2.1's top layout with the 2.2 slice in its GDS and whole sign-off with --record: PASS,+41.6 sign-off,0,+10.0 sign-off,0,0 router; 0 DRC in 255 of 1275 windows for the default draw and seeds 2 and 3,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices
