@@ -363,6 +363,15 @@ took longer than the session allowed. On the die, the default draw of the
 whole run and seeds 2 and 3 (3,477 s and 3,271 s at 4 threads) found no
 judged marker.
 
+CI
+--
+
+A dry run of ``.ci/run`` on a clean clone of commit c7cb714 with an empty
+HOME, beside two DRC draws at 3 threads and the 2.2 hand-off, passed 30 of
+30 in 1,116 s. The 2.2 groups: ``signoff-slice-divert`` 63 s,
+``signoff-top-divert`` 63 s, ``bench-divert`` 50 s, ``divert-cases`` 108 s;
+the 1.0 top's sign-off groups, without coverage and mutants, 63 s.
+
 Not run or open
 ---------------
 
