@@ -53,8 +53,9 @@ spare map:
 The three cut pins are the D pins of out_data[0], out_data[13] and
 result[21]. The OR into overflow replaces the inverter in front of
 result[21] by a spare NAND2 of the same depth, so the result's path keeps
-its length: its setup slack went from +374.8 to +354.9 ps at SS in the
-flow's timing, hold from +70.7 to +22.9 ps at FF.
+its depth and gains only the wire to group spare_g07 and back: its setup
+slack went from +374.8 to +352.3 ps at SS in the flow's timing, hold from
++70.7 to +22.8 ps at FF.
 
 The ECO stage
 -------------
