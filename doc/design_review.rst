@@ -868,12 +868,12 @@ review, numbered here from 1.
      - The mask comparison lists the changed windows, and the slice is
        drawn with further seeds chosen so that their draws take the
        changed windows. The command's draws took window 42 in one of 69
-       seeds, so the kit's deck can also run on a changed window, before
+       seeds, so the kit's deck also runs on each changed window, before
        and after the change.
      - run record r19's table of the 27 changed windows and the draw that
        checked each (``make drc-cover-slice``: the sign-off run's draw and
-       seeds 44, 69, 21 and 10), and ``make drc-windows-slice`` on
-       window 42
+       seeds 44, 69, 21 and 10), and ``make drc-windows-slice`` on all
+       27 windows
    * - 5
      - The check "equals the model or carries overflow" passes an RTL whose
        synchronised DIVERT never falls.

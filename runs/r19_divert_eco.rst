@@ -356,11 +356,19 @@ ends::
 
    PASS every one of the 27 changed windows was checked by a draw
 
-The kit's deck (the platform's asap7.lydrc) also ran directly on window 42
-clipped with a 2 um margin out of the 2.1 and the 2.2 slice (``make
-drc-windows-slice DRC_WINDOWS=42``): no marker in the window before or
-after. It was not run on the other windows, since a clip of all of them
-took longer than the session allowed. On the die, the default draw of the
+The kit's deck (the platform's asap7.lydrc) also ran directly on each of
+the 27 windows, clipped with a 2 um margin out of the 2.1 and the 2.2
+slice (``make drc-windows-slice``, 6 clips at a time, about 20 minutes).
+The markers that meet a window grown by 1 um are the deck's stock ones, and
+no rule has more of them after the change than before; window 42 has none
+in either. A clip of all windows in one box was tried first and stopped,
+since its deck ran for over 25 minutes on the first clip. From its output::
+
+   window 42 (195.578 9.180 205.357 18.360): 0 markers before, 0 after, no rule worse
+   window 51 (68.452 18.360 78.231 27.540): 100 markers before, 100 after, no rule worse
+   PASS 27 windows, no rule with more markers after the change
+
+On the die, the default draw of the
 whole run and seeds 2 and 3 (3,477 s and 3,271 s at 4 threads) found no
 judged marker.
 

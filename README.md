@@ -263,9 +263,10 @@ Open or thin, from the run records and the design review:
 - The 2.2 slice's changed windows were checked by draws of the command's own
   deck chosen by the windows that each draw takes, read from the start of
   69 draws of seeds from 4 to 99 that were then stopped; window 42 came only in seed
-  69's draw. The kit's deck run directly on window 42 before and after the
-  change (`make drc-windows-slice DRC_WINDOWS=42`) found no marker in
-  either; it was not run on the other windows.
+  69's draw. The kit's deck, run directly on each of the 27 windows
+  clipped from the 2.1 and the 2.2 slice (`make drc-windows-slice`), found
+  no rule with more markers after the change than before; its markers are
+  stock ones, equal in number before and after.
 - The change-over check in simulation has no delays, so the first
   synchroniser flop always takes DIVERT at the first core edge and the
   late edge of the bounds, which the ring-to-core bound of 1,380 ps allows,
