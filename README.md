@@ -205,7 +205,8 @@ Open or thin, from the run records and the design review:
 - Hold margins under 10 ps: the 2.0 slice's +9.7 ps, 0.3 ps under the
   10 ps that the slice keeps for flat timing (flat hold reads +10.4 ps), the
   2.0 top's +7.3 ps, and in 3.0 the top's +9.8 ps and flat +9.7 ps. In 2.1
-  the slice has +11.6 ps, the top +10.0 ps (9.999 ps) and flat +10.6 ps.
+  the slice has +11.6 ps, the top +10.0 ps (9.999 ps) and flat +10.6 ps, and
+  2.2 has the same figures.
 - The spares of 2.1 are 15 groups in the top, one more than the plan's 13
   or 14, since each end of the top's three strips of cells needs a group
   within reach. The distance rule is checked from each cell's centre to the
