@@ -638,8 +638,8 @@ driver sets DIVERT and reads it back, disables the tuples and waits for
 that ENABLE write to end, makes the change, enables the tuples, waits for
 that write to end and then clears DIVERT (Irwell-CLS interface, section
 Divert). While DIVERT is set, every packet leaves with overflow and the
-overflow counter counts it. A core reset alone and a ring reset alone keep
-DIVERT, and both together clear it. After a reset in the middle of a
+overflow counter counts it. The resets clear DIVERT as the interface's
+section Slice registers gives. After a reset in the middle of a
 change-over, the driver follows the order after that reset and writes
 ENABLE again before it clears DIVERT.
 
@@ -654,12 +654,13 @@ change-over needs.
 
 A frame takes four ``ring_clk`` cycles of 5 ns (three words and the idle
 word after them), 20 ns. A posted write (ENABLE, BLOOM_WRITE, RULE_WRITE)
-keeps the node busy from ``ring_clk`` edge E0 + 1 to E0 + 6, where E0 is
+keeps the node busy from ``ring_clk`` edge E0 + 1 to E0 + 6 at the
+earliest, where E0 is
 the edge that samples its data word, as long as no lookup reads the SRAM
 it writes, which holds while the slice's tuples are disabled. A later
 write to the node is refused until then (Irwell-CLS interface, section
-Write handshake). The next frame to the node therefore starts at E0 + 7,
-and a posted write takes nine cycles, 45 ns. A Bloom word is four
+Write handshake). The next frame to the node therefore starts at E0 + 7 at
+the earliest, and a posted write takes nine cycles, 45 ns. A Bloom word is four
 STAGE writes and a BLOOM_WRITE (125 ns), and a rule word is eight STAGE
 writes and a RULE_WRITE (205 ns). Every change-over has the frames of the
 steps around the change: DIVERT set and read back, ENABLE, a STATUS read,

@@ -242,7 +242,8 @@ A key is taken when ``key_valid`` is high at a rising edge of ``core_clk``,
 outside the core reset and its key guard (section Resets). Keys come at most
 once in two cycles, at any spacing of two or more. For table writes, the source
 also leaves two consecutive keys four or more cycles apart at least once in
-every 128 cycles. Keys closer than two cycles give results that are not
+every 256 cycles (one lookup slot in 128). Without such gaps lookups are
+unaffected and posted writes wait. Keys closer than two cycles give results that are not
 specified.
 
 Each key taken gives one result. ``result_valid`` is high for one cycle,
@@ -431,8 +432,10 @@ lookup, so lookups are never delayed.
 
 A posted Bloom or rule write that executes writes its SRAM in exactly one
 core_clk cycle. A read after the write cycle returns the new word and a read
-before it the old word, whole in both cases. With the key gaps above, a posted
-write executes within 256 core_clk cycles of reaching the core.
+before it the old word, whole in both cases. With the key gaps of section
+Lookups, a posted write executes within 260 core_clk cycles of reaching the
+core, because every SRAM and bank has a free cycle within the four cycles
+of the next such gap, which begins at most 256 cycles later.
 
 Control ring
 ============
@@ -511,7 +514,9 @@ second word. Unknown addresses read 0. A write executes in the ring cycle
 after its third word, and only when the next input word is idle, so a run that
 is not three words long is forwarded but never executed. A read in a longer
 run still has its third word replaced. A write to an unknown address or to a
-read-only register is done, not refused, and changes nothing. Software
+read-only register is refused like any write while the node is busy or its
+core is in reset, and otherwise is done, not refused, and changes nothing.
+Software
 writes no unknown address all the same, because a later release can assign
 it. Address 0x0002 was unknown in release 1.0 and is CONFIG in release 1.1,
 where a write there with tuples enabled breaks the hash mode rule. Address
@@ -552,9 +557,11 @@ Slice registers
      - RW
      - release 2.2. [0] divert, every result of the slice carries overflow
        while it is set (section Divert). Kept by a core reset alone and by
-       a ring reset alone, cleared while both are asserted. Other bits read
-       0 and writes to them are ignored. A write takes effect at once,
-       without a handshake.
+       a ring reset alone, cleared at a ring_clk edge at which the ring
+       views of both resets are asserted: while both are asserted, or when
+       one falls before ring_clk edge 2 of the other's release (section
+       Release). Other bits read 0 and writes to them are ignored. A write
+       takes effect at once, without a handshake.
    * - 0x0010 to 0x0017
      - STAGE0 to STAGE7
      - RW
@@ -648,16 +655,16 @@ Top registers
      - overflow counter snapshot, word 0 = bits 15:0, 0 while the node is
        busy
 
-Write-only registers read as 0. Bits of BLOOM_WRITE and RULE_WRITE data that
-are not listed must be written as 0, and the tuple number must be below
+Write-only registers read as 0. Bits of BLOOM_WRITE, RULE_WRITE and
+ACTION_WRITE data that are not listed must be written as 0, and the tuple number must be below
 ``TUPLES``. Neither reset touches the staging words, the masks, the ENABLE
 read value or the snapshot registers, so they are unknown until first written.
 The core reset clears CONFIG together with the tuple enables, and a ring
 reset alone keeps it, so lookups go on in their mode through a ring reset.
 After a core reset software writes CONFIG, reads it back and then writes
 ENABLE. The tables are kept, and only a table update that the reset
-interrupted is repeated. DIVERT is kept by either reset alone and cleared
-only while both are asserted, as at power-up.
+interrupted is repeated. The resets clear DIVERT as its row in section
+Slice registers gives.
 
 Software tests STATUS by its bits 0 and 1, never as a whole word, because a
 slice's STATUS of release 1.1 carries the revision in bits 15:12. Release 1.0
@@ -697,7 +704,7 @@ the handshake ends.
 
 Busy therefore ends after the write has executed, plus two round trips
 through the synchronizers. With the key gaps of section Lookups this is within
-256 core_clk cycles and 12 ring_clk cycles of the node raising its request. In
+264 core_clk cycles and 13 ring_clk cycles of the node raising its request. In
 simulation, a posted ENABLE or SNAPSHOT kept the node busy for about 25 ns,
 from ring_clk edge E0 + 1 to edge E0 + 6, where E0 is the edge that sampled
 its data word.
@@ -746,14 +753,17 @@ is cleared only after an ENABLE written after the last reset has ended.
    * - Reset
      - Software
    * - ``core_rst_n`` alone
-     - DIVERT and the tables are kept, and CONFIG and the enables of every
-       slice are cleared, so the tuples are disabled and drained. Software
-       returns to step 1 if the reset came before step 2 showed DIVERT
+     - Software reads DIVERT after the reset, and when it reads 0 goes on as
+       after both. Otherwise DIVERT and the tables are kept, and CONFIG and
+       the enables of every slice are cleared, so the tuples are disabled
+       and drained. Software returns to step 1 if the reset came before step 2 showed DIVERT
        set. Otherwise it writes CONFIG with the mode of the tables being
        written and reads it back, repeats the table update that the reset
        interrupted, finishes step 5 and goes on from step 6.
    * - ``ring_rst_n`` alone
-     - DIVERT, CONFIG, the enables and the tables are kept. A frame can be
+     - Software reads DIVERT after the reset, and when it reads 0 goes on as
+       after both. Otherwise DIVERT, CONFIG, the enables and the tables are
+       kept. A frame can be
        dropped, and a posted write may or may not have executed. Software
        returns to step 1 if the reset came before step 2 showed DIVERT
        set. Otherwise it repeats the step that the reset interrupted (step
@@ -954,7 +964,7 @@ rises after the fourth edge after the input rises (section Release).
      - may or may not execute, but writes the whole word or nothing
 
 Both resets together do both, and a posted write not yet executed is dropped.
-In release 2.2 they also clear DIVERT, which neither reset clears alone.
+In release 2.2 they also clear DIVERT (section Slice registers).
 At power-up both resets are asserted together. The tuple enables are then
 clear, so lookups give a result with hit, overflow, action and index at
 zero until software loads the tables and enables tuples. The ENABLE read value
@@ -981,7 +991,7 @@ Write handshake).
 
 In the last case the outcome depends on whether the core executed the write
 before its synchronized reset took effect, and a table write can wait up to
-256 core_clk cycles for its free cycle (section Table writes). The reply is the
+260 core_clk cycles for its free cycle (section Table writes). The reply is the
 same for both outcomes, and STATUS reads 0 for both once the handshake has
 ended after the reset, so the ring does not show which one occurred. Software
 sends such a write again after the reset, which leaves the new value, or tells

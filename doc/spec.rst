@@ -598,13 +598,19 @@ the east column.
 Slice ports
 -----------
 
-Slice inputs go straight to a flop and slice outputs come from a flop. The
-slice budget gives the outside of the slice 60% of the period on each port (500
-ps of 833 ps on the core_clk ports, 3.0 ns of 5.0 ns on the ring_clk ports) and
-keeps 40% inside for the wire and buffers between the pin and the first or last
-flop. The 500 ps outside cover the clock to output of a top flop and its
-segment to the pin. The longest such segment is about 60 um (K1 to the key pins
-of the east slices), so the same budget holds in all four placed contexts
+Slice inputs go straight to a flop and slice outputs come from a flop, so
+each core_clk port budget splits one period between a top register and a
+slice register. Of the 808 ps left after uncertainty, the slice needs about
+180 ps from a key pin to S0 (pin buffer, wire, setup and 30 ps of skew) and
+about 270 ps from its output register to a result pin. The top needs about
+220 ps before a key pin, for 110 um of buffered wire from K0 or K1 at about
+1 ps/um, 80 ps of clock to output and 30 ps of skew and OCV, and about
+130 ps after a result pin, for 70 um of wire to R1 or RS with setup. Each
+direction leaves about 400 ps, which is split evenly, so the outside of the
+slice gets 420 ps on the key inputs and 330 ps on the result outputs. The
+ring_clk ports get 3.0 ns of 5.0 ns each way, which leaves 1.0 ns for the
+longest hop through the top (NE to SW, about 300 um). The derivation takes
+the farthest pins, so one budget holds in all four placed contexts
 (estimate). The budget assumes that the slice port flops and the top flops see
 the same clock (section Clocking) and is confirmed by flat timing of both
 levels.
@@ -1936,7 +1942,8 @@ Register
      - DIVERT
      - RW
      - [0] divert. Other bits read 0 and writes to them are ignored.
-       Cleared only while both resets are asserted.
+       Cleared by the resets as Irwell-CLS interface, section Slice
+       registers, gives.
 
 DIVERT is a ring-domain register beside CONFIG. A write executes in the ring
 cycle after its data word, like a CONFIG write, without a handshake, so it
@@ -1947,8 +1954,8 @@ stays unused and reads 0, since the testbench of 1.1 and 2.0 writes random
 data there and expects 0. On 2.1 address 0x0004 is unknown, so a write there
 changes nothing and a read returns 0.
 
-DIVERT is kept through a core reset alone and through a ring reset alone.
-It is cleared only while both resets are asserted, as at power-up. A core
+DIVERT is kept through a core reset alone and through a ring reset alone,
+and cleared when the ring views of both are asserted together. A core
 reset in the middle of a change-over clears the enables and CONFIG and
 keeps the tables, and software's after-reset order then writes ENABLE again.
 If DIVERT were cleared with the enables, that ENABLE could enable a slice
@@ -1958,7 +1965,10 @@ overflow. The register has no reset pin. It is cleared synchronously, at a
 are asserted. Both views come from synchronizers of one design on
 ``ring_clk``, so whenever both raw resets are low at the same time with
 ``ring_clk`` running, both views are asserted together at one edge at
-least, and DIVERT is cleared.
+least, and DIVERT is cleared. Each view also stays asserted through
+``ring_clk`` edge 4 of its release, so a reset that falls before edge 2 of
+the other's release clears DIVERT as well (Irwell-CLS interface, section
+Slice registers).
 
 STATUS bits 15:12 read 3 in every slice of 2.2. Revision 0 is release 1.0,
 1 is releases 1.1, 2.0 and 2.1, and 2 is release 3.0. A driver uses DIVERT
