@@ -359,6 +359,10 @@ picture = klayout -zz -r flow/image.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.ly
   -rd lefs="$(TECH_LEF) $(SC_LEF) $(2)" -rd source=$(1) -rd out=$(3) -rd width=600 $(if $(5),-rd marked=$(5)) \
   > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
+# The ring nodes of releases 2.2 and 3.0 refuse a write from the moment the
+# core reset is asserted, a patch applied after each release's own RTL patch.
+REFUSE_PATCH = refuse/rtl.patch
+
 include mk/handoff.mk
 include mk/checks.mk
 include mk/eco_bench.mk

@@ -5,7 +5,7 @@
 # of a source or a patch changes.
 DIVERT = $(BUILD)/divert
 DIVERT_SRC = $(DIVERT)/src
-DIVERT_PATCHES = $(wildcard $(addprefix divert/,rtl.patch model.patch tb.patch tests.patch))
+DIVERT_PATCHES = $(wildcard divert/rtl.patch $(REFUSE_PATCH) $(addprefix divert/,model.patch tb.patch tests.patch))
 
 DIVERT_RTL_FILES = $(RTL_FILES:%=$(DIVERT_SRC)/%)
 DIVERT_MODEL_FILES = $(DIVERT_SRC)/model/cls_model_pkg.sv
