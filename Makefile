@@ -380,3 +380,4 @@ include mk/divert_bench.mk
 include mk/divert.mk
 include mk/divert_spares.mk
 include mk/divert_handoff.mk
+include mk/refuse.mk
