@@ -381,3 +381,4 @@ include mk/divert.mk
 include mk/divert_spares.mk
 include mk/divert_handoff.mk
 include mk/refuse.mk
+include mk/t6_refuse.mk

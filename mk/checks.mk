@@ -374,6 +374,7 @@ signoff:
 signoff-release-3.0:
 	$(MAKE) --no-print-directory t6-slice
 	$(MAKE) --no-print-directory t6-top
+	$(MAKE) --no-print-directory t6-refuse
 	$(MAKE) --no-print-directory check-digests-3.0
 	$(call signoff_level,cls_slice_t6)
 	$(call signoff_level,cls_top_t6)

@@ -123,7 +123,7 @@ DIGESTS = runs/digests.txt
 DIGEST_LEVELS_1.0 = cls_slice cls_top
 DIGEST_LEVELS_1.1 = cls_slice_eco cls_top_eco
 DIGEST_LEVELS_2.0 = cls_slice_1350 cls_top_1350
-DIGEST_LEVELS_3.0 = cls_slice_t6 cls_top_t6
+DIGEST_LEVELS_3.0 = cls_slice_t6 cls_top_t6 cls_slice_t6_refuse cls_top_t6_refuse
 DIGEST_LEVELS_2.1 = cls_slice_spare cls_top_spare
 DIGEST_LEVELS_2.2 = cls_slice_divert cls_top_divert
 # A metal-only ECO of 2.1 starts from its routed databases, so theirs are

@@ -34,7 +34,7 @@ refusal-delay-case:
 
 # counted with the project's checks of releases 2.2 and 3.0
 REFUSAL_CHECKS = refusal-delay-slice refusal-delay-top refusal-delay-case
-ifneq ($(filter $(abspath $(SLICE)),$(abspath $(T6_SLICE) $(DIVERT_SLICE))),)
+ifneq ($(filter $(abspath $(SLICE)),$(abspath $(T6R_SLICE) $(DIVERT_SLICE))),)
 CHECKS += $(REFUSAL_CHECKS)
 endif
 $(eval $(call counted_check,refusal-delay-slice,,refusal-delay-slice))

@@ -14,6 +14,12 @@ T6_MODEL_PATCH = t6/model.patch
 T6_PATCHES = $(wildcard t6/rtl.patch $(REFUSE_PATCH) t6/tb.patch t6/tests.patch) $(T6_MODEL_PATCH)
 T6_RTL_FILES = $(RTL_FILES:%=$(T6_SRC)/%)
 
+# The released 3.0 layouts, the start of the refusal's ECO (mk/t6_refuse.mk),
+# are built from the RTL without the refusal patch, in a copy of its own.
+T6_BASE_SRC = $(T6)/base_src
+T6_BASE_PATCHES = t6/rtl.patch
+T6_BASE_RTL_FILES = $(RTL_FILES:%=$(T6_BASE_SRC)/%)
+
 # a copy of the 1.1 sources with patches; $(1) folder, $(2) patches in order
 t6_copy = rm -rf $(1) && mkdir -p $(dir $(1)) && cp -r $(ECO_SRC) $(1) && rm -f $(1)/patched && \
   for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
@@ -24,6 +30,12 @@ $(T6_SRC)/patched: $(T6)/src.stamp
 	$(call t6_copy,$(T6_SRC),$(T6_PATCHES))
 	touch $@
 $(T6_RTL_FILES): $(T6_SRC)/patched ;
+$(T6)/base_src.stamp: $(ECO_SRC)/patched $(ECO_SOURCES) $(ECO_PATCHES) $(T6_BASE_PATCHES) FORCE
+	$(call stamp,$(ECO_PATCHES) $(T6_BASE_PATCHES))
+$(T6_BASE_SRC)/patched: $(T6)/base_src.stamp
+	$(call t6_copy,$(T6_BASE_SRC),$(T6_BASE_PATCHES))
+	touch $@
+$(T6_BASE_RTL_FILES): $(T6_BASE_SRC)/patched ;
 
 .PHONY: t6-src
 t6-src: $(T6_SRC)/patched
@@ -34,7 +46,10 @@ T6_SLICE_OUTLINE = 189.648 110.16
 T6_TOP_OUTLINE = 457.326 245.16
 T6_SLICE = $(BUILD)/cls_slice_t6
 T6_TOP = $(BUILD)/cls_top_t6
-T6_LEVELS = SLICE=$(T6_SLICE) TOP=$(T6_TOP) RTL_FILES="$(T6_RTL_FILES)" \
+# the mended layouts of 3.0, which the checks, the hand-off and sign-off read
+T6R_SLICE = $(BUILD)/cls_slice_t6_refuse
+T6R_TOP = $(BUILD)/cls_top_t6_refuse
+T6_LEVELS = SLICE=$(T6_SLICE) TOP=$(T6_TOP) RTL_FILES="$(T6_BASE_RTL_FILES)" \
   SLICE_CONSTRAINTS=cls_slice_t6 TOP_CONSTRAINTS=cls_top_t6 SLICE_CONFIG=cls_slice_t6 TOP_CONFIG=cls_top_t6 \
   SLICE_FLOORPLAN_TCL=flow/t6/slice_floorplan.tcl SLICE_PDN_TCL=flow/t6/slice_pdn.tcl \
   TOP_PDN_TCL=flow/t6/top_pdn.tcl PDN_INPUTS=flow/strap_offset.tcl \
@@ -48,14 +63,14 @@ T6_LEVELS = SLICE=$(T6_SLICE) TOP=$(T6_TOP) RTL_FILES="$(T6_RTL_FILES)" \
   PIN_PLAN_PART=3.0 PIN_PLAN_TARGET=t6-pin-plan
 
 ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
-t6-%: $(T6_SRC)/patched FORCE
+t6-%: $(T6_SRC)/patched $(T6_BASE_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(T6_LEVELS) $*
 
 # project checks on the derivative's layouts, with its sign-off runs'
 # reports and parasitics
 .PHONY: checks-t6 group-slack-t6
-checks-t6: t6-checks
-group-slack-t6: t6-group-slack-slice
+checks-t6: t6r-checks
+group-slack-t6: t6r-group-slack-slice
 endif
 
 # hand-off of 3.0
@@ -92,11 +107,11 @@ ifneq ($(abspath $(SLICE)),$(abspath $(T6_SLICE)))
 .PHONY: t6-handoff
 t6-handoff: $(T6_SRC)/patched
 	$(call missing,$(call t6_parasitics,slice) $(call t6_parasitics,top) \
-	  $(call t6_signoff,slice)/report.json $(call t6_signoff,top)/report.json $(T6_SLICE)/6_final.def $(T6_TOP)/6_final.def)
+	  $(call t6_signoff,slice)/report.json $(call t6_signoff,top)/report.json $(T6R_SLICE)/6_final.def $(T6R_TOP)/6_final.def)
 	@mkdir -p $(T6_HANDOFF)/checks
-	python3 scripts/check_parasitics.py cls_slice $(call t6_signoff,slice)/report.json $(T6_SLICE)/6_final.def \
+	python3 scripts/check_parasitics.py cls_slice $(call t6_signoff,slice)/report.json $(T6R_SLICE)/6_final.def \
 	  $(call t6_parasitics,slice) > $(T6_HANDOFF)/checks/parasitics_slice.txt || { cat $(T6_HANDOFF)/checks/parasitics_slice.txt; exit 1; }
-	python3 scripts/check_parasitics.py cls_top $(call t6_signoff,top)/report.json $(T6_TOP)/6_final.def \
+	python3 scripts/check_parasitics.py cls_top $(call t6_signoff,top)/report.json $(T6R_TOP)/6_final.def \
 	  $(call t6_parasitics,top) > $(T6_HANDOFF)/checks/parasitics_top.txt || { cat $(T6_HANDOFF)/checks/parasitics_top.txt; exit 1; }
 	cat $(T6_HANDOFF)/checks/parasitics_slice.txt $(T6_HANDOFF)/checks/parasitics_top.txt
 	for corner in $(T6_CORNERS); do \
@@ -104,7 +119,7 @@ t6-handoff: $(T6_SRC)/patched
 	  cp $(call t6_signoff,top)/parasitics/$$corner.spef $(T6_HANDOFF)/cls_top_$$corner.spef || exit 1; done
 	python3 scripts/port_budgets.py "$(T6_PART)" $(T6_BUDGETS) constraints/cls_slice_t6.func.sdc constraints/cls_slice_t6.shift.sdc
 	tail -n +6 $(T6_BUDGETS)
-	$(MAKE) --no-print-directory $(T6_LEVELS) FLAT_RUN="$(T6_PART), layouts of commit $(T6_COMMIT)" $(HANDOFF_PARTS)
+	$(MAKE) --no-print-directory $(T6R_LEVELS) FLAT_RUN="$(T6_PART), layouts of commit $(T6_COMMIT)" $(HANDOFF_PARTS)
 	printf '%s\n' $(T6_README) > $(T6_HANDOFF)/README
 	@ls -l $(T6_HANDOFF)
 endif
@@ -169,10 +184,10 @@ doc/images/cls_slice_t6.png: $(T6_SLICE)/placed_image.stamp
 # picture of the routed top of the derivative
 .PHONY: image-top-t6
 image-top-t6: doc/images/cls_top_t6.png
-$(T6_TOP)/image.stamp: $(T6_TOP)/6_final.odb flow/image.py FORCE
+$(T6R_TOP)/image.stamp: $(T6R_TOP)/6_final.odb flow/image.py FORCE
 	$(call stamp,$(TOP_SETTINGS))
-doc/images/cls_top_t6.png: $(T6_TOP)/image.stamp
-	$(call picture,$(T6_TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(T6_SLICE)/cls_slice.lef,$@,$(T6_TOP)/logs/image.log)
+doc/images/cls_top_t6.png: $(T6R_TOP)/image.stamp
+	$(call picture,$(T6R_TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(T6R_SLICE)/cls_slice.lef,$@,$(T6R_TOP)/logs/image.log)
 endif
 
 # the floorplan check on the placed slice against a narrower outline and a

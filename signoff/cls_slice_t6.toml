@@ -2,10 +2,17 @@ include = "signoff/cls_slice_t6.limits.toml"
 design = "designs/cls_slice_t6.json"
 patience = 3
 
+# The released 3.0 layout with the ECO of the refusal from the fall of the
+# core reset (mk/t6_refuse.mk), which adds two cells and moves none.
 [files]
-synth = "build/cls_slice_t6/1_synth.v"
-def = "build/cls_slice_t6/6_final.def"
-gds = "build/cls_slice_t6/6_final.gds"
+synth = "build/cls_slice_t6_refuse/1_synth.v"
+def = "build/cls_slice_t6_refuse/6_final.def"
+gds = "build/cls_slice_t6_refuse/6_final.gds"
+
+[frozen]
+start = "build/cls_slice_t6/6_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "the refusal's ECO places its cells in free sites and leaves every cell, pin and port of 3.0 where it was"
 
 [[mode]]
 name = "func"

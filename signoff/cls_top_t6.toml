@@ -2,10 +2,17 @@ include = "signoff/cls_top_t6.limits.toml"
 design = "designs/cls_top_t6.json"
 patience = 4
 
+# The released 3.0 layout with the ECO of the refusal from the fall of the
+# core reset (mk/t6_refuse.mk), which adds two cells and moves none.
 [files]
-synth = "build/cls_top_t6/1_synth.v"
-def = "build/cls_top_t6/6_final.def"
-gds = "build/cls_top_t6/6_final.gds"
+synth = "build/cls_top_t6_refuse/1_synth.v"
+def = "build/cls_top_t6_refuse/6_final.def"
+gds = "build/cls_top_t6_refuse/6_final.gds"
+
+[frozen]
+start = "build/cls_top_t6/6_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "the refusal's ECO places its cells in free sites and leaves every cell, pin and port of 3.0 where it was"
 
 [[mode]]
 name = "func"
@@ -29,9 +36,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "cls_slice"
-lef = "build/cls_slice_t6/cls_slice.lef"
-gds = "build/cls_slice_t6/6_final.gds"
-lib = { slow = "build/cls_slice_t6/cls_slice_SS.lib", typical = "build/cls_slice_t6/cls_slice_TT.lib", fast = "build/cls_slice_t6/cls_slice_FF.lib" }
+lef = "build/cls_slice_t6_refuse/cls_slice.lef"
+gds = "build/cls_slice_t6_refuse/6_final.gds"
+lib = { slow = "build/cls_slice_t6_refuse/cls_slice_SS.lib", typical = "build/cls_slice_t6_refuse/cls_slice_TT.lib", fast = "build/cls_slice_t6_refuse/cls_slice_FF.lib" }
 report = "build/signoff/cls_slice_t6/report.json"
 
 [[inserted]]
