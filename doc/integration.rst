@@ -214,7 +214,11 @@ for at least 30 ns and ``ring_rst_n`` for at least 20 ns, with both clocks
 running, and at power-up both are asserted together (Irwell-CLS interface,
 section Resets). During a core reset keys are ignored and ``result_valid``
 is low. During a ring reset ring words are dropped and ``ring_out`` is idle,
-while lookups go on.
+while lookups go on. In releases 2.2 and 3.0 every node refuses a write from
+the fall of ``core_rst_n``. Nodes of releases 1.0 to 2.1 take a write header
+sampled in the first two ``ring_clk`` cycles after the fall, answer it done
+and drop it, so software on those releases writes again what it sent around
+a core reset (Irwell-CLS interface, section Minimum length).
 
 The ring output of one classifier feeds the ring input of the next. Each
 classifier holds five nodes (the top, then NW, NE, SW and SE), each of which
@@ -593,8 +597,8 @@ Release 2.2: the divert bit
 Release 2.2 is release 2.1 with one register more in each slice, DIVERT,
 which sends every packet to the slow path while software changes a slice's
 hash mode, masks or tables (Irwell-CLS specification, section Release 2.2:
-the divert bit). It is made as a metal-only ECO on the routed 2.1 slice
-with 2.1's spares, and it is a drop-in for release 2.1. Its configurations
+the divert bit). It is made as a metal-only ECO on the routed 2.1 slice and
+top with 2.1's spares, and it is a drop-in for release 2.1. Its configurations
 are ``cls_slice_divert`` and ``cls_top_divert``.
 
 .. list-table::
@@ -607,24 +611,31 @@ are ``cls_slice_divert`` and ``cls_top_divert``.
      - DIVERT added at address 0x0004. Address 0x0003 stays unused.
    * - slice STATUS revision (bits 15:12)
      - 3, where 2.1 reads 1
+   * - ring nodes, slice and top
+     - a write is refused from the fall of ``core_rst_n`` (Irwell-CLS
+       interface, section Minimum length), where 2.1 takes a write header
+       sampled in the first two ``ring_clk`` cycles after the fall and
+       drops it
    * - masks of the slice
      - M1, M2, M3, V1 and V2 changed. The base layers, M4 and M5 are
        those of 2.1.
-   * - the top's own layout
-     - unchanged, 2.1's byte for byte. The top's GDS merges the 2.2 slice.
+   * - masks of the top's own layout
+     - M1, M2, M3, V1 and V2 changed by three spares at the top's node.
+       The base layers and M4 to M9 are those of 2.1.
    * - ``cls_top.lef``, ``cls_slice.lef``, pin plan
      - unchanged. The slice abstract equals 2.1's.
    * - pins, supply pins, bumps, clocks, port budgets, latency and rate
      - unchanged
 
-The DIVERT logic is built from spare flops and gates, which are on no scan
-chain, so the chains are those of 2.1 and the scan test does not cover its
-faults. They are left to functional test: DIVERT written and read back as
-0 and as 1, the revision read, and a lookup with overflow while DIVERT is
-set and without it once DIVERT is clear. A scan test must treat the
-captures of bits 0 and 13 of each slice node's output register and of the
-slice's overflow bit as unknown, and both resets must be asserted together
-after it, which clears DIVERT.
+The DIVERT logic and the refusal's gates are built from spare flops and
+gates, which are on no scan chain, so the chains are those of 2.1 and the
+scan test does not cover their faults. They are left to functional test:
+DIVERT written and read back as 0 and as 1, the revision read, a lookup
+with overflow while DIVERT is set and without it once DIVERT is clear, and
+writes refused around a core reset. A scan test must treat the captures of
+bits 0 and 13 of each slice node's output register and of the slice's
+overflow bit as unknown, and both resets must be asserted together after
+it, which clears DIVERT.
 
 Software
 --------
@@ -983,6 +994,10 @@ What differs from release 2.0
    * - slice STATUS revision
      - 1
      - 2
+   * - writes around a core reset
+     - a header sampled in the first two ``ring_clk`` cycles after the
+       fall of ``core_rst_n`` is taken and dropped
+     - refused from the fall
 
 The function, the core clock of 740 ps, one lookup every two cycles, the
 latency of 17 cycles, the register map, the top's port budgets, the ring

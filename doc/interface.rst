@@ -862,10 +862,11 @@ Requests that meet
        ACTION_STAGE, MASK, CONFIG and DIVERT, start no handshake, so they
        can follow each other one idle word apart.
    * - A ring access to a node whose core is in reset
-     - A write is refused in the same way, and a read is executed. A posted
-       write that the core has not executed when its reset takes effect is
-       dropped (section Resets). This includes a write that the node took
-       just before its ring view of the reset asserted, as long as the reset
+     - A write whose header the node samples after ``core_rst_n`` fell is
+       refused in the same way (section Minimum length), and a read is
+       executed. A posted write that the core has not executed when its
+       reset takes effect is dropped (section Resets). This includes a
+       write that the node took just before the fall, as long as the reset
        meets its minimum length.
    * - Posted writes to different nodes
      - Independent. Each node has its own handshake, and the order in which
@@ -956,8 +957,9 @@ rises after the fourth edge after the input rises (section Release).
        and in release 2.2 DIVERT
    * - During the reset
      - keys are ignored and ``result_valid`` is low. Each node refuses every
-       write and executes every read while its ring view of the core reset
-       is set.
+       write and executes every read from the fall of ``core_rst_n`` until
+       its ring view of the core reset clears (sections Minimum length and
+       Release).
      - ring words are dropped and ``ring_out`` is idle. Lookups go on.
    * - A posted write not yet executed
      - dropped, acknowledged without executing
@@ -1007,31 +1009,52 @@ and 24 core_clk cycles. Inside the core domain a reset acts at one
 synchronized core_clk edge, so neither length is set by the core logic.
 
 The core reset must outlast every posted write that a node takes just before
-its ring view of the reset asserts. The request of such a write must already
-be high when the core leaves reset, so that it is acknowledged without being
-executed. Ring_clk edges below are counted from the fall of ``core_rst_n``,
-edge 1 being the first edge after it.
+``core_rst_n`` falls. The request of such a write must already be high when the
+core leaves reset, so that it is acknowledged without being executed. Ring_clk
+edges below are counted from the fall of ``core_rst_n``, edge 1 being the first
+edge after it, and edge 0 the last edge before it.
 
-.. list-table:: A write taken as the core reset asserts
+Each node takes its refusal for the core reset from the ring-domain
+synchronizer's first stages, which are cleared by ``core_rst_n`` itself, so
+the refusal asserts with the fall and does not wait for a ``ring_clk`` edge.
+The node samples it once, into the refused bit of the reply, and executes a
+write only when that bit is clear, so the reply and the outcome always agree.
+
+.. list-table:: Writes around the fall of the core reset
    :header-rows: 1
    :widths: 24 76
 
    * - Ring_clk edge
      - Event
-   * - 2, or 3 when the fall comes too close before edge 1
-     - The ring view of the core reset asserts. A header sampled at this
-       edge is still taken, and a write header sampled later is refused.
-   * - 5, or 6
-     - The write taken at edge 2 or 3 samples its idle word and raises its
-       request.
+   * - 0 or earlier
+     - A write header sampled here is taken, before the fall. The write is
+       executed or dropped as the table "A posted write and a core reset
+       alone" gives.
+   * - 1 and later
+     - A write header sampled here is refused and changes nothing, until
+       the release (section Release). When the fall comes less than the
+       refusal's delay before edge 1, a header sampled at edge 1 can still
+       be taken. That delay is held to one core_clk period, like every path
+       from a raw reset, and the core enters reset at its third core_clk
+       edge after the fall, two periods after it at the earliest, so such a
+       write was taken before the core was in reset.
+   * - 3, or 4
+     - The last write taken, at edge 0 or in that case at edge 1, samples
+       its idle word and raises its request.
 
-Edge 6 comes at most 30 ns after the fall. The core leaves reset after the
+Edge 4 comes at most 20 ns after the fall. The core leaves reset after the
 fourth core_clk edge of the release (section Release), and the request must
 have passed the core's two synchronizer flops by then. After a 30 ns reset the
-request is high before the first core_clk edge of the release, two edges
-earlier than the synchronizer needs it, which leaves time for a first sample
-to resolve. After a shorter reset such a write can raise its request after the
-core has left reset, where it is seen as new and executed.
+request is high at least 10 ns before the release, which leaves time for a
+first sample to resolve. A write whose frame the reset cuts into is a run that
+is not three words long, and is not executed.
+
+Releases 1.0, 1.1, 2.0 and 2.1 refuse only from the synchronized ring view of
+the core reset, which asserts at edge 2, or 3 when the fall comes too close
+before edge 1. Those nodes take a write header sampled at edge 1 or 2, or 3,
+after their core has gone into reset, answer it done and not refused, and
+drop it. Software on those releases sends every write again after a core
+reset that it has not seen end.
 
 A ring reset clears the node's parse state and request itself, so it needs no
 such allowance. After a ring reset the core must see the request fall and drop
@@ -1090,4 +1113,6 @@ after the top's, which the counts below cover.
 No port accepts a transfer while the logic behind it is in reset. Keys are
 ignored during the core reset and its guard. Ring words are dropped during the
 ring reset. A write to a node whose core is in reset is refused, so it
-changes nothing in the core domain.
+changes nothing in the core domain, from the fall of ``core_rst_n`` until the
+ring view of the core reset clears (section Minimum length gives the
+exception of releases 1.0 to 2.1).

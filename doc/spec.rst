@@ -347,7 +347,12 @@ Ring node
 ``cls_slice_ctrl`` holds the ring node (``cls_ring_node``), the two mask
 copies, the eight 16-bit staging words, the ring copy of the tuple enables,
 the hash mode register of release 1.1 and the handshake that posts enable,
-Bloom and rule writes to the core domain. The masks are ring-domain registers
+Bloom and rule writes to the core domain. The node refuses a write while
+the handshake is busy or the core is in reset, and in releases 2.2 and 3.0
+also while the cleared stage of the core reset's ring synchronizer is low.
+That stage changes at any time, so the node samples the refusal once, into
+the reply's refused bit, and drops a refused run when its address word
+arrives (Irwell-CLS interface, section Minimum length). The masks are ring-domain registers
 without reset, and the hash mode is cleared by the ring view of the core
 reset. Both are quasi-static into the core, which is allowed because software
 changes a mask only while its tuple is disabled and drained, and the mode only
@@ -719,7 +724,9 @@ Each level synchronizes both raw resets itself with ``cls_reset_sync``:
 ``core_rst_n`` on ``ring_clk`` for the ring node's view of the core. The
 synchronizer has two flops with an asynchronous clear, followed by two flops
 without reset. Its output therefore asserts after two or three clock edges and
-releases after four, and both edges are synchronous and timed. All other flops
+releases after four, and both edges are synchronous and timed. In releases
+2.2 and 3.0 the ring_clk synchronizer of ``core_rst_n`` also gives its second
+cleared stage to the ring node, for the refusal from the fall of the reset. All other flops
 take a synchronous reset from these outputs or have no reset, so all flops
 except the synchronizers can be a scan flop, and a reset does not disturb
 shifting. The top's synchronizers sit at the middle of the spine, 300 to 400 um
@@ -1338,13 +1345,16 @@ Sources and patches
 -------------------
 
 The derivative's sources are those of release 1.1, the locked RTL, model and
-testbench with the 1.1 patches, with three patches of its own applied after
-them to a copy, in this order. All live in the folder ``t6``:
+testbench with the 1.1 patches, with three patches of its own in the folder
+``t6`` and the refusal patch of 2.2 and 3.0 applied after them to a copy, in
+this order:
 
 * the RTL patch (``t6/rtl.patch``) sets ``TUPLES`` in ``cls_pkg`` to 6 and
   the revision in the slice's STATUS register to 2. Nothing else changes.
   ``BLOOM_SRAMS`` = (``TUPLES`` + 1) / 2 becomes 3, and the RTL, which is
   written for 6 to 8 tuples, builds the rest from the package.
+* the refusal patch (``refuse/rtl.patch``) has every ring node refuse a
+  write from the fall of the core reset (section Ring node).
 * the bench patch (``t6/tb.patch``, and ``t6/tests.patch`` for the model's
   self-test) lets the testbench run at six tuples (section Testbench at six
   tuples). It is written from this section apart from the RTL patch.
@@ -1624,6 +1634,24 @@ each level at global routing (run record r13): 0.37% in the slice and 2.09%
 in the top, 2.46% in all. The sign-off runs of the routed levels (run
 record r14) read 0.46% in the slice and 2.19% in the top, 2.64% in all.
 
+ECO of the refusal
+------------------
+
+The refusal from the fall of the core reset (section Ring node) reaches the
+released 3.0 layouts as an ECO on each routed level, so that every cell,
+wire and figure of 3.0 outside the ring node stays as released. Each level
+gains two cells beside its node: an OR2 of the two ring views of the core
+reset (the synchronizer's output and its second cleared stage) into the
+refused term, and an OA21 that gives up a refused run at its address word.
+One pin of the gate that forms owned's next state moves from the
+not-refused term to the header, so owned no longer takes the refusal at the
+header. The new cells are legalized into free sites with every 3.0 cell
+held, and only the nine nets that they touch are routed again. Sign-off
+holds the ports, placement, pins, pin order and outline of each level to
+the released DEF. The gate-level patches are ``t6/refuse_slice.eco`` and
+``t6/refuse_top.eco``, the stage is ``flow/t6/refuse_eco.tcl``, and the
+results are in ``build/cls_slice_t6_refuse`` and ``build/cls_top_t6_refuse``.
+
 Release 2.1: spare cells in the base of the 1.35 GHz grade
 ==========================================================
 
@@ -1901,15 +1929,17 @@ Release 2.2: the divert bit
 Release 2.2 is release 2.1 with one register more in each slice, DIVERT,
 which sends every packet to the slow path while software changes a slice's
 hash mode, masks or tables. It is made as a metal-only ECO on the routed 2.1
-slice, with 2.1's spare cells. Apart from the register and the STATUS
-revision, the function is that of 2.1, and so are the clocks, the latency,
-the outlines, the ports, pins and pin order, the supply pins and the top.
+slice and top, with 2.1's spare cells. Apart from the register, the STATUS
+revision and the refusal from the fall of the core reset (section Ring
+node), the function is that of 2.1, and so are the clocks, the latency, the
+outlines, the ports, pins and pin order and the supply pins.
 Releases 1.0, 1.1, 2.0, 2.1 and 3.0 stay as they are.
 
 The sources are those of 2.0 and 2.1 (the locked RTL with the 1.1 patches)
-with ``divert/rtl.patch`` applied after them. ``make divert-src`` writes
-the patched copy into ``build/divert/src``. The patch adds the register, its
-synchronizer and the OR into the overflow bit, and sets the revision to 3.
+with ``divert/rtl.patch`` and the refusal patch (``refuse/rtl.patch``)
+applied after them. ``make divert-src`` writes the patched copy into
+``build/divert/src``. The first patch adds the register, its synchronizer and
+the OR into the overflow bit, and sets the revision to 3.
 The sign-off configurations are ``cls_slice_divert`` and ``cls_top_divert``,
 with the limits of 2.1.
 
@@ -2080,9 +2110,19 @@ or resized. The new branches are routed on M2 and M3, and the slice's
 layers that change are M1 to M3 with V1 and V2. The base layers, M4, M5 and
 the pins are those of 2.1, so the slice's abstract equals 2.1's.
 
-The top's own layout is 2.1's byte for byte, with its DEF, netlist and
-parasitics. Its GDS merges the 2.2 slice in the four places, so the masks of
-the die differ from 2.1's only in M1 to M3, V1 and V2 inside the slices.
+The refusal takes three more spares in the slice: an AND2 beside the
+ring synchronizer's clear stage gates its cleared view with the write bit,
+an OR2 joins it to the refused term of the node's reply, and an OAI22
+resets owned when the address word of a refused run arrives, in place of
+the ring reset on owned's NOR2. One input of the gate that forms owned's
+next state moves from the refused term to the inverted take, which is 0
+whenever a header is taken. The top takes the same change with three spares
+of group ``spare_g09``, beside the top's node (``divert/spares_top.eco``):
+an OR2 of both ring views of the core reset into the refused term and two
+NOR2s that hold owned only with no header and no address word of a refused
+run. The top's stage is the slice's, run on the routed 2.1 top, and its
+branches are on M1 to M3 as well. The GDS of the die therefore differs from
+2.1's only in M1 to M3, V1 and V2, inside the slices and in the top.
 
 Timing
 ------
