@@ -76,7 +76,7 @@
       "+test=tuple_mask +seed=6 +hash_mode=1",
       "+test=reset_traffic +seed=7 +hash_mode=1",
       "+test=reset_write +seed=8",
-      "+test=reset_frame +seed=10",
+      "+test=reset_refuse +lead=reset_frame +seed=10",
       "+test=four_state +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=full_table +seed=12",
       "+test=divert +seed=27 +hash_mode=1 +verilator+rand+reset+2 +verilator+seed+41"

@@ -77,7 +77,7 @@
       "+test=reset_traffic +seed=7 +hash_mode=1",
       "+test=reset_write +seed=8",
       "+test=reset_snapshot +seed=9",
-      "+test=reset_frame +seed=10",
+      "+test=reset_refuse +lead=reset_frame +seed=10",
       "+test=four_state +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=full_table +seed=12"
     ],

@@ -11,7 +11,7 @@
 T6 = $(BUILD)/t6
 T6_SRC = $(T6)/src
 T6_MODEL_PATCH = t6/model.patch
-T6_PATCHES = $(wildcard t6/rtl.patch $(REFUSE_PATCH) t6/tb.patch t6/tests.patch) $(T6_MODEL_PATCH)
+T6_PATCHES = $(wildcard t6/rtl.patch $(REFUSE_PATCH) t6/tb.patch t6/refuse_tb.patch t6/tests.patch) $(T6_MODEL_PATCH)
 T6_RTL_FILES = $(RTL_FILES:%=$(T6_SRC)/%)
 
 # The released 3.0 layouts, the start of the refusal's ECO (mk/t6_refuse.mk),

@@ -58,7 +58,15 @@ T6_PERIOD_NS := $(call t6_design,[clock["period_ns"] for clock in design["clocks
 T6_SIGNOFF_COUNT := $(call t6_design,len(design["bench"]["plusargs"]))
 T6_SIGNOFF_RUNS = $(if $(T6_SIGNOFF_COUNT),$(addprefix signoff,$(shell seq $(T6_SIGNOFF_COUNT))))
 T6_COLLISION_RUNS = $(COLLISION_RUNS:%=%_mode) $(COLLISION_RUNS)
-T6_RUNS = $(T6_SIGNOFF_RUNS) $(ECO_RUNS) $(T6_COLLISION_RUNS)
+
+# the test of writes around a core reset, on its own and in the design
+# file's run that follows reset_frame with it, and that lead alone
+t6_reset_refuse_ARGS = +test=reset_refuse +seed=62 +hash_mode=1
+t6_lead_reset_frame_ARGS = +test=reset_frame +seed=10
+T6_REFUSE_COMBINED := $(call t6_design," ".join("signoff%d" % (number + 1) for number in range(len(design["bench"]["plusargs"])) \
+  if design["bench"]["plusargs"][number].split()[0] == "+test=reset_refuse"))
+T6_REFUSE_RUNS = t6_reset_refuse $(T6_REFUSE_COMBINED)
+T6_RUNS = $(T6_SIGNOFF_RUNS) $(ECO_RUNS) $(T6_COLLISION_RUNS) t6_reset_refuse t6_lead_reset_frame
 t6_signoff_args = $(call t6_design,design["bench"]["plusargs"][$(patsubst signoff%,%,$(1)) - 1])
 t6_run_args = $(strip $(if $(filter signoff%,$(1)),$(call t6_signoff_args,$(1)), \
   $(if $(filter %_mode,$(1)),$($(1:_mode=)_ARGS) +hash_mode=1,$($(1)_ARGS))) +period_ns=$(T6_PERIOD_NS))
@@ -109,10 +117,10 @@ t6_row = if $(call t6_compare,$(1),$(2),$(3),$(4)); then outcome=equal; else out
   printf '%-26s %-6s %-6s %-8s %-8s %s\n' $(1) "$${locked:-none}" "$${patched:-none}" "$${results:-none}" "$${figures:-0}" $$outcome \
     > $(4)/$(1).row
 
-# $(1) folder of the rows, $(2) what differs
+# $(1) folder of the rows, $(2) what differs, $(3) runs
 t6_table = printf '%-26s %-6s %-6s %-8s %-8s %s\n' run locked patch results figures lines; \
-  for run in $(T6_RUNS); do cat $(1)/$$run.row 2> /dev/null || echo "$$run: no comparison"; done; \
-  for run in $(T6_RUNS); do grep -q ' equal$$' $(1)/$$run.row 2> /dev/null || { echo "$(2)"; exit 1; }; done
+  for run in $(3); do cat $(1)/$$run.row 2> /dev/null || echo "$$run: no comparison"; done; \
+  for run in $(3); do grep -q ' equal$$' $(1)/$$run.row 2> /dev/null || { echo "$(2)"; exit 1; }; done
 
 t6-compare-run-%: $(T6_EIGHT)/bench.f $(T6_LOCKED)/bench.f
 	@mkdir -p $(T6_COMPARE)
@@ -121,10 +129,13 @@ t6-compare-run-%: $(T6_EIGHT)/bench.f $(T6_LOCKED)/bench.f
 	-@( $(call t6_run,$(T6_LOCKED)/bench.f,$*,$(T6_LOCKED)/$*.log) ) > /dev/null
 	@$(call t6_row,$*,$(T6_EIGHT)/$*.log,$(T6_LOCKED)/$*.log,$(T6_COMPARE))
 
-t6-bench-compare: $(T6_RUNS:%=t6-compare-run-%)
+# The reset_refuse runs are left out: the locked bench has no such test, and
+# the sources at eight tuples have no refusal patch, so the test fails there.
+T6_COMPARED_RUNS = $(filter-out $(T6_REFUSE_RUNS),$(T6_RUNS))
+t6-bench-compare: $(T6_COMPARED_RUNS:%=t6-compare-run-%)
 	@$(call missing,$(T6_DESIGN))
-	@$(call t6_table,$(T6_COMPARE),the patched bench differs from the locked one at eight tuples)
-	@echo "$(words $(T6_RUNS)) runs equal at eight tuples"
+	@$(call t6_table,$(T6_COMPARE),the patched bench differs from the locked one at eight tuples,$(T6_COMPARED_RUNS))
+	@echo "$(words $(T6_COMPARED_RUNS)) runs equal at eight tuples"
 
 # six tuples, the locked model against the rewritten one of t6/model.patch,
 # whose side is the runs of t6-bench; the two copies may differ in the model
@@ -140,7 +151,7 @@ t6-model-compare: $(T6_RUNS:%=t6-model-compare-run-%)
 	@copies="$$(diff -rq $(T6_LOCKED_MODEL_SRC) $(T6_SRC))"; \
 	  test "$$copies" = "Files $(T6_LOCKED_MODEL_SRC)/model/cls_model_pkg.sv and $(T6_SRC)/model/cls_model_pkg.sv differ" || \
 	  { echo "the copies must differ in the model alone:"; echo "$$copies"; exit 1; }
-	@$(call t6_table,$(T6_MODEL_COMPARE),the rewritten model differs from the locked one at six tuples)
+	@$(call t6_table,$(T6_MODEL_COMPARE),the rewritten model differs from the locked one at six tuples,$(T6_RUNS))
 	@echo "$(words $(T6_RUNS)) runs equal at six tuples, locked model against rewritten"
 
 # the patched bench at eight tuples without the check of the winners that
@@ -201,6 +212,28 @@ t6-tuple-checks-case: $(T6_BENCH_FILES)
 	grep -q '^BENCH FAIL' $(T6_TUPLE_CASE)/run.log
 	grep -m 3 '^BENCH ERROR' $(T6_TUPLE_CASE)/run.log | cut -c1-200
 	grep -q '^BENCH ERROR.*$(T6_TUPLE_CASE_ERROR)' $(T6_TUPLE_CASE)/run.log
+
+# The reset_refuse runs on the RTL of the released 3.0 layouts, which has no
+# refusal patch, with the bench and model of $(T6_SRC). There a node takes
+# a write whose header it samples at the first or second ring edge after the
+# fall of the core reset. The lead of the combined run must pass there.
+T6_UNMENDED = $(T6_BENCH)/unmended
+$(T6_UNMENDED)/bench.f: $(T6_BASE_RTL_FILES) $(filter-out $(T6_RTL_FILES),$(T6_BENCH_FILES))
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+cases: t6-refuse-unmended
+.PHONY: t6-refuse-unmended
+t6-refuse-unmended: $(T6_REFUSE_RUNS:%=t6-refuse-fails-%)
+	@test -n "$(T6_REFUSE_COMBINED)" || { echo "no reset_refuse run in $(T6_DESIGN)"; exit 1; }
+t6-refuse-fails-%: $(T6_UNMENDED)/bench.f
+	@if diff -rq $(T6_SRC)/rtl $(T6_BASE_SRC)/rtl > /dev/null; then echo "the bench's sources have no refusal patch to leave out"; exit 1; fi
+	@echo "$*: $(call t6_run_args,$*)"
+	-( $(call t6_run,$<,$*,$(T6_UNMENDED)/$*.log) ) > /dev/null
+	grep -q '^BENCH FAIL' $(T6_UNMENDED)/$*.log
+	grep -m 2 '^BENCH ERROR' $(T6_UNMENDED)/$*.log | cut -c1-200
+	grep -q '^BENCH ERROR.*with its header at ring edge [12] of a core reset, [0-9]* ps after edge 0: taken, expected refused' $(T6_UNMENDED)/$*.log
+	! grep -q '^BENCH ERROR.*refused, expected taken' $(T6_UNMENDED)/$*.log
+	$(if $(filter $*,$(T6_REFUSE_COMBINED)),grep '^reset_refuse: lead .* 0 errors before the part' $(T6_UNMENDED)/$*.log)
 
 # model self-test at six and eight tuples
 t6_selftest = ( $(call simulate,$(1),model_selftest,$(2),--threads $(T6_BENCH_THREADS) --build-threads $(T6_BENCH_THREADS)) ) || exit 1; \
