@@ -378,6 +378,7 @@ include mk/divert_src.mk
 include mk/divert_masks.mk
 include mk/divert_bench.mk
 include mk/divert.mk
+include mk/divert_top.mk
 include mk/divert_spares.mk
 include mk/divert_handoff.mk
 include mk/refuse.mk

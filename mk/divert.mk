@@ -2,8 +2,8 @@
 # The slice starts from the routed 2.1 slice database, checked against its
 # digest, and changes only wiring: divert/spares.eco names the spares and
 # nets, and the ECO stage routes only the new branches while every other wire
-# stays as 2.1 drew it. The top's own layout is 2.1's; its GDS takes the 2.2
-# slice in its four places.
+# stays as 2.1 drew it. The top takes the same stage (mk/divert_top.mk), and
+# its GDS takes the 2.2 slice in its four places.
 DIVERT_SLICE = $(BUILD)/cls_slice_divert
 DIVERT_TOP = $(BUILD)/cls_top_divert
 DIVERT_PATCH = divert/spares.eco
@@ -12,7 +12,6 @@ DIVERT_SLICE_DIRS = RESULTS_DIR=$(DIVERT_SLICE) REPORTS_DIR=$(DIVERT_SLICE)/repo
 DIVERT_LEFS = $(TECH_LEF) $(SC_LEF) $(SLICE_MACROS:%=$(LEF_DIR)/%.lef)
 DIVERT_SLICE_VIEWS = $(DIVERT_SLICE)/cls_slice.lef $(DIVERT_SLICE)/cls_slice_SS.lib $(DIVERT_SLICE)/cls_slice_TT.lib \
   $(DIVERT_SLICE)/cls_slice_FF.lib
-DIVERT_TOP_LAYOUT = 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.txt
 DIVERT_INPUTS = flow/libraries.tcl flow/slice/divert_timing.tcl constraints/cls_slice_divert.func.sdc tools/tools.mk $(GRADE_TOOL_HOOKS)
 
 # 2.2 levels for the checks and the hand-off, which make runs again with
@@ -31,7 +30,6 @@ ifneq ($(abspath $(SLICE)),$(abspath $(DIVERT_SLICE)))
 .PHONY: divert divert-slice divert-top divert-start
 divert: divert-slice divert-top
 divert-slice: $(DIVERT_SLICE)/1_synth.v $(DIVERT_SLICE)/6_final.gds $(DIVERT_SLICE_VIEWS) $(DIVERT_SLICE)/scan_chains.txt
-divert-top: $(DIVERT_TOP_LAYOUT:%=$(DIVERT_TOP)/%) $(DIVERT_TOP)/6_final.gds
 
 # slice synthesis of the 2.2 sources, the reference for equivalence
 $(DIVERT_SLICE)/synth.stamp: $(DIVERT_SRC)/patched $(DIVERT_RTL_FILES) tools/synth.tcl tools/tools.mk constraints/cls_slice_divert.func.sdc FORCE
@@ -70,31 +68,33 @@ $(DIVERT_SLICE)/eco_held.def: $(DIVERT_SLICE)/eco_connect.def scripts/eco_wires.
 # among the held wiring, the net joins at its next kept pin and the routing
 # runs again.
 DIVERT_ROUTE_ATTEMPTS = 6
+# $(1) level folder, $(2) settings of the router's session, $(3) LEFs
+divert_route = rm -f $(1)/eco_avoid.txt; \
+  for attempt in $$(seq $(DIVERT_ROUTE_ATTEMPTS)); do \
+    python3 scripts/eco_joins.py $(1)/eco_joins.txt $(1)/eco_avoid.txt $(1)/eco_route.txt || exit 1; \
+    python3 scripts/eco_wires.py scratch --def $(1)/eco_held.def --lef $(3) --route $(1)/eco_route.txt \
+      --out $(1)/eco_scratch.def > $(1)/logs/6_3_scratch.log 2>&1 || { tail -20 $(1)/logs/6_3_scratch.log; exit 1; }; \
+    log=$(1)/logs/6_4_route_$$attempt.log; \
+    if $(2) ECO_SCRATCH_DEF=$(1)/eco_scratch.def ECO_ROUTE=$(1)/eco_route.txt \
+      ECO_LEFS="$(3)" $(ROUTER) -threads $(NUM_THREADS) -no_splash -exit flow/slice/divert_route.tcl > $$log 2>&1; then \
+      grep -E '^(route|FAIL)' $$log; \
+      if python3 scripts/eco_markers.py --def $(1)/eco_branches.def --route $(1)/eco_route.txt \
+        --held $(1)/eco_held.def --joins $(1)/eco_joins.txt \
+        --report $(1)/reports/eco_route_drc.rpt > $(1)/reports/eco_markers.txt; then \
+        cat $(1)/reports/eco_markers.txt; exit 0; fi; \
+      cat $(1)/reports/eco_markers.txt; \
+      blocked=$$(awk '/^AVOID/ { print $$2 }' $(1)/reports/eco_markers.txt); \
+    else \
+      blocked=$$(grep -oE 'No access point for [^ ]+' $$log | awk '{ print $$5 }' | sort -u); \
+    fi; \
+    test -n "$$blocked" || { tail -20 $$log; exit 1; }; \
+    echo "attempt $$attempt: joins elsewhere than $$blocked"; echo "$$blocked" >> $(1)/eco_avoid.txt; \
+  done; echo "FAIL no routing after $(DIVERT_ROUTE_ATTEMPTS) attempts"; exit 1
 $(DIVERT_SLICE)/route.stamp: $(DIVERT_SLICE)/eco_held.def $(DIVERT_SLICE)/eco_joins.txt flow/slice/divert_route.tcl scripts/eco_joins.py \
   scripts/eco_wires.py FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(DIVERT_ROUTE_ATTEMPTS))
 $(DIVERT_SLICE)/eco_branches.def: $(DIVERT_SLICE)/route.stamp
-	@echo "$(notdir $@)"; rm -f $(DIVERT_SLICE)/eco_avoid.txt; \
-	for attempt in $$(seq $(DIVERT_ROUTE_ATTEMPTS)); do \
-	  python3 scripts/eco_joins.py $(DIVERT_SLICE)/eco_joins.txt $(DIVERT_SLICE)/eco_avoid.txt $(DIVERT_SLICE)/eco_route.txt || exit 1; \
-	  python3 scripts/eco_wires.py scratch --def $(DIVERT_SLICE)/eco_held.def --lef $(DIVERT_LEFS) --route $(DIVERT_SLICE)/eco_route.txt \
-	    --out $(DIVERT_SLICE)/eco_scratch.def > $(DIVERT_SLICE)/logs/6_3_scratch.log 2>&1 || { tail -20 $(DIVERT_SLICE)/logs/6_3_scratch.log; exit 1; }; \
-	  log=$(DIVERT_SLICE)/logs/6_4_route_$$attempt.log; \
-	  if $(SLICE_ENV) $(DIVERT_SLICE_DIRS) ECO_SCRATCH_DEF=$(DIVERT_SLICE)/eco_scratch.def ECO_ROUTE=$(DIVERT_SLICE)/eco_route.txt \
-	    ECO_LEFS="$(DIVERT_LEFS)" $(ROUTER) -threads $(NUM_THREADS) -no_splash -exit flow/slice/divert_route.tcl > $$log 2>&1; then \
-	    grep -E '^(route|FAIL)' $$log; \
-	    if python3 scripts/eco_markers.py --def $(DIVERT_SLICE)/eco_branches.def --route $(DIVERT_SLICE)/eco_route.txt \
-	      --held $(DIVERT_SLICE)/eco_held.def --joins $(DIVERT_SLICE)/eco_joins.txt \
-	      --report $(DIVERT_SLICE)/reports/eco_route_drc.rpt > $(DIVERT_SLICE)/reports/eco_markers.txt; then \
-	      cat $(DIVERT_SLICE)/reports/eco_markers.txt; exit 0; fi; \
-	    cat $(DIVERT_SLICE)/reports/eco_markers.txt; \
-	    blocked=$$(awk '/^AVOID/ { print $$2 }' $(DIVERT_SLICE)/reports/eco_markers.txt); \
-	  else \
-	    blocked=$$(grep -oE 'No access point for [^ ]+' $$log | awk '{ print $$5 }' | sort -u); \
-	  fi; \
-	  test -n "$$blocked" || { tail -20 $$log; exit 1; }; \
-	  echo "attempt $$attempt: joins elsewhere than $$blocked"; echo "$$blocked" >> $(DIVERT_SLICE)/eco_avoid.txt; \
-	done; echo "FAIL no routing after $(DIVERT_ROUTE_ATTEMPTS) attempts"; exit 1
+	@echo "$(notdir $@)"; $(call divert_route,$(DIVERT_SLICE),$(SLICE_ENV) $(DIVERT_SLICE_DIRS),$(DIVERT_LEFS))
 
 # the branches spliced into the held wiring; the nets that went whole count
 # as touched
@@ -132,15 +132,6 @@ $(DIVERT_SLICE)/cls_slice_%.lib: $(DIVERT_SLICE)/abstract.stamp
 	  $(call layout,flow/slice/abstract.tcl,$(DIVERT_SLICE)/logs/abstract_$*.log))
 $(DIVERT_SLICE)/cls_slice.lef: $(DIVERT_SLICE)/cls_slice_SS.lib
 
-# top: 2.1's layout, copied; its GDS takes the 2.2 slice
-$(DIVERT_TOP)/layout.stamp: $(DIVERT_TOP_LAYOUT:%=$(SPARE_TOP)/%) FORCE
-	$(call stamp,$(SPARE_TOP))
-$(DIVERT_TOP_LAYOUT:%=$(DIVERT_TOP)/%): $(DIVERT_TOP)/%: $(DIVERT_TOP)/layout.stamp
-	cp $(SPARE_TOP)/$* $@
-$(DIVERT_TOP)/6_final.gds: $(DIVERT_TOP)/6_final.def $(DIVERT_SLICE)/6_final.gds $(DIVERT_SLICE)/cls_slice.lef
-	@mkdir -p $(DIVERT_TOP)/logs
-	@echo "$(notdir $@)"; $(call timed,$(call stream,$(DIVERT_TOP)/6_final.def,$(TOP_MACROS:%=$(LEF_DIR)/%.lef) $(DIVERT_SLICE)/cls_slice.lef,$@,$(DIVERT_TOP)/logs/6_final_gds.log,$(DIVERT_SLICE)/6_final.gds))
-
 divert-%: $(DIVERT_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(DIVERT_LEVELS) $*
 
@@ -151,13 +142,12 @@ else
 
 # the checks of 2.1 on the 2.2 layouts, with the spare check of both levels
 # against the patch, the mask list and the digests
-CHECKS += spares-divert-slice spares-divert-top mask-list-slice mask-list-die digests-divert top-as-2.1
+CHECKS += spares-divert-slice spares-divert-top mask-list-slice mask-list-die digests-divert
 $(eval $(call counted_check,spares-divert-slice,,divert-spare-check))
 $(eval $(call counted_check,spares-divert-top,,divert-spare-check-top))
 $(eval $(call counted_check,mask-list-slice,,mask-list-slice))
 $(eval $(call counted_check,mask-list-die,,mask-list-die))
 $(eval $(call counted_check,digests-divert,,check-digests-2.2))
-$(eval $(call counted_check,top-as-2.1,,divert-top-check))
 
 endif
 
@@ -209,25 +199,6 @@ divert-eco-cases:
 	$(call expect_failure,python3 scripts/eco_wires.py prune --def $(DIVERT_SLICE)/eco_connect.def --lef $(DIVERT_LEFS) \
 	  --nets $(DIVERT_ECO_CASES)/prune.txt --out $(DIVERT_ECO_CASES)/pruned.def > $(DIVERT_ECO_CASES)/prune.log 2>&1)
 	grep -h '^FAIL' $(DIVERT_ECO_CASES)/*.log | cut -c1-160
-
-# The top of 2.2 is 2.1's layout, file by file; only its GDS differs, by the
-# slices in it.
-DIVERT_TOP_SAME = 6_final.def 6_final.odb 6_final.v 1_synth.v scan_chains.txt
-.PHONY: divert-top-check divert-top-case
-divert-top-check:
-	$(call missing,$(DIVERT_TOP_SAME:%=$(DIVERT_TOP)/%) $(DIVERT_TOP_SAME:%=$(SPARE_TOP)/%))
-	for file in $(DIVERT_TOP_SAME); do cmp $(SPARE_TOP)/$$file $(DIVERT_TOP)/$$file || \
-	  { echo "FAIL $(DIVERT_TOP)/$$file differs from 2.1's"; exit 1; }; done
-	@echo "the 2.2 top's $(DIVERT_TOP_SAME) equal 2.1's"
-cases: divert-top-case
-divert-top-case:
-	$(call missing,$(DIVERT_TOP)/6_final.def)
-	mkdir -p $(BUILD)/cases/divert_top/cls_top_divert
-	cp $(DIVERT_TOP_SAME:%=$(DIVERT_TOP)/%) $(BUILD)/cases/divert_top/cls_top_divert/
-	sed -i '0,/PLACED ( \([0-9]*\) /s//PLACED ( 1\1 /' $(BUILD)/cases/divert_top/cls_top_divert/6_final.def
-	$(call expect_failure,$(MAKE) --no-print-directory divert-top-check DIVERT_TOP=$(BUILD)/cases/divert_top/cls_top_divert \
-	  > $(BUILD)/cases/divert_top/check.log 2>&1)
-	grep '^FAIL' $(BUILD)/cases/divert_top/check.log
 
 ifneq ($(abspath $(SLICE)),$(abspath $(DIVERT_SLICE)))
 # picture of the 2.2 slice with the spares that the ECO uses in red; the file

@@ -99,6 +99,17 @@ drc-windows-slice:
 	  $(if $(DRC_WINDOWS),--windows $(DRC_WINDOWS)) \
 	  > $(MASKS_SLICE)/window_drc.txt; status=$$?; cat $(MASKS_SLICE)/window_drc.txt; exit $$status
 
+# The top's own changes lie in seven windows of the die, outside the slices
+# (mask-list-die, run record r20), on which the kit's deck runs the same way,
+# clipped out of the 2.1 and the 2.2 die.
+DIVERT_TOP_WINDOWS ?= 651 652 653 654 702 703 705
+.PHONY: drc-windows-top
+drc-windows-top:
+	$(call missing,$(MASKS_TOP)/changed_windows.tsv $(MASKS_BASE_TOP)/6_final.gds $(MASKS_TOP)/6_final.gds)
+	$(MASK_PYTHON) scripts/window_drc_diff.py $(MASKS_TOP)/changed_windows.tsv $(MASKS_BASE_TOP)/6_final.gds \
+	  $(MASKS_TOP)/6_final.gds --deck $(WINDOW_DRC_DECK) --out $(MASKS_TOP)/window_drc --jobs $(WINDOW_DRC_JOBS) \
+	  --windows $(DIVERT_TOP_WINDOWS) > $(MASKS_TOP)/window_drc.txt; status=$$?; cat $(MASKS_TOP)/window_drc.txt; exit $$status
+
 # a 2.2 slice with a 10 nm wide M2 shape in window 42
 cases: drc-windows-case
 drc-windows-case:

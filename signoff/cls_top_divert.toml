@@ -186,12 +186,11 @@ scheme = "qualified"
 from = ["u_top_ctrl.command_snapshot", "u_top_ctrl.command_action", "u_top_ctrl.command_index", "u_top_ctrl.action_stage", "u_top_ctrl.hit_snapshot", "u_top_ctrl.overflow_snapshot"]
 reason = "command and staging words are held in the ring domain while the request is high and read by the core only while the synchronized request is high; the snapshot is held in the core domain and read by the ring only while the synchronized acknowledge shows the node idle"
 
-# The top's own layout is 2.1's, byte for byte. The table starts from 2.1's
-# netlist, since the command refuses a start DEF that equals the final one
-# ("frozen.start is the final layout itself"); the placement, base layers,
-# pins and wiring are held by the project's comparison of the 2.2 top with
-# the 2.1 top, file by file.
+# 2.2 is a metal-only change of the routed 2.1 top: the same cells in the
+# same places, fill included, the same ports, pins and outline, and V3 to M9
+# as 2.1 drew them.
 [frozen]
-start = "build/cls_top_spare/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the divert bit changes the slice alone"
+start = "build/cls_top_spare/6_final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the ring node's refusal is mended with 2.1's spares on M1 to M3 alone"

@@ -21,12 +21,15 @@ proc report_divert_timing {stage pins} {
     puts $file [format "%s setup %.1f hold %.1f" $name [get_property $pin slack_max] [get_property $pin slack_min]]
   }
   close $file
+  # a cut pin that is no register input is reported by the paths through it
   file delete $::reports/divert_${stage}_paths.txt
   foreach name $pins {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin ne ""} {
-      report_checks -to $pin -path_delay min_max -fields {slew cap fanout} -digits 1 >> $::reports/divert_${stage}_paths.txt
+    if {$pin eq ""} {
+      continue
     }
+    set where [expr {[string match */D $name] ? "-to" : "-through"}]
+    report_checks $where $pin -path_delay min_max -fields {slew cap fanout} -digits 1 >> $::reports/divert_${stage}_paths.txt
   }
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::reports/divert_${stage}_setup.txt
   report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::reports/divert_${stage}_hold.txt
