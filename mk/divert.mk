@@ -151,18 +151,27 @@ $(eval $(call counted_check,digests-divert,,check-digests-2.2))
 
 endif
 
-# CI: the sign-off of the 2.2 sources on both levels. The ECO stage starts
-# from the routed 2.1 slice, which CI does not build; make signoff builds it.
-CI_CHECKS += signoff-slice-divert signoff-top-divert
+# CI: the sign-off of the 2.2 sources on both levels with coverage and
+# mutants, and the early sign-off of each level's synthesized netlist. Both
+# levels are ECOs on the routed 2.1 levels, which CI does not build, so CI
+# places neither; make signoff builds them.
+CI_CHECKS += signoff-slice-divert signoff-top-divert early-slice-divert early-top-divert
 $(eval $(call counted_check,signoff-slice-divert,,ci-signoff-slice-divert))
 $(eval $(call counted_check,signoff-top-divert,,ci-signoff-top-divert))
+$(eval $(call counted_check,early-slice-divert,,ci-early-slice-divert))
+$(eval $(call counted_check,early-top-divert,,ci-early-top-divert))
 
 # The design files name the patched copy under build/, which is made there
 # whatever build folder CI uses.
-.PHONY: ci-signoff-slice-divert ci-signoff-top-divert
+.PHONY: ci-signoff-slice-divert ci-signoff-top-divert ci-early-slice-divert ci-early-top-divert
 ci-signoff-slice-divert ci-signoff-top-divert: ci-signoff-%-divert:
 	$(MAKE) --no-print-directory divert-src BUILD=build
-	signoff run signoff/cls_$*_divert.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_$*_divert -j $(NUM_THREADS)
+	signoff run signoff/cls_$*_divert.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_$*_divert -j $(NUM_THREADS)
+
+ci-early-slice-divert ci-early-top-divert: ci-early-%-divert:
+	$(MAKE) --no-print-directory divert-src BUILD=build
+	$(MAKE) --no-print-directory $(BUILD)/cls_$*_divert/1_synth.v
+	signoff run signoff/cls_$*_divert.toml --early $(BUILD)/cls_$*_divert/1_synth.v --out $(SIGNOFF_DIR)/ci_$*_divert_early -j $(NUM_THREADS)
 
 # the ECO stage's own checks on bad inputs: a router marker on a branch, a
 # join with no candidate left, a port list that differs from the DEF's, and

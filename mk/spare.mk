@@ -57,12 +57,10 @@ $(eval $(call counted_check,spares-top,,spare-check-top))
 
 endif
 
-# CI: the sources of both levels, and the slice through placement with its
-# spare check, its checks and its equivalence. 2.1 is built from exactly
-# 2.0's sources, so its sign-off of the sources stands in for 2.0's, which
-# left CI with 2.1.
-CI_CHECKS += signoff-slice-spare signoff-top-spare flow-slice-spare spares-slice-placed \
-  placed-slice-spare-func placed-slice-spare-shift equivalence-slice-spare floorplan-slice-spare
+# counted checks of the 2.1 sources on both levels, and of the slice through
+# placement with its spare check, its checks and its equivalence. They run
+# outside CI, since 2.1 is built from exactly 2.0's sources, which no longer
+# change.
 $(eval $(call counted_check,signoff-slice-spare,,ci-signoff-slice-spare))
 $(eval $(call counted_check,signoff-top-spare,,ci-signoff-top-spare))
 $(eval $(call counted_check,flow-slice-spare,,spare-detail-place-slice))
@@ -149,7 +147,6 @@ spare-map-check-slice spare-map-check-top: spare-map-check-%:
 	diff -u $(SPARE_MAPS)/cls_$*_spare.txt $(BUILD)/cls_$*_spare/spare_map.txt
 	@echo "the spare map of cls_$*_spare equals $(SPARE_MAPS)/cls_$*_spare.txt"
 
-CI_CHECKS += spare-map-slice
 $(eval $(call counted_check,spare-map-slice,flow-slice-spare,spare-map-check-slice))
 cases: spare-map-case
 .PHONY: spare-map-case

@@ -137,17 +137,16 @@ level-power-slice level-power-top: level-power-%:
 	  $(call layout,scripts/level_power.tcl,$(if $(filter slice,$*),$(SLICE),$(TOP))/logs/power_$(POWER_STAGE).log)
 	@grep '^power ' $(if $(filter slice,$*),$(SLICE),$(TOP))/logs/power_$(POWER_STAGE).log
 
-# CI: the sources of both levels, and the slice through placement with its
-# checks, its equivalence and the early sign-off of both levels. Beside
-# sign-off's bench group, which builds the rewritten model, the patched
-# bench's runs on the simulator stay: the locked model's runs at six tuples
-# against them, the runs at eight tuples against the locked bench, and the
-# model's self-test. Each run keeps two threads busy, so four at a time fill
-# CI's eight.
-# The early sign-off of both levels left CI with release 2.1, since its
-# inputs no longer change and CI has 20 minutes; make t6-early-slice and
-# make t6-early-top still run it.
-CI_CHECKS += signoff-slice-t6 signoff-top-t6 bench-t6 model-compare-t6 bench-compare-t6 model-selftest-t6 flow-slice-t6 \
+# CI: the sources of both levels, and the slice of the released sources
+# through placement with its checks and its equivalence. Beside sign-off's
+# bench group, which builds the rewritten model, the patched bench's runs on
+# the simulator stay, with the locked model's runs at six tuples against them
+# and the model's self-test. Each run keeps two threads busy, so four at a
+# time fill CI's eight. The runs at eight tuples against the locked bench read
+# only locked sources and patches, so they run outside CI, and so do the
+# coverage, mutants and early sign-off of both levels, for which CI has no
+# time left (signoff/pending).
+CI_CHECKS += signoff-slice-t6 signoff-top-t6 bench-t6 model-compare-t6 model-selftest-t6 flow-slice-t6 \
   placed-slice-t6-func placed-slice-t6-shift equivalence-slice-t6 floorplan-slice-t6
 $(eval $(call counted_check,bench-t6,,t6-bench -j4))
 $(eval $(call counted_check,model-compare-t6,bench-t6,t6-model-compare -j4))

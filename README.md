@@ -276,11 +276,18 @@ Open or thin, from the run records and the design review:
   runs a lead test of 2.0's list and then the DIVERT parts, to keep to the
   command's 12 runs; the separate DIVERT tests and their seeds run only in
   `make divert-bench` and CI.
-- CI is close to its 20 minutes: a dry run of commit c7cb714 passed 30 of
-  30 in 18.6 minutes (1,116 s, run r19) beside DRC draws at 3 threads and
-  the 2.2 hand-off, after the 1.0 top's coverage and mutants left it; an
-  idle dry run of commit e9178e5 took 19.0 minutes (run r18), and beside a
-  release run the checks of that time took 28.2 minutes (run r17).
+- CI's 16 checks are estimated at 960 s to 1,130 s, from runs of each
+  check alone at 4 threads beside other jobs (1,414 s in all) scaled to
+  CI's 8 threads; no dry run of the list has been made. Above 1,000 s CI
+  leaves less than a fifth of its 20 minutes for growth.
+- The coverage and mutants of both 3.0 levels, whose sources still change,
+  and their early sign-off are not in CI, since they would add about 390 s
+  to 460 s and 160 s to 190 s to it (signoff/pending, keys
+  ci-t6-coverage-mutants and ci-t6-early). `make signoff` runs the first,
+  and `make t6-early-slice` and `make t6-early-top` the second.
+- CI's early sign-off of 2.2 reads each level's synthesized netlist, since
+  CI places neither level, so it judges no taps, and the top's run has no
+  Liberty of the slice, so paths into the slices are not judged there.
 - SRAM timing and power rest on typical-only abstract views, so the slack
   of SRAM paths, the power and the drop figures are estimates.
 - The sign-off command extracts each level once and writes that file under
@@ -296,7 +303,7 @@ to a larger disk.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: sign-off's lock, design and bench groups on both levels of 1.0, on the 1.1 slice, on both 2.0 levels, on both 3.0 levels and on both 2.2 levels, the 3.0 slice and the 2.1 slice through placement with their floorplan, placement and scan checks and their equivalence with the RTL, the spare check of the placed 2.1 slice and its spare map against doc/spare_maps, the model's self-test at both tuple counts, the 3.0 bench's runs and both comparisons of them, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL, the 2.2 bench's runs and its failing cases; ends with a count of passed and failed checks. The placed slices of 1.0 and 2.0, the early sign-off of their tops and the 1.0 collision runs left CI with 3.0, with 2.1 the early sign-off of both 3.0 levels and the sign-off of 2.0's sources, which 2.1's sign-off of the same sources stands in for, and with 2.2 the coverage and mutants of the 1.0 top, whose sources no longer change, since CI has 20 minutes; `make signoff` rebuilds and signs off every level and compares their digests. The 2.2 ECO stage starts from the routed 2.1 slice, which CI does not build |
+| `make ci` | what CI runs, on the releases whose sources still change: sign-off's lock, design, bench, coverage and mutants groups on both 2.2 levels and the early sign-off of each 2.2 level on its synthesized netlist, the 2.2 bench's runs and its failing cases, sign-off's lock, design and bench groups on both 3.0 levels, the 3.0 bench's runs with the locked model's runs compared with them, the model's self-test at both tuple counts, and the slice of the released 3.0 sources through placement with its floorplan, placement and scan checks and its equivalence with the RTL; ends with a count of passed and failed checks. The checks of 1.0, 1.1, 2.0 and 2.1, whose sources are locked and whose layouts are released, run outside CI, each as `make check-NAME` or a target of its release (such as `make spare-early-slice`): the sign-off groups of their sources and the early sign-off of their levels, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL, the 1.0 model's self-test, and the placed 2.1 slice with its checks, equivalence and spare map. So do the 3.0 runs at eight tuples against the locked bench (`check-bench-compare-t6`), which read only locked sources and patches. `make signoff` rebuilds and signs off every level, coverage and mutants included, and compares their digests. Both 2.2 levels are ECOs on the routed 2.1 levels, which CI does not build |
 | `make slice`, `make top` | the 1.0 slice to GDS and views, the 1.0 top to GDS |
 | `make eco` | release 1.1: the patched sources, the ECO stage on the routed 1.0 slice with its GDS and views, and the 1.1 top |
 | `make signoff` | release 3.0 from the sources and the sign-off command on both levels with `make checks-t6`, then release 1.0 with `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`, then the 2.1 levels, their sign-off and `make checks-spare`, then the 2.2 levels from the routed 2.1 slice, their sign-off and `make checks-divert`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars; `SIGNOFF_RELEASES` names the releases and their order (all six by default; `make signoff-release-2.2` and the like run one), and a release that fails does not stop the next, `SIGNOFF_THREADS` the sign-off command's threads |
