@@ -88,3 +88,8 @@ ifneq ($(abspath $(SLICE)),$(abspath $(T6R_SLICE)))
 t6r-%: $(T6_SRC)/patched FORCE
 	@$(MAKE) --no-print-directory $(T6R_LEVELS) $*
 endif
+
+# CI: the 3.0 test of writes around a core reset on the RTL without the
+# refusal patch, where it must fail
+CI_CHECKS += refuse-unmended-t6
+$(eval $(call counted_check,refuse-unmended-t6,,t6-refuse-unmended))
