@@ -235,6 +235,23 @@ Second review
        header of an ENABLE, Bloom or action write at each ring_clk edge from
        the one before the fall to the first that refuses, at four phases of
        the fall
+   * - 7
+     - Write taken after the core has gone into reset. Each node refused
+       from its synchronized ring view of the core reset, which asserts at
+       the second or third ring_clk edge after the fall, while the core is
+       in reset at its third core_clk edge. A write header sampled at the
+       first or second edge after the fall was answered done and not
+       refused, and then dropped, in every node of releases 1.0 to 2.1.
+     - serious
+     - fixed in 2.2 and 3.0
+     - The node takes its refusal from the synchronizer's cleared stages,
+       which assert with the fall, and samples it once into the reply, for
+       both the reply and the execution (Irwell-CLS interface, section
+       Minimum length).
+     - ``test=reset_refuse``, the header of every posted write, CONFIG and
+       the staging words at edges -1 to 2 of a 30 ns core reset at four
+       phases of the fall, at every node; ``test=reset_write`` with refusal
+       expected from edge 1
 
 Review of the contested flag
 ============================

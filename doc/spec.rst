@@ -2110,13 +2110,13 @@ or resized. The new branches are routed on M2 and M3, and the slice's
 layers that change are M1 to M3 with V1 and V2. The base layers, M4, M5 and
 the pins are those of 2.1, so the slice's abstract equals 2.1's.
 
-The refusal takes three more spares in the slice: an AND2 beside the
+The refusal takes four more spares in the slice: an AND2 beside the
 ring synchronizer's clear stage gates its cleared view with the write bit,
-an OR2 joins it to the refused term of the node's reply, and an OAI22
-resets owned when the address word of a refused run arrives, in place of
-the ring reset on owned's NOR2. One input of the gate that forms owned's
-next state moves from the refused term to the inverted take, which is 0
-whenever a header is taken. The top takes the same change with three spares
+an OR2 joins it to the refused term of the node's reply, and a NOR2 and an
+OR2 add the address word of a refused run to the input of owned's NOR2
+that carries its next state. One input of the gate that forms owned's next
+state moves from the refused term to the inverted take, which is 0 whenever
+a header is taken. The top takes the same change with three spares
 of group ``spare_g09``, beside the top's node (``divert/spares_top.eco``):
 an OR2 of both ring views of the core reset into the refused term and two
 NOR2s that hold owned only with no header and no address word of a refused
