@@ -47,7 +47,7 @@ cls_slice_divert,max_delays_ns,2.12
 cls_slice_divert,period_ns,0.74
 cls_slice_divert,power_mw,45.6939
 cls_slice_divert,setup_slack_ns,0.032003
-cls_slice_divert,synth_cells,20917
+cls_slice_divert,synth_cells,20966
 cls_slice_divert,timed_endpoints,19092
 cls_slice_divert,wire_length_um,340513
 cls_slice_eco,bench_cycles_per_lookup,2
@@ -151,7 +151,7 @@ cls_top_divert,max_delays_ns,2.12
 cls_top_divert,period_ns,0.74
 cls_top_divert,power_mw,197.66
 cls_top_divert,setup_slack_ns,0.041616
-cls_top_divert,synth_cells,2784
+cls_top_divert,synth_cells,2848
 cls_top_divert,timed_endpoints,5556
 cls_top_divert,wire_length_um,123619
 cls_top_eco,bench_cycles_per_lookup,2
@@ -204,6 +204,6 @@ cls_top_t6,max_delays_ns,2.12
 cls_top_t6,period_ns,0.74
 cls_top_t6,power_mw,175.553
 cls_top_t6,setup_slack_ns,0.038882
-cls_top_t6,synth_cells,2784
+cls_top_t6,synth_cells,2848
 cls_top_t6,timed_endpoints,5556
 cls_top_t6,wire_length_um,114220
