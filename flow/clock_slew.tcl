@@ -36,7 +36,8 @@ report_parasitic_annotation -report_unannotated > $annotation
 set channel [open $annotation]
 set text [read $channel]
 close $channel
-# Outputs on no net (the open outputs of 2.1's spare cells) are listed as
+# Outputs on no net (the open outputs of 2.1's spare cells) and outputs
+# alone on their net (a gate whose load an ECO moved away) are listed as
 # unannotated drivers too, but carry no wire to annotate.
 if {![regexp -line {^Found ([0-9]+) unannotated drivers} $text -> listed]} {
   lappend failures "no count of unannotated drivers in $annotation"
@@ -47,7 +48,8 @@ if {![regexp -line {^Found ([0-9]+) unannotated drivers} $text -> listed]} {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ($net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] == 1)} {
       incr open_outputs
     } else {
       incr unannotated
@@ -59,7 +61,7 @@ if {![regexp -line {^Found ([0-9]+) unannotated drivers} $text -> listed]} {
     lappend failures "nets without parasitics, see $annotation"
   }
   if {$open_outputs} {
-    puts "$open_outputs outputs on no net left out of the annotation count"
+    puts "$open_outputs outputs on no net or alone on their net left out of the annotation count"
   }
 }
 
