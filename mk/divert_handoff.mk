@@ -2,11 +2,11 @@
 # 2.2 changes nothing at the pins, so its abstracts and pin plan are compared
 # with 2.1's, read from the 2.1 build, before the rest is written. The other
 # parts of the 1.0 hand-off then run for the 2.2 levels, with sign-off's
-# parasitics of each corner. The slice's spare map after the ECO, the top's
-# (2.1's) and the mask list are copied once the spare checks and the mask
-# comparison have passed on the final layouts.
+# parasitics of each corner. The spare maps of both levels after the ECO and
+# the mask list are copied once the spare checks and the mask comparison have
+# passed on the final layouts.
 DIVERT_HANDOFF = $(BUILD)/handoff_divert
-DIVERT_PART = Irwell-CLS release 2.2, the divert bit on the 2.1 base (cls_slice_divert/cls_top_divert)
+DIVERT_PART = Irwell-CLS release 2.2, the divert bit and the refusal on the 2.1 base (cls_slice_divert/cls_top_divert)
 DIVERT_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null)
 DIVERT_CORNERS = SS TT FF
 divert_signoff = $(SIGNOFF_DIR)/cls_$(1)_divert
@@ -27,8 +27,8 @@ DIVERT_README = "$(DIVERT_PART)" "" \
   "cls_top_divert.*.sdc, cls_slice_divert.*.sdc    stand-alone constraints, func and shift" \
   "cls_slice_divert.port_budgets.txt               the slice's port budgets" \
   "cls_top.spare_map.txt, cls_slice.spare_map.txt  spare groups of each level with their" \
-  "                                                points, clocks and cells, the slice's" \
-  "                                                with the cells that 2.2 uses and their roles" \
+  "                                                points, clocks and cells, with the cells" \
+  "                                                that 2.2 uses and their roles" \
   "mask_list.txt                                   the die's layers compared with 2.1's: the" \
   "                                                masks that change and the windows that hold them" \
   "pin_plan.rst                                    the pin plan's section of release 1.0" \
@@ -51,7 +51,7 @@ handoff-divert: $(DIVERT_SRC)/patched
 	$(call missing,$(DIVERT_REFERENCE_SLICE) $(DIVERT_REFERENCE_TOP) \
 	  $(call divert_parasitics,slice) $(call divert_parasitics,top) \
 	  $(call divert_signoff,slice)/report.json $(call divert_signoff,top)/report.json \
-	  $(DIVERT_SLICE)/6_final.def $(DIVERT_TOP)/6_final.def $(SPARE_TOP)/spare_map.txt)
+	  $(DIVERT_SLICE)/6_final.def $(DIVERT_TOP)/6_final.def)
 
 	$(MAKE) --no-print-directory $(DIVERT_LEVELS) handoff-views
 	python3 scripts/pin_plan.py $(DIVERT_HANDOFF)/cls_top.lef $(DIVERT_HANDOFF)/cls_slice.lef $(DIVERT_HANDOFF)/checks/pin_plan.rst
@@ -75,11 +75,11 @@ handoff-divert: $(DIVERT_SRC)/patched
 	$(MAKE) --no-print-directory $(DIVERT_LEVELS) FLAT_RUN="$(DIVERT_PART), layouts of commit $(DIVERT_COMMIT)" \
 	  $(filter-out handoff-views,$(HANDOFF_PARTS))
 
-	$(MAKE) --no-print-directory -s divert-spare-map divert-spare-check-top \
+	$(MAKE) --no-print-directory -s divert-spare-map divert-spare-map-top \
 	  > $(DIVERT_HANDOFF)/checks/spares.txt || { cat $(DIVERT_HANDOFF)/checks/spares.txt; exit 1; }
 	grep -E '^(cls_|PASS|FAIL|spares used)' $(DIVERT_HANDOFF)/checks/spares.txt | cut -c1-160
 	cp $(DIVERT_SLICE)/spare_map.txt $(DIVERT_HANDOFF)/cls_slice.spare_map.txt
-	cp $(SPARE_TOP)/spare_map.txt $(DIVERT_HANDOFF)/cls_top.spare_map.txt
+	cp $(DIVERT_TOP)/spare_map.txt $(DIVERT_HANDOFF)/cls_top.spare_map.txt
 	$(MAKE) --no-print-directory -s mask-list-die > $(DIVERT_HANDOFF)/checks/mask_list.txt || { cat $(DIVERT_HANDOFF)/checks/mask_list.txt; exit 1; }
 	cp $(DIVERT_TOP)/mask_list.txt $(DIVERT_HANDOFF)/mask_list.txt
 
