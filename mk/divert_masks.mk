@@ -9,11 +9,12 @@ MASKS_BASE_TOP = $(BUILD)/cls_top_spare
 MASKS_SLICE = $(BUILD)/cls_slice_divert
 MASKS_TOP = $(BUILD)/cls_top_divert
 MASK_LAYERS = M1 V1 M2 V2 M3
-# Seeds of the DRC deck's draws whose windows, read from the start of each
-# of 69 draws of seeds from 4 to 99, take together with the sign-off run's
-# own draw all 27 windows that the ECO changed; window 42 came only in seed
-# 69's (run record r19).
-DIVERT_DRC_SEEDS ?= 44 69 21 10
+# Seeds of the DRC deck's draws that take, together with the sign-off run's
+# own draw, all 32 windows that the ECO changed: 44, 69, 21 and 10 were
+# read from the starts of draws of seeds 4 to 99 (run record r19), and 104,
+# 105 and 108 from those of seeds 101 to 108 for the windows that the
+# refusal added (run record r20).
+DIVERT_DRC_SEEDS ?= 44 69 21 10 104 105 108
 MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 

@@ -36,3 +36,4 @@ Records
    r17_release_run_stopped
    r18_release_2_1
    r19_divert_eco
+   r20_refusal

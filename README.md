@@ -18,16 +18,20 @@ result. A 16-bit register ring on its own 200 MHz clock loads the tables.
 | 1.0 | first part | 32 (8 a slice) | 1.2 GHz | 508.302 x 245.16 um | 34 |
 | 1.1 | 1.0 with the hash mode, an ECO on the routed 1.0 slice | 32 | 1.2 GHz | as 1.0 | 34 |
 | 2.0 | the 1.35 GHz grade of 1.1, a drop-in for 1.0 | 32 | 1.35 GHz (740 ps) | as 1.0 | 34 |
-| 3.0 | the 24-tuple part: the function and clock of 2.0 in outlines of its own | 24 (6 a slice) | 1.35 GHz (740 ps) | 457.326 x 245.16 um | 30 |
+| 3.0 | the 24-tuple part: the function and clock of 2.0 in outlines of its own, with writes refused from the fall of the core reset by an ECO on its released layouts | 24 (6 a slice) | 1.35 GHz (740 ps) | 457.326 x 245.16 um | 30 |
 | 2.1 | the base with spares of the 1.35 GHz grade: 2.0 with groups of spare cells for metal-only ECOs, a drop-in for 2.0 | 32 | 1.35 GHz (740 ps) | as 1.0 | 34 |
-| 2.2 | 2.1 with the divert bit, a metal-only ECO on the routed 2.1 slice with 2.1's spares | 32 | 1.35 GHz (740 ps) | as 1.0 | 34 |
+| 2.2 | 2.1 with the divert bit and writes refused from the fall of the core reset, a metal-only ECO on the routed 2.1 slice and top with 2.1's spares | 32 | 1.35 GHz (740 ps) | as 1.0 | 34 |
 
 The hash mode of 1.1 has each tuple XOR a fixed offset into its hash, so that
 the zero masked keys of a slice's tuples no longer meet in one word. The
 divert bit of 2.2 (DIVERT, slice address 0x0004) makes every result of its
 slice carry overflow while a hash mode change-over or a mask change has the
 slice's tuples disabled, so that no packet leaves misclassified without
-overflow meanwhile. Software tells the parts apart by the slice STATUS
+overflow meanwhile. In 2.2 and 3.0 every ring node refuses a write from
+the fall of the core reset; the nodes of 1.0 to 2.1 take a write header
+sampled in the first two ring_clk cycles after the fall, answer it done and
+drop it (Irwell-CLS interface, section Minimum length). Software tells the
+parts apart by the slice STATUS
 revision (0 for 1.0, 1 for 1.1, 2.0 and 2.1, 2 for 3.0, 3 for 2.2).
 
 ![routed 3.0 top](doc/images/cls_top_t6.png)
@@ -44,9 +48,10 @@ within 25 um of every cell along the shortest path round the SRAMs.
 
 ![routed 2.2 slice](doc/images/cls_slice_divert.png)
 
-The routed slice of release 2.2: the 2.1 slice with the 22 spares that the
-divert bit uses in red, in four groups along the south edge (ring node and
-DIVERT in the west, the result register and the synchroniser in the east).
+The routed slice of release 2.2: the 2.1 slice with the 26 spares that the
+divert bit and the node's refusal use in red, in five groups along the
+south edge (ring node, DIVERT and the refusal in the west, the result
+register and the synchroniser in the east).
 
 ## Targets and results
 
@@ -56,15 +61,16 @@ The release 1.1 column has moved to run record r09, which took it from one
 from an empty build of commit bc45c41. The release 3.0 column comes from run record r15, the
 same command from an empty build of commit a8f9cd4, which built and signed
 off all eight configurations and rebuilt the 3.0 layouts of run r14 (commit
-0eeed9e) byte for byte. The release 2.1 column comes from run record r16,
+0eeed9e) byte for byte; its figures are now those of run record r20, whole
+sign-off runs under the release bars of those layouts with the refusal's
+ECO (commit 084adac), with `make checks-t6` on them. The release 2.1 column comes from run record r16,
 whole sign-off runs with `--record` of the layouts of commit 39cd3de, and
 its checks and flat excerpts; run record r18, `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.1 2.0"` from an empty build of
 commit 967709f, rebuilt those layouts byte for byte and repeated the
 figures under the release bars. The release 2.2 column comes from run
-record r19: whole sign-off runs with `--record` of the layouts of commit
-f0e7ff7, with `make checks-divert` on them; 2.2 has not yet been signed off
-under the release bars. Slack is the sign-off command's own, on the
+record r20: whole sign-off runs under the release bars of the layouts of
+commit 084adac, with `make checks-divert` on them. Slack is the sign-off command's own, on the
 extracted layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, in both modes. SRAM paths use the kit's typical-only macro views with
 a 10% derate, and SRAM power is the requirements' per-macro figure (scaled by
@@ -72,27 +78,28 @@ a 10% derate, and SRAM power is the requirements' per-macro figure (scaled by
 
 | target (from the requirements and each release's plan) | release 2.0 | release 3.0 | release 2.1 | release 2.2 | source |
 |---|---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS on cls_slice_1350 (30 checks) and cls_top_1350 (31 checks) under the release bars; 1.0 and 1.1 pass on the same build | SIGNOFF PASS on cls_slice_t6 (29 checks) and cls_top_t6 (30 checks) under the release bars; 1.0, 1.1 and 2.0 pass on the same build | SIGNOFF PASS on cls_slice_spare (29 checks) and cls_top_spare (30 checks) in whole runs | SIGNOFF PASS on cls_slice_divert (29 checks) and cls_top_divert (30 checks) in whole runs with --record; not yet under the release bars | make signoff, signoff run |
-| how the layouts were made | both levels rebuilt in the 1.0 outlines, pins and pin order frozen against 1.0 | both levels built new in outlines of their own, fixed from a trial (r13) | both levels rebuilt from 2.0's sources with spare groups fixed before placement; ports, pins, pin order and outline frozen against 2.0 | the routed 2.1 slice changed in metal alone with 22 of its spares: no cell added, removed, resized or moved, M2, V1, V2 and M3 changed, V3 to M5 held; the top is 2.1's layout byte for byte | [frozen] and goals of each level |
-| core clock at SS with OCV (833 ps, 740 ps) | setup +30.5 ps (slice), +52.0 ps (top) | setup +48.3 ps (slice), +38.9 ps (top) | setup +32.1 ps (slice), +41.6 ps (top) | setup +32.0 ps (slice), +41.6 ps (top) | sign-off of each level |
+| sign-off of every level | SIGNOFF PASS on cls_slice_1350 (30 checks) and cls_top_1350 (31 checks) under the release bars; 1.0 and 1.1 pass on the same build | SIGNOFF PASS on cls_slice_t6 (30 checks) and cls_top_t6 (31 checks) under the release bars, with the refusal's ECO (r20) | SIGNOFF PASS on cls_slice_spare (29 checks) and cls_top_spare (30 checks) in whole runs | SIGNOFF PASS on cls_slice_divert (30 checks) and cls_top_divert (31 checks) under the release bars (r20) | make signoff, signoff run |
+| how the layouts were made | both levels rebuilt in the 1.0 outlines, pins and pin order frozen against 1.0 | both levels built new in outlines of their own, fixed from a trial (r13); the refusal by an ECO of two cells a level on them, no 3.0 cell moved | both levels rebuilt from 2.0's sources with spare groups fixed before placement; ports, pins, pin order and outline frozen against 2.0 | the routed 2.1 slice and top changed in metal alone with 26 and 3 of their spares: no cell added, removed, resized or moved, M2, V1, V2 and M3 changed, V3 and above held | [frozen] and goals of each level |
+| core clock at SS with OCV (833 ps, 740 ps) | setup +30.5 ps (slice), +52.0 ps (top) | setup +48.3 ps (slice), +38.8 ps (top) | setup +32.1 ps (slice), +41.6 ps (top) | setup +32.0 ps (slice), +41.6 ps (top) | sign-off of each level |
 | hold at FF | +9.7 ps (slice), +7.3 ps (top) | +15.3 ps (slice), +9.8 ps (top) | +11.6 ps (slice), +10.0 ps (top) | +11.6 ps (slice), +10.0 ps (top) | sign-off of each level |
-| flat timing across both levels, func and shift, SS and FF | setup +26.2 ps at SS, hold +10.4 ps at FF | setup +32.2 ps at SS, hold +9.7 ps at FF | setup +33.9 ps at SS, hold +10.6 ps at FF | setup +33.9 ps at SS, hold +10.6 ps at FF | make checks-1350, checks-t6, checks-spare, checks-spare |
-| key input delay 375 ps, result output delay 415 ps | flat slack +47.5 ps (keys), +52.7 ps (results) | flat slack +54.7 ps (keys), +32.2 ps (results) | flat slack +41.9 ps (keys), +41.8 ps (results) | flat slack +41.9 ps (keys), +41.8 ps (results) | flat boundary excerpts r11, r14, r16, r19 |
+| flat timing across both levels, func and shift, SS and FF | setup +26.2 ps at SS, hold +10.4 ps at FF | setup +32.2 ps at SS, hold +9.7 ps at FF | setup +33.9 ps at SS, hold +10.6 ps at FF | setup +33.9 ps at SS, hold +10.6 ps at FF | make checks-1350, checks-t6, checks-spare, checks-divert |
+| key input delay 375 ps, result output delay 415 ps | flat slack +47.5 ps (keys), +52.7 ps (results) | flat slack +54.7 ps (keys), +32.2 ps (results) | flat slack +41.9 ps (keys), +41.8 ps (results) | flat slack +41.9 ps (keys), +41.8 ps (results) | flat boundary excerpts r11, r20, r16, r20 |
 | slice port budgets, one set for all four placements | keys 375 ps, results 290 ps outside | keys 390 ps, results 340 ps outside | keys 375 ps, results 290 ps outside (2.0's) | keys 375 ps, results 290 ps outside (2.0's) | constraints of each slice |
-| clock-path slew at most 80 ps, every tree pin, SS, TT, FF | worst 62.4 ps (slice), 56.0 ps (top) | worst 51.9 ps (slice), 49.7 ps (top) | worst 68.4 ps (slice), 63.2 ps (top), spare flops included | worst 68.4 ps (slice), 63.2 ps (top) | make checks-1350, checks-t6, checks-spare, checks-spare |
+| clock-path slew at most 80 ps, every tree pin, SS, TT, FF | worst 62.4 ps (slice), 56.0 ps (top) | worst 51.9 ps (slice), 49.7 ps (top) | worst 68.4 ps (slice), 63.2 ps (top), spare flops included | worst 68.4 ps (slice), 63.2 ps (top) | make checks-1350, checks-t6, checks-spare, checks-divert |
 | one lookup every two cycles; 675 lookups per microsecond for 2.0 and 3.0 | 2.000 cycles per lookup, 675.7 per microsecond | 2.000 cycles per lookup, 675.7 per microsecond | 2.000 cycles per lookup, 675.7 per microsecond | 2.000 cycles per lookup, 675.7 per microsecond | bench, test=workload; goals of each top |
-| latency at most 18 cycles, the same for every lookup | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | bench; make checks-1350, checks-t6, checks-spare |
-| outline | 1.0's, compared byte for byte | slice 189.648 x 110.16 um, die 457.326 x 245.16 um, as locked | 2.0's (1.0's), held by [frozen] against the routed 2.0 levels | 2.1's, held by [frozen] against the routed 2.1 slice; the top compared with 2.1's file by file | goals and [frozen] of each level, make handoff, make t6-handoff |
-| utilization 53% in the slices (check within 1.5 points) | 53.8% | 54.07% | 54.22% | 54.22% | make checks-1350, checks-t6, checks-spare, checks-spare |
+| latency at most 18 cycles, the same for every lookup | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | 17 cycles, spread 0, on RTL and routed netlists at 740 ps | bench; make checks-1350, checks-t6, checks-spare, checks-divert |
+| outline | 1.0's, compared byte for byte | slice 189.648 x 110.16 um, die 457.326 x 245.16 um, as locked | 2.0's (1.0's), held by [frozen] against the routed 2.0 levels | 2.1's, held by [frozen] against the routed 2.1 levels | goals and [frozen] of each level, make handoff, make t6-handoff |
+| utilization 53% in the slices (check within 1.5 points) | 53.8% | 54.07% | 54.22% | 54.22% | make checks-1350, checks-t6, checks-spare, checks-divert |
 | static IR drop 3% per rail (1.1: 2.2% top, 0.8% slice; 2.0 and 3.0: 2.4%, 0.6%) | 2.16% top, 0.38% slice, 2.54% together | 2.19% top, 0.46% slice, 2.64% together | 2.18% top, 0.38% slice, 2.56% together | 2.18% top, 0.38% slice, 2.56% together | sign-off ir, check ir-total |
 | SLVT at most 28% of cells (2.0 and 3.0: of each level's cells) | 4.0% of the slice, 3.3% of the top, 4.0% of the die | 0.5% of the slice, 2.1% of the top, 0.6% of the die | 2.1% of the slice, 1.5% of the top, 2.1% of the die | 2.1% of the slice, 1.5% of the top, 2.1% of the die | check slvt-share |
 | channels between slices at most 12 um | 11.988 um | 11.988 um | 11.988 um | 11.988 um | check channel-width |
 | slices M1 to M5, top up to M7, power M8 and M9 | held | held | held | held | routing and floorplan checks |
-| placed cells and SRAMs (about 110,000 and 34; 3.0 about 89,700 and 30) | 108,138 cells (4 x 25,807 + 4,910) and 34 SRAMs | 89,336 cells (4 x 21,153 + 4,724) and 30 SRAMs | 108,335 function cells (4 x 25,819 + 5,059) and 1,782 spares (4 x 378 + 270), 110,117 in all, and 34 SRAMs | as 2.1: 108,335 function cells and 1,782 spares, 110,117 in all, 88 of the spares now in use (22 a slice), and 34 SRAMs | sign-off and check slvt-share |
-| scan shift through every chain | four chains at each level, 256 bits each | four chains at each level, 256 bits each | four chains at each level, 256 bits each, no spare flop on a chain | four chains at each level, 256 bits each; DIVERT and its synchroniser on no chain | check scan-shift |
+| placed cells and SRAMs (about 110,000 and 34; 3.0 about 89,700 and 30) | 108,138 cells (4 x 25,807 + 4,910) and 34 SRAMs | 89,346 cells (4 x 21,155 + 4,726) and 30 SRAMs | 108,335 function cells (4 x 25,819 + 5,059) and 1,782 spares (4 x 378 + 270), 110,117 in all, and 34 SRAMs | as 2.1: 108,335 function cells and 1,782 spares, 110,117 in all, 107 of the spares now in use (26 a slice, 3 in the top), and 34 SRAMs | sign-off and check slvt-share |
+| scan shift through every chain | four chains at each level, 256 bits each | four chains at each level, 256 bits each | four chains at each level, 256 bits each, no spare flop on a chain | four chains at each level, 256 bits each; DIVERT, its synchroniser and the refusal's spares on no chain | check scan-shift |
 | no unknown control output after reset (four-state) | 0 on the routed netlists | 0 on the routed netlists, a tuple enabled in every slice | 0 on the routed netlists | 0 on the routed netlists | check four-state, sign-off gatesim |
 | mutants, 85% of 30 and 70% of 20 | slice 29 of 30, top 30 of 30; control 20 of 20 | slice 28 of 30, top 29 of 30; control 20 of 20 | slice 29 of 30, top 30 of 30; control 20 of 20 | slice 29 of 30, top 30 of 30; control 20 of 20 | sign-off mutants |
 | coverage, 90% of lines and branches | 100% on both levels | 100% on both levels | 100% on both levels | 100% on both levels | sign-off coverage |
+| no port accepts a transfer while the logic behind it is in reset (writes around a core reset) | a node takes a write header sampled one or two ring_clk edges after the fall of core_rst_n, answers it done and drops it (a fault of 1.0 to 2.1) | refused from the fall; the refusal's delay 292.3 ps (slice) and 408.6 ps (top) against one core period | as 2.0 (the fault) | refused from the fall; the refusal's delay 352.2 ps (slice) and 409.9 ps (top) against one core period | bench, test=reset_refuse and test=reset_write; make checks-t6, checks-divert |
 | no lookup misclassified without overflow (rule collisions) | the RTL of 1.1; the collision runs were not repeated | the RTL of 1.1 at six tuples; the collision runs pass in both modes | the RTL of 1.1, as 2.0 | the RTL of 1.1 with DIVERT: during a change-over every result of the slice carries overflow, and from the bound after the clear every result equals the model (make divert-bench, sign-off run +test=divert) | make bench-collision-eco, make t6-bench |
 
 ## Status
@@ -119,7 +126,9 @@ changes what the release run builds or judges.
 
 The derivative's sources are the 1.1 copy with three patches of its own in
 t6/: `t6/rtl.patch` (TUPLES 6, STATUS revision 2), the bench patches
-`t6/tb.patch` and `t6/tests.patch` (locked), and `t6/model.patch`, which
+`t6/tb.patch` and `t6/tests.patch` (all three locked), and `t6/model.patch`,
+and with the refusal's `refuse/rtl.patch` and `t6/refuse_tb.patch`, which
+the released layouts, built from a copy without them, do not carry. `t6/model.patch`
 rewrites two bit writes of the model as whole-word writes because
 Verilator 5.046, with which sign-off builds its bench, does not compile them
 at six tuples. On the simulator the 34 runs of `make t6-bench` give the same
@@ -163,42 +172,61 @@ signed off in these runs:
 | 1.0 | cls_slice, cls_top | run r17 (commit 5d82669) |
 | 1.1 | cls_slice_eco, cls_top_eco | slice run r17; top run r15 (commit a8f9cd4), whose layout r17 rebuilt to its digests |
 | 2.0 | cls_slice_1350, cls_top_1350 | run r18's second command (commit 3664af3), on the layouts that its first command built from empty at 967709f |
-| 3.0 | cls_slice_t6, cls_top_t6 | run r17 |
+| 3.0 | cls_slice_t6, cls_top_t6 | run r20, whole runs on the layouts with the refusal's ECO (commit 084adac); the released layouts without it last in run r17 |
 | 2.1 | cls_slice_spare, cls_top_spare | run r18 (commit 967709f) |
-| 2.2 | cls_slice_divert, cls_top_divert | not yet under the release bars; whole runs with `--record` in run r19 (layouts of commit f0e7ff7) gave SIGNOFF PASS on both |
+| 2.2 | cls_slice_divert, cls_top_divert | run r20, whole runs on the layouts of commit 084adac; not yet by one `make signoff` from an empty build |
 
-Release 2.2, the divert bit, is the layouts of commit f0e7ff7 (run r19):
-the routed 2.1 slice changed in metal alone by the ECO stage of `make
-divert-slice`, with 22 of 2.1's spares named in divert/spares.eco, and the
-2.1 top unchanged, whose GDS takes the 2.2 slice. Whole sign-off runs with
-`--record` gave SIGNOFF PASS on cls_slice_divert (29 checks) and
-cls_top_divert (30 checks). The release run that the release
-needs, one `make signoff SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.2 2.1
-2.0"` from an empty build of one commit, has not run yet: it takes about
-four and a half hours, and the sign-off records of both 2.2 levels that it
-compares with were first written in run r19. Against 2.1:
+Release 2.2, the divert bit with writes refused from the fall of the core
+reset, is the layouts of commit 084adac (run r20): the routed 2.1 slice
+changed in metal alone by the ECO stage of `make divert-slice`, with 26 of
+2.1's spares named in divert/spares.eco (22 for DIVERT, 4 for the node's
+refusal), and the routed 2.1 top changed the same way by `make divert-top`
+with 3 of its spares named in divert/spares_top.eco. Whole sign-off runs
+under the release bars gave SIGNOFF PASS on cls_slice_divert (30 checks)
+and cls_top_divert (31 checks), and `make checks-divert` passed 22 of 22.
+The release run, one `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_RELEASES="2.2 2.1 2.0"` from an empty build of one commit, has not
+run for 2.2. Against 2.1:
 
-- masks changed: M2, V1, V2 and M3 of the slice, in 27 of its 264 windows
-  of 9.78 x 9.18 um; M1, V3 to M9 and every base layer equal, in the slice
-  and in the die (`make mask-list-slice`, `mask-list-die`)
-- cells added, removed, resized and moved: 0, fill included; 44 nets touched
-  (the frozen check's nets_rerouted), of which 6 keep wiring on V3 to M5
-  that the stage held
-- spares used: 22 of 336 logic spares, 10 of 160 in ring_clk groups
-  (spare_g06 9, spare_g09 1) and 12 of 176 in core_clk groups (spare_g08 8,
-  spare_g07 4), 3 of them flops (DIVERT in a ring_clk group, both
-  synchroniser flops in a core_clk group)
+- masks changed: M2, V1, V2 and M3, in 32 of the slice's 264 windows of
+  9.78 x 9.18 um and in 7 windows of the die's own area in the top; M1, V3
+  to M9 and every base layer equal, in the slice and in the die (`make
+  mask-list-slice`, `mask-list-die`)
+- cells added, removed, resized and moved: 0, fill included, in both
+  levels; 57 nets touched in the slice and 11 in the top (the frozen
+  check's nets_rerouted)
+- spares used in the slice: 26 of 336 logic spares, 11 of 160 in ring_clk
+  groups (spare_g06 10, spare_g09 1) and 15 of 176 in core_clk groups
+  (spare_g08 9, spare_g07 4, spare_g00 2), 3 of them flops (DIVERT in a
+  ring_clk group, both synchroniser flops in a core_clk group); in the top:
+  3 of 240 logic spares, all gates of the core_clk group spare_g09
 - slack: slice setup +32.0 ps against +32.1 ps, hold +11.6 ps as 2.1; top
   setup +41.6 ps and hold +10.0 ps, as 2.1; flat +33.9 ps and +10.6 ps, as
   2.1
 - power at TT: slice 45.694 mW against 45.693 mW, top 197.66 mW as 2.1;
-  wire length of the slice 340,513 um against 339,813 um
+  wire length of the slice 340,803 um against 339,813 um, of the top
+  123,816 um against 123,619 um
+
+Release 3.0 takes the refusal as an ECO on its released layouts (run r20):
+the released slice and top are rebuilt from the 3.0 RTL without the
+refusal patch to runs/digests.txt, and `make t6-refuse` adds two cells a
+level beside the node (t6/refuse_slice.eco, t6/refuse_top.eco), legalises
+only them and routes only the nine nets they touch, into
+build/cls_slice_t6_refuse and build/cls_top_t6_refuse, which sign-off reads.
+A new layout of 3.0 from the mended sources was tried first and not kept:
+its slice had 0.674% static drop (limit 0.6%) and failed gate-level
+simulation from one random start. Whole sign-off runs under the release bars
+gave SIGNOFF PASS on cls_slice_t6 (30 checks) and cls_top_t6 (31 checks),
+with [frozen] holding ports, placement, pins, pin order and outline to the
+released DEF, and `make checks-t6` passed 17 of 17.
 
 Releases 1.0 and 1.1 still build as released: rtl/, model/, tb/, the
 constraints and flow scripts of 1.0 and the patches in eco/ are unchanged.
 The grade and the 24-tuple part add their own constraints, design files,
 sign-off configurations and flow scripts, build from the patched copies in
-build/eco/src and build/t6/src, and read no database of another release.
+build/eco/src, build/t6/base_src and build/t6/src, and read no database of
+another release; the ECOs of 1.1, 2.2 and 3.0's refusal start from the
+routed databases of 1.0, 2.1 and 3.0.
 
 Open or thin, from the run records and the design review:
 
@@ -246,28 +274,47 @@ Open or thin, from the run records and the design review:
 - No single run signed off all ten configurations: run r17 stopped after
   five, and run r18 signed off 2.1 from an empty build and 2.0 in a second
   command on the same build, so the 1.1 top's last sign-off is run r15's.
-- Release 2.2 is not released: its one `make signoff SIGNOFF_FLAGS=--release
-  SIGNOFF_RELEASES="2.2 2.1 2.0"` from an empty build of one commit has not
-  run. It needs about four and a half hours, and it compares with the
-  sign-off records of both 2.2 levels, which run r19 wrote first. 2.2 is
-  signed off in whole runs with `--record` (r19), not under the release
-  bars, and its hand-off was built from those runs.
+- Release 2.2 is signed off under the release bars in whole runs of the
+  layouts of commit 084adac (run r20), not by one `make signoff
+  SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.2 2.1 2.0"` from an empty
+  build of one commit, which has not run. A clean clone of commit 3dc6ef2
+  rebuilt the 2.1, 2.2 and 3.0 layouts to runs/digests.txt (8, 8 and 12 of
+  12 files). The hand-offs of 2.2 and 3.0 (`make handoff-divert`, `make
+  t6-handoff`) were not built again for these layouts.
+- Releases 1.0, 1.1, 2.0 and 2.1 keep the fault of the writes taken after
+  the fall of the core reset: their nodes take a write header sampled one
+  or two ring_clk edges after the fall, answer it done and not refused, and
+  drop it (Irwell-CLS interface, section Minimum length). The locked
+  testbench expects that behaviour in `reset_at_header` and in its ring
+  scoreboard, which the requirements forbid (signoff/pending, key
+  locked-bench-reset-window); the bench patches of 2.2 and 3.0 expect the
+  refusal from the first edge.
+- The reset_refuse test runs without delays, so a fall that comes within
+  the refusal's delay before the first ring_clk edge, where the interface
+  lets the node take the header, is never simulated; the refusal's delay
+  is held by the project's check of each level instead.
+- From a random start, the rule bank's write command can write one SRAM in
+  two cycles running before the reset reaches it, which the SRAM model
+  stops on. A new 3.0 layout, tried and not kept, drew such a start in
+  sign-off's gate-level runs (run r20), and so does the 2.2 bench under
+  Verilator with seed 7; the released netlists pass from the command's four
+  starts. The write command's flops have no reset, and the RTL is locked.
 - DIVERT, its synchroniser and the other spares that 2.2 uses are on no
   scan chain, so their faults are left to functional test, and a scan test
   must treat what they feed as unknown until both resets have been
   asserted together.
-- The 2.2 top's frozen table starts from 2.1's netlist and keeps ports,
-  netlist, clock tree and logic only (tool: the sign-off command refuses a
-  start DEF that equals the final one, "frozen.start is the final layout
-  itself"). `make divert-top-check`, in `make checks-divert`, compares the
-  top's DEF, database and netlists with 2.1's file by file in its place.
 - The 2.2 slice's changed windows were checked by draws of the command's own
-  deck chosen by the windows that each draw takes, read from the start of
-  69 draws of seeds from 4 to 99 that were then stopped; window 42 came only in seed
-  69's draw. The kit's deck, run directly on each of the 27 windows
-  clipped from the 2.1 and the 2.2 slice (`make drc-windows-slice`), found
-  no rule with more markers after the change than before; its markers are
-  stock ones, equal in number before and after.
+  deck chosen by the windows that each draw takes, read from the starts of
+  draws that were then stopped (seeds 4 to 99 in run r19, 101 to 108 in run
+  r20); window 42 came only in seed 69's draw, window 7 only in seed 104's.
+  The kit's deck, run directly on each of the 32 changed windows of the
+  slice and the 7 of the top's own area, clipped from 2.1 and 2.2 (`make
+  drc-windows-slice`, `make drc-windows-top`), found no rule with more
+  markers after the change than before. The top's own changed windows had
+  no draw of the command beyond its default one; seeds 2 and 3 ran on the
+  top when it was 2.1's layout (run r19). `make divert-top-check`, which
+  compared that top with 2.1's file by file, left with the top's ECO; it
+  runs at commit 9a91ae6.
 - The change-over check in simulation has no delays, so the first
   synchroniser flop always takes DIVERT at the first core edge and the
   late edge of the bounds, which the ring-to-core bound of 1,380 ps allows,
@@ -306,23 +353,24 @@ to a larger disk.
 | `make ci` | what CI runs, on the releases whose sources still change: sign-off's lock, design, bench, coverage and mutants groups on both 2.2 levels and the early sign-off of each 2.2 level on its synthesized netlist, the 2.2 bench's runs and its failing cases, sign-off's lock, design and bench groups on both 3.0 levels, the 3.0 bench's runs with the locked model's runs compared with them, the model's self-test at both tuple counts, and the slice of the released 3.0 sources through placement with its floorplan, placement and scan checks and its equivalence with the RTL; ends with a count of passed and failed checks. The checks of 1.0, 1.1, 2.0 and 2.1, whose sources are locked and whose layouts are released, run outside CI, each as `make check-NAME` or a target of its release (such as `make spare-early-slice`): the sign-off groups of their sources and the early sign-off of their levels, the 1.1 runs and the 1.1 directed runs failing on the 1.0 RTL, the 1.0 model's self-test, and the placed 2.1 slice with its checks, equivalence and spare map. So do the 3.0 runs at eight tuples against the locked bench (`check-bench-compare-t6`), which read only locked sources and patches. `make signoff` rebuilds and signs off every level, coverage and mutants included, and compares their digests. Both 2.2 levels are ECOs on the routed 2.1 levels, which CI does not build |
 | `make slice`, `make top` | the 1.0 slice to GDS and views, the 1.0 top to GDS |
 | `make eco` | release 1.1: the patched sources, the ECO stage on the routed 1.0 slice with its GDS and views, and the 1.1 top |
-| `make signoff` | release 3.0 from the sources and the sign-off command on both levels with `make checks-t6`, then release 1.0 with `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`, then the 2.1 levels, their sign-off and `make checks-spare`, then the 2.2 levels from the routed 2.1 slice, their sign-off and `make checks-divert`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars; `SIGNOFF_RELEASES` names the releases and their order (all six by default; `make signoff-release-2.2` and the like run one), and a release that fails does not stop the next, `SIGNOFF_THREADS` the sign-off command's threads |
+| `make signoff` | release 3.0 (its released layouts from the sources, then the refusal's ECO on them) and the sign-off command on both levels with `make checks-t6`, then release 1.0 with `make checks`, then `make eco`, the sign-off command on both 1.1 levels and `make checks-eco`, then the 2.0 levels, their sign-off and `make checks-1350`, then the 2.1 levels, their sign-off and `make checks-spare`, then the 2.2 levels from the routed 2.1 levels, their sign-off and `make checks-divert`; each release's layouts are compared with runs/digests.txt before its sign-off; one sign-off run at a time; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, `--release` applies the release bars; `SIGNOFF_RELEASES` names the releases and their order (all six by default; `make signoff-release-2.2` and the like run one), and a release that fails does not stop the next, `SIGNOFF_THREADS` the sign-off command's threads |
 | `make grade-slice`, `make grade-top`, `make grade-TARGET` | release 2.0: both levels from the patched sources at 740 ps into build/cls_slice_1350 and build/cls_top_1350; any other target runs for the grade with the prefix |
 | `make spare-slice`, `make spare-top`, `make spare-TARGET` | release 2.1: both levels from 2.0's sources with the spare stage, into build/cls_slice_spare and build/cls_top_spare, each with its spare map; any other target runs for 2.1 with the prefix |
 | `make spare-check-slice`, `make spare-check-top` | the spare check of a 2.1 level (SPARE_CHECK_STAGE, the final layout by default): groups and their mix against the map, inputs on their own tie cells, outputs open, flops on their domain's clock and on no chain, and the distance rule round macros and halos |
-| `make t6-slice`, `make t6-top`, `make t6-TARGET` | release 3.0: the slice to GDS and views and the top to GDS from the six-tuple sources, in build/cls_slice_t6 and build/cls_top_t6; any other target runs for the derivative with the prefix |
+| `make t6-slice`, `make t6-top`, `make t6-TARGET` | release 3.0 as released: the slice to GDS and views and the top to GDS from the six-tuple sources without the refusal patch, in build/cls_slice_t6 and build/cls_top_t6; any other target runs for the derivative with the prefix |
+| `make t6-refuse`, `make t6r-TARGET` | release 3.0 with the refusal: the ECO stage on the routed 3.0 slice and top (digests checked first) with t6/refuse_slice.eco and t6/refuse_top.eco, their GDS and the slice's views, in build/cls_slice_t6_refuse and build/cls_top_t6_refuse; `make t6r-TARGET` runs any other target on those layouts (`make checks-t6` runs there) |
 | `make t6-bench`, `make t6-model-compare`, `make t6-bench-compare`, `make t6-model-selftest` | the patched bench's runs at six tuples, the same runs with the locked model compared with them, its runs at eight tuples compared with the locked bench, and the model's self-test at six tuples (`-8` at eight) |
-| `make checks`, `make checks-eco`, `make checks-1350`, `make checks-t6`, `make checks-spare` | the project's own checks on the final layouts and sign-off reports of 1.0, 1.1, 2.0, 3.0 and 2.1 (2.1's with the spare checks of both levels) |
+| `make checks`, `make checks-eco`, `make checks-1350`, `make checks-t6`, `make checks-spare` | the project's own checks on the final layouts and sign-off reports of 1.0, 1.1, 2.0, 3.0 and 2.1 (2.1's with the spare checks of both levels); those of 3.0 and 2.2 add the refusal's delay from the fall of core_rst_n on each level (`make refusal-delay-slice`, `refusal-delay-top`) and its case against a 100 ps bound |
 | `make endpoints-slice`, `make endpoints-top`, `make endpoints-flat` | failing setup endpoints of a stage (ENDPOINT_STAGE) or of the flat layouts, sorted into groups; with the grade prefix for 2.0 |
 | `make congestion-map-slice`, `make congestion-map-top`, `make congestion-images-t6`, `make congestion-images-spare` | a level's congestion map at a stage (CONGESTION_STAGE, global routing by default) from its route guides: a picture of the worse direction of each gcell and a summary of the worst gcells and areas and the shares over 80% and 100% by direction, in the level's folder; with the grade, t6 or spare prefix for 2.0, 3.0 and 2.1; the last two write both maps of 3.0 or 2.1 into doc/images |
-| `make digests`, `make check-digests-1.0` (1.1, 2.0, 3.0, 2.1) | runs/digests.txt written from the build, or a release's layouts and netlists (and 2.1's routed databases) compared with it |
+| `make digests`, `make check-digests-1.0` (1.1, 2.0, 3.0, 2.1, 2.2) | runs/digests.txt written from the build, or a release's layouts and netlists (and the routed databases of 2.1 and 2.2; 3.0's with its released and its mended layouts) compared with it |
 | `make drc-draws` | the DRC deck with seeds 2 and 3 on the 1.1 slice and on both levels of 2.0, 3.0 and 2.1 |
-| `make divert-slice`, `make divert-top`, `make divert` | release 2.2: the ECO stage on the routed 2.1 slice (digest checked first) with divert/spares.eco, its GDS and views, and the 2.2 top, 2.1's layout with the 2.2 slice in its GDS, in build/cls_slice_divert and build/cls_top_divert; `make divert-TARGET` runs any other target for 2.2 |
+| `make divert-slice`, `make divert-top`, `make divert` | release 2.2: the ECO stage on the routed 2.1 slice and on the routed 2.1 top (each digest checked first) with divert/spares.eco and divert/spares_top.eco, their GDS (the top's with the 2.2 slice) and the slice's views, in build/cls_slice_divert and build/cls_top_divert; `make divert-TARGET` runs any other target for 2.2 |
 | `make divert-bench`, `make divert-cases` | the 2.2 bench's runs on the 2.2 sources (those of both design files and more change-over seeds), and the runs that must fail: the change-overs without DIVERT, an RTL that holds the synchronised bit, the new runs on the 2.1 sources |
-| `make checks-divert` | the project's checks on the 2.2 layouts, with the spare check of the slice against the patch, the top's spare check, the mask list of slice and die, the digests and the comparison of the 2.2 top with 2.1's |
-| `make divert-spare-check`, `make divert-spare-map` | the spare check of the 2.2 slice (unused spares to the 2.1 rules, used ones to the patch), and doc/spare_maps/cls_slice_divert.txt with each used spare and its role |
+| `make checks-divert` | the project's checks on the 2.2 layouts, with the spare checks of both levels against their patches, the mask list of slice and die, the digests and the refusal's delay |
+| `make divert-spare-check`, `make divert-spare-map`, `make divert-spare-check-top`, `make divert-spare-map-top` | the spare check of a 2.2 level (unused spares to the 2.1 rules, used ones to the patch), and doc/spare_maps/cls_slice_divert.txt or cls_top_divert.txt with each used spare and its role |
 | `make mask-list-slice`, `make mask-list-die` | the 2.1 and 2.2 GDS compared layer by layer after the cell placements: the changed masks and the windows that hold changes; fails on any change outside M1 to M3, V1 and V2 |
-| `make drc-cover-slice`, `make drc-windows-slice` | the sign-off DRC draws (DIVERT_DRC_SEEDS) that checked each changed window of the 2.2 slice, and the kit's deck on every changed window before and after the change |
+| `make drc-cover-slice`, `make drc-windows-slice`, `make drc-windows-top` | the sign-off DRC draws (DIVERT_DRC_SEEDS) that checked each changed window of the 2.2 slice, and the kit's deck on every changed window of the slice, or on the seven of the die's own area in the top, before and after the change |
 | `make handoff-divert`, `make image-slice-divert` | the 2.2 views in build/handoff_divert with the abstracts and pin plan compared with 2.1's, the spare map after the ECO and the mask list; the picture of the 2.2 slice |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints, the pin plan check and the flat boundary excerpts, each view checked, in build/handoff for 1.0, build/handoff_eco for 1.1, build/handoff_1350 for 2.0, where the slice and top LEF and the pin plan must equal 1.0's, and build/handoff_spare for 2.1 (`make handoff-spare`), where they must equal 2.0's, with the sign-off parasitics of each corner, the slice port budgets and the spare maps |
 | `make t6-handoff` | release 3.0: the views of `make handoff` for both levels, with the pin plan's part of 3.0, the sign-off parasitics of each corner (from runs that read the layouts handed off) and the slice port budgets, each checked, in build/handoff_t6 with a README that names the part |
