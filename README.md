@@ -279,8 +279,9 @@ Open or thin, from the run records and the design review:
   SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.2 2.1 2.0"` from an empty
   build of one commit, which has not run. A clean clone of commit 3dc6ef2
   rebuilt the 2.1, 2.2 and 3.0 layouts to runs/digests.txt (8, 8 and 12 of
-  12 files). The hand-offs of 2.2 and 3.0 (`make handoff-divert`, `make
-  t6-handoff`) were not built again for these layouts.
+  12 files). `make handoff-divert` and `make t6-handoff` built the views of
+  these layouts in build/handoff_divert and build/handoff_t6, and the 2.2
+  abstracts and pin plan equal 2.1's.
 - Releases 1.0, 1.1, 2.0 and 2.1 keep the fault of the writes taken after
   the fall of the core reset: their nodes take a write header sampled one
   or two ring_clk edges after the fall, answer it done and not refused, and
