@@ -343,3 +343,13 @@ Not done
 - The bench runs without delays, so a fall within the refusal's delay of
   ring_clk edge 1 is not simulated; the refusal-delay checks hold the
   delay.
+
+CI
+--
+
+A dry run of ``.ci/run`` on a clean clone of commit 6c989ba, with an empty
+HOME and nothing else running, passed 17 of 17 checks in 1,112 s. The
+longest were signoff-top-divert (455 s, with coverage and mutants),
+signoff-slice-divert (164 s) and divert-cases (140 s). A first dry run was
+started with the environment cleared and stopped, since the flow needs the
+machine's FLOW_HOME.

@@ -324,10 +324,10 @@ Open or thin, from the run records and the design review:
   runs a lead test of 2.0's list and then the DIVERT parts, to keep to the
   command's 12 runs; the separate DIVERT tests and their seeds run only in
   `make divert-bench` and CI.
-- CI's 16 checks are estimated at 960 s to 1,130 s, from runs of each
-  check alone at 4 threads beside other jobs (1,414 s in all) scaled to
-  CI's 8 threads; no dry run of the list has been made. Above 1,000 s CI
-  leaves less than a fifth of its 20 minutes for growth.
+- CI is near its 20 minutes: a dry run of `.ci/run` on a clean clone of
+  commit 6c989ba with an empty HOME passed 17 of 17 checks in 1,112 s
+  (18.5 minutes) on an otherwise idle machine (run r20), which leaves less
+  than a fifth of the 20 minutes for growth.
 - The coverage and mutants of both 3.0 levels, whose sources still change,
   and their early sign-off are not in CI, since they would add about 390 s
   to 460 s and 160 s to 190 s to it (signoff/pending, keys
