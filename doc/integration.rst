@@ -617,11 +617,11 @@ are ``cls_slice_divert`` and ``cls_top_divert``.
        sampled in the first two ``ring_clk`` cycles after the fall and
        drops it
    * - masks of the slice
-     - M1, M2, M3, V1 and V2 changed. The base layers, M4 and M5 are
+     - M2, M3, V1 and V2 changed. The base layers, M1, M4 and M5 are
        those of 2.1.
    * - masks of the top's own layout
-     - M1, M2, M3, V1 and V2 changed by three spares at the top's node.
-       The base layers and M4 to M9 are those of 2.1.
+     - M2, M3, V1 and V2 changed by three spares at the top's node.
+       The base layers, M1 and M4 to M9 are those of 2.1.
    * - ``cls_top.lef``, ``cls_slice.lef``, pin plan
      - unchanged. The slice abstract equals 2.1's.
    * - pins, supply pins, bumps, clocks, port budgets, latency and rate
