@@ -14,7 +14,7 @@ refusal once, into the reply's refused bit; ``owned`` no longer takes the
 refusal at the header, and a run whose reply was refused is given up when
 its address word arrives. Releases 1.0 to 2.1 keep their sources.
 
-The runs below are on the layouts of commit 084adac unless a row names
+The runs below are on the layouts of commit 9010a10 unless a row names
 another state.
 
 The testbench

@@ -47,7 +47,7 @@ r18,cls_top_1350,3664af3,second command on r18's build with SIGNOFF_RELEASES 2.0
 r19,cls_slice_divert,f0e7ff7,ECO stage on the routed 2.1 slice (metal only) and whole sign-off with --record: PASS,+32.0 sign-off,0,+11.6 sign-off,0,0 router markers on the branches; 0 DRC in the default draw and seeds 44 69 21 10,26197 placed (25819 + 378 spares of which 22 used),4322,54.22
 r19,cls_top_divert,f0e7ff7,2.1's top layout with the 2.2 slice in its GDS and whole sign-off with --record: PASS,+41.6 sign-off,0,+10.0 sign-off,0,0 router; 0 DRC in 255 of 1275 windows for the default draw and seeds 2 and 3,5329 placed top cells (5059 + 270 spares),730,82.2 with the slices
 r20,cls_slice_t6,40e768d,new layout of 3.0 from the mended sources and whole sign-off: FAIL (static drop 0.674% over 0.6%; gate-level runs from one random start); not kept,+76.4 sign-off,0,+15.0 sign-off,0,0 router; 0 DRC in 46 of 228 windows,not kept,3456.1,not kept
-r20,cls_slice_t6,084adac,ECO of the refusal on the released 3.0 slice (2 cells added) and whole sign-off with --release: PASS,+48.3 sign-off,0,+15.3 sign-off,0,0 router; 0 DRC in 46 of 228 windows,21155 placed,3484.8,54.07
-r20,cls_top_t6,084adac,ECO of the refusal on the released 3.0 top (2 cells added) and whole sign-off with --release: PASS,+38.8 sign-off,0,+9.8 sign-off,0,0 router; 0 DRC in 230 of 1150 windows,4726 placed top cells,679.4,81.3 with the slices
-r20,cls_slice_divert,084adac,metal-only ECO on the routed 2.1 slice (26 spares) and whole sign-off with --release: PASS,+32.0 sign-off,0,+11.6 sign-off,0,0 router markers on the branches; 0 DRC in the default draw and seeds 44 69 21 10 104 105 108 (every changed window checked),26197 placed (25819 + 378 spares of which 26 used),4322.2,54.22
-r20,cls_top_divert,084adac,metal-only ECO on the routed 2.1 top (3 spares) and whole sign-off with --release: PASS,+41.6 sign-off,0,+10.0 sign-off,0,0 router markers on the branches; 0 DRC in 255 of 1275 windows,5329 placed top cells (5059 + 270 spares of which 3 used),729.5,82.2 with the slices
+r20,cls_slice_t6,9010a10,ECO of the refusal on the released 3.0 slice (2 cells added) and whole sign-off with --release: PASS,+48.3 sign-off,0,+15.3 sign-off,0,0 router; 0 DRC in 46 of 228 windows,21155 placed,3484.8,54.07
+r20,cls_top_t6,9010a10,ECO of the refusal on the released 3.0 top (2 cells added) and whole sign-off with --release: PASS,+38.8 sign-off,0,+9.8 sign-off,0,0 router; 0 DRC in 230 of 1150 windows,4726 placed top cells,679.4,81.3 with the slices
+r20,cls_slice_divert,9010a10,metal-only ECO on the routed 2.1 slice (26 spares) and whole sign-off with --release: PASS,+32.0 sign-off,0,+11.6 sign-off,0,0 router markers on the branches; 0 DRC in the default draw and seeds 44 69 21 10 104 105 108 (every changed window checked),26197 placed (25819 + 378 spares of which 26 used),4322.2,54.22
+r20,cls_top_divert,9010a10,metal-only ECO on the routed 2.1 top (3 spares) and whole sign-off with --release: PASS,+41.6 sign-off,0,+10.0 sign-off,0,0 router markers on the branches; 0 DRC in 255 of 1275 windows,5329 placed top cells (5059 + 270 spares of which 3 used),729.5,82.2 with the slices

@@ -63,14 +63,14 @@ same command from an empty build of commit a8f9cd4, which built and signed
 off all eight configurations and rebuilt the 3.0 layouts of run r14 (commit
 0eeed9e) byte for byte; its figures are now those of run record r20, whole
 sign-off runs under the release bars of those layouts with the refusal's
-ECO (commit 084adac), with `make checks-t6` on them. The release 2.1 column comes from run record r16,
+ECO (commit 9010a10), with `make checks-t6` on them. The release 2.1 column comes from run record r16,
 whole sign-off runs with `--record` of the layouts of commit 39cd3de, and
 its checks and flat excerpts; run record r18, `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.1 2.0"` from an empty build of
 commit 967709f, rebuilt those layouts byte for byte and repeated the
 figures under the release bars. The release 2.2 column comes from run
 record r20: whole sign-off runs under the release bars of the layouts of
-commit 084adac, with `make checks-divert` on them. Slack is the sign-off command's own, on the
+commit 9010a10, with `make checks-divert` on them. Slack is the sign-off command's own, on the
 extracted layout, at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, in both modes. SRAM paths use the kit's typical-only macro views with
 a 10% derate, and SRAM power is the requirements' per-macro figure (scaled by
@@ -172,12 +172,12 @@ signed off in these runs:
 | 1.0 | cls_slice, cls_top | run r17 (commit 5d82669) |
 | 1.1 | cls_slice_eco, cls_top_eco | slice run r17; top run r15 (commit a8f9cd4), whose layout r17 rebuilt to its digests |
 | 2.0 | cls_slice_1350, cls_top_1350 | run r18's second command (commit 3664af3), on the layouts that its first command built from empty at 967709f |
-| 3.0 | cls_slice_t6, cls_top_t6 | run r20, whole runs on the layouts with the refusal's ECO (commit 084adac); the released layouts without it last in run r17 |
+| 3.0 | cls_slice_t6, cls_top_t6 | run r20, whole runs on the layouts with the refusal's ECO (commit 9010a10); the released layouts without it last in run r17 |
 | 2.1 | cls_slice_spare, cls_top_spare | run r18 (commit 967709f) |
-| 2.2 | cls_slice_divert, cls_top_divert | run r20, whole runs on the layouts of commit 084adac; not yet by one `make signoff` from an empty build |
+| 2.2 | cls_slice_divert, cls_top_divert | run r20, whole runs on the layouts of commit 9010a10; not yet by one `make signoff` from an empty build |
 
 Release 2.2, the divert bit with writes refused from the fall of the core
-reset, is the layouts of commit 084adac (run r20): the routed 2.1 slice
+reset, is the layouts of commit 9010a10 (run r20): the routed 2.1 slice
 changed in metal alone by the ECO stage of `make divert-slice`, with 26 of
 2.1's spares named in divert/spares.eco (22 for DIVERT, 4 for the node's
 refusal), and the routed 2.1 top changed the same way by `make divert-top`
@@ -275,7 +275,7 @@ Open or thin, from the run records and the design review:
   five, and run r18 signed off 2.1 from an empty build and 2.0 in a second
   command on the same build, so the 1.1 top's last sign-off is run r15's.
 - Release 2.2 is signed off under the release bars in whole runs of the
-  layouts of commit 084adac (run r20), not by one `make signoff
+  layouts of commit 9010a10 (run r20), not by one `make signoff
   SIGNOFF_FLAGS=--release SIGNOFF_RELEASES="2.2 2.1 2.0"` from an empty
   build of one commit, which has not run. A clean clone of commit 3dc6ef2
   rebuilt the 2.1, 2.2 and 3.0 layouts to runs/digests.txt (8, 8 and 12 of
